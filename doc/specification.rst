@@ -1,0 +1,370 @@
+Rhodora-ADJ specification
+=========================
+
+Rhodora-ADJ is the adjacency prefetch resolver of one forwarding slice. The
+slice parser sends an early 64-bit lookup key for each packet. The block hashes
+the key to one of four external memory channels, fetches the key's 128-bit
+adjacency over that channel's serial link, and holds it in staging SRAM. The
+main pipeline later confirms or cancels each packet, and confirmed packets
+leave with their adjacency in packet order. Keys that are already being
+fetched join the fetch in flight instead of issuing again.
+
+The block is built in ASAP7 for a 1.41 GHz core clock (709 ps). It has two
+levels. The channel partition ``adj_channel`` is hardened once and placed four
+times (``u_channel0`` to ``u_channel3``, west to east). The top
+``rhodora_adj`` holds the packet-order logic and the 16 SRAMs. The ports,
+registers, link formats and the outcome of colliding requests are given in the
+Rhodora-ADJ interface document, which is part of this specification.
+
+Normal operation
+----------------
+
+Lookup and admission
+~~~~~~~~~~~~~~~~~~~~
+
+``lookup_ingress`` takes a word when ``lookup_ready`` is 1 and gives it the
+next 16-bit sequence number. The low ten bits are its slot in the order
+buffer, so 1,024 words can be in flight. A key is hashed to channel ``C``,
+takes one of the channel's 512 staging credits, and is sent to partition ``C``
+as ``{key, slot}``. A configuration word takes a sequence number and a slot too,
+so that a register read returns in packet order. It needs no decision.
+
+Pending-fetch CAM
+~~~~~~~~~~~~~~~~~
+
+The partition's ``pending_cam`` compares the key with every valid entry and
+allocates an entry on a miss in the same core cycle, so that equal keys in
+back-to-back cycles merge. The key is written into the precomputed free entry
+in every cycle. Only the valid bits, the run fields, the free-entry pointer and
+the credits depend on the compare.
+
+Each entry records its packets as runs of consecutive slots. The open run
+``{first slot, length}`` lives in the entry, so a key that repeats in
+consecutive slots only lengthens it. A hit whose slot does not extend the open
+run closes it. The closed run is written as a join record into a waiter node
+taken from the channel's pool of 256 nodes, and the entry keeps the newest
+closed run as its head node. The top writes join records into the channel's
+waiter SRAM.
+
+A miss issues a request tagged with the entry number and the entry's
+generation. Each entry has a 9-bit generation counter that survives the
+entry's release, advances at every issue (the first issue after allocation
+included), and is cleared only by a core reset.
+
+Responses and fills
+~~~~~~~~~~~~~~~~~~~
+
+A response frame is deskewed, checked and corrected in the partition. A
+response whose tag matches the entry's latest issue frees the entry and leaves
+the partition as a fill ``{open run, head node, data}``. A key that hits the
+entry in the cycle its response frees it joins that response, and the fill
+carries the entry's runs after the join.
+
+The top writes the fill data at once into a free staging slot of the channel.
+The channel's join records and fill descriptors pass through one ordered queue,
+so a walk starts only after every earlier join record has been written. The
+walk writes one order-buffer entry per cycle: the packets of the open run
+except its newest, then the closed runs from the head node (one waiter SRAM
+read per run, returning each node to the partition), and the newest packet
+last. The newest packet's entry is marked as the slot's last reader when any
+packet of the fetch was still live at the walk, or as dropped when every packet
+had been cancelled. A dropped fetch frees its staging slot at the end of its
+walk.
+
+Retirement
+~~~~~~~~~~
+
+The order buffer retires its head in sequence order. A packet retires when it
+has a decision and its entry has been written. A confirmed packet reads
+staging and leaves as ``{data, seq}``. A cancelled packet leaves nothing. The
+last reader of a slot frees it, whether confirmed or cancelled, unless the
+fetch was dropped.
+
+Credits
+~~~~~~~
+
+Each channel has 512 staging credits. A key takes one at admission. A hit
+returns it, because the packet uses its fetch's slot. The freeing of a slot by
+its last reader, by a drop or by a failed fetch's walk returns the credit of the
+packet that issued the fetch. So the number of fetches in flight on a channel
+never exceeds its 512 slots, and a fill always finds a free slot.
+
+The ordered queue of a channel has ``QUEUE_PLACES`` places. The partition
+takes a place when it issues a fetch for a newly allocated entry (for the
+fill that will follow) and when it closes a run. The top returns a place when
+it removes an item from the queue. A fill is therefore never held back.
+
+Errors and recovery
+~~~~~~~~~~~~~~~~~~~
+
+A frame with a bad CRC or header is dropped and counted, and its fetch is
+recovered by the retry timer. A word with an uncorrectable SEC-DED error
+under a good CRC is reissued at once. A fetch that reaches ``MAX_REISSUES``
+reissues without data completes as failed. A failed fetch is sent to the top as
+a fill without data. It uses no staging slot. Its confirmed packets retire
+without a result and are counted in ``FAILED_RESULTS``, so a memory fault
+never stops the order buffer.
+
+A response whose tag differs from the live entry's latest issue is dropped and
+counted in ``STALE_RESPONSES``. Because the generation advances at every
+issue and survives the entry's release, a late response to an earlier fetch
+never matches a later fetch that uses the same entry, until the same entry
+has been issued 512 more times. At the shortest hold time of an entry (the
+180 ns round trip), that takes 92 us, far beyond any response in flight.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - SDC period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 1.41 GHz
+     - 709 ps
+     - 20 / 8 ps
+   * - lane clocks ``rx_clk0`` to ``rx_clk3``
+     - 879 MHz, +/-200 ppm
+     - 1137.5 ps
+     - 25 / 8 ps
+   * - ``tx_clk``
+     - 879 MHz
+     - 1137.5 ps
+     - 25 / 8 ps
+   * - ``scan_clk``
+     - 200 MHz
+     - 5000 ps
+     - 20 / 8 ps
+
+The nominal lane period is 1137.8 ps, and 1137.5 ps covers +200 ppm. All
+clocks are asynchronous to each other. Each clock root inside a level passes a
+clock mux that selects ``scan_clk`` when ``test_mode`` is 1. The partition
+muxes its own core, lane and transmit clocks, and the top muxes the core clock
+of its own registers and SRAMs. The top passes the raw ``core_clk`` and
+``scan_clk`` to each partition.
+
+In mode ``func``, ``test_mode`` and ``scan_en`` are 0 and the functional
+clocks run. In mode ``shift`` both are 1 and only ``scan_clk`` runs. Setup and
+hold are timed at SS (0.63 V, 100 C), hold also at FF, and power at TT.
+
+Every clock domain has its own reset, asserted asynchronously and released
+through a reset synchronizer in its domain. Every other register has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What happens
+   * - core
+     - All core state at both levels is cleared, with every lane and transmit
+       domain and every register copy. Packets and fetches in flight are lost.
+       Each channel then issues nothing and drops every received frame for
+       ``DRAIN_TIME`` cycles, longer than the longest response time, and
+       ``lookup_ready`` stays 0 until every channel has drained. Because the
+       lanes are reset too, they lock and deskew again. Fetches admitted while
+       the lanes realign are held by the link hold
+   * - one lane
+     - The lane loses lock and its elastic buffer is emptied on both sides.
+       The channel takes no frames until its four lanes are locked and
+       deskewed again. Fetches in flight wait under the link hold and are
+       reissued by their timers once the link is back
+   * - transmit
+     - The four transmit FIFOs are emptied on both sides, and the channel
+       issues nothing until the transmit side runs again. Lost requests are
+       reissued by their timers
+
+A lane or transmit reset reaches running core logic through a reset
+synchronizer followed by two synchronizer flops, so both of its edges are
+synchronous to ``core_clk``. A lane's own domain is reset by the AND of its
+lane reset and the core reset, through the lane's reset synchronizer, and the
+transmit domain likewise. This carries a core reset into the lane register, so
+the lane register and its core-side copy agree after every reset.
+
+While a link direction realigns, fetches would otherwise use up their
+reissues before any response can arrive, because lane alignment waits for a
+marker, up to one marker interval (9.6 us). A link hold (transmit not running,
+or lanes not deskewed, after the drain) therefore stops new issues and freezes
+every retry timer and reissue count. It lasts at most ``REALIGN_LIMIT``
+cycles in a row (32,768 cycles, 23.2 us, by default, above two marker
+intervals of 27,114 cycles). After that the timers run and fetches can fail as
+usual, so a lane held in reset cannot stop the order buffer.
+
+No port accepts a transfer while the logic behind it is in reset. The
+partition's ``req_ready`` is 0 while its core logic is in reset or draining,
+and the top's ``lookup_ready`` follows. A register access to a lane never waits
+for a lane in reset, because the core answers from the copy.
+
+Link
+----
+
+Each direction uses four lanes of 66-bit blocks (two sync bits and a 64-bit
+payload) over the PHY's 32-bit words, so each lane direction has a 32-to-66
+gearbox. One block time of the four lanes carries 256 payload bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - lane bit rate
+     - 28.125 Gb/s
+     - 879 MHz x 32 bits
+   * - block time
+     - 2.347 ns, 3.31 core cycles
+     - 66 bits / 28.125 Gb/s
+   * - marker interval
+     - 9.61 us, 13,557 core cycles
+     - 4,096 block times
+   * - request capacity
+     - 852 M requests/s
+     - two 128-bit requests a block time
+   * - response capacity
+     - 568 M responses/s, one per 2.48 core cycles
+     - four 192-bit frames in three block times
+   * - response rate needed
+     - 470 M responses/s
+     - one response every three core cycles
+
+The receive lane captures ``rx_data`` on the falling edge of its clock, because
+data is valid from 400 ps after one rising edge to 50 ps after the next. A
+falling-edge register holds for any lane insertion delay from 0 to about
+600 ps, where a rising-edge register would need its clock within about 42 ps
+of the pin. The word is then retimed to the rising edge.
+
+The lanes skew against each other by up to 12 PHY words (about 13.7 ns), and
+their clocks differ by up to 400 ppm. The far end inserts skip blocks on each
+lane after an alignment marker, and the receive lane deletes them, so the four
+lanes deliver equal numbers of blocks. ``rx_deskew`` reads each lane's
+elastic buffer until its head is a marker, holds it until the four lanes show
+markers with the right lane numbers, and then reads them in step.
+
+Sizes and margins
+-----------------
+
+Pending entries
+~~~~~~~~~~~~~~~
+
+An entry is held from its issue to its fill, which is the transmit latency,
+the 180 ns round trip and the receive latency. The transmit latency is about
+four core cycles in the framer, three transmit cycles of FIFO synchronization
+and up to one block time of wait and serialization, about 10 ns. The receive
+latency to the fill is at most 21 core cycles (15 ns), three cycles less than
+the 24-cycle budget to the staging write. The hold time is therefore about
+207 ns, and one response every three cycles needs
+207 ns x 470 M/s = 97.3 entries. The floor of ``PENDING_ENTRIES`` is 98, and
+the figure is checked by the testbench's sustained workload, which measures
+the response interval. With 40 entries a channel gives about one response per
+7.3 cycles.
+
+``PENDING_ENTRIES`` is set once from the first synthesis of each level, within
+40 to 128, to come nearest 65,000 cells per partition, and never below the
+floor.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - falling-edge capture, retime, gearbox, descrambler, elastic buffer
+       write (about five lane cycles)
+     - 8
+   * - write pointer synchronizer
+     - 3
+   * - deskew read
+     - 1
+   * - frame assembly
+     - 1
+   * - CRC and SEC-DED, in parallel
+     - 2
+   * - fill register
+     - 1
+   * - partition boundary
+     - 1
+   * - staging write
+     - 1
+   * - total, against 24
+     - 18
+
+Queue, credits and nodes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ordered queue of a channel has ``PENDING_ENTRIES + 8`` places. Every
+issued fetch of a new entry holds one place until its fill leaves the queue,
+so a fill never finds the queue full, and the eight further places let joins
+flow while every entry is in flight. The 256 waiter nodes bound the closed runs
+waiting for their fills. A walk takes one cycle per packet and one waiter SRAM
+read per closed run. Runs of equal keys and traffic spread over the channels
+keep one result per cycle. Two keys that alternate on one channel close a run
+per packet, and that channel then carries at most one packet every two
+cycles.
+
+Drain and timeout defaults
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest time from an issue to its response at the receive pins is the
+transmit latency plus the round trip, about 190 ns (268 cycles). The default
+``DRAIN_TIME`` of 1,024 cycles (726 ns) is above it with margin for the
+far end's own queueing. The default ``TIMEOUT`` of 1,024 cycles is about
+3.5 times the hold time of an entry.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Every synchronizer has two flops in the receiving domain. The Gray pointers of
+the elastic buffers and transmit FIFOs cross with every bit at most 500 ps from
+its launch register to the first synchronizer flop, with a bit-to-bit spread
+of at most 100 ps, so a pointer is never seen more than one step wrong.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2.2:1. The four partitions stand in a row
+on the south edge, 4 um inside it, with 12 um channels between them. The north
+band holds the top logic and SRAMs. Each channel's two staging SRAMs and its
+waiter SRAM sit directly above its partition, where its fills arrive. The
+order-buffer banks and the result logic sit at the middle of the north edge,
+under the north ports. A channel's lane ports lie on the south edge directly
+below its partition's pins. Macros stay upright (R0 or MY) with their pins
+facing the logic.
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power alone. Each partition's grid ends in M6 straps, which are its supply
+pins. The top joins them through M7 and feeds its own M8 and M9 mesh from a
+bump array on M9. The 2.5% static drop is shared as 1.5% at the top and 1.0%
+inside a partition, because the drops of the two levels add.
+
+The outline is recomputed from the first synthesis and frozen at RTL freeze.
+
+Clock tree targets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion
+     - Skew
+   * - ``core_clk``, pin to every flop and macro, partitions included
+     - at most 640 ps
+     - at most 120 ps across the hierarchy, 60 ps in a partition
+   * - lane and transmit clocks, from the partition pin
+     - at most 380 ps
+     - at most 60 ps
+
+Test
+----
+
+Scan chains stay within one clock domain and hold at most 2,000 flops each.
+Synchronizer and reset-synchronizer flops stay out of the chains. The
+partition has 16 chains (0 to 10 on ``core_clk``, 11 to 14 on the lane clocks,
+15 on ``tx_clk``). The top has 16 chains of its own and passes each
+partition's chains to its own ports. Clock gates are ASAP7 ICG cells behind a
+wrapper, with their test enable driven by ``scan_en``.
