@@ -71,4 +71,322 @@ module adj_channel #(
   output logic [adj_pkg::CFG_DATA_BITS-1:0] cfg_rdata
 );
 
+  localparam int BUFFER_DEPTH = 16;
+  localparam int POINTER_BITS = $clog2(BUFFER_DEPTH) + 1;
+
+  logic core_clock;
+  logic [3:0] lane_clock;
+  logic tx_clock;
+  logic rst_n;
+  logic [3:0] lane_rst_n;
+  logic tx_side_rst_n;
+  logic [3:0] lane_in_reset;
+  logic tx_in_reset;
+  logic tx_reset_core_n;
+  logic tx_running_core;
+
+  logic [3:0] rx_clk;
+  logic [3:0] rx_rst_n;
+  logic [3:0][31:0] rx_data;
+  logic [3:0][31:0] tx_data;
+
+  logic [3:0][1:0] lane_control;
+  logic [3:0] lane_locked;
+  logic [3:0] lane_lock_lost_toggle;
+  logic [3:0][BUFFER_DEPTH-1:0][65:0] buffer_words;
+  logic [3:0][POINTER_BITS-1:0] write_gray;
+  logic [3:0][POINTER_BITS-1:0] read_gray;
+  logic lanes_deskewed;
+
+  logic stream_valid;
+  logic [3:0][63:0] stream_data;
+  logic [3:0][1:0] stream_kind;
+  logic stream_ready;
+
+  logic resp_valid;
+  logic [adj_pkg::TAG_BITS-1:0] resp_tag;
+  logic resp_uncorrectable;
+  logic [adj_pkg::WORD_BITS-1:0] resp_data;
+
+  logic issue_valid;
+  logic issue_ready;
+  logic [adj_pkg::TAG_BITS-1:0] issue_tag;
+  logic [adj_pkg::KEY_BITS-1:0] issue_key;
+
+  logic [3:0] fifo_full;
+  logic fifo_write;
+  logic [3:0][65:0] fifo_block;
+  logic [3:0] fifo_empty;
+  logic fifo_read;
+  logic tx_running;
+
+  logic [15:0] cfg_timeout;
+  logic [3:0] cfg_max_reissues;
+  logic [23:0] cfg_realign_limit;
+  logic draining;
+  logic link_hold;
+
+  logic crc_error_event;
+  logic corrected_event;
+  logic uncorrectable_event;
+  logic stale_event;
+  logic timeout_event;
+  logic failed_event;
+
+  assign rx_clk = {rx_clk3, rx_clk2, rx_clk1, rx_clk0};
+  assign rx_rst_n = {rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0};
+  assign rx_data = {rx_data3, rx_data2, rx_data1, rx_data0};
+  assign tx_data0 = tx_data[0];
+  assign tx_data1 = tx_data[1];
+  assign tx_data2 = tx_data[2];
+  assign tx_data3 = tx_data[3];
+
+  // chains are stitched in the layout flow
+  assign scan_out = '0;
+
+  // core clock and reset
+  clock_mux u_clkmux_core (
+    .clk_func  (core_clk),
+    .clk_scan  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (core_clock)
+  );
+
+  reset_sync u_rst_sync_core (
+    .clk       (core_clock),
+    .rst_n_in  (core_rst_n),
+    .rst_n_out (rst_n)
+  );
+
+  // lane clocks and resets
+  // A core reset also clears every lane domain. The core sees each lane
+  // reset through its own reset synchronizer and two more flops, so that
+  // both edges of lane_in_reset are synchronous to the core clock.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic lane_reset_core_n;
+    logic lane_running_core;
+
+    clock_mux u_clkmux_rx (
+      .clk_func  (rx_clk[lane]),
+      .clk_scan  (scan_clk),
+      .test_mode (test_mode),
+      .clk_out   (lane_clock[lane])
+    );
+
+    reset_sync u_rst_sync_lane (
+      .clk       (lane_clock[lane]),
+      .rst_n_in  (rx_rst_n[lane] && core_rst_n),
+      .rst_n_out (lane_rst_n[lane])
+    );
+
+    reset_sync u_rst_sync_lane_core (
+      .clk       (core_clock),
+      .rst_n_in  (rx_rst_n[lane] && core_rst_n),
+      .rst_n_out (lane_reset_core_n)
+    );
+
+    sync_cell #(
+      .WIDTH (1)
+    ) u_sync_lane_reset (
+      .clk   (core_clock),
+      .rst_n (rst_n),
+      .d     (lane_reset_core_n),
+      .q     (lane_running_core)
+    );
+
+    assign lane_in_reset[lane] = !lane_running_core;
+
+    rx_lane #(
+      .BUFFER_DEPTH (BUFFER_DEPTH)
+    ) u_rx_lane (
+      .clk                   (lane_clock[lane]),
+      .rst_n                 (lane_rst_n[lane]),
+      .rx_data               (rx_data[lane]),
+      .lane_control          (lane_control[lane]),
+      .lane_locked           (lane_locked[lane]),
+      .lane_lock_lost_toggle (lane_lock_lost_toggle[lane]),
+      .buffer_words          (buffer_words[lane]),
+      .write_gray            (write_gray[lane]),
+      .read_gray             (read_gray[lane])
+    );
+  end
+
+  // transmit clock and reset
+  clock_mux u_clkmux_tx (
+    .clk_func  (tx_clk),
+    .clk_scan  (scan_clk),
+    .test_mode (test_mode),
+    .clk_out   (tx_clock)
+  );
+
+  reset_sync u_rst_sync_tx (
+    .clk       (tx_clock),
+    .rst_n_in  (tx_rst_n && core_rst_n),
+    .rst_n_out (tx_side_rst_n)
+  );
+
+  reset_sync u_rst_sync_tx_core (
+    .clk       (core_clock),
+    .rst_n_in  (tx_rst_n && core_rst_n),
+    .rst_n_out (tx_reset_core_n)
+  );
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_sync_tx_reset (
+    .clk   (core_clock),
+    .rst_n (rst_n),
+    .d     (tx_reset_core_n),
+    .q     (tx_running_core)
+  );
+
+  assign tx_in_reset = !tx_running_core;
+
+  // receive path
+  rx_deskew #(
+    .BUFFER_DEPTH (BUFFER_DEPTH)
+  ) u_rx_deskew (
+    .clk            (core_clock),
+    .rst_n          (rst_n),
+    .buffer_words   (buffer_words),
+    .write_gray     (write_gray),
+    .read_gray      (read_gray),
+    .lane_locked    (lane_locked),
+    .lane_in_reset  (lane_in_reset),
+    .lanes_deskewed (lanes_deskewed),
+    .stream_valid   (stream_valid),
+    .stream_data    (stream_data),
+    .stream_kind    (stream_kind),
+    .stream_ready   (stream_ready)
+  );
+
+  rx_frame u_rx_frame (
+    .clk                 (core_clock),
+    .rst_n               (rst_n),
+    .stream_valid        (stream_valid),
+    .stream_data         (stream_data),
+    .stream_kind         (stream_kind),
+    .stream_ready        (stream_ready),
+    .draining            (draining),
+    .resp_valid          (resp_valid),
+    .resp_tag            (resp_tag),
+    .resp_uncorrectable  (resp_uncorrectable),
+    .resp_data           (resp_data),
+    .crc_error_event     (crc_error_event),
+    .corrected_event     (corrected_event),
+    .uncorrectable_event (uncorrectable_event)
+  );
+
+  // pending fetches
+  pending_cam #(
+    .PENDING_ENTRIES (PENDING_ENTRIES)
+  ) u_pending_cam (
+    .clk                (core_clock),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .req_valid          (req_valid),
+    .req_key            (req_key),
+    .req_slot           (req_slot),
+    .req_ready          (req_ready),
+    .join_hit           (join_hit),
+    .join_valid         (join_valid),
+    .join_node          (join_node),
+    .join_first         (join_first),
+    .join_length        (join_length),
+    .join_next          (join_next),
+    .join_next_valid    (join_next_valid),
+    .fill_valid         (fill_valid),
+    .fill_failed        (fill_failed),
+    .fill_first         (fill_first),
+    .fill_length        (fill_length),
+    .fill_head          (fill_head),
+    .fill_head_valid    (fill_head_valid),
+    .fill_data          (fill_data),
+    .free_valid         (free_valid),
+    .free_node          (free_node),
+    .free_place         (free_place),
+    .issue_valid        (issue_valid),
+    .issue_ready        (issue_ready),
+    .issue_tag          (issue_tag),
+    .issue_key          (issue_key),
+    .resp_valid         (resp_valid),
+    .resp_tag           (resp_tag),
+    .resp_uncorrectable (resp_uncorrectable),
+    .resp_data          (resp_data),
+    .link_hold          (link_hold),
+    .draining           (draining),
+    .cfg_timeout        (cfg_timeout),
+    .cfg_max_reissues   (cfg_max_reissues),
+    .cfg_realign_limit  (cfg_realign_limit),
+    .stale_event        (stale_event),
+    .timeout_event      (timeout_event),
+    .failed_event       (failed_event)
+  );
+
+  // transmit path
+  tx_framer u_tx_framer (
+    .clk         (core_clock),
+    .rst_n       (rst_n),
+    .tx_in_reset (tx_in_reset),
+    .issue_valid (issue_valid),
+    .issue_ready (issue_ready),
+    .issue_tag   (issue_tag),
+    .issue_key   (issue_key),
+    .fifo_full   (fifo_full),
+    .fifo_write  (fifo_write),
+    .fifo_block  (fifo_block),
+    .tx_running  (tx_running)
+  );
+
+  // The four lanes take a block in the same transmit cycle, and only when
+  // every lane has one, so that the striping across the lanes never slips.
+  assign fifo_read = fifo_empty == '0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_tx_lane
+    tx_lane_fifo u_tx_lane_fifo (
+      .core_clk    (core_clock),
+      .core_rst_n  (rst_n),
+      .tx_in_reset (tx_in_reset),
+      .write       (fifo_write),
+      .write_block (fifo_block[lane]),
+      .full        (fifo_full[lane]),
+      .tx_clk      (tx_clock),
+      .tx_rst_n    (tx_side_rst_n),
+      .empty       (fifo_empty[lane]),
+      .read        (fifo_read),
+      .tx_data     (tx_data[lane])
+    );
+  end
+
+  // registers
+  channel_regs u_channel_regs (
+    .core_clk              (core_clock),
+    .rst_n                 (rst_n),
+    .cfg_valid             (cfg_valid),
+    .cfg_write             (cfg_write),
+    .cfg_addr              (cfg_addr),
+    .cfg_wdata             (cfg_wdata),
+    .cfg_done              (cfg_done),
+    .cfg_rdata             (cfg_rdata),
+    .cfg_timeout           (cfg_timeout),
+    .cfg_max_reissues      (cfg_max_reissues),
+    .cfg_realign_limit     (cfg_realign_limit),
+    .lanes_deskewed        (lanes_deskewed),
+    .tx_running            (tx_running),
+    .lane_in_reset         (lane_in_reset),
+    .draining              (draining),
+    .link_hold             (link_hold),
+    .crc_error_event       (crc_error_event),
+    .corrected_event       (corrected_event),
+    .uncorrectable_event   (uncorrectable_event),
+    .stale_event           (stale_event),
+    .timeout_event         (timeout_event),
+    .failed_event          (failed_event),
+    .lane_clk              (lane_clock),
+    .lane_rst_n            (lane_rst_n),
+    .lane_locked           (lane_locked),
+    .lane_lock_lost_toggle (lane_lock_lost_toggle),
+    .lane_control          (lane_control)
+  );
+
 endmodule

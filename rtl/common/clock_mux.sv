@@ -1,0 +1,11 @@
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  // no glitch protection, because test_mode is static within a mode
+  assign clk_out = test_mode ? clk_scan : clk_func;
+
+endmodule
