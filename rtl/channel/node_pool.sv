@@ -24,14 +24,22 @@ module node_pool (
   logic refill;
 
   // lowest free node
+  // The prefix OR is built in log2(NODES) steps, so the pick is a tree and not a chain.
+  logic [NODES-1:0] free_below;
+
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    refill_node = '0;
-    for (int i = 0; i < NODES; i++) begin
-      refill_select[i] = free_map[i] & ~seen;
-      seen = seen | free_map[i];
-      refill_node = refill_node | ({NODE_BITS{refill_select[i]}} & NODE_BITS'(i));
+    free_below = free_map;
+    for (int step = 1; step < NODES; step = step * 2)
+      free_below = free_below | (free_below << step);
+    refill_select = free_map & ~(free_below << 1);
+  end
+
+  always_comb begin
+    for (int b = 0; b < NODE_BITS; b++) begin
+      refill_node[b] = 1'b0;
+      for (int i = 0; i < NODES; i++)
+        if (i[b])
+          refill_node[b] = refill_node[b] | refill_select[i];
     end
   end
 

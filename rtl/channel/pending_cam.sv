@@ -70,10 +70,10 @@ module pending_cam #(
 
   function automatic logic [PENDING_ENTRIES-1:0] lowest_one(input logic [PENDING_ENTRIES-1:0] bits);
     logic [PENDING_ENTRIES-1:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < PENDING_ENTRIES; i++)
-      below[i] = below[i-1] | bits[i-1];
-    return bits & ~below;
+    below = bits;
+    for (int step = 1; step < PENDING_ENTRIES; step = step * 2)
+      below = below | (below << step);
+    return bits & ~(below << 1);
   endfunction
 
   function automatic logic [ENTRY_BITS-1:0] encode(input logic [PENDING_ENTRIES-1:0] onehot);
