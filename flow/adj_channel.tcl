@@ -1,0 +1,65 @@
+# outline from the synthesized area, every flop counted as its scan twin
+set cell_area 17320.0
+set utilization 0.68
+set aspect 1.0
+set core_margin 1.08
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# pins by edge, west to east or south to north, in data-flow order, a pitch of tracks apart;
+# the chain ends sit south, where the top's own scan ports stand right below them
+set pin_pitch {top 5 bottom 5}
+set pin_edges {
+  top {
+    cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_done cfg_rdata*
+    free_valid free_node* free_place
+    join_hit join_valid join_node* join_first* join_length* join_next* join_next_valid
+    core_clk core_rst_n
+    req_valid req_key* req_slot* req_ready
+    fill_valid fill_failed fill_first* fill_length* fill_head* fill_head_valid fill_data*
+    scan_clk scan_en test_mode
+  }
+  bottom {
+    scan_in* scan_out*
+    rx_clk0 rx_rst_n0 rx_data0*
+    rx_clk1 rx_rst_n1 rx_data1*
+    rx_clk2 rx_rst_n2 rx_data2*
+    rx_clk3 rx_rst_n3 rx_data3*
+    tx_clk tx_rst_n tx_data0* tx_data1* tx_data2* tx_data3*
+  }
+}
+
+# power grid, ending in M6 straps that are the supply pins
+set grid_pin_layer M6
+set grid_straps {
+  M5 0.12 5.4 0.3
+  M6 0.288 5.4 0.513
+}
+
+# scan chains by functional clock
+set clock_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}
+set scan_chains {
+  core_clk {0 1 2 3 4 5 6 7 8 9 10}
+  rx_clk0 11
+  rx_clk1 12
+  rx_clk2 13
+  rx_clk3 14
+  tx_clk 15
+}
+set scan_exclude {*u_sync_* *u_rst_sync_*}
+set max_chain_length 2000
+
+# placement
+set place_density 0.75
+
+# units whose own worst path the timing report shows
+set timing_focus {
+  "pending-fetch CAM" u_pending_cam.*
+}
+set utilization_bounds {0.60 0.80}
+set macro_halo 2.0
+set grid_cut_pitch {}

@@ -1,0 +1,71 @@
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# outlines and partition places step by a multiple of the site and of the M5 pitch,
+# so that the pins of a placed partition stay on the tracks of the level above
+set column_grid 0.432
+
+# threshold flavours and their cell name suffixes
+set vt_suffix {RVT R LVT L SLVT SL}
+set vt_list {RVT LVT SLVT}
+
+proc cell_lefs {} {
+  global lef_dir vt_list vt_suffix
+  set files {}
+  foreach vt $vt_list {
+    lappend files $lef_dir/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
+  }
+  return $files
+}
+
+proc corner_libs {corner} {
+  global lib_dir vt_list
+  set files {}
+  foreach vt $vt_list {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# sram macros of the top
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram_256x64}
+
+proc macro_lefs {} {
+  global lef_dir macro_masters
+  set files {}
+  foreach master $macro_masters {
+    lappend files $lef_dir/$master.lef
+  }
+  return $files
+}
+
+# the macros have typical views only
+proc macro_libs {} {
+  global lib_dir macro_masters
+  set files {}
+  foreach master $macro_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+
+# small cells crowd the pins, and these have no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set rc_script $platform_dir/setRC.tcl

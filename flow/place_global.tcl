@@ -1,0 +1,9 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_checkpoint 4_scan_swap.odb
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+save_checkpoint 5_global.odb
