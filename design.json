@@ -1,0 +1,106 @@
+{
+  "top": "rhodora_adj",
+  "files": [
+    "rtl/common/adj_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x32.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/channel/adj_channel.sv",
+    "rtl/channel/block_lock.sv",
+    "rtl/channel/channel_regs.sv",
+    "rtl/channel/crc32_parallel.sv",
+    "rtl/channel/descrambler.sv",
+    "rtl/channel/gearbox_32_to_66.sv",
+    "rtl/channel/gearbox_66_to_32.sv",
+    "rtl/channel/gray_to_binary.sv",
+    "rtl/channel/node_pool.sv",
+    "rtl/channel/pending_cam.sv",
+    "rtl/channel/regs_counter.sv",
+    "rtl/channel/regs_lane_control.sv",
+    "rtl/channel/retry_timer.sv",
+    "rtl/channel/rx_deskew.sv",
+    "rtl/channel/rx_frame.sv",
+    "rtl/channel/rx_lane.sv",
+    "rtl/channel/scrambler.sv",
+    "rtl/channel/secded_decode.sv",
+    "rtl/channel/secded_syndrome.sv",
+    "rtl/channel/tx_framer.sv",
+    "rtl/channel/tx_lane_fifo.sv",
+    "rtl/top/config_regs.sv",
+    "rtl/top/confirm_port.sv",
+    "rtl/top/lookup_ingress.sv",
+    "rtl/top/order_buffer.sv",
+    "rtl/top/result_output.sv",
+    "rtl/top/rhodora_adj.sv",
+    "rtl/top/slot_finder.sv",
+    "rtl/top/staging_ctrl.sv",
+    "rtl/top/waiter_walk.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "ch0_rx_clk0", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch0_rx_clk1", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch0_rx_clk2", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch0_rx_clk3", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch0_tx_clk", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch1_rx_clk0", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch1_rx_clk1", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch1_rx_clk2", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch1_rx_clk3", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch1_tx_clk", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch2_rx_clk0", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch2_rx_clk1", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch2_rx_clk2", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch2_rx_clk3", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch2_tx_clk", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch3_rx_clk0", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch3_rx_clk1", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch3_rx_clk2", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch3_rx_clk3", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "ch3_tx_clk", "period_ns": 1.1375, "target_ns": 1.1375},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ch0_rx_rst_n0", "active": "low", "sync": false},
+    {"port": "ch0_rx_rst_n1", "active": "low", "sync": false},
+    {"port": "ch0_rx_rst_n2", "active": "low", "sync": false},
+    {"port": "ch0_rx_rst_n3", "active": "low", "sync": false},
+    {"port": "ch0_tx_rst_n", "active": "low", "sync": false},
+    {"port": "ch1_rx_rst_n0", "active": "low", "sync": false},
+    {"port": "ch1_rx_rst_n1", "active": "low", "sync": false},
+    {"port": "ch1_rx_rst_n2", "active": "low", "sync": false},
+    {"port": "ch1_rx_rst_n3", "active": "low", "sync": false},
+    {"port": "ch1_tx_rst_n", "active": "low", "sync": false},
+    {"port": "ch2_rx_rst_n0", "active": "low", "sync": false},
+    {"port": "ch2_rx_rst_n1", "active": "low", "sync": false},
+    {"port": "ch2_rx_rst_n2", "active": "low", "sync": false},
+    {"port": "ch2_rx_rst_n3", "active": "low", "sync": false},
+    {"port": "ch2_tx_rst_n", "active": "low", "sync": false},
+    {"port": "ch3_rx_rst_n0", "active": "low", "sync": false},
+    {"port": "ch3_rx_rst_n1", "active": "low", "sync": false},
+    {"port": "ch3_rx_rst_n2", "active": "low", "sync": false},
+    {"port": "ch3_rx_rst_n3", "active": "low", "sync": false},
+    {"port": "ch3_tx_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rhodora_adj_tb",
+    "files": ["tb/rhodora_adj_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["adj_channel", "fakeram_256x128", "fakeram7_256x32", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rhodora_adj.tcl", "sdc": ["constraints/rhodora_adj_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

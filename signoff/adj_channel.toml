@@ -1,0 +1,91 @@
+include = "signoff/adj_channel.limits.toml"
+design = "designs/adj_channel.json"
+
+[files]
+synth = "build/adj_channel/1_synth.v"
+def = "build/adj_channel/final.def"
+gds = "build/adj_channel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/adj_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adj_channel_shift.sdc"]
+
+# the top's memories, simulated when the top's bench runs this partition in place
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Port budgets of the partition. The core-side ports face the top across a registered boundary, and
+# 60% of the core cycle is outside the partition, as the functional SDC derives.
+[[timing.port]]
+name = ["req_*", "join_*", "fill_*", "free_*", "cfg_*"]
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "rx_data*", "tx_data*", "req_*", "join_*", "fill_*", "free_*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# every other port, in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_rx_lane.write_gray", "u_rx_deskew.read_gray", "g_tx_lane*.u_tx_lane_fifo.write_gray_q", "g_tx_lane*.u_tx_lane_fifo.read_gray_q"]
+reason = "Gray pointers of the elastic buffers and transmit FIFOs, of which one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_rx_lane.u_block_lock.locked", "g_lane*.u_rx_lane.u_block_lock.lock_lost_toggle"]
+reason = "lane lock state and the lock-lost toggle, single bits that the core only counts and reports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_channel_regs.g_lane*.u_lane_control.request_q", "u_channel_regs.g_lane*.u_lane_control.acknowledge_q"]
+reason = "request and acknowledge toggles of the lane register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane*.u_rx_lane.buffer_words", "g_tx_lane*.u_tx_lane_fifo.storage_q"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_channel_regs.g_lane*.u_lane_control.held_write_q", "u_channel_regs.g_lane*.u_lane_control.held_data_q", "u_channel_regs.g_lane*.u_lane_control.lane_control"]
+reason = "lane register data, held still from the request toggle until the acknowledge returns"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement, and the RTL ties scan_out low"
