@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Timing is at SS (0.63 V,
+100 C) with 5% on-chip variation and the constraints' uncertainty. Before the
+clock tree, clocks are ideal and wires are estimated from placement, so the
+figures are estimates. Figures at the top rest on the partition's placed SS
+timing view and on the typical-only SRAM views (derated by 10%). Hold,
+overflow and DRC come with the clock tree and routing and are not measured
+yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Core WNS (ps)
+     - Core TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - R1
+     - dcb25f6
+     - adj_channel
+     - synthesis
+     - -1738
+     - -4,201,757
+     - not run
+     - not run
+     - not run
+     - 97,094
+     - 15,221 um2 (cells)
+   * - R2
+     - b728b2b
+     - adj_channel
+     - synthesis
+     - -476
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 97,933
+     - 15,427 um2 (cells)
+   * - R3
+     - b0e107e
+     - adj_channel
+     - detailed placement
+     - -12.9
+     - -18.8
+     - not run
+     - not run
+     - not run
+     - 97,933 at synthesis
+     - 162.0 x 162.0 um, 70.2% placed
+   * - R3
+     - b0e107e
+     - rhodora_adj
+     - detailed placement
+     - -126.7
+     - -13,877
+     - not run
+     - not run
+     - not run
+     - 73,710 at synthesis
+     - 694.7 x 317.0 um, 63.2% placed
+
+Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
+fan-out wire loads, before any buffering, so unbuffered high-fanout nets read
+far worse there than after placement.
