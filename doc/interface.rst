@@ -169,9 +169,9 @@ is sent to channel ``C`` given by the hash below. A configuration word
 
 ``lookup_ready`` is a registered output. A word can wait inside the block for any
 of these, with later words held behind it: the window holds 1,024 words; the
-key's channel has no staging credit or does not accept keys (drain, link hold,
-no free CAM entry, no queue place, no waiter node); an earlier configuration
-access has not completed.
+key's channel has no staging credit or does not accept keys (drain, no free
+CAM entry, no queue place, no waiter node); an earlier configuration access
+has not completed. A link hold does not stop keys, only issues.
 
 Channel hash
 ~~~~~~~~~~~~
@@ -222,9 +222,11 @@ Register map
 ------------
 
 Addresses are 16-bit word addresses. Address bit 10 selects a channel, and bits
-9 and 8 then give the channel number. A read of an unused address returns 0, and
+9 and 8 then give the channel number. Bits 15 to 11 are 0 in every used
+address. A read of an unused address returns 0, and
 a write to it is ignored. Counters are 32 bits wide, saturate, and are cleared by
-a write of any value.
+a write of any value. An event in the cycle of the clearing write is not
+counted.
 
 Top registers (bit 10 = 0):
 
@@ -276,8 +278,9 @@ Channel registers (address ``0x400 + 0x100 * C + offset``):
      - ``TIMEOUT``
      - RW
      - 1024
-     - cycles from an issue to its reissue when no response has arrived
-       (bits 15 to 0, at least 64)
+     - cycles from an entry's allocation or latest issue to its reissue
+       when no response has arrived (bits 15 to 0, at least 64; smaller
+       values are not supported)
    * - 0x01
      - ``MAX_REISSUES``
      - RW
@@ -305,12 +308,13 @@ Channel registers (address ``0x400 + 0x100 * C + offset``):
      - ``CRC_ERRORS``
      - counter
      - 0
-     - frames dropped for CRC or header
+     - frames dropped for CRC or header (frames dropped while draining
+       are not counted)
    * - 0x06
      - ``CORRECTED``
      - counter
      - 0
-     - words with one bit corrected
+     - words with one bit corrected, check bits included
    * - 0x07
      - ``UNCORRECTABLE``
      - counter
@@ -359,9 +363,11 @@ Link formats
 Each lane carries 66-bit blocks over the PHY's 32-bit words, bit 0 of a word
 first. A block is two sync bits followed by a 64-bit payload, payload bit 0
 first. The sync bits are 0 then 1 for a data block and 1 then 0 for a control
-block. Block lock is reached after 64 consecutive blocks with valid sync bits,
-and lost after 16 invalid sync bits within 64 blocks, at which point the lane
-slips one bit and starts again.
+block. Block lock is reached after 64 consecutive blocks with valid sync bits.
+While the lane hunts, every invalid sync header slips the block boundary by one
+bit. A locked lane counts invalid sync headers in fixed windows of 64 blocks
+and loses lock at 16 in one window. A block with invalid sync bits seen while
+locked is kept as a data block, so the frame grid does not move.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +400,9 @@ advance it, and they are recognised by their raw payload. A control block whose
 descrambled payload is not an idle is treated as an idle and counted as nothing.
 
 Every lane sends an alignment marker in the same block time once every 4,096
-block times. Skip blocks are sent only directly after a marker, on any lane, in
+block times. The transmitter sends a marker as the first block time after a
+core or transmit reset, and unscrambled idle blocks before it. It sends no skip
+blocks. Skip blocks are sent only directly after a marker, on any lane, in
 any number. The receiving lane deletes them. The lanes form one stream of
 64-bit words: in each block time, lane 0 carries the first word and lane 3 the
 last. Idle words are dropped from the stream. A request or frame never spans a
@@ -468,9 +476,8 @@ Outcomes where requests meet
    * - a decision meets the fill of its packet's fetch
      - the order is free. The packet retires once it has both
    * - a decision before the lookup transfer of its packet
-     - not allowed. If sent, the sequence number is outside the window or
-       belongs to an older packet still in the window, and the word is
-       counted as a protocol error only when outside the window
+     - not allowed. If sent, its sequence number is outside the window,
+       and the word is counted as a protocol error and ignored
    * - a fill meets a key lookup on the same entry
      - as the second row
    * - a join and a fill of one channel in the same cycle
@@ -579,7 +586,7 @@ Channel partition ports
    * - ``fill_first``, ``fill_length``
      - out
      - 10, 10
-     - the open run
+     - the open run: first slot, and packets minus one
    * - ``fill_head``, ``fill_head_valid``
      - out
      - 8, 1

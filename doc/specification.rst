@@ -109,8 +109,9 @@ A response whose tag differs from the live entry's latest issue is dropped and
 counted in ``STALE_RESPONSES``. Because the generation advances at every
 issue and survives the entry's release, a late response to an earlier fetch
 never matches a later fetch that uses the same entry, until the same entry
-has been issued 512 more times. At the shortest hold time of an entry (the
-180 ns round trip), that takes 92 us, far beyond any response in flight.
+has been issued 512 more times. With ``TIMEOUT`` at its smallest supported
+value of 64 cycles, that takes at least 23 us, and at the default of 1,024
+cycles 370 us, far beyond any response in flight.
 
 Clocks, modes and resets
 ------------------------
