@@ -43,6 +43,7 @@ module config_regs (
     TOP,
     CHANNEL,
     ENTRY,
+    MARK,
     SETTLE
   } state_t;
 
@@ -101,11 +102,14 @@ module config_regs (
         end
         ENTRY: begin
           if (entry_grant) begin
-            state <= SETTLE;
+            state <= MARK;
           end
         end
-        // The order buffer marks the slot one cycle after the grant, and the
+        // The order buffer marks the slot two cycles after the grant, and the
         // slot stays visible here until then.
+        MARK: begin
+          state <= SETTLE;
+        end
         SETTLE: begin
           state <= IDLE;
         end

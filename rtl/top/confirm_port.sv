@@ -11,13 +11,13 @@ module confirm_port (
   input  logic [adj_pkg::SEQ_BITS-1:0] scan_seq,
   input  logic [adj_pkg::SEQ_BITS-1:0] tail_seq,
 
-  // decided flag of the slot under check
-  output logic [adj_pkg::SLOT_BITS-1:0] check_slot,
-  input  logic check_decided,
+  // decided flag of the slot under check, by one-hot offset for every group
+  output logic [(1 << (adj_pkg::SLOT_BITS / 2))-1:0] check_offset,
+  input  logic [(1 << (adj_pkg::SLOT_BITS - adj_pkg::SLOT_BITS / 2))-1:0] check_decided,
 
   // configuration words whose entry is not yet written
-  input  logic [3:0] cfg_held_valid,
-  input  logic [3:0][adj_pkg::SLOT_BITS-1:0] cfg_held_slot,
+  input  logic [2:0] cfg_held_valid,
+  input  logic [2:0][adj_pkg::SLOT_BITS-1:0] cfg_held_slot,
 
   // decision to the order buffer
   output logic decide_valid,
@@ -29,20 +29,31 @@ module confirm_port (
 
   localparam int SLOT_BITS = adj_pkg::SLOT_BITS;
   localparam int SEQ_BITS = adj_pkg::SEQ_BITS;
+  localparam int OFFSET_BITS = SLOT_BITS / 2;
+  localparam int GROUP_SLOTS = 1 << OFFSET_BITS;
+  localparam int GROUPS = 1 << (SLOT_BITS - OFFSET_BITS);
 
   logic valid_q;
   logic [47:0] data_q;
+  logic [GROUPS-1:0] check_group;
 
   logic [SEQ_BITS-1:0] seq;
-  logic [SEQ_BITS-1:0] offset;
-  logic [SEQ_BITS-1:0] count;
   logic reserved_set;
-  logic in_window;
-  logic already_decided;
+  logic decided_in_flight;
   logic is_cfg;
+
+  logic judged_valid;
+  logic judged_bad;
+  logic [GROUPS-1:0] judged_groups;
+  logic [GROUPS-1:0] judged_group;
+  logic judged_in_flight;
+  logic [SEQ_BITS-1:0] judged_offset;
+  logic [SEQ_BITS-1:0] judged_count;
+  logic [SLOT_BITS-1:0] judged_slot;
+  logic judged_confirm;
   logic accept;
 
-  // input register
+  // input register, with the slot decoded for the flag lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
@@ -54,31 +65,52 @@ module confirm_port (
   always_ff @(posedge clk) begin
     if (confirm_valid) begin
       data_q <= confirm_data;
+      check_group <= GROUPS'(1) << confirm_data[SLOT_BITS-1:OFFSET_BITS];
+      check_offset <= GROUP_SLOTS'(1) << confirm_data[OFFSET_BITS-1:0];
     end
   end
 
   // checks
   assign seq = data_q[SEQ_BITS-1:0];
   assign reserved_set = |data_q[47:17];
-  assign offset = seq - scan_seq;
-  assign count = tail_seq - scan_seq;
-  assign in_window = offset < count;
-  assign check_slot = seq[SLOT_BITS-1:0];
 
   // A decision reaches the flags one cycle after it leaves here, so the one
   // in flight is compared directly.
-  assign already_decided = check_decided | (decide_valid & (decide_slot == seq[SLOT_BITS-1:0]));
+  assign decided_in_flight = decide_valid & (decide_slot == seq[SLOT_BITS-1:0]);
 
   always_comb begin
     is_cfg = 1'b0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 3; index++) begin
       if (cfg_held_valid[index] & (cfg_held_slot[index] == seq[SLOT_BITS-1:0])) begin
         is_cfg = 1'b1;
       end
     end
   end
 
-  assign accept = valid_q & !reserved_set & in_window & !already_decided & !is_cfg;
+  // The checks are judged a cycle later. A decision taken in between may be
+  // for the same slot, so it is compared once more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      judged_valid <= 1'b0;
+    end else begin
+      judged_valid <= valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    judged_bad <= reserved_set | is_cfg;
+    judged_groups <= check_decided;
+    judged_group <= check_group;
+    judged_in_flight <= decided_in_flight;
+    judged_offset <= seq - scan_seq;
+    judged_count <= tail_seq - scan_seq;
+    judged_slot <= seq[SLOT_BITS-1:0];
+    judged_confirm <= data_q[16];
+  end
+
+  assign accept = judged_valid & !judged_bad & (judged_offset < judged_count)
+                & !(|(judged_groups & judged_group)) & !judged_in_flight
+                & !(decide_valid & (decide_slot == judged_slot));
 
   // decision out
   always_ff @(posedge clk) begin
@@ -87,14 +119,14 @@ module confirm_port (
       protocol_error <= 1'b0;
     end else begin
       decide_valid <= accept;
-      protocol_error <= valid_q & !accept;
+      protocol_error <= judged_valid & !accept;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      decide_slot <= seq[SLOT_BITS-1:0];
-      decide_confirm <= data_q[16];
+      decide_slot <= judged_slot;
+      decide_confirm <= judged_confirm;
     end
   end
 

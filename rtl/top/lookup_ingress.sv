@@ -15,10 +15,10 @@ module lookup_ingress (
   // channel hash
   input  logic [31:0] hash_seed,
 
-  // keys to the channels
+  // keys to the channels, each in a register of its own beside the partition
   output logic [3:0] req_valid,
-  output logic [adj_pkg::KEY_BITS-1:0] req_key,
-  output logic [adj_pkg::SLOT_BITS-1:0] req_slot,
+  output logic [3:0][adj_pkg::KEY_BITS-1:0] req_key,
+  output logic [3:0][adj_pkg::SLOT_BITS-1:0] req_slot,
   input  logic [3:0] req_ready,
 
   // staging credits
@@ -34,44 +34,42 @@ module lookup_ingress (
   input  logic cfg_word_ready,
 
   // configuration words still held here
-  output logic [2:0] cfg_held_valid,
-  output logic [2:0][adj_pkg::SLOT_BITS-1:0] cfg_held_slot
+  output logic [1:0] cfg_held_valid,
+  output logic [1:0][adj_pkg::SLOT_BITS-1:0] cfg_held_slot
 );
 
   localparam int SLOT_BITS = adj_pkg::SLOT_BITS;
   localparam int SEQ_BITS = adj_pkg::SEQ_BITS;
+  localparam int SLOT_COUNT = 1 << SLOT_BITS;
   localparam int CREDIT_BITS = adj_pkg::STAGING_BITS + 1;
   localparam logic [CREDIT_BITS-1:0] CREDITS = CREDIT_BITS'(adj_pkg::STAGING_SLOTS);
+
+  // channel hash masks
+  localparam logic [31:0] EVEN_BITS = 32'h5555_5555;
+  localparam logic [31:0] ODD_BITS = 32'hAAAA_AAAA;
 
   logic ready_q;
   logic transfer;
 
-  logic a_valid;
-  logic a_cfg;
-  logic [63:0] a_data;
-  logic [SLOT_BITS-1:0] a_slot;
-  logic a_free;
-  logic a_take;
+  logic [1:0] word_valid;
+  logic [1:0] word_cfg;
+  logic [1:0][63:0] word_data;
+  logic [1:0][SLOT_BITS-1:0] word_slot;
+  logic write_place;
+  logic read_place;
+  logic full_next;
 
-  logic b_valid;
-  logic b_cfg;
-  logic [63:0] b_data;
-  logic [SLOT_BITS-1:0] b_slot;
-  logic b_valid_next;
-
-  logic h_valid;
-  logic h_cfg;
-  logic [63:0] h_data;
-  logic [SLOT_BITS-1:0] h_slot;
-  logic [1:0] h_channel;
-  logic h_leave;
-  logic h_free;
+  logic head_valid;
+  logic head_cfg;
+  logic [63:0] head_data;
+  logic [SLOT_BITS-1:0] head_slot;
+  logic [31:0] head_folded;
+  logic [1:0] seed_parity;
+  logic [1:0] head_channel;
+  logic head_leave;
   logic key_leave;
   logic cfg_leave;
   logic seed_settled;
-
-  logic [31:0] hash_word;
-  logic [1:0] a_channel;
 
   logic r_accept;
   logic r_free;
@@ -80,6 +78,8 @@ module lookup_ingress (
   logic started;
 
   logic [SEQ_BITS-1:0] in_flight;
+  logic transfer_q;
+  logic [2:0] below_full;
   logic room_now;
   logic room_after;
 
@@ -98,38 +98,38 @@ module lookup_ingress (
     end
   end
 
-  // skid buffer
-  assign a_free = !a_valid | a_take;
-  assign b_valid_next = !a_free & (b_valid | transfer);
+  // two places by pointers, so that no data enable waits on req_ready
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      word_cfg[write_place] <= lookup_cfg;
+      word_data[write_place] <= lookup_data;
+      word_slot[write_place] <= tail_seq[SLOT_BITS-1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
+      word_valid <= '0;
+      write_place <= 1'b0;
+      read_place <= 1'b0;
     end else begin
-      if (a_free) begin
-        a_valid <= b_valid | transfer;
+      for (int place = 0; place < 2; place++) begin
+        if (transfer & (write_place == 1'(place))) begin
+          word_valid[place] <= 1'b1;
+        end else if (head_leave & (read_place == 1'(place))) begin
+          word_valid[place] <= 1'b0;
+        end
       end
-      b_valid <= b_valid_next;
+      if (transfer) begin
+        write_place <= !write_place;
+      end
+      if (head_leave) begin
+        read_place <= !read_place;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_free & b_valid) begin
-      a_cfg <= b_cfg;
-      a_data <= b_data;
-      a_slot <= b_slot;
-    end else if (a_free & transfer) begin
-      a_cfg <= lookup_cfg;
-      a_data <= lookup_data;
-      a_slot <= tail_seq[SLOT_BITS-1:0];
-    end
-    if (!a_free & transfer) begin
-      b_cfg <= lookup_cfg;
-      b_data <= lookup_data;
-      b_slot <= tail_seq[SLOT_BITS-1:0];
-    end
-  end
+  assign full_next = !head_leave & ((&word_valid) | ((|word_valid) & transfer));
 
   // start after every channel has drained
   always_ff @(posedge clk) begin
@@ -142,52 +142,54 @@ module lookup_ingress (
 
   assign started = &ready_seen;
 
-  // window of 1,024 words
+  // The window is judged from the counts of the cycle before. Words retired
+  // meanwhile are not counted, which can only hold a word back a cycle.
   assign in_flight = tail_seq - head_seq;
-  assign room_now = in_flight[SEQ_BITS-1:SLOT_BITS] == '0;
-  assign room_after = room_now & (in_flight[SLOT_BITS-1:0] != '1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_q <= 1'b0;
+      below_full <= '0;
+    end else begin
+      transfer_q <= transfer;
+      below_full[0] <= in_flight < SEQ_BITS'(SLOT_COUNT);
+      below_full[1] <= in_flight < SEQ_BITS'(SLOT_COUNT - 1);
+      below_full[2] <= in_flight < SEQ_BITS'(SLOT_COUNT - 2);
+    end
+  end
+
+  assign room_now = transfer_q ? below_full[1] : below_full[0];
+  assign room_after = transfer_q ? below_full[2] : below_full[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= started & !b_valid_next & (transfer ? room_after : room_now);
+      ready_q <= started & !full_next & (transfer ? room_after : room_now);
     end
   end
 
-  // channel hash
-  assign hash_word = a_data[63:32] ^ a_data[31:0] ^ hash_seed;
-  assign a_channel[0] = ^(hash_word & 32'h5555_5555);
-  assign a_channel[1] = ^(hash_word & 32'hAAAA_AAAA);
+  // The hash is linear, so the seed's share is registered. A new HASH_SEED is
+  // written two cycles before its access ends, and keys wait for that end.
+  always_ff @(posedge clk) begin
+    seed_parity <= {^(hash_seed & ODD_BITS), ^(hash_seed & EVEN_BITS)};
+  end
 
-  // hash stage
-  assign key_leave = h_valid & !h_cfg & r_free & credit_ok[h_channel];
-  assign cfg_word_valid = h_valid & h_cfg & r_free;
-  assign cfg_leave = cfg_word_valid & cfg_word_ready;
-  assign h_leave = key_leave | cfg_leave;
-  assign h_free = !h_valid | h_leave;
+  // head word
+  assign head_valid = word_valid[read_place];
+  assign head_cfg = word_cfg[read_place];
+  assign head_data = word_data[read_place];
+  assign head_slot = word_slot[read_place];
+  assign head_folded = head_data[63:32] ^ head_data[31:0];
+  assign head_channel = {^(head_folded & ODD_BITS), ^(head_folded & EVEN_BITS)} ^ seed_parity;
 
   // A key behind a configuration word waits until that access has ended, so
   // that a new HASH_SEED applies to it.
-  assign seed_settled = !(h_valid & h_cfg) & cfg_word_ready;
-  assign a_take = a_valid & h_free & (a_cfg | seed_settled);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      h_valid <= 1'b0;
-    end else if (h_free) begin
-      h_valid <= a_take;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (a_take) begin
-      h_cfg <= a_cfg;
-      h_data <= a_data;
-      h_slot <= a_slot;
-      h_channel <= a_channel;
-    end
-  end
+  assign seed_settled = cfg_word_ready;
+  assign key_leave = head_valid & !head_cfg & seed_settled & r_free & credit_ok[head_channel];
+  assign cfg_word_valid = head_valid & head_cfg & r_free;
+  assign cfg_leave = cfg_word_valid & cfg_word_ready;
+  assign head_leave = key_leave | cfg_leave;
 
   // request to the channel
   assign r_accept = |(req_valid & req_ready);
@@ -197,17 +199,24 @@ module lookup_ingress (
     if (!rst_n) begin
       req_valid <= '0;
     end else if (key_leave) begin
-      req_valid <= 4'b0001 << h_channel;
+      req_valid <= 4'b0001 << head_channel;
     end else if (r_accept) begin
       req_valid <= '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (key_leave) begin
-      req_key <= h_data;
-      req_slot <= h_slot;
+  // A key register loads whenever its channel holds no key still offered, so
+  // its enable needs only that channel's req_ready.
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_request
+    always_ff @(posedge clk) begin
+      if ((head_channel == 2'(channel)) & (!req_valid[channel] | req_ready[channel])) begin
+        req_key[channel] <= head_data;
+        req_slot[channel] <= head_slot;
+      end
     end
+
+    key_held: assert property (@(posedge clk) disable iff (!rst_n)
+      req_valid[channel] & !req_ready[channel] |=> $stable(req_key[channel]) & $stable(req_slot[channel]));
   end
 
   // staging credits
@@ -217,7 +226,7 @@ module lookup_ingress (
 
     // A take depends on the channel's req_ready late in the cycle, so it is
     // subtracted one cycle later, and the check allows for it meanwhile.
-    assign take = key_leave & (h_channel == 2'(channel));
+    assign take = key_leave & (head_channel == 2'(channel));
     assign credit_ok[channel] = (credit[channel] > CREDIT_BITS'(1))
                               | ((credit[channel] == CREDIT_BITS'(1)) & !take_q);
 
@@ -237,19 +246,19 @@ module lookup_ingress (
   end
 
   // configuration word
-  assign cfg_word_write = h_data[63];
-  assign cfg_word_addr = h_data[47:32];
-  assign cfg_word_data = h_data[31:0];
-  assign cfg_word_slot = h_slot;
+  assign cfg_word_write = head_data[63];
+  assign cfg_word_addr = head_data[47:32];
+  assign cfg_word_data = head_data[31:0];
+  assign cfg_word_slot = head_slot;
 
-  assign cfg_held_valid[0] = a_valid & a_cfg;
-  assign cfg_held_slot[0] = a_slot;
-  assign cfg_held_valid[1] = b_valid & b_cfg;
-  assign cfg_held_slot[1] = b_slot;
-  assign cfg_held_valid[2] = h_valid & h_cfg;
-  assign cfg_held_slot[2] = h_slot;
+  for (genvar place = 0; place < 2; place++) begin : gen_held
+    assign cfg_held_valid[place] = word_valid[place] & word_cfg[place];
+    assign cfg_held_slot[place] = word_slot[place];
+  end
 
   window_not_exceeded: assert property (@(posedge clk) disable iff (!rst_n)
     in_flight <= SEQ_BITS'(1 << SLOT_BITS));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    transfer |-> !(&word_valid));
 
 endmodule

@@ -3,10 +3,12 @@ module result_output (
   input  logic rst_n,
   input  logic scan_en,
 
-  // flags at the scan point
+  // scan point, and the flags of the slot looked up, by one-hot offset for
+  // every group
   output logic [adj_pkg::SEQ_BITS-1:0] scan_seq,
-  input  logic scan_ready,
-  input  logic scan_confirmed,
+  output logic [(1 << (adj_pkg::SLOT_BITS / 2))-1:0] scan_offset,
+  input  logic [(1 << (adj_pkg::SLOT_BITS - adj_pkg::SLOT_BITS / 2))-1:0] scan_ready,
+  input  logic [(1 << (adj_pkg::SLOT_BITS - adj_pkg::SLOT_BITS / 2))-1:0] scan_confirmed,
 
   // entry reads
   output logic read_valid,
@@ -21,16 +23,15 @@ module result_output (
   input  logic read_entry_failed,
   input  logic [31:0] read_entry_data,
 
-  // staging reads
+  // staging reads, and the word of each channel's last read
   output logic [3:0] staging_read_valid,
   output logic [adj_pkg::STAGING_BITS-1:0] staging_read_slot,
-  input  logic [3:0] staging_read_grant,
-  input  logic [7:0][adj_pkg::WORD_BITS-1:0] staging_rdata,
+  input  logic [3:0][1:0] staging_read_blocked,
+  input  logic [3:0][adj_pkg::WORD_BITS-1:0] staging_word,
 
   // staging frees by the last reader
   output logic [3:0] staging_free_valid,
   output logic [adj_pkg::STAGING_BITS-1:0] staging_free_slot,
-  input  logic [3:0] staging_free_ready,
 
   // retirement
   output logic [adj_pkg::SEQ_BITS-1:0] head_seq,
@@ -47,15 +48,18 @@ module result_output (
   localparam int SLOT_BITS = adj_pkg::SLOT_BITS;
   localparam int STAGING_BITS = adj_pkg::STAGING_BITS;
   localparam int WORD_BITS = adj_pkg::WORD_BITS;
+  localparam int OFFSET_BITS = SLOT_BITS / 2;
+  localparam int GROUP_SLOTS = 1 << OFFSET_BITS;
+  localparam int GROUPS = 1 << (SLOT_BITS - OFFSET_BITS);
 
-  // Six tokens cover the five cycles from the scan to the head register, with
+  // Seven tokens cover the six cycles from an issue to the head register, with
   // one to spare.
-  localparam int TOKEN_DEPTH = 6;
+  localparam int TOKEN_DEPTH = 7;
   localparam int TOKEN_BITS = 1 + 1 + 1 + 2 + STAGING_BITS + 3 + 32;
 
-  // The output holds five results: the four-cycle loop from a staging read to
-  // a transfer, and one to cover a staging read that loses its bank to a fill.
-  localparam int OUT_DEPTH = 4;
+  // The output holds six results: the five cycles that a result counts
+  // against the space from its pop to its transfer, and one to spare.
+  localparam int OUT_DEPTH = 5;
   localparam int OUT_SPACE = OUT_DEPTH + 1;
 
   // The ring holds the results not yet retired, at most the output space and
@@ -64,11 +68,18 @@ module result_output (
   localparam int TRAIL_BITS = SLOT_BITS + 1;
 
   // scan
+  logic [GROUPS-1:0] scan_group;
+  logic looked;
+  logic [SLOT_BITS-1:0] look_slot;
+  logic [GROUPS-1:0] looked_group;
+  logic [GROUPS-1:0] looked_ready;
+  logic [GROUPS-1:0] looked_confirmed;
   logic issue;
   logic [2:0] token_count;
   logic read_confirmed;
   logic confirmed_d1;
   logic confirmed_d2;
+  logic confirmed_d3;
 
   // token queue and its head register
   logic [TOKEN_BITS-1:0] token_store [TOKEN_DEPTH];
@@ -95,9 +106,12 @@ module result_output (
   logic reuse;
   logic reads;
   logic room;
+  logic granted;
   logic go;
   logic pop;
   logic [SEQ_BITS-1:0] pop_seq;
+  logic [SEQ_BITS/4-1:0] pop_nibble_full;
+  logic [SEQ_BITS-1:0] pop_seq_next;
 
   logic cache_valid;
   logic cache_match;
@@ -107,31 +121,40 @@ module result_output (
   // staging read and data stages
   logic r4_valid;
   logic r4_cfg;
-  logic r4_read;
-  logic [2:0] r4_bank;
+  logic [1:0] r4_channel;
   logic [SEQ_BITS-1:0] r4_seq;
   logic [31:0] r4_data;
   logic r5_valid;
   logic r5_cfg;
+  logic [1:0] r5_channel;
   logic [SEQ_BITS-1:0] r5_seq;
   logic [31:0] r5_data;
+  logic r6_valid;
+  logic r6_cfg;
+  logic [1:0] r6_channel;
+  logic [SEQ_BITS-1:0] r6_seq;
+  logic [31:0] r6_data;
   logic [WORD_BITS-1:0] staging_q;
-  logic [WORD_BITS-1:0] r5_word;
+  logic r7_valid;
+  logic r7_cfg;
+  logic [SEQ_BITS-1:0] r7_seq;
+  logic [31:0] r7_data;
+  logic [WORD_BITS-1:0] r7_word;
 
   // output queue
   logic [WORD_BITS-1:0] out_data [OUT_DEPTH];
   logic [SEQ_BITS-1:0] out_seq [OUT_DEPTH];
-  logic [1:0] out_write;
-  logic [1:0] out_read;
-  logic [2:0] out_count;
+  logic [2:0] out_write;
+  logic [2:0] out_read;
+  logic [OUT_DEPTH-1:0] out_fill;
   logic [2:0] space_used;
   logic out_empty;
   logic o_free;
   logic o_load;
   logic o_clk;
   logic transfer;
-  logic [2:0] out_count_held;
-  logic [2:0] out_count_moved;
+  logic out_up;
+  logic out_down;
   logic [2:0] space_kept;
   logic [2:0] space_freed;
   logic transfer_q;
@@ -143,28 +166,53 @@ module result_output (
   logic [2:0] pending;
   logic none_pending;
   logic retire_now;
-  logic [SEQ_BITS-1:0] retire_count;
+  logic [SEQ_BITS-1:0] retire_amount;
+  logic [SEQ_BITS-1:0] retired;
 
-  // scan for the next word that is decided and written
-  assign issue = scan_ready & (token_count < 3'(TOKEN_DEPTH));
+  // The flags are looked up a cycle ahead, and the next slot meanwhile. A word
+  // not ready is looked up again. Flags only rise while a word waits, so a
+  // lookup a cycle old never issues a word too early.
+  assign issue = looked & (|(looked_ready & looked_group)) & (token_count < 3'(TOKEN_DEPTH));
+  assign look_slot = scan_seq[SLOT_BITS-1:0] + SLOT_BITS'(looked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_seq <= '0;
+      scan_group <= GROUPS'(1);
+      scan_offset <= GROUP_SLOTS'(1);
+      looked <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      scan_seq <= scan_seq + SEQ_BITS'(issue);
+      if (issue) begin
+        scan_seq <= scan_seq + 1'b1;
+      end
+      if (looked & !issue) begin
+        scan_offset <= {scan_offset[0], scan_offset[GROUP_SLOTS-1:1]};
+        if (scan_offset[0]) begin
+          scan_group <= {scan_group[0], scan_group[GROUPS-1:1]};
+        end
+      end else begin
+        scan_offset <= {scan_offset[GROUP_SLOTS-2:0], scan_offset[GROUP_SLOTS-1]};
+        if (scan_offset[GROUP_SLOTS-1]) begin
+          scan_group <= {scan_group[GROUPS-2:0], scan_group[GROUPS-1]};
+        end
+      end
+      looked <= !looked | issue;
       read_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
+    looked_group <= scan_group;
+    looked_ready <= scan_ready;
+    looked_confirmed <= scan_confirmed;
     if (issue) begin
       read_slot <= scan_seq[SLOT_BITS-1:0];
-      read_confirmed <= scan_confirmed;
+      read_confirmed <= |(looked_confirmed & looked_group);
     end
     confirmed_d1 <= read_confirmed;
     confirmed_d2 <= confirmed_d1;
+    confirmed_d3 <= confirmed_d2;
   end
 
   // token queue
@@ -188,7 +236,7 @@ module result_output (
 
   always_ff @(posedge clk) begin
     if (read_entry_valid) begin
-      token_store[token_write] <= {confirmed_d2, read_entry_cfg, read_entry_cfg_read,
+      token_store[token_write] <= {confirmed_d3, read_entry_cfg, read_entry_cfg_read,
                                    read_entry_channel, read_entry_staging,
                                    read_entry_last_reader, read_entry_dropped,
                                    read_entry_failed, read_entry_data};
@@ -231,21 +279,35 @@ module result_output (
   assign reuse = cache_valid & cache_match;
   assign reads = needs_data & !reuse;
   assign room = space_used < 3'(OUT_SPACE);
+  assign granted = !staging_read_blocked[t_channel][t_staging[STAGING_BITS-1]];
 
-  assign go = head_valid & (!gives_result | room) & (!frees | staging_free_ready[t_channel]);
-  assign pop = go & (!reads | staging_read_grant[t_channel]);
+  assign go = head_valid & (!gives_result | room);
+  assign pop = go & (!reads | granted);
 
   assign staging_read_valid = (go & reads) ? (4'b0001 << t_channel) : 4'b0000;
   assign staging_read_slot = t_staging;
   assign staging_free_valid = (pop & frees) ? (4'b0001 << t_channel) : 4'b0000;
   assign staging_free_slot = t_staging;
 
+  // pop count, carry by nibble lookahead
+  always_comb begin
+    for (int nibble = 0; nibble < SEQ_BITS / 4; nibble++) begin
+      pop_nibble_full[nibble] = &pop_seq[4 * nibble +: 4];
+    end
+    for (int nibble = 0; nibble < SEQ_BITS / 4; nibble++) begin
+      pop_seq_next[4 * nibble +: 4] = pop_seq[4 * nibble +: 4]
+                                    + 4'(&(pop_nibble_full | ~((SEQ_BITS / 4)'(1 << nibble) - 1'b1)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pop_seq <= '0;
       failed_result <= 1'b0;
     end else begin
-      pop_seq <= pop_seq + SEQ_BITS'(pop);
+      if (pop) begin
+        pop_seq <= pop_seq_next;
+      end
       failed_result <= pop & !t_cfg & t_confirmed & t_failed;
     end
   end
@@ -270,46 +332,61 @@ module result_output (
     end
   end
 
-  // staging read, then data
+  // The word is caught beside the channel's macros at the end of r5 and held
+  // until that channel is read again, which also serves a word used again.
+  // It crosses the die to staging_q in r6.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r4_valid <= 1'b0;
       r5_valid <= 1'b0;
+      r6_valid <= 1'b0;
+      r7_valid <= 1'b0;
     end else begin
       r4_valid <= pop & gives_result;
       r5_valid <= r4_valid;
+      r6_valid <= r5_valid;
+      r7_valid <= r6_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop & gives_result) begin
       r4_cfg <= t_cfg;
-      r4_read <= reads;
-      r4_bank <= {t_channel, t_staging[STAGING_BITS-1]};
+      r4_channel <= t_channel;
       r4_seq <= pop_seq;
       r4_data <= t_data;
     end
     if (r4_valid) begin
       r5_cfg <= r4_cfg;
+      r5_channel <= r4_channel;
       r5_seq <= r4_seq;
       r5_data <= r4_data;
     end
-    if (r4_valid & r4_read) begin
-      staging_q <= staging_rdata[r4_bank];
+    if (r5_valid) begin
+      r6_cfg <= r5_cfg;
+      r6_channel <= r5_channel;
+      r6_seq <= r5_seq;
+      r6_data <= r5_data;
+    end
+    if (r6_valid) begin
+      r7_cfg <= r6_cfg;
+      r7_seq <= r6_seq;
+      r7_data <= r6_data;
+      staging_q <= staging_word[r6_channel];
     end
   end
 
-  assign r5_word = r5_cfg ? {{(WORD_BITS - 32){1'b0}}, r5_data} : staging_q;
+  assign r7_word = r7_cfg ? {{(WORD_BITS - 32){1'b0}}, r7_data} : staging_q;
 
   // output register and queue
   assign transfer = result_valid & result_ready;
   assign o_free = !result_valid | result_ready;
-  assign out_empty = out_count == '0;
+  assign out_empty = !out_fill[0];
 
-  // result_ready arrives late, so the counts are formed for both of its
-  // values and it only chooses.
-  assign out_count_held = out_count + 3'(r5_valid);
-  assign out_count_moved = out_empty ? out_count : out_count + 3'(r5_valid) - 1'b1;
+  // result_ready arrives late and only chooses. The queue's count is a
+  // thermometer code, so that it meets no adder.
+  assign out_up = !o_free & r7_valid;
+  assign out_down = o_free & !out_empty & !r7_valid;
   assign space_kept = space_used + 3'(pop & gives_result);
   assign space_freed = space_kept - 1'b1;
 
@@ -318,26 +395,30 @@ module result_output (
       result_valid <= 1'b0;
       out_write <= '0;
       out_read <= '0;
-      out_count <= '0;
+      out_fill <= '0;
       space_used <= '0;
     end else begin
       if (o_free) begin
-        result_valid <= !out_empty | r5_valid;
+        result_valid <= !out_empty | r7_valid;
       end
-      if (r5_valid & !(o_free & out_empty)) begin
-        out_write <= out_write + 1'b1;
+      if (r7_valid & !(o_free & out_empty)) begin
+        out_write <= (out_write == 3'(OUT_DEPTH - 1)) ? '0 : out_write + 1'b1;
       end
       if (o_free & !out_empty) begin
-        out_read <= out_read + 1'b1;
+        out_read <= (out_read == 3'(OUT_DEPTH - 1)) ? '0 : out_read + 1'b1;
       end
-      out_count <= o_free ? out_count_moved : out_count_held;
+      if (out_up) begin
+        out_fill <= {out_fill[OUT_DEPTH-2:0], 1'b1};
+      end else if (out_down) begin
+        out_fill <= {1'b0, out_fill[OUT_DEPTH-1:1]};
+      end
       space_used <= transfer ? space_freed : space_kept;
     end
   end
 
   // The output register takes its clock through a gate, so that result_ready
   // drives one enable and not the select of 144 flops.
-  assign o_load = o_free & (!out_empty | r5_valid);
+  assign o_load = o_free & (!out_empty | r7_valid);
 
   clock_gate u_cg_output (
     .clk(clk),
@@ -351,23 +432,27 @@ module result_output (
       result_data <= out_data[out_read];
       result_seq <= out_seq[out_read];
     end else begin
-      result_data <= r5_word;
-      result_seq <= r5_seq;
+      result_data <= r7_word;
+      result_seq <= r7_seq;
     end
   end
 
+  // A result is written into the queue even when it goes straight to the
+  // output register, so that result_ready selects no data enables. The place
+  // is free then, because the queue is empty.
   always_ff @(posedge clk) begin
-    if (r5_valid & !(o_free & out_empty)) begin
-      out_data[out_write] <= r5_word;
-      out_seq[out_write] <= r5_seq;
+    if (r7_valid) begin
+      out_data[out_write] <= r7_word;
+      out_seq[out_write] <= r7_seq;
     end
   end
 
   // Words retire in order. A word without a result retires with the last
-  // result ahead of it, when that result is taken.
+  // result ahead of it, when that result is taken. head_seq takes the count a
+  // cycle late, which only holds the window longer.
   assign none_pending = (pending == '0) | ((pending == 3'd1) & transfer_q);
   assign retire_now = pop & !gives_result & none_pending;
-  assign retire_count = (transfer_q ? SEQ_BITS'(trail[ring_read]) + 1'b1 : '0) + SEQ_BITS'(retire_now);
+  assign retire_amount = (transfer_q ? SEQ_BITS'(trail[ring_read]) + 1'b1 : '0) + SEQ_BITS'(retire_now);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -375,6 +460,7 @@ module result_output (
       ring_write <= '0;
       ring_read <= '0;
       pending <= '0;
+      retired <= '0;
       head_seq <= '0;
     end else begin
       transfer_q <= transfer;
@@ -385,7 +471,8 @@ module result_output (
         ring_read <= ring_read + 1'b1;
       end
       pending <= pending + 3'(pop & gives_result) - 3'(transfer_q);
-      head_seq <= head_seq + retire_count;
+      retired <= retire_amount;
+      head_seq <= head_seq + retired;
     end
   end
 
@@ -400,9 +487,16 @@ module result_output (
   // checks
   token_in_order: assert property (@(posedge clk) disable iff (!rst_n)
     read_entry_valid |-> (token_count != '0));
+  queue_fill_code: assert property (@(posedge clk) disable iff (!rst_n)
+    (out_fill & (out_fill + 1'b1)) == '0);
   output_space: assert property (@(posedge clk) disable iff (!rst_n)
     space_used <= 3'(OUT_SPACE));
   ring_space: assert property (@(posedge clk) disable iff (!rst_n)
     pending < 3'(RING - 1));
+  pop_count_step: assert property (@(posedge clk) disable iff (!rst_n)
+    pop_seq_next == pop_seq + 1'b1);
+  scan_point: assert property (@(posedge clk) disable iff (!rst_n)
+    {scan_group, scan_offset} == {GROUPS'(1) << look_slot[SLOT_BITS-1:OFFSET_BITS],
+                                  GROUP_SLOTS'(1) << look_slot[OFFSET_BITS-1:0]});
 
 endmodule

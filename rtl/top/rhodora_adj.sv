@@ -118,6 +118,13 @@ module rhodora_adj (
   localparam int CHANNEL_SCAN_CHAINS = adj_pkg::CHANNEL_SCAN_CHAINS;
   localparam int TOP_SCAN_CHAINS = adj_pkg::TOP_SCAN_CHAINS;
 
+  // places of each walker's queue in the order buffer
+  localparam int WALK_PLACES = 4;
+
+  // one-hot group and offset of a slot in the order buffer's flag lookups
+  localparam int GROUP_SLOTS = 1 << (SLOT_BITS / 2);
+  localparam int GROUPS = (1 << SLOT_BITS) / GROUP_SLOTS;
+
   logic clk;
   logic rst_n;
   logic port_rst_n;
@@ -128,8 +135,8 @@ module rhodora_adj (
   logic [SEQ_BITS-1:0] tail_seq;
   logic [31:0] hash_seed;
   logic [3:0] chan_req_valid;
-  logic [adj_pkg::KEY_BITS-1:0] chan_req_key;
-  logic [SLOT_BITS-1:0] chan_req_slot;
+  logic [3:0][adj_pkg::KEY_BITS-1:0] chan_req_key;
+  logic [3:0][SLOT_BITS-1:0] chan_req_slot;
   logic [3:0] chan_req_ready;
   logic [3:0][1:0] credit_return;
   logic cfg_word_valid;
@@ -138,12 +145,12 @@ module rhodora_adj (
   logic [31:0] cfg_word_data;
   logic [SLOT_BITS-1:0] cfg_word_slot;
   logic cfg_word_ready;
-  logic [3:0] cfg_held_valid;
-  logic [3:0][SLOT_BITS-1:0] cfg_held_slot;
+  logic [2:0] cfg_held_valid;
+  logic [2:0][SLOT_BITS-1:0] cfg_held_slot;
 
   // decisions
-  logic [SLOT_BITS-1:0] check_slot;
-  logic check_decided;
+  logic [GROUP_SLOTS-1:0] check_offset;
+  logic [GROUPS-1:0] check_decided;
   logic decide_valid;
   logic [SLOT_BITS-1:0] decide_slot;
   logic decide_confirm;
@@ -151,8 +158,9 @@ module rhodora_adj (
 
   // order buffer
   logic [SEQ_BITS-1:0] scan_seq;
-  logic scan_ready;
-  logic scan_confirmed;
+  logic [GROUP_SLOTS-1:0] scan_offset;
+  logic [GROUPS-1:0] scan_ready;
+  logic [GROUPS-1:0] scan_confirmed;
   logic read_valid;
   logic [SLOT_BITS-1:0] read_slot;
   logic read_entry_valid;
@@ -169,7 +177,7 @@ module rhodora_adj (
   logic [3:0][STAGING_BITS-1:0] walk_staging;
   logic [3:0] walk_failed;
   logic [3:0] walk_newest;
-  logic [3:0] walk_grant;
+  logic [3:0] walk_credit;
   logic [3:0] walk_end_valid;
   logic [3:0] walk_end_dropped;
   logic [3:0] walk_end_failed;
@@ -188,11 +196,10 @@ module rhodora_adj (
   // result output
   logic [3:0] staging_read_valid;
   logic [STAGING_BITS-1:0] staging_read_slot;
-  logic [3:0] staging_read_grant;
-  logic [7:0][WORD_BITS-1:0] staging_rdata;
+  logic [3:0][1:0] staging_read_blocked;
+  logic [3:0][WORD_BITS-1:0] staging_word;
   logic [3:0] staging_free_valid;
   logic [STAGING_BITS-1:0] staging_free_slot;
-  logic [3:0] staging_free_ready;
   logic failed_result;
   logic output_valid;
 
@@ -204,7 +211,25 @@ module rhodora_adj (
   logic [3:0] chan_cfg_done;
   logic [3:0][CFG_DATA_BITS-1:0] chan_cfg_rdata;
 
-  // channel outputs
+  // channel outputs as they leave the partitions
+  logic [3:0] channel_join_hit;
+  logic [3:0] channel_join_valid;
+  logic [3:0][NODE_BITS-1:0] channel_join_node;
+  logic [3:0][SLOT_BITS-1:0] channel_join_first;
+  logic [3:0][RUN_BITS-1:0] channel_join_length;
+  logic [3:0][NODE_BITS-1:0] channel_join_next;
+  logic [3:0] channel_join_next_valid;
+  logic [3:0] channel_fill_valid;
+  logic [3:0] channel_fill_failed;
+  logic [3:0][SLOT_BITS-1:0] channel_fill_first;
+  logic [3:0][RUN_BITS-1:0] channel_fill_length;
+  logic [3:0][NODE_BITS-1:0] channel_fill_head;
+  logic [3:0] channel_fill_head_valid;
+  logic [3:0][WORD_BITS-1:0] channel_fill_data;
+  logic [3:0] channel_cfg_done;
+  logic [3:0][CFG_DATA_BITS-1:0] channel_cfg_rdata;
+
+  // channel outputs, registered beside each partition
   logic [3:0] join_hit;
   logic [3:0] join_valid;
   logic [3:0][NODE_BITS-1:0] join_node;
@@ -235,6 +260,8 @@ module rhodora_adj (
   logic [3:0][7:0] list_addr;
   logic [3:0][31:0] list_wdata;
   logic [3:0][31:0] list_rdata;
+  logic [3:0][WORD_BITS-1:0] staging_wdata;
+  logic [3:0][1:0][WORD_BITS-1:0] staging_rdata;
 
   // clock and resets of the top's own logic
   clock_mux u_clkmux_core (
@@ -265,6 +292,38 @@ module rhodora_adj (
   // the flow stitches the top chains
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
+  // Every partition output is registered in the top before any logic uses it,
+  // because the units that take them lie up to 700 um away. This is the
+  // cycle across the partition boundary in the receive latency.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_hit <= '0;
+      join_valid <= '0;
+      fill_valid <= '0;
+      chan_cfg_done <= '0;
+    end else begin
+      join_hit <= channel_join_hit;
+      join_valid <= channel_join_valid;
+      fill_valid <= channel_fill_valid;
+      chan_cfg_done <= channel_cfg_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    join_node <= channel_join_node;
+    join_first <= channel_join_first;
+    join_length <= channel_join_length;
+    join_next <= channel_join_next;
+    join_next_valid <= channel_join_next_valid;
+    fill_failed <= channel_fill_failed;
+    fill_first <= channel_fill_first;
+    fill_length <= channel_fill_length;
+    fill_head <= channel_fill_head;
+    fill_head_valid <= channel_fill_head_valid;
+    fill_data <= channel_fill_data;
+    chan_cfg_rdata <= channel_cfg_rdata;
+  end
+
   // units
   lookup_ingress u_lookup_ingress (
     .clk(clk),
@@ -288,8 +347,8 @@ module rhodora_adj (
     .cfg_word_data(cfg_word_data),
     .cfg_word_slot(cfg_word_slot),
     .cfg_word_ready(cfg_word_ready),
-    .cfg_held_valid(cfg_held_valid[2:0]),
-    .cfg_held_slot(cfg_held_slot[2:0])
+    .cfg_held_valid(cfg_held_valid[1:0]),
+    .cfg_held_slot(cfg_held_slot[1:0])
   );
 
   confirm_port u_confirm_port (
@@ -299,7 +358,7 @@ module rhodora_adj (
     .confirm_data(confirm_data),
     .scan_seq(scan_seq),
     .tail_seq(tail_seq),
-    .check_slot(check_slot),
+    .check_offset(check_offset),
     .check_decided(check_decided),
     .cfg_held_valid(cfg_held_valid),
     .cfg_held_slot(cfg_held_slot),
@@ -309,15 +368,17 @@ module rhodora_adj (
     .protocol_error(protocol_error)
   );
 
-  order_buffer u_order_buffer (
+  order_buffer #(
+    .WALK_PLACES(WALK_PLACES)
+  ) u_order_buffer (
     .clk(clk),
     .rst_n(rst_n),
     .decide_valid(decide_valid),
     .decide_slot(decide_slot),
     .decide_confirm(decide_confirm),
-    .check_slot(check_slot),
+    .check_offset(check_offset),
     .check_decided(check_decided),
-    .scan_slot(scan_seq[SLOT_BITS-1:0]),
+    .scan_offset(scan_offset),
     .scan_ready(scan_ready),
     .scan_confirmed(scan_confirmed),
     .read_valid(read_valid),
@@ -336,7 +397,7 @@ module rhodora_adj (
     .walk_staging(walk_staging),
     .walk_failed(walk_failed),
     .walk_newest(walk_newest),
-    .walk_grant(walk_grant),
+    .walk_credit(walk_credit),
     .walk_end_valid(walk_end_valid),
     .walk_end_dropped(walk_end_dropped),
     .walk_end_failed(walk_end_failed),
@@ -358,6 +419,7 @@ module rhodora_adj (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .scan_seq(scan_seq),
+    .scan_offset(scan_offset),
     .scan_ready(scan_ready),
     .scan_confirmed(scan_confirmed),
     .read_valid(read_valid),
@@ -373,11 +435,10 @@ module rhodora_adj (
     .read_entry_data(read_entry_data),
     .staging_read_valid(staging_read_valid),
     .staging_read_slot(staging_read_slot),
-    .staging_read_grant(staging_read_grant),
-    .staging_rdata(staging_rdata),
+    .staging_read_blocked(staging_read_blocked),
+    .staging_word(staging_word),
     .staging_free_valid(staging_free_valid),
     .staging_free_slot(staging_free_slot),
-    .staging_free_ready(staging_free_ready),
     .head_seq(head_seq),
     .failed_result(failed_result),
     .result_valid(output_valid),
@@ -395,8 +456,8 @@ module rhodora_adj (
     .word_data(cfg_word_data),
     .word_slot(cfg_word_slot),
     .word_ready(cfg_word_ready),
-    .busy_valid(cfg_held_valid[3]),
-    .busy_slot(cfg_held_slot[3]),
+    .busy_valid(cfg_held_valid[2]),
+    .busy_slot(cfg_held_slot[2]),
     .hash_seed(hash_seed),
     .protocol_error(protocol_error),
     .failed_result(failed_result),
@@ -415,7 +476,9 @@ module rhodora_adj (
   );
 
   // channel 0
-  waiter_walk u_waiter_walk0 (
+  waiter_walk #(
+    .WRITE_PLACES(WALK_PLACES)
+  ) u_waiter_walk0 (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -445,7 +508,7 @@ module rhodora_adj (
     .write_staging(walk_staging[0]),
     .write_failed(walk_failed[0]),
     .write_newest(walk_newest[0]),
-    .write_grant(walk_grant[0])
+    .write_credit(walk_credit[0])
   );
 
   staging_ctrl u_staging_ctrl0 (
@@ -453,13 +516,14 @@ module rhodora_adj (
     .rst_n(rst_n),
     .fill_valid(fill_valid[0]),
     .fill_failed(fill_failed[0]),
+    .fill_data(fill_data[0]),
     .fill_slot(fill_slot[0]),
     .read_valid(staging_read_valid[0]),
     .read_slot(staging_read_slot),
-    .read_grant(staging_read_grant[0]),
+    .read_blocked(staging_read_blocked[0]),
+    .read_word(staging_word[0]),
     .free_valid(staging_free_valid[0]),
     .free_slot(staging_free_slot),
-    .free_ready(staging_free_ready[0]),
     .walk_end_valid(walk_end_valid[0]),
     .walk_end_dropped(walk_end_dropped[0]),
     .walk_end_failed(walk_end_failed[0]),
@@ -467,7 +531,9 @@ module rhodora_adj (
     .credit_return(credit_return[0]),
     .bank_ce(staging_ce[0]),
     .bank_we(staging_we[0]),
-    .bank_addr(staging_addr[0])
+    .bank_addr(staging_addr[0]),
+    .bank_wdata(staging_wdata[0]),
+    .bank_rdata(staging_rdata[0])
   );
 
   sram_256x128 u_staging0_0 (
@@ -475,8 +541,8 @@ module rhodora_adj (
     .ce(staging_ce[0][0]),
     .we(staging_we[0][0]),
     .addr(staging_addr[0][0]),
-    .wdata(fill_data[0]),
-    .rdata(staging_rdata[0])
+    .wdata(staging_wdata[0]),
+    .rdata(staging_rdata[0][0])
   );
 
   sram_256x128 u_staging0_1 (
@@ -484,8 +550,8 @@ module rhodora_adj (
     .ce(staging_ce[0][1]),
     .we(staging_we[0][1]),
     .addr(staging_addr[0][1]),
-    .wdata(fill_data[0]),
-    .rdata(staging_rdata[1])
+    .wdata(staging_wdata[0]),
+    .rdata(staging_rdata[0][1])
   );
 
   sram_256x32 u_waiter0 (
@@ -524,23 +590,23 @@ module rhodora_adj (
     .tx_data2(ch0_tx_data2),
     .tx_data3(ch0_tx_data3),
     .req_valid(chan_req_valid[0]),
-    .req_key(chan_req_key),
-    .req_slot(chan_req_slot),
+    .req_key(chan_req_key[0]),
+    .req_slot(chan_req_slot[0]),
     .req_ready(chan_req_ready[0]),
-    .join_hit(join_hit[0]),
-    .join_valid(join_valid[0]),
-    .join_node(join_node[0]),
-    .join_first(join_first[0]),
-    .join_length(join_length[0]),
-    .join_next(join_next[0]),
-    .join_next_valid(join_next_valid[0]),
-    .fill_valid(fill_valid[0]),
-    .fill_failed(fill_failed[0]),
-    .fill_first(fill_first[0]),
-    .fill_length(fill_length[0]),
-    .fill_head(fill_head[0]),
-    .fill_head_valid(fill_head_valid[0]),
-    .fill_data(fill_data[0]),
+    .join_hit(channel_join_hit[0]),
+    .join_valid(channel_join_valid[0]),
+    .join_node(channel_join_node[0]),
+    .join_first(channel_join_first[0]),
+    .join_length(channel_join_length[0]),
+    .join_next(channel_join_next[0]),
+    .join_next_valid(channel_join_next_valid[0]),
+    .fill_valid(channel_fill_valid[0]),
+    .fill_failed(channel_fill_failed[0]),
+    .fill_first(channel_fill_first[0]),
+    .fill_length(channel_fill_length[0]),
+    .fill_head(channel_fill_head[0]),
+    .fill_head_valid(channel_fill_head_valid[0]),
+    .fill_data(channel_fill_data[0]),
     .free_valid(free_valid[0]),
     .free_node(free_node[0]),
     .free_place(free_place[0]),
@@ -548,12 +614,14 @@ module rhodora_adj (
     .cfg_write(chan_cfg_write),
     .cfg_addr(chan_cfg_addr),
     .cfg_wdata(chan_cfg_wdata),
-    .cfg_done(chan_cfg_done[0]),
-    .cfg_rdata(chan_cfg_rdata[0])
+    .cfg_done(channel_cfg_done[0]),
+    .cfg_rdata(channel_cfg_rdata[0])
   );
 
   // channel 1
-  waiter_walk u_waiter_walk1 (
+  waiter_walk #(
+    .WRITE_PLACES(WALK_PLACES)
+  ) u_waiter_walk1 (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -583,7 +651,7 @@ module rhodora_adj (
     .write_staging(walk_staging[1]),
     .write_failed(walk_failed[1]),
     .write_newest(walk_newest[1]),
-    .write_grant(walk_grant[1])
+    .write_credit(walk_credit[1])
   );
 
   staging_ctrl u_staging_ctrl1 (
@@ -591,13 +659,14 @@ module rhodora_adj (
     .rst_n(rst_n),
     .fill_valid(fill_valid[1]),
     .fill_failed(fill_failed[1]),
+    .fill_data(fill_data[1]),
     .fill_slot(fill_slot[1]),
     .read_valid(staging_read_valid[1]),
     .read_slot(staging_read_slot),
-    .read_grant(staging_read_grant[1]),
+    .read_blocked(staging_read_blocked[1]),
+    .read_word(staging_word[1]),
     .free_valid(staging_free_valid[1]),
     .free_slot(staging_free_slot),
-    .free_ready(staging_free_ready[1]),
     .walk_end_valid(walk_end_valid[1]),
     .walk_end_dropped(walk_end_dropped[1]),
     .walk_end_failed(walk_end_failed[1]),
@@ -605,7 +674,9 @@ module rhodora_adj (
     .credit_return(credit_return[1]),
     .bank_ce(staging_ce[1]),
     .bank_we(staging_we[1]),
-    .bank_addr(staging_addr[1])
+    .bank_addr(staging_addr[1]),
+    .bank_wdata(staging_wdata[1]),
+    .bank_rdata(staging_rdata[1])
   );
 
   sram_256x128 u_staging1_0 (
@@ -613,8 +684,8 @@ module rhodora_adj (
     .ce(staging_ce[1][0]),
     .we(staging_we[1][0]),
     .addr(staging_addr[1][0]),
-    .wdata(fill_data[1]),
-    .rdata(staging_rdata[2])
+    .wdata(staging_wdata[1]),
+    .rdata(staging_rdata[1][0])
   );
 
   sram_256x128 u_staging1_1 (
@@ -622,8 +693,8 @@ module rhodora_adj (
     .ce(staging_ce[1][1]),
     .we(staging_we[1][1]),
     .addr(staging_addr[1][1]),
-    .wdata(fill_data[1]),
-    .rdata(staging_rdata[3])
+    .wdata(staging_wdata[1]),
+    .rdata(staging_rdata[1][1])
   );
 
   sram_256x32 u_waiter1 (
@@ -662,23 +733,23 @@ module rhodora_adj (
     .tx_data2(ch1_tx_data2),
     .tx_data3(ch1_tx_data3),
     .req_valid(chan_req_valid[1]),
-    .req_key(chan_req_key),
-    .req_slot(chan_req_slot),
+    .req_key(chan_req_key[1]),
+    .req_slot(chan_req_slot[1]),
     .req_ready(chan_req_ready[1]),
-    .join_hit(join_hit[1]),
-    .join_valid(join_valid[1]),
-    .join_node(join_node[1]),
-    .join_first(join_first[1]),
-    .join_length(join_length[1]),
-    .join_next(join_next[1]),
-    .join_next_valid(join_next_valid[1]),
-    .fill_valid(fill_valid[1]),
-    .fill_failed(fill_failed[1]),
-    .fill_first(fill_first[1]),
-    .fill_length(fill_length[1]),
-    .fill_head(fill_head[1]),
-    .fill_head_valid(fill_head_valid[1]),
-    .fill_data(fill_data[1]),
+    .join_hit(channel_join_hit[1]),
+    .join_valid(channel_join_valid[1]),
+    .join_node(channel_join_node[1]),
+    .join_first(channel_join_first[1]),
+    .join_length(channel_join_length[1]),
+    .join_next(channel_join_next[1]),
+    .join_next_valid(channel_join_next_valid[1]),
+    .fill_valid(channel_fill_valid[1]),
+    .fill_failed(channel_fill_failed[1]),
+    .fill_first(channel_fill_first[1]),
+    .fill_length(channel_fill_length[1]),
+    .fill_head(channel_fill_head[1]),
+    .fill_head_valid(channel_fill_head_valid[1]),
+    .fill_data(channel_fill_data[1]),
     .free_valid(free_valid[1]),
     .free_node(free_node[1]),
     .free_place(free_place[1]),
@@ -686,12 +757,14 @@ module rhodora_adj (
     .cfg_write(chan_cfg_write),
     .cfg_addr(chan_cfg_addr),
     .cfg_wdata(chan_cfg_wdata),
-    .cfg_done(chan_cfg_done[1]),
-    .cfg_rdata(chan_cfg_rdata[1])
+    .cfg_done(channel_cfg_done[1]),
+    .cfg_rdata(channel_cfg_rdata[1])
   );
 
   // channel 2
-  waiter_walk u_waiter_walk2 (
+  waiter_walk #(
+    .WRITE_PLACES(WALK_PLACES)
+  ) u_waiter_walk2 (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -721,7 +794,7 @@ module rhodora_adj (
     .write_staging(walk_staging[2]),
     .write_failed(walk_failed[2]),
     .write_newest(walk_newest[2]),
-    .write_grant(walk_grant[2])
+    .write_credit(walk_credit[2])
   );
 
   staging_ctrl u_staging_ctrl2 (
@@ -729,13 +802,14 @@ module rhodora_adj (
     .rst_n(rst_n),
     .fill_valid(fill_valid[2]),
     .fill_failed(fill_failed[2]),
+    .fill_data(fill_data[2]),
     .fill_slot(fill_slot[2]),
     .read_valid(staging_read_valid[2]),
     .read_slot(staging_read_slot),
-    .read_grant(staging_read_grant[2]),
+    .read_blocked(staging_read_blocked[2]),
+    .read_word(staging_word[2]),
     .free_valid(staging_free_valid[2]),
     .free_slot(staging_free_slot),
-    .free_ready(staging_free_ready[2]),
     .walk_end_valid(walk_end_valid[2]),
     .walk_end_dropped(walk_end_dropped[2]),
     .walk_end_failed(walk_end_failed[2]),
@@ -743,7 +817,9 @@ module rhodora_adj (
     .credit_return(credit_return[2]),
     .bank_ce(staging_ce[2]),
     .bank_we(staging_we[2]),
-    .bank_addr(staging_addr[2])
+    .bank_addr(staging_addr[2]),
+    .bank_wdata(staging_wdata[2]),
+    .bank_rdata(staging_rdata[2])
   );
 
   sram_256x128 u_staging2_0 (
@@ -751,8 +827,8 @@ module rhodora_adj (
     .ce(staging_ce[2][0]),
     .we(staging_we[2][0]),
     .addr(staging_addr[2][0]),
-    .wdata(fill_data[2]),
-    .rdata(staging_rdata[4])
+    .wdata(staging_wdata[2]),
+    .rdata(staging_rdata[2][0])
   );
 
   sram_256x128 u_staging2_1 (
@@ -760,8 +836,8 @@ module rhodora_adj (
     .ce(staging_ce[2][1]),
     .we(staging_we[2][1]),
     .addr(staging_addr[2][1]),
-    .wdata(fill_data[2]),
-    .rdata(staging_rdata[5])
+    .wdata(staging_wdata[2]),
+    .rdata(staging_rdata[2][1])
   );
 
   sram_256x32 u_waiter2 (
@@ -800,23 +876,23 @@ module rhodora_adj (
     .tx_data2(ch2_tx_data2),
     .tx_data3(ch2_tx_data3),
     .req_valid(chan_req_valid[2]),
-    .req_key(chan_req_key),
-    .req_slot(chan_req_slot),
+    .req_key(chan_req_key[2]),
+    .req_slot(chan_req_slot[2]),
     .req_ready(chan_req_ready[2]),
-    .join_hit(join_hit[2]),
-    .join_valid(join_valid[2]),
-    .join_node(join_node[2]),
-    .join_first(join_first[2]),
-    .join_length(join_length[2]),
-    .join_next(join_next[2]),
-    .join_next_valid(join_next_valid[2]),
-    .fill_valid(fill_valid[2]),
-    .fill_failed(fill_failed[2]),
-    .fill_first(fill_first[2]),
-    .fill_length(fill_length[2]),
-    .fill_head(fill_head[2]),
-    .fill_head_valid(fill_head_valid[2]),
-    .fill_data(fill_data[2]),
+    .join_hit(channel_join_hit[2]),
+    .join_valid(channel_join_valid[2]),
+    .join_node(channel_join_node[2]),
+    .join_first(channel_join_first[2]),
+    .join_length(channel_join_length[2]),
+    .join_next(channel_join_next[2]),
+    .join_next_valid(channel_join_next_valid[2]),
+    .fill_valid(channel_fill_valid[2]),
+    .fill_failed(channel_fill_failed[2]),
+    .fill_first(channel_fill_first[2]),
+    .fill_length(channel_fill_length[2]),
+    .fill_head(channel_fill_head[2]),
+    .fill_head_valid(channel_fill_head_valid[2]),
+    .fill_data(channel_fill_data[2]),
     .free_valid(free_valid[2]),
     .free_node(free_node[2]),
     .free_place(free_place[2]),
@@ -824,12 +900,14 @@ module rhodora_adj (
     .cfg_write(chan_cfg_write),
     .cfg_addr(chan_cfg_addr),
     .cfg_wdata(chan_cfg_wdata),
-    .cfg_done(chan_cfg_done[2]),
-    .cfg_rdata(chan_cfg_rdata[2])
+    .cfg_done(channel_cfg_done[2]),
+    .cfg_rdata(channel_cfg_rdata[2])
   );
 
   // channel 3
-  waiter_walk u_waiter_walk3 (
+  waiter_walk #(
+    .WRITE_PLACES(WALK_PLACES)
+  ) u_waiter_walk3 (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
@@ -859,7 +937,7 @@ module rhodora_adj (
     .write_staging(walk_staging[3]),
     .write_failed(walk_failed[3]),
     .write_newest(walk_newest[3]),
-    .write_grant(walk_grant[3])
+    .write_credit(walk_credit[3])
   );
 
   staging_ctrl u_staging_ctrl3 (
@@ -867,13 +945,14 @@ module rhodora_adj (
     .rst_n(rst_n),
     .fill_valid(fill_valid[3]),
     .fill_failed(fill_failed[3]),
+    .fill_data(fill_data[3]),
     .fill_slot(fill_slot[3]),
     .read_valid(staging_read_valid[3]),
     .read_slot(staging_read_slot),
-    .read_grant(staging_read_grant[3]),
+    .read_blocked(staging_read_blocked[3]),
+    .read_word(staging_word[3]),
     .free_valid(staging_free_valid[3]),
     .free_slot(staging_free_slot),
-    .free_ready(staging_free_ready[3]),
     .walk_end_valid(walk_end_valid[3]),
     .walk_end_dropped(walk_end_dropped[3]),
     .walk_end_failed(walk_end_failed[3]),
@@ -881,7 +960,9 @@ module rhodora_adj (
     .credit_return(credit_return[3]),
     .bank_ce(staging_ce[3]),
     .bank_we(staging_we[3]),
-    .bank_addr(staging_addr[3])
+    .bank_addr(staging_addr[3]),
+    .bank_wdata(staging_wdata[3]),
+    .bank_rdata(staging_rdata[3])
   );
 
   sram_256x128 u_staging3_0 (
@@ -889,8 +970,8 @@ module rhodora_adj (
     .ce(staging_ce[3][0]),
     .we(staging_we[3][0]),
     .addr(staging_addr[3][0]),
-    .wdata(fill_data[3]),
-    .rdata(staging_rdata[6])
+    .wdata(staging_wdata[3]),
+    .rdata(staging_rdata[3][0])
   );
 
   sram_256x128 u_staging3_1 (
@@ -898,8 +979,8 @@ module rhodora_adj (
     .ce(staging_ce[3][1]),
     .we(staging_we[3][1]),
     .addr(staging_addr[3][1]),
-    .wdata(fill_data[3]),
-    .rdata(staging_rdata[7])
+    .wdata(staging_wdata[3]),
+    .rdata(staging_rdata[3][1])
   );
 
   sram_256x32 u_waiter3 (
@@ -938,23 +1019,23 @@ module rhodora_adj (
     .tx_data2(ch3_tx_data2),
     .tx_data3(ch3_tx_data3),
     .req_valid(chan_req_valid[3]),
-    .req_key(chan_req_key),
-    .req_slot(chan_req_slot),
+    .req_key(chan_req_key[3]),
+    .req_slot(chan_req_slot[3]),
     .req_ready(chan_req_ready[3]),
-    .join_hit(join_hit[3]),
-    .join_valid(join_valid[3]),
-    .join_node(join_node[3]),
-    .join_first(join_first[3]),
-    .join_length(join_length[3]),
-    .join_next(join_next[3]),
-    .join_next_valid(join_next_valid[3]),
-    .fill_valid(fill_valid[3]),
-    .fill_failed(fill_failed[3]),
-    .fill_first(fill_first[3]),
-    .fill_length(fill_length[3]),
-    .fill_head(fill_head[3]),
-    .fill_head_valid(fill_head_valid[3]),
-    .fill_data(fill_data[3]),
+    .join_hit(channel_join_hit[3]),
+    .join_valid(channel_join_valid[3]),
+    .join_node(channel_join_node[3]),
+    .join_first(channel_join_first[3]),
+    .join_length(channel_join_length[3]),
+    .join_next(channel_join_next[3]),
+    .join_next_valid(channel_join_next_valid[3]),
+    .fill_valid(channel_fill_valid[3]),
+    .fill_failed(channel_fill_failed[3]),
+    .fill_first(channel_fill_first[3]),
+    .fill_length(channel_fill_length[3]),
+    .fill_head(channel_fill_head[3]),
+    .fill_head_valid(channel_fill_head_valid[3]),
+    .fill_data(channel_fill_data[3]),
     .free_valid(free_valid[3]),
     .free_node(free_node[3]),
     .free_place(free_place[3]),
@@ -962,8 +1043,8 @@ module rhodora_adj (
     .cfg_write(chan_cfg_write),
     .cfg_addr(chan_cfg_addr),
     .cfg_wdata(chan_cfg_wdata),
-    .cfg_done(chan_cfg_done[3]),
-    .cfg_rdata(chan_cfg_rdata[3])
+    .cfg_done(channel_cfg_done[3]),
+    .cfg_rdata(channel_cfg_rdata[3])
   );
 
   // order-buffer banks

@@ -1,9 +1,11 @@
-module waiter_walk (
+module waiter_walk #(
+  parameter int WRITE_PLACES = 4
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
 
-  // join records from the channel
+  // join records from the channel, registered at the partition boundary
   input  logic join_valid,
   input  logic [adj_pkg::NODE_BITS-1:0] join_node,
   input  logic [adj_pkg::SLOT_BITS-1:0] join_first,
@@ -32,13 +34,13 @@ module waiter_walk (
   output logic [31:0] list_wdata,
   input  logic [31:0] list_rdata,
 
-  // order-buffer entries
+  // order-buffer entries, and places of the order buffer's queue returned
   output logic write_valid,
   output logic [adj_pkg::SLOT_BITS-1:0] write_slot,
   output logic [adj_pkg::STAGING_BITS-1:0] write_staging,
   output logic write_failed,
   output logic write_newest,
-  input  logic write_grant
+  input  logic write_credit
 );
 
   localparam int SLOT_BITS = adj_pkg::SLOT_BITS;
@@ -66,6 +68,9 @@ module waiter_walk (
   // record in the waiter list
   localparam int RECORD_BITS = 29;
 
+  // count of free places in the order buffer's queue
+  localparam int PLACE_COUNT_BITS = $clog2(WRITE_PLACES) + 1;
+
   logic [ITEM_BITS-1:0] join_item;
   logic [ITEM_BITS-1:0] fill_item;
   logic [ITEM_BITS-1:0] first_item;
@@ -75,7 +80,7 @@ module waiter_walk (
   logic [1:0] push_count;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] next_index;
-  logic [INDEX_BITS-1:0] read_index;
+  logic [PLACES-1:0] read_select;
   logic [INDEX_BITS:0] count;
   logic [PLACES-1:0] place_enable;
   logic [ITEM_BITS-1:0] place [PLACES];
@@ -84,11 +89,14 @@ module waiter_walk (
   logic head_load;
   logic head_valid;
   logic [ITEM_BITS-1:0] head;
+  logic [RECORD_BITS-1:0] head_record;
   logic [SLOT_BITS-1:0] head_first;
   logic [SLOT_BITS-1:0] head_first_next;
   logic [SLOT_BITS-1:0] head_newest;
   logic open_run;
 
+  logic [PLACE_COUNT_BITS-1:0] write_places;
+  logic write_load;
   logic slot_free;
   logic pop;
   logic pop_join;
@@ -170,7 +178,7 @@ module waiter_walk (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index <= '0;
+      read_select <= PLACES'(1);
       count <= '0;
     end else begin
       if (push_count == 2'd1) begin
@@ -179,18 +187,19 @@ module waiter_walk (
         write_index <= (next_index == INDEX_BITS'(PLACES - 1)) ? '0 : next_index + 1'b1;
       end
       if (head_load) begin
-        read_index <= (read_index == INDEX_BITS'(PLACES - 1)) ? '0 : read_index + 1'b1;
+        read_select <= {read_select[PLACES-2:0], read_select[PLACES-1]};
       end
       count <= count + (INDEX_BITS + 1)'(push_count) - (INDEX_BITS + 1)'(head_load);
     end
   end
 
   // The oldest item waits in a register of its own, so that the walk starts
-  // from flops and not from the read across every place.
+  // from flops and not from the read across every place. The read pointer is
+  // one-hot, to keep a decoder off that read.
   always_comb begin
     oldest = '0;
     for (int index = 0; index < PLACES; index++) begin
-      oldest = oldest | (place[index] & {ITEM_BITS{read_index == INDEX_BITS'(index)}});
+      oldest = oldest | (place[index] & {ITEM_BITS{read_select[index]}});
     end
   end
 
@@ -204,9 +213,12 @@ module waiter_walk (
     end
   end
 
+  // copy of the head's record for the macro, so that it can sit beside it
   always_ff @(posedge clk) begin
     if (head_load) begin
       head <= oldest;
+      head_record <= {oldest[JOIN_NEXT_VALID_BIT], oldest[JOIN_NEXT_LSB +: NODE_BITS],
+                      oldest[SECOND_LSB +: SLOT_BITS], oldest[FIRST_LSB +: SLOT_BITS]};
     end
   end
 
@@ -215,7 +227,9 @@ module waiter_walk (
   assign head_newest = head[SECOND_LSB +: SLOT_BITS];
   assign open_run = head_first != head_newest;
 
-  assign slot_free = !write_valid | write_grant;
+  // An entry takes a place of this walker's queue in the order buffer, and
+  // write_credit returns it.
+  assign slot_free = write_places != '0;
   assign pop = !walking & slot_free & head_valid;
   assign pop_join = pop & !head[FILL_BIT];
   assign pop_fill = pop & head[FILL_BIT];
@@ -240,19 +254,21 @@ module waiter_walk (
   assign record_next = record[20 +: NODE_BITS];
   assign record_next_valid = record[28];
 
+  assign write_load = (pop_fill & (open_run | !head[FILL_HEAD_VALID_BIT])) | take_run | take_record | take_newest;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking <= 1'b0;
       write_valid <= 1'b0;
+      write_places <= PLACE_COUNT_BITS'(WRITE_PLACES);
     end else begin
       if (pop_fill) begin
         walking <= open_run | head[FILL_HEAD_VALID_BIT];
       end else if (take_newest) begin
         walking <= 1'b0;
       end
-      if (slot_free) begin
-        write_valid <= (pop_fill & (open_run | !head[FILL_HEAD_VALID_BIT])) | take_run | take_record | take_newest;
-      end
+      write_valid <= write_load;
+      write_places <= write_places - PLACE_COUNT_BITS'(write_load) + PLACE_COUNT_BITS'(write_credit);
     end
   end
 
@@ -287,11 +303,7 @@ module waiter_walk (
     list_ce = pop_join | list_read;
     list_we = pop_join;
     list_addr = pop ? head[NODE_LSB +: NODE_BITS] : record_next;
-    list_wdata = '0;
-    list_wdata[0 +: SLOT_BITS] = head[FIRST_LSB +: SLOT_BITS];
-    list_wdata[10 +: SLOT_BITS] = head[SECOND_LSB +: SLOT_BITS];
-    list_wdata[20 +: NODE_BITS] = head[JOIN_NEXT_LSB +: NODE_BITS];
-    list_wdata[28] = head[JOIN_NEXT_VALID_BIT];
+    list_wdata = 32'(head_record);
   end
 
   always_ff @(posedge clk) begin
@@ -325,5 +337,9 @@ module waiter_walk (
     count + (INDEX_BITS + 1)'(push_count) <= (INDEX_BITS + 1)'(PLACES) + (INDEX_BITS + 1)'(head_load));
   one_read_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
     list_read |-> !list_read_q & !record_valid | take_record);
+  read_one_place: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot(read_select));
+  places_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    write_places <= PLACE_COUNT_BITS'(WRITE_PLACES));
 
 endmodule
