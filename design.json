@@ -42,65 +42,262 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "ch0_rx_clk0", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch0_rx_clk1", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch0_rx_clk2", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch0_rx_clk3", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch0_tx_clk", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch1_rx_clk0", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch1_rx_clk1", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch1_rx_clk2", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch1_rx_clk3", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch1_tx_clk", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch2_rx_clk0", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch2_rx_clk1", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch2_rx_clk2", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch2_rx_clk3", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch2_tx_clk", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch3_rx_clk0", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch3_rx_clk1", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch3_rx_clk2", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch3_rx_clk3", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "ch3_tx_clk", "period_ns": 1.1375, "target_ns": 1.1375},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "ch0_rx_clk0",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch0_rx_clk1",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch0_rx_clk2",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch0_rx_clk3",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch0_tx_clk",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch1_rx_clk0",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch1_rx_clk1",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch1_rx_clk2",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch1_rx_clk3",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch1_tx_clk",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch2_rx_clk0",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch2_rx_clk1",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch2_rx_clk2",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch2_rx_clk3",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch2_tx_clk",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch3_rx_clk0",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch3_rx_clk1",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch3_rx_clk2",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch3_rx_clk3",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "ch3_tx_clk",
+      "period_ns": 1.1375,
+      "target_ns": 1.1375
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ch0_rx_rst_n0", "active": "low", "sync": false},
-    {"port": "ch0_rx_rst_n1", "active": "low", "sync": false},
-    {"port": "ch0_rx_rst_n2", "active": "low", "sync": false},
-    {"port": "ch0_rx_rst_n3", "active": "low", "sync": false},
-    {"port": "ch0_tx_rst_n", "active": "low", "sync": false},
-    {"port": "ch1_rx_rst_n0", "active": "low", "sync": false},
-    {"port": "ch1_rx_rst_n1", "active": "low", "sync": false},
-    {"port": "ch1_rx_rst_n2", "active": "low", "sync": false},
-    {"port": "ch1_rx_rst_n3", "active": "low", "sync": false},
-    {"port": "ch1_tx_rst_n", "active": "low", "sync": false},
-    {"port": "ch2_rx_rst_n0", "active": "low", "sync": false},
-    {"port": "ch2_rx_rst_n1", "active": "low", "sync": false},
-    {"port": "ch2_rx_rst_n2", "active": "low", "sync": false},
-    {"port": "ch2_rx_rst_n3", "active": "low", "sync": false},
-    {"port": "ch2_tx_rst_n", "active": "low", "sync": false},
-    {"port": "ch3_rx_rst_n0", "active": "low", "sync": false},
-    {"port": "ch3_rx_rst_n1", "active": "low", "sync": false},
-    {"port": "ch3_rx_rst_n2", "active": "low", "sync": false},
-    {"port": "ch3_rx_rst_n3", "active": "low", "sync": false},
-    {"port": "ch3_tx_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ch0_rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch0_rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch0_rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch0_rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch0_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch1_rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch1_rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch1_rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch1_rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch1_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rhodora_adj_tb",
-    "files": ["tb/rhodora_adj_tb.sv"],
+    "files": [
+      "tb/ref_model.sv",
+      "tb/far_end.sv",
+      "tb/rhodora_adj_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": []
+    "seconds": 120,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=merge +seed=1",
+      "+test=config +seed=1",
+      "+test=errors +seed=1",
+      "+test=deskew +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=link_resets +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["adj_channel", "fakeram_256x128", "fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "adj_channel",
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rhodora_adj.tcl", "sdc": ["constraints/rhodora_adj_func.sdc"]},
+  "flow": {
+    "config": "flow/rhodora_adj.tcl",
+    "sdc": [
+      "constraints/rhodora_adj_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1524 @@
+`timescale 1ns/1ps
+module rhodora_adj_tb;
+  import ref_model::*;
+
+  typedef struct {
+    bit cfg;
+    logic [63:0] data;
+    fetch_outcome_t outcome;
+    decision_t decision;
+    int delay;
+    bit checked;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] mask;
+    int bad_decision;
+    int id;
+  } lookup_item_t;
+
+  typedef struct {
+    longint due;
+    logic [47:0] word;
+    bit good;
+    bit open;
+  } decision_item_t;
+
+  typedef struct {
+    bit enabled;
+    int remaining;
+    int rate_permille;
+    int weight [4];
+    int repeat_permille;
+    int reuse_permille;
+    int hot_size;
+    int poison_permille;
+    int cancel_permille;
+    int delay_min;
+    int delay_max;
+    int late_permille;
+    int late_min;
+    int late_max;
+    int read_permille;
+    int bad_decision_permille;
+    logic [3:0] either_mask;
+  } traffic_t;
+
+  localparam int BAD_RESERVED = 1;
+  localparam int BAD_OUTSIDE = 2;
+  localparam int BAD_DUPLICATE = 3;
+  localparam int BAD_CONFIG = 4;
+  localparam int BAD_RETIRED = 5;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  localparam int BACKLOG = 400;
+
+  // ports
+
+  logic core_clk;
+  logic core_rst_n;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [adj_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [adj_pkg::SCAN_CHAINS-1:0] scan_out;
+  logic lookup_valid;
+  logic lookup_cfg;
+  logic [63:0] lookup_data;
+  logic lookup_ready;
+  logic confirm_valid;
+  logic [47:0] confirm_data;
+  logic result_valid;
+  logic [127:0] result_data;
+  logic [15:0] result_seq;
+  logic result_ready;
+  logic [3:0][3:0] rx_clk;
+  logic [3:0][3:0] rx_rst_n;
+  logic [3:0][3:0][31:0] rx_data;
+  logic [3:0] tx_clk;
+  logic [3:0] tx_rst_n;
+  logic [3:0][3:0][31:0] tx_data;
+
+  far_knobs_t knobs [4];
+  far_stats_t stats [4];
+
+  for (genvar c = 0; c < 4; c++) begin : channel
+    far_end #(
+      .CHANNEL (c)
+    ) u_far_end (
+      .knobs   (knobs[c]),
+      .stats   (stats[c]),
+      .rx_clk  (rx_clk[c]),
+      .rx_data (rx_data[c]),
+      .tx_clk  (tx_clk[c]),
+      .tx_data (tx_data[c])
+    );
+  end
+
+  rhodora_adj dut (
+    .core_clk (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_clk (scan_clk),
+    .scan_en (scan_en),
+    .test_mode (test_mode),
+    .scan_in (scan_in),
+    .scan_out (scan_out),
+    .lookup_valid (lookup_valid),
+    .lookup_cfg (lookup_cfg),
+    .lookup_data (lookup_data),
+    .lookup_ready (lookup_ready),
+    .confirm_valid (confirm_valid),
+    .confirm_data (confirm_data),
+    .result_valid (result_valid),
+    .result_data (result_data),
+    .result_seq (result_seq),
+    .result_ready (result_ready),
+    .ch0_rx_clk0 (rx_clk[0][0]),
+    .ch0_rx_rst_n0 (rx_rst_n[0][0]),
+    .ch0_rx_data0 (rx_data[0][0]),
+    .ch0_rx_clk1 (rx_clk[0][1]),
+    .ch0_rx_rst_n1 (rx_rst_n[0][1]),
+    .ch0_rx_data1 (rx_data[0][1]),
+    .ch0_rx_clk2 (rx_clk[0][2]),
+    .ch0_rx_rst_n2 (rx_rst_n[0][2]),
+    .ch0_rx_data2 (rx_data[0][2]),
+    .ch0_rx_clk3 (rx_clk[0][3]),
+    .ch0_rx_rst_n3 (rx_rst_n[0][3]),
+    .ch0_rx_data3 (rx_data[0][3]),
+    .ch0_tx_clk (tx_clk[0]),
+    .ch0_tx_rst_n (tx_rst_n[0]),
+    .ch0_tx_data0 (tx_data[0][0]),
+    .ch0_tx_data1 (tx_data[0][1]),
+    .ch0_tx_data2 (tx_data[0][2]),
+    .ch0_tx_data3 (tx_data[0][3]),
+    .ch1_rx_clk0 (rx_clk[1][0]),
+    .ch1_rx_rst_n0 (rx_rst_n[1][0]),
+    .ch1_rx_data0 (rx_data[1][0]),
+    .ch1_rx_clk1 (rx_clk[1][1]),
+    .ch1_rx_rst_n1 (rx_rst_n[1][1]),
+    .ch1_rx_data1 (rx_data[1][1]),
+    .ch1_rx_clk2 (rx_clk[1][2]),
+    .ch1_rx_rst_n2 (rx_rst_n[1][2]),
+    .ch1_rx_data2 (rx_data[1][2]),
+    .ch1_rx_clk3 (rx_clk[1][3]),
+    .ch1_rx_rst_n3 (rx_rst_n[1][3]),
+    .ch1_rx_data3 (rx_data[1][3]),
+    .ch1_tx_clk (tx_clk[1]),
+    .ch1_tx_rst_n (tx_rst_n[1]),
+    .ch1_tx_data0 (tx_data[1][0]),
+    .ch1_tx_data1 (tx_data[1][1]),
+    .ch1_tx_data2 (tx_data[1][2]),
+    .ch1_tx_data3 (tx_data[1][3]),
+    .ch2_rx_clk0 (rx_clk[2][0]),
+    .ch2_rx_rst_n0 (rx_rst_n[2][0]),
+    .ch2_rx_data0 (rx_data[2][0]),
+    .ch2_rx_clk1 (rx_clk[2][1]),
+    .ch2_rx_rst_n1 (rx_rst_n[2][1]),
+    .ch2_rx_data1 (rx_data[2][1]),
+    .ch2_rx_clk2 (rx_clk[2][2]),
+    .ch2_rx_rst_n2 (rx_rst_n[2][2]),
+    .ch2_rx_data2 (rx_data[2][2]),
+    .ch2_rx_clk3 (rx_clk[2][3]),
+    .ch2_rx_rst_n3 (rx_rst_n[2][3]),
+    .ch2_rx_data3 (rx_data[2][3]),
+    .ch2_tx_clk (tx_clk[2]),
+    .ch2_tx_rst_n (tx_rst_n[2]),
+    .ch2_tx_data0 (tx_data[2][0]),
+    .ch2_tx_data1 (tx_data[2][1]),
+    .ch2_tx_data2 (tx_data[2][2]),
+    .ch2_tx_data3 (tx_data[2][3]),
+    .ch3_rx_clk0 (rx_clk[3][0]),
+    .ch3_rx_rst_n0 (rx_rst_n[3][0]),
+    .ch3_rx_data0 (rx_data[3][0]),
+    .ch3_rx_clk1 (rx_clk[3][1]),
+    .ch3_rx_rst_n1 (rx_rst_n[3][1]),
+    .ch3_rx_data1 (rx_data[3][1]),
+    .ch3_rx_clk2 (rx_clk[3][2]),
+    .ch3_rx_rst_n2 (rx_rst_n[3][2]),
+    .ch3_rx_data2 (rx_data[3][2]),
+    .ch3_rx_clk3 (rx_clk[3][3]),
+    .ch3_rx_rst_n3 (rx_rst_n[3][3]),
+    .ch3_rx_data3 (rx_data[3][3]),
+    .ch3_tx_clk (tx_clk[3]),
+    .ch3_tx_rst_n (tx_rst_n[3]),
+    .ch3_tx_data0 (tx_data[3][0]),
+    .ch3_tx_data1 (tx_data[3][1]),
+    .ch3_tx_data2 (tx_data[3][2]),
+    .ch3_tx_data3 (tx_data[3][3])
+  );
+
+  // bench state
+
+  adj_model model;
+  random_source random;
+  string test;
+  int seed;
+  real period_ns;
+  longint period_ps;
+  longint cycle;
+  longint max_cycles;
+  int failures;
+  bit armed;
+  bit scan_phase;
+  longint release_cycle;
+  longint last_progress;
+
+  lookup_item_t directed [$];
+  lookup_item_t current;
+  bit offering;
+  int next_id;
+  int unsigned taken [int];
+  int words_taken;
+  decision_item_t decisions [$];
+  traffic_t traffic;
+  logic [63:0] previous_key;
+  logic [63:0] hot_keys [$];
+
+  int ready_mode;
+  int ready_permille;
+  bit result_timing;
+  int timed_results;
+  longint first_result_cycle;
+  longint last_result_cycle;
+  bit held_valid;
+  int reset_edges;
+  logic [127:0] held_data;
+  logic [15:0] held_seq;
+
+  int counter_base [4][16];
+  bit trace;
+  bit trace_results;
+  int trace_interval;
+
+  // clocks
+
+  initial begin
+    longint ideal_fs;
+    longint previous_ps;
+    longint next_ps;
+    longint period_fs;
+    bit high_half;
+    core_clk = 1'b0;
+    cycle = 0;
+    high_half = 1'b0;
+    ideal_fs = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
+    period_fs = longint'(period_ns * 1.0e6);
+    period_ps = longint'(period_ns * 1000.0);
+    #(3ps);
+    forever begin
+      previous_ps = (ideal_fs + 500) / 1000;
+      ideal_fs += high_half ? period_fs - period_fs / 2 : period_fs / 2;
+      next_ps = (ideal_fs + 500) / 1000;
+      #((next_ps - previous_ps) * 1ps);
+      if (!high_half) cycle++;
+      core_clk = ~core_clk;
+      high_half = ~high_half;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+  end
+
+  // failures
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL %s (cycle %0d)", text, cycle);
+    $error("%s", text);
+    if (failures >= 5) $finish;
+  endfunction
+
+  // far end settings
+
+  // lanes of equal ppm share their edges, because every distinct edge time
+  // costs a pass over the whole design
+  function automatic far_knobs_t default_knobs(int c, int delay_ps);
+    far_knobs_t k;
+    k = '0;
+    k.seed = seed;
+    k.marker_interval = 128;
+    k.first_marker = 40;
+    for (int l = 0; l < 4; l++) begin
+      k.lane_ppm[l] = random.chance(500) ? 200 : -200;
+      k.skew_words[l] = random.range(0, 4);
+    end
+    k.tx_ppm = 0;
+    k.data_delay_min_ps = delay_ps;
+    k.data_delay_max_ps = delay_ps;
+    k.gap_permille = 100;
+    k.gap_max_words = 3;
+    k.round_trip_ps = 180000 - 3000;
+    k.late_delay_ps = 2000000;
+    k.max_reissues = 4;
+    k.hash_seed = '0;
+    return k;
+  endfunction
+
+  // counters derived from what the far end sent
+  function automatic int far_count(int c, logic [7:0] offset);
+    case (offset)
+      REG_CRC_ERRORS: return stats[c].crc_sent + stats[c].header_sent;
+      REG_CORRECTED: return stats[c].single_sent;
+      REG_UNCORRECTABLE: return stats[c].double_sent + stats[c].poison_sent;
+      REG_STALE_RESPONSES: return stats[c].late_sent + stats[c].bogus_sent;
+      REG_TIMEOUTS: return stats[c].crc_sent + stats[c].header_sent + stats[c].dropped + stats[c].late_sent;
+      REG_FAILED_FETCHES: return stats[c].failed_fetches;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void clear_counter(int c, logic [7:0] offset);
+    if (offset >= REG_CRC_ERRORS && offset <= REG_FAILED_FETCHES) counter_base[c][offset] = far_count(c, offset);
+  endfunction
+
+  // a register write as the block takes it
+  function automatic void apply_write(logic [15:0] address);
+    int c;
+    if (address[15:11] != 0) return;
+    if (!address[10]) begin
+      for (c = 0; c < 4; c++) knobs[c].hash_seed = model.hash_seed;
+      return;
+    end
+    c = address[9:8];
+    clear_counter(c, address[7:0]);
+    knobs[c].max_reissues = model.channel_value[c][1];
+  endfunction
+
+  // lookup interface
+
+  function automatic void schedule_decision(longint due, logic [47:0] word, bit good, bit open);
+    decision_item_t item;
+    int position;
+    item.due = due;
+    item.word = word;
+    item.good = good;
+    item.open = open;
+    position = decisions.size();
+    while (position > 0 && decisions[position - 1].due > due) position--;
+    decisions.insert(position, item);
+  endfunction
+
+  function automatic void add_bad_decision(int kind, int unsigned seq, longint due, logic [47:0] good_word);
+    logic [47:0] word;
+    case (kind)
+      BAD_RESERVED: word = {31'(random.range(1, 32'h7FFFFFFF)), 1'(random.range(0, 1)), 16'(seq)};
+      BAD_OUTSIDE: word = {31'b0, 1'(random.range(0, 1)), 16'(seq + 3000)};
+      BAD_DUPLICATE: word = good_word ^ (random.chance(500) ? 48'h10000 : 48'h0);
+      BAD_CONFIG: word = {31'b0, 1'(random.range(0, 1)), 16'(seq)};
+      default: begin
+        if (!model.any_retired) return;
+        word = {31'b0, 1'(random.range(0, 1)), 16'(model.last_retired)};
+      end
+    endcase
+    schedule_decision(due, word, 1'b0, 1'b0);
+  endfunction
+
+  function automatic void take_item(lookup_item_t item);
+    int unsigned seq;
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] mask;
+    logic [47:0] word;
+    longint due;
+    last_progress = cycle;
+    words_taken++;
+    if (item.cfg) begin
+      low = item.low;
+      high = item.high;
+      mask = item.mask;
+      if (!item.checked) begin
+        mask = '0;
+        if (model.predict(item.data[47:32], value)) begin
+          low = value;
+          high = value;
+          mask = '1;
+        end
+      end
+      seq = model.take_config(item.data, low, high, item.data[63] ? 32'h0 : mask, cycle);
+      if (item.data[63]) apply_write(item.data[47:32]);
+      if (item.bad_decision != 0) add_bad_decision(BAD_CONFIG, seq, cycle + random.range(0, 20), '0);
+    end else begin
+      seq = model.take_key(item.data, item.outcome, cycle);
+      due = cycle + item.delay;
+      if (item.bad_decision == BAD_RESERVED || item.bad_decision == BAD_OUTSIDE) begin
+        add_bad_decision(item.bad_decision, seq, cycle, '0);
+        due++;
+      end
+      if (item.decision != DECISION_NONE) begin
+        word = {31'b0, item.decision == DECISION_CONFIRM, 16'(seq)};
+        schedule_decision(due, word, 1'b1, 1'b0);
+        if (item.bad_decision == BAD_DUPLICATE) add_bad_decision(BAD_DUPLICATE, seq, due + random.range(1, 40), word);
+      end
+      if (item.bad_decision == BAD_RETIRED) add_bad_decision(BAD_RETIRED, seq, cycle + 1, '0);
+    end
+    taken[item.id] = seq;
+  endfunction
+
+  function automatic logic [63:0] fresh_key(int c, bit poisoned);
+    logic [63:0] key;
+    key = random.next64();
+    if (poisoned) key[63:52] = 12'hDEA;
+    else if (key_poisoned(key)) key[52] = ~key[52];
+    return steer_key(key, c, model.hash_seed);
+  endfunction
+
+  function automatic int pick_channel();
+    int total;
+    int pick;
+    total = 0;
+    for (int c = 0; c < 4; c++) total += traffic.weight[c];
+    if (total == 0) return -1;
+    pick = random.range(0, total - 1);
+    for (int c = 0; c < 4; c++) begin
+      if (pick < traffic.weight[c]) return c;
+      pick -= traffic.weight[c];
+    end
+    return 3;
+  endfunction
+
+  function automatic lookup_item_t blank_item();
+    lookup_item_t item;
+    item.cfg = 1'b0;
+    item.data = '0;
+    item.outcome = FETCH_DATA;
+    item.decision = DECISION_NONE;
+    item.delay = 0;
+    item.checked = 1'b0;
+    item.low = '0;
+    item.high = '0;
+    item.mask = '0;
+    item.bad_decision = 0;
+    item.id = next_id++;
+    return item;
+  endfunction
+
+  function automatic lookup_item_t key_item(logic [63:0] key, bit cancel, int delay);
+    lookup_item_t item;
+    int c;
+    item = blank_item();
+    c = channel_of(key, model.hash_seed);
+    item.data = key;
+    item.outcome = traffic.either_mask[c] ? FETCH_EITHER : FETCH_DATA;
+    if (knobs[c].poison_enable && key_poisoned(key)) item.outcome = FETCH_FAIL;
+    item.decision = cancel ? DECISION_CANCEL : DECISION_CONFIRM;
+    item.delay = delay;
+    return item;
+  endfunction
+
+  function automatic lookup_item_t read_item(logic [15:0] address);
+    lookup_item_t item;
+    item = blank_item();
+    item.cfg = 1'b1;
+    item.data = {16'h0000, address, 32'h0};
+    return item;
+  endfunction
+
+  // a register the model can predict at any time
+  function automatic logic [15:0] known_register();
+    int c;
+    c = random.range(0, 3);
+    case (random.range(0, 5))
+      0: return ADDR_ID;
+      1: return ADDR_HASH_SEED;
+      2: return channel_address(c, 8'(random.range(0, 3)));
+      3: return channel_address(c, REG_LANE_CONTROL + 8'(random.range(0, 3)));
+      4: return 16'(random.range(5, 16'h3FF));
+      default: return channel_address(c, 8'(random.range(8'h18, 8'hFF)));
+    endcase
+  endfunction
+
+  function automatic bit next_traffic_item(output lookup_item_t item);
+    int c;
+    logic [63:0] key;
+    bit found;
+    item.cfg = 1'b0;
+    if (!traffic.enabled || traffic.remaining == 0) return 1'b0;
+    if (!random.chance(traffic.rate_permille)) return 1'b0;
+    if (traffic.remaining > 0) traffic.remaining--;
+    if (random.chance(traffic.read_permille)) begin
+      item = read_item(known_register());
+      if (random.chance(traffic.bad_decision_permille * 4)) item.bad_decision = BAD_CONFIG;
+      return 1'b1;
+    end
+    c = pick_channel();
+    if (c < 0) return 1'b0;
+    found = 1'b0;
+    if (random.chance(traffic.repeat_permille) && traffic.weight[channel_of(previous_key, model.hash_seed)] > 0) begin
+      key = previous_key;
+      found = 1'b1;
+    end else if (random.chance(traffic.reuse_permille) && hot_keys.size() > 0) begin
+      key = hot_keys[random.range(0, hot_keys.size() - 1)];
+      found = traffic.weight[channel_of(key, model.hash_seed)] > 0;
+    end
+    if (!found) begin
+      key = fresh_key(c, random.chance(traffic.poison_permille));
+      hot_keys.push_back(key);
+      if (hot_keys.size() > traffic.hot_size) void'(hot_keys.pop_front());
+    end
+    previous_key = key;
+    item = key_item(key, random.chance(traffic.cancel_permille),
+                    random.chance(traffic.late_permille) ? random.range(traffic.late_min, traffic.late_max)
+                                                         : random.range(traffic.delay_min, traffic.delay_max));
+    if (random.chance(traffic.bad_decision_permille)) item.bad_decision = random.range(BAD_RESERVED, BAD_RETIRED);
+    if (item.bad_decision == BAD_CONFIG) item.bad_decision = BAD_DUPLICATE;
+    return 1'b1;
+  endfunction
+
+  always @(posedge core_clk) begin : lookup_engine
+    if (offering && core_rst_n === 1'b1 && lookup_ready === 1'b1) begin
+      take_item(current);
+      offering = 1'b0;
+    end
+    if (core_rst_n !== 1'b1) begin
+      offering = 1'b0;
+    end else if (!offering) begin
+      if (directed.size() > 0) begin
+        current = directed.pop_front();
+        offering = 1'b1;
+      end else if (next_traffic_item(current)) begin
+        offering = 1'b1;
+      end
+    end
+    lookup_valid <= offering;
+    lookup_cfg <= current.cfg;
+    lookup_data <= current.data;
+  end
+
+  // confirm interface; idle cycles carry random data
+
+  always @(posedge core_clk) begin : decision_driver
+    decision_item_t item;
+    if (core_rst_n !== 1'b1) begin
+      confirm_valid <= 1'b0;
+    end else if (decisions.size() > 0 && decisions[0].due <= cycle) begin
+      item = decisions.pop_front();
+      confirm_valid <= 1'b1;
+      confirm_data <= item.word;
+      if (item.open) model.decide_open(item.word);
+      else if (model.decide(item.word) != item.good) fail($sformatf("bench decision %012h misjudged", item.word));
+    end else begin
+      confirm_valid <= 1'b0;
+      confirm_data <= 48'(random.next64());
+    end
+  end
+
+  // result interface
+
+  always @(posedge core_clk) begin : result_monitor
+    if (armed && !scan_phase && core_rst_n === 1'b1 && result_valid === 1'b1 && result_ready === 1'b1) begin
+      if (trace_results) $display("cycle %0d: result seq %0d data %032h", cycle, result_seq, result_data);
+      if (!model.check_result(result_data, result_seq)) fail(model.message);
+      last_progress = cycle;
+      if (result_timing) begin
+        if (timed_results == 0) first_result_cycle = cycle;
+        last_result_cycle = cycle;
+        timed_results++;
+      end
+    end
+    case (ready_mode)
+      READY_RANDOM: result_ready <= random.chance(ready_permille);
+      READY_LOW: result_ready <= 1'b0;
+      default: result_ready <= 1'b1;
+    endcase
+  end
+
+  // outputs are registers with a synchronous reset, so they clear at the first edge in reset
+  always @(posedge core_clk) begin : interface_checks
+    if (core_rst_n !== 1'b1) reset_edges++;
+    else reset_edges = 0;
+    if (armed && !scan_phase) begin
+      if (core_rst_n !== 1'b1) begin
+        if (reset_edges > 2 && (lookup_ready !== 1'b0 || result_valid !== 1'b0)) fail("lookup_ready or result_valid not 0 in core reset");
+        held_valid = 1'b0;
+      end else begin
+        if ($isunknown(lookup_ready) || $isunknown(result_valid)) fail("lookup_ready or result_valid unknown");
+        if (result_valid === 1'b1 && ($isunknown(result_data) || $isunknown(result_seq))) fail("result unknown while valid");
+        if (cycle - release_cycle < DRAIN_CYCLES && (lookup_ready === 1'b1 || result_valid === 1'b1)) begin
+          fail($sformatf("lookup_ready or result_valid %0d cycles after core reset", cycle - release_cycle));
+        end
+        if (held_valid && (result_valid !== 1'b1 || result_data !== held_data || result_seq !== held_seq)) begin
+          fail("result withdrawn or changed before its transfer");
+        end
+        held_valid = result_valid === 1'b1 && result_ready !== 1'b1;
+        held_data = result_data;
+        held_seq = result_seq;
+      end
+    end
+  end
+
+  // status trace for debugging
+  always @(posedge core_clk) begin : status_trace
+    if (trace && cycle % trace_interval == 0) begin
+      $display("cycle %0d: lookup_ready %b words %0d results %0d decisions %0d", cycle, lookup_ready,
+               model.next_seq, model.results, decisions.size());
+      if (model.window.size() > 0) begin
+        $display("  oldest seq %0d: kind %0d key %016h channel %0d decision %0d outcome %0d taken at %0d",
+                 model.window[0], model.words[model.window[0]].kind, model.words[model.window[0]].key,
+                 model.words[model.window[0]].channel, model.words[model.window[0]].decision,
+                 model.words[model.window[0]].outcome, model.words[model.window[0]].taken_cycle);
+      end
+      for (int c = 0; c < 4; c++) begin
+        $display("  far end %0d: aligned %0d locks lost %0d faults %0d requests %0d frames %0d pending %0d markers %0d underflows %0d",
+                 c, stats[c].aligned, stats[c].lock_losses, stats[c].faults, stats[c].requests, stats[c].frames_sent,
+                 stats[c].pending, stats[c].markers_sent, stats[c].underflows);
+      end
+    end
+  end
+
+  // watchdogs
+
+  always @(posedge core_clk) begin : watchdog
+    if (armed && cycle > max_cycles) begin
+      fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+      $finish;
+    end
+    if (armed && cycle - last_progress > 40000) begin
+      fail("watchdog: no lookup or result for 40000 cycles");
+      $finish;
+    end
+  end
+
+  // directed steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_negedge();
+    @(negedge core_clk);
+  endtask
+
+  function automatic int push(lookup_item_t item);
+    directed.push_back(item);
+    return item.id;
+  endfunction
+
+  task automatic wait_taken(int id, output int unsigned seq);
+    longint start;
+    start = cycle;
+    while (!taken.exists(id)) begin
+      @(posedge core_clk);
+      if (cycle - start > 60000) begin
+        fail($sformatf("directed word %0d never taken", id));
+        $finish;
+      end
+    end
+    seq = taken[id];
+  endtask
+
+  task automatic wait_result(int unsigned seq);
+    longint start;
+    start = cycle;
+    while (!model.read_data.exists(seq)) begin
+      @(posedge core_clk);
+      if (cycle - start > 60000) begin
+        fail($sformatf("no result for read seq %0d", seq));
+        $finish;
+      end
+    end
+  endtask
+
+  function automatic void read_expect(logic [15:0] address);
+    void'(push(read_item(address)));
+  endfunction
+
+  function automatic void read_range(logic [15:0] address, logic [31:0] low, logic [31:0] high, logic [31:0] mask);
+    lookup_item_t item;
+    item = read_item(address);
+    item.checked = 1'b1;
+    item.low = low;
+    item.high = high;
+    item.mask = mask;
+    void'(push(item));
+  endfunction
+
+  function automatic void write_register(logic [15:0] address, logic [31:0] data);
+    lookup_item_t item;
+    item = read_item(address);
+    item.data = {1'b1, 15'h0, address, data};
+    void'(push(item));
+  endfunction
+
+  function automatic void write_all_channels(logic [7:0] offset, logic [31:0] data);
+    for (int c = 0; c < 4; c++) write_register(channel_address(c, offset), data);
+  endfunction
+
+  task automatic read_value(logic [15:0] address, output logic [31:0] value);
+    lookup_item_t item;
+    int unsigned seq;
+    item = read_item(address);
+    item.checked = 1'b1;
+    item.mask = '0;
+    wait_taken(push(item), seq);
+    wait_result(seq);
+    value = model.read_data[seq];
+  endtask
+
+  task automatic fence();
+    int unsigned seq;
+    wait_taken(push(read_item(ADDR_ID)), seq);
+    wait_result(seq);
+  endtask
+
+  task automatic quiesce();
+    longint start;
+    traffic.enabled = 1'b0;
+    start = cycle;
+    while (directed.size() > 0 || offering || decisions.size() > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 60000) begin
+        fail("traffic never drained");
+        $finish;
+      end
+    end
+    fence();
+  endtask
+
+  task automatic wait_far_idle();
+    longint start;
+    bit busy;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      busy = 1'b0;
+      for (int c = 0; c < 4; c++) if (stats[c].pending != 0) busy = 1'b1;
+      if (cycle - start > 60000) begin
+        fail("far end responses never drained");
+        $finish;
+      end
+    end while (busy);
+    wait_cycles(300);
+  endtask
+
+  // the first cycle after a reset carries a lookup word and a decision; a word
+  // or decision already on the ports for that cycle is kept, so no valid drops
+  task automatic access_after_reset(logic [15:0] address, bit open_decision);
+    lookup_item_t item;
+    decision_item_t decision;
+    item = read_item(address);
+    if (offering) begin
+      directed.push_front(item);
+    end else begin
+      current = item;
+      offering = 1'b1;
+      lookup_valid <= 1'b1;
+      lookup_cfg <= item.cfg;
+      lookup_data <= item.data;
+    end
+    if (open_decision) begin
+      confirm_valid <= 1'b1;
+      confirm_data <= {31'b0, 1'b1, 16'(model.next_seq + 7)};
+      model.decide_open({31'b0, 1'b1, 16'(model.next_seq + 7)});
+    end else if (confirm_valid !== 1'b1 && decisions.size() > 0) begin
+      decision = decisions.pop_front();
+      confirm_valid <= 1'b1;
+      confirm_data <= decision.word;
+      if (model.decide(decision.word) != decision.good) fail("bench decision after reset misjudged");
+    end
+  endtask
+
+  task automatic checkpoint(bit counters);
+    int pe;
+    $display("cycle %0d: checkpoint", cycle);
+    quiesce();
+    if (counters) wait_far_idle();
+    read_range(ADDR_IN_FLIGHT, 1, 1, 32'h7FF);
+    fence();
+    pe = model.protocol_errors;
+    read_range(ADDR_PROTOCOL_ERRORS, pe, pe + model.protocol_errors_open, '1);
+    read_expect(ADDR_FAILED_RESULTS);
+    for (int c = 0; c < 4; c++) begin
+      read_range(channel_address(c, REG_LINK_STATUS), LINK_UP, LINK_UP, 32'hFFF);
+      if (counters) begin
+        for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) begin
+          read_range(channel_address(c, offset), far_count(c, offset) - counter_base[c][offset],
+                     far_count(c, offset) - counter_base[c][offset], '1);
+        end
+        for (int l = 0; l < 4; l++) read_range(channel_address(c, REG_LANE_ERRORS + 8'(l)), 0, 0, '1);
+      end
+    end
+    fence();
+  endtask
+
+  // reads of every channel's status go out together, because each read waits
+  // behind the words already in flight
+  task automatic link_up();
+    lookup_item_t item;
+    int unsigned seq [4];
+    bit up [4];
+    bit all_up;
+    longint start;
+    start = cycle;
+    for (int c = 0; c < 4; c++) begin
+      up[c] = 1'b0;
+      while (stats[c].aligned == 0) begin
+        @(posedge core_clk);
+        if (cycle - start > 40000) begin
+          fail($sformatf("far end %0d never aligned to the transmit lanes", c));
+          $finish;
+        end
+      end
+    end
+    do begin
+      for (int c = 0; c < 4; c++) begin
+        if (up[c]) continue;
+        item = read_item(channel_address(c, REG_LINK_STATUS));
+        item.checked = 1'b1;
+        wait_taken(push(item), seq[c]);
+      end
+      all_up = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        if (up[c]) continue;
+        wait_result(seq[c]);
+        up[c] = model.read_data[seq[c]][11:0] == LINK_UP[11:0];
+        all_up &= up[c];
+      end
+      if (cycle - start > 40000) begin
+        fail("link status never showed every channel up");
+        $finish;
+      end
+    end while (!all_up);
+    for (int c = 0; c < 4; c++) knobs[c].strict = 1'b1;
+    $display("cycle %0d: link up after %0d cycles", cycle, cycle - start);
+  endtask
+
+  // resets
+
+  task automatic core_reset(int length);
+    longint release_ps;
+    #(random.range(0, int'(period_ps) - 1) * 1ps);
+    core_rst_n = 1'b0;
+    for (int c = 0; c < 4; c++) knobs[c].strict = 1'b0;
+    model.core_reset();
+    decisions = {};
+    directed = {};
+    offering = 1'b0;
+    hot_keys = {};
+    for (int c = 0; c < 4; c++) begin
+      for (int offset = 0; offset < 16; offset++) counter_base[c][offset] = far_count(c, 8'(offset));
+    end
+
+    // responses still in flight reach the block while it drains
+    release_ps = longint'($realtime * 1000.0) + (length + 1) * period_ps;
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].hash_seed = '0;
+      knobs[c].max_reissues = 4;
+      knobs[c].invert_lanes = '0;
+      knobs[c].plain_lanes = '0;
+      knobs[c].old_start_ps = release_ps + 400 * period_ps;
+      knobs[c].old_end_ps = release_ps + (DRAIN_CYCLES - 30) * period_ps;
+      knobs[c].epoch++;
+    end
+
+    wait_cycles(length);
+    wait_negedge();
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    access_after_reset(ADDR_ID, 1'b1);
+  endtask
+
+  task automatic lane_reset(int c, int l, int length);
+    rx_rst_n[c][l] = 1'b0;
+    knobs[c].strict = 1'b0;
+    wait_cycles(length);
+    wait_negedge();
+    rx_rst_n[c][l] = 1'b1;
+    access_after_reset(channel_address(c, REG_LANE_CONTROL + 8'(l)), 1'b0);
+  endtask
+
+  task automatic transmit_reset(int c, int length);
+    tx_rst_n[c] = 1'b0;
+    knobs[c].strict = 1'b0;
+    wait_cycles(length);
+    wait_negedge();
+    tx_rst_n[c] = 1'b1;
+    access_after_reset(channel_address(c, REG_TIMEOUT), 1'b0);
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    result_ready = 1'b0;
+    lookup_valid = 1'b0;
+    lookup_cfg = 1'b0;
+    lookup_data = '0;
+    confirm_valid = 1'b0;
+    confirm_data = '0;
+    #(5ps);
+    armed = 1'b1;
+    wait_cycles(12);
+    wait_negedge();
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    access_after_reset(ADDR_ID, 1'b1);
+  endtask
+
+  function automatic void idle_traffic();
+    traffic = '{default: 0};
+    traffic.remaining = -1;
+    traffic.rate_permille = 1000;
+    traffic.hot_size = 64;
+    traffic.delay_min = 0;
+    traffic.delay_max = 40;
+    for (int c = 0; c < 4; c++) traffic.weight[c] = 1;
+  endfunction
+
+  function automatic void mixed_traffic();
+    idle_traffic();
+    traffic.enabled = 1'b1;
+    traffic.repeat_permille = 150;
+    traffic.reuse_permille = 300;
+    traffic.cancel_permille = 100;
+    traffic.late_permille = 50;
+    traffic.late_min = 200;
+    traffic.late_max = 600;
+  endfunction
+
+  task automatic run_traffic(int words);
+    longint start;
+    traffic.remaining = words;
+    traffic.enabled = 1'b1;
+    start = cycle;
+    while (traffic.remaining != 0 || offering) begin
+      @(posedge core_clk);
+      if (cycle - start > 200000) begin
+        fail("traffic stalled");
+        $finish;
+      end
+    end
+    traffic.enabled = 1'b0;
+  endtask
+
+
+  function automatic void queue_key(logic [63:0] key, bit cancel, int delay);
+    void'(push(key_item(key, cancel, delay)));
+  endfunction
+
+  task automatic wait_directed();
+    longint start;
+    start = cycle;
+    while (directed.size() > 0 || offering) begin
+      @(posedge core_clk);
+      if (cycle - start > 100000) begin
+        fail("directed words never taken");
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_realign(int c, int alignments);
+    longint start;
+    start = cycle;
+    while (stats[c].alignments == alignments && cycle - start < 1500) @(posedge core_clk);
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    real worst;
+    real interval;
+    int sent;
+    int sent_before [2];
+    int c;
+    longint start;
+
+    // sustained response rate, two channels at a time, each offered half the keys
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].marker_interval = 4096;
+      knobs[c].gap_permille = 0;
+    end
+    worst = 0.0;
+    for (int pair = 0; pair < 2; pair++) begin
+      mixed_traffic();
+      for (int k = 0; k < 4; k++) traffic.weight[k] = k / 2 == pair ? 1 : 0;
+      traffic.repeat_permille = 0;
+      traffic.reuse_permille = 100;
+      traffic.cancel_permille = 50;
+      traffic.late_permille = 0;
+      traffic.enabled = 1'b1;
+      wait_cycles(300);
+      for (int k = 0; k < 2; k++) sent_before[k] = stats[2 * pair + k].good_sent;
+      start = cycle;
+      wait_cycles(600);
+      for (int k = 0; k < 2; k++) begin
+        c = 2 * pair + k;
+        sent = stats[c].good_sent - sent_before[k];
+        interval = real'(cycle - start) / real'(sent + 1e-9);
+        $display("channel %0d: %0d responses in %0d cycles, round trip %0d to %0d ps", c, sent, cycle - start,
+                 stats[c].round_trip_min_ps, stats[c].round_trip_max_ps);
+        if (interval > worst) worst = interval;
+      end
+    end
+
+    // output rate from a backlog of confirmed and fetched packets
+    quiesce();
+    ready_mode = READY_LOW;
+    mixed_traffic();
+    traffic.cancel_permille = 0;
+    traffic.late_permille = 0;
+    traffic.repeat_permille = 400;
+    traffic.reuse_permille = 200;
+    run_traffic(BACKLOG);
+    while (decisions.size() > 0) @(posedge core_clk);
+    wait_far_idle();
+    wait_cycles(200);
+    timed_results = 0;
+    result_timing = 1'b1;
+    ready_mode = READY_ALWAYS;
+    start = cycle;
+    while (timed_results < BACKLOG) begin
+      @(posedge core_clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("backlog delivered %0d of %0d results", timed_results, BACKLOG));
+        $finish;
+      end
+    end
+    result_timing = 1'b0;
+    checkpoint(1'b1);
+    $display("FIGURE response_interval_cycles %0.3f", worst);
+    $display("FIGURE result_interval_cycles %0.3f", real'(last_result_cycle - first_result_cycle + 1) / real'(BACKLOG));
+  endtask
+
+  task automatic test_merge();
+    logic [63:0] key;
+    logic [63:0] other;
+    logic [63:0] long_key;
+    logic [63:0] joining_key;
+
+    // slow responses below stay well inside the timeout
+    write_all_channels(REG_TIMEOUT, 4000);
+    fence();
+
+    // runs of equal keys, some interrupted so that runs close
+    for (int i = 0; i < 20; i++) begin
+      key = fresh_key(random.range(0, 3), 1'b0);
+      repeat (random.range(2, 12)) queue_key(key, random.chance(100), random.range(0, 30));
+      if (random.chance(400)) begin
+        repeat (random.range(1, 3)) queue_key(fresh_key(random.range(0, 3), 1'b0), 1'b0, random.range(0, 30));
+        repeat (random.range(1, 6)) queue_key(key, random.chance(100), random.range(0, 30));
+      end
+      if (random.chance(300)) begin
+        wait_directed();
+        wait_cycles(random.range(1, 100));
+      end
+    end
+    wait_directed();
+
+    // two keys alternating on one channel close a run per packet, beyond the node pool
+    key = fresh_key(1, 1'b0);
+    other = fresh_key(1, 1'b0);
+    knobs[1].slow_key0 = key;
+    knobs[1].slow_delay0_ps = 600000;
+    knobs[1].slow_key1 = other;
+    knobs[1].slow_delay1_ps = 600000;
+    for (int i = 0; i < 150; i++) begin
+      queue_key(key, random.chance(100), random.range(0, 40));
+      queue_key(other, random.chance(100), random.range(0, 40));
+    end
+    wait_directed();
+
+    // one key every cycle across its own responses
+    for (int i = 0; i < 2; i++) begin
+      key = fresh_key(i == 0 ? 0 : 3, 1'b0);
+      for (int n = 0; n < 300; n++) queue_key(key, random.chance(150), random.range(0, 60));
+      wait_directed();
+    end
+
+    // a long list walked while the same channel fills other fetches and joins another entry
+    long_key = fresh_key(2, 1'b0);
+    joining_key = fresh_key(2, 1'b0);
+    knobs[2].slow_key0 = long_key;
+    knobs[2].slow_delay0_ps = 500000;
+    knobs[2].slow_key1 = joining_key;
+    knobs[2].slow_delay1_ps = 400000;
+    for (int n = 0; n < 160; n++) begin
+      queue_key(long_key, random.chance(100), random.range(0, 60));
+      queue_key(fresh_key(2, 1'b0), random.chance(100), random.range(0, 60));
+      queue_key(fresh_key(random.range(0, 3), 1'b0), 1'b0, random.range(0, 60));
+      if (n % 50 == 49) wait_directed();
+    end
+    for (int n = 0; n < 240; n++) begin
+      if (n % 4 == 0) queue_key(joining_key, random.chance(100), random.range(0, 60));
+      else if (n % 2 == 0) queue_key(fresh_key(2, 1'b0), random.chance(100), random.range(0, 60));
+      else queue_key(fresh_key(random.range(0, 3), 1'b0), 1'b0, random.range(0, 60));
+      if (n % 50 == 49) wait_directed();
+    end
+    wait_directed();
+    test_cancel();
+  endtask
+
+  // cancels, with the output ready at random
+  task automatic test_cancel();
+    logic [63:0] key;
+    int c;
+
+    ready_mode = READY_RANDOM;
+    ready_permille = 600;
+
+    // a cancelled miss followed by confirmed fetches on the same channel
+    for (int i = 0; i < 60; i++) begin
+      c = i % 4;
+      queue_key(fresh_key(c, 1'b0), 1'b1, random.chance(500) ? random.range(0, 5) : random.range(250, 450));
+      repeat (random.range(2, 5)) queue_key(fresh_key(c, 1'b0), 1'b0, random.range(0, 400));
+      if (random.chance(300)) begin
+        wait_directed();
+        wait_cycles(random.range(1, 60));
+      end
+    end
+    wait_directed();
+
+    // fetches whose packets are all cancelled, before and after the fill
+    for (int i = 0; i < 40; i++) begin
+      key = fresh_key(random.range(0, 3), 1'b0);
+      repeat (random.range(1, 5)) queue_key(key, 1'b1, random.chance(500) ? random.range(0, 10) : random.range(300, 500));
+      if (random.chance(500)) queue_key(fresh_key(random.range(0, 3), 1'b0), 1'b0, random.range(0, 40));
+      if (random.chance(200)) queue_key(key, 1'b1, random.range(0, 400));
+    end
+    wait_directed();
+
+    // heavy random cancels with early and late decisions
+    mixed_traffic();
+    traffic.cancel_permille = 500;
+    traffic.late_permille = 300;
+    traffic.late_min = 300;
+    traffic.late_max = 700;
+    traffic.read_permille = 30;
+    for (int i = 0; i < 3; i++) begin
+      ready_permille = random.range(100, 900);
+      run_traffic(150);
+    end
+    ready_mode = READY_ALWAYS;
+    checkpoint(1'b1);
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    logic [15:0] address;
+
+    // top registers and unused addresses
+    read_expect(ADDR_ID);
+    read_expect(ADDR_HASH_SEED);
+    read_expect(ADDR_FAILED_RESULTS);
+    read_range(ADDR_IN_FLIGHT, 1, 16, 32'h7FF);
+    read_expect(16'h005);
+    read_expect(16'h3FF);
+    read_expect(16'h8001);
+    read_expect(16'h0C01);
+    write_register(ADDR_ID, 32'h12345678);
+    write_register(ADDR_IN_FLIGHT, 32'h3FF);
+    write_register(16'h8001, 32'hFFFFFFFF);
+    read_expect(ADDR_ID);
+    read_expect(ADDR_HASH_SEED);
+    fence();
+    read_range(ADDR_IN_FLIGHT, 1, 1, 32'h7FF);
+
+    // channel registers: reset values, field widths, read-only and unused offsets
+    for (int c = 0; c < 4; c++) begin
+      for (int offset = 0; offset < 4; offset++) read_expect(channel_address(c, 8'(offset)));
+      read_range(channel_address(c, REG_LINK_STATUS), LINK_UP, LINK_UP, 32'hFFF);
+      for (int offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) read_range(channel_address(c, 8'(offset)), 0, 0, '1);
+      for (int l = 0; l < 4; l++) begin
+        read_expect(channel_address(c, REG_LANE_CONTROL + 8'(l)));
+        read_range(channel_address(c, REG_LANE_ERRORS + 8'(l)), 0, 0, '1);
+      end
+      read_expect(channel_address(c, 8'h0B));
+      read_expect(channel_address(c, 8'h0F));
+      read_expect(channel_address(c, 8'h18));
+      read_expect(channel_address(c, 8'hFF));
+    end
+    for (int c = 0; c < 4; c++) begin
+      write_register(channel_address(c, REG_TIMEOUT), 32'hABC00000 | 32'(2000 + c));
+      write_register(channel_address(c, REG_MAX_REISSUES), 32'hFFFFFFF0 | 32'(3 + c));
+      write_register(channel_address(c, REG_DRAIN_TIME), 32'hFFF12345);
+      write_register(channel_address(c, REG_REALIGN_LIMIT), 32'h5A5A5A5A);
+      write_register(channel_address(c, REG_LINK_STATUS), 32'h0);
+      write_register(channel_address(c, 8'h0B), 32'hFFFFFFFF);
+      for (int offset = 0; offset < 4; offset++) read_expect(channel_address(c, 8'(offset)));
+      read_range(channel_address(c, REG_LINK_STATUS), LINK_UP, LINK_UP, 32'hFFF);
+      read_expect(channel_address(c, 8'h0B));
+    end
+    fence();
+
+    // registers read between keys, in order with them
+    mixed_traffic();
+    traffic.read_permille = 150;
+    run_traffic(200);
+
+    // a new hash seed while no key is in flight
+    quiesce();
+    write_register(ADDR_HASH_SEED, 32'h9E3779B9);
+    read_expect(ADDR_HASH_SEED);
+    fence();
+    mixed_traffic();
+    run_traffic(200);
+    quiesce();
+
+    // counters clear on a write of any value
+    for (int i = 0; i < 3; i++) schedule_decision(cycle + i, {31'b0, 1'b1, 16'(model.next_seq + 500)}, 1'b0, 1'b0);
+    wait_cycles(20);
+    read_range(ADDR_PROTOCOL_ERRORS, model.protocol_errors, model.protocol_errors + model.protocol_errors_open, '1);
+    write_register(ADDR_PROTOCOL_ERRORS, 32'hFFFFFFFF);
+    read_range(ADDR_PROTOCOL_ERRORS, 0, 0, '1);
+    write_register(ADDR_FAILED_RESULTS, 32'h1);
+    read_range(ADDR_FAILED_RESULTS, 0, 0, '1);
+    write_register(channel_address(1, REG_CRC_ERRORS), 32'h0);
+    read_range(channel_address(1, REG_CRC_ERRORS), 0, 0, '1);
+    fence();
+
+    // a lane register while its lane is held in reset, then released
+    mixed_traffic();
+    traffic.weight[1] = 0;
+    traffic.enabled = 1'b1;
+    wait_cycles(200);
+    #(random.range(0, 700) * 1ps);
+    rx_rst_n[1][2] = 1'b0;
+    wait_cycles(100);
+    address = channel_address(1, REG_LANE_CONTROL + 8'd2);
+    write_register(address, 32'h1);
+    knobs[1].invert_lanes[2] = 1'b1;
+    read_expect(address);
+    read_value(address, value);
+    read_range(channel_address(1, REG_LINK_STATUS), 32'h000004AB, 32'h000004AB, 32'h00000FFF);
+    wait_cycles(200);
+    rx_rst_n[1][2] = 1'b1;
+    traffic.weight[1] = 1;
+    wait_cycles(100);
+    read_expect(address);
+    link_up();
+    run_traffic(200);
+    checkpoint(1'b0);
+  endtask
+
+  // after the checks: a short shift in scan mode, which nothing checks
+  task automatic scan_shift();
+    scan_phase = 1'b1;
+    for (int c = 0; c < 4; c++) knobs[c].strict = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (20) begin
+      scan_in = {random.next64(), random.next64()};
+      #(2.5ns);
+      scan_clk = 1'b1;
+      #(2.5ns);
+      scan_clk = 1'b0;
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_errors();
+    // timeouts short enough to recover fast, reissue limits per channel
+    write_all_channels(REG_TIMEOUT, 800);
+    write_register(channel_address(1, REG_MAX_REISSUES), 2);
+    write_register(channel_address(3, REG_MAX_REISSUES), 1);
+    fence();
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].crc_permille = 25;
+      knobs[c].header_permille = 10;
+      knobs[c].single_permille = 50;
+      knobs[c].double_permille = 35;
+      knobs[c].drop_permille = 20;
+      knobs[c].late_permille = 20;
+      knobs[c].reuse_late_permille = 20;
+      knobs[c].bogus_permille = 15;
+      knobs[c].late_delay_ps = int'(1200 * period_ps);
+      knobs[c].poison_enable = 1'b1;
+    end
+    mixed_traffic();
+    traffic.poison_permille = 15;
+    traffic.bad_decision_permille = 30;
+    traffic.read_permille = 10;
+    run_traffic(900);
+    checkpoint(1'b1);
+
+    // cleared counters read zero
+    for (int c = 0; c < 4; c++) begin
+      for (int offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) begin
+        write_register(channel_address(c, 8'(offset)), 32'h0);
+      end
+    end
+    write_register(ADDR_FAILED_RESULTS, 32'h0);
+    write_register(ADDR_PROTOCOL_ERRORS, 32'h0);
+    fence();
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].crc_permille = 0;
+      knobs[c].header_permille = 0;
+      knobs[c].single_permille = 0;
+      knobs[c].double_permille = 0;
+      knobs[c].drop_permille = 0;
+      knobs[c].late_permille = 0;
+      knobs[c].reuse_late_permille = 0;
+      knobs[c].bogus_permille = 0;
+    end
+    mixed_traffic();
+    run_traffic(100);
+    checkpoint(1'b1);
+    if (model.failed_retired == 0) fail("no confirmed packet of a failing fetch was seen");
+  endtask
+
+  // per-lane skew, lane clocks at +200 and -200 ppm, skips, idle gaps and a random data delay
+  task automatic deskew_knobs();
+    knobs[0].skew_words = {32'd12, 32'd7, 32'd0, 32'd12};
+    knobs[1].skew_words = {32'd0, 32'd12, 32'd0, 32'd12};
+    knobs[2].skew_words = {32'd3, 32'd2, 32'd1, 32'd0};
+    knobs[3].skew_words = {32'd0, 32'd0, 32'd0, 32'd0};
+    knobs[0].lane_ppm = {32'sd200, -32'sd200, 32'sd200, -32'sd200};
+    knobs[1].lane_ppm = {-32'sd200, -32'sd200, 32'sd200, 32'sd200};
+    knobs[2].lane_ppm = {32'sd200, 32'sd200, 32'sd200, -32'sd200};
+    knobs[3].lane_ppm = {32'sd0, 32'sd0, 32'sd0, 32'sd0};
+    knobs[0].data_delay_min_ps = 50;
+    knobs[0].data_delay_max_ps = 400;
+    knobs[1].data_delay_min_ps = 400;
+    knobs[1].data_delay_max_ps = 400;
+    knobs[2].data_delay_min_ps = 50;
+    knobs[2].data_delay_max_ps = 50;
+    knobs[0].marker_interval = 128;
+    knobs[1].marker_interval = 256;
+    knobs[2].marker_interval = 128;
+    knobs[3].marker_interval = 256;
+    knobs[2].extra_skip_permille = 300;
+    knobs[3].extra_skip_permille = 500;
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].gap_permille = 400;
+      knobs[c].gap_max_words = 7;
+    end
+  endtask
+
+  task automatic test_deskew();
+    // isolated responses, then short bursts of odd length, then steady traffic
+    for (int i = 0; i < 24; i++) begin
+      queue_key(fresh_key(i % 4, 1'b0), random.chance(100), random.range(0, 30));
+      wait_directed();
+      wait_cycles(random.range(10, 80));
+    end
+    for (int i = 0; i < 24; i++) begin
+      repeat (2 * random.range(0, 3) + 1) queue_key(fresh_key(random.range(0, 3), 1'b0), 1'b0, random.range(0, 30));
+      wait_directed();
+      wait_cycles(random.range(10, 60));
+    end
+    mixed_traffic();
+    run_traffic(400);
+    checkpoint(1'b1);
+  endtask
+
+  // a lane register written, then a core reset alone in mid-traffic with
+  // responses in flight, then a lane reset alone
+  task automatic test_core_reset();
+    logic [15:0] address;
+
+    address = channel_address(2, REG_LANE_CONTROL + 8'd1);
+    write_register(address, 32'h2);
+    fence();
+    knobs[2].plain_lanes[1] = 1'b1;
+    read_expect(address);
+    mixed_traffic();
+    traffic.enabled = 1'b1;
+    wait_cycles(400);
+    core_reset(30);
+    read_expect(address);
+    traffic.enabled = 1'b1;
+    link_up();
+    read_expect(address);
+    wait_cycles(200);
+    quiesce();
+    lane_reset(2, 1, 60);
+    read_expect(address);
+    link_up();
+    read_expect(address);
+    mixed_traffic();
+    run_traffic(200);
+    checkpoint(1'b0);
+  endtask
+
+  task automatic test_link_resets();
+    int alignments;
+
+    // a lane reset alone, then a transmit reset alone; the far end realigns
+    // only at the marker that follows the transmit reset
+    write_all_channels(REG_TIMEOUT, 500);
+    write_register(channel_address(1, REG_MAX_REISSUES), 15);
+    fence();
+    mixed_traffic();
+    traffic.enabled = 1'b1;
+    wait_cycles(300);
+    #(random.range(0, 700) * 1ps);
+    traffic.enabled = 1'b0;
+    lane_reset(2, 1, 300);
+    queue_key(fresh_key(2, 1'b0), 1'b0, 0);
+    link_up();
+    traffic.enabled = 1'b1;
+    wait_cycles(300);
+    #(random.range(0, 700) * 1ps);
+    alignments = stats[1].alignments;
+    traffic.enabled = 1'b0;
+    transmit_reset(1, 100);
+    queue_key(fresh_key(1, 1'b0), 1'b0, 0);
+    wait_realign(1, alignments);
+    link_up();
+    traffic.enabled = 1'b1;
+    wait_cycles(200);
+    checkpoint(1'b0);
+    test_lane_hold();
+  endtask
+
+  task automatic test_lane_hold();
+    int results_before;
+
+    // a lane of channel 3 held in reset past the realign limit
+    write_register(channel_address(3, REG_REALIGN_LIMIT), 200);
+    write_register(channel_address(3, REG_TIMEOUT), 400);
+    write_register(channel_address(3, REG_MAX_REISSUES), 1);
+    fence();
+    mixed_traffic();
+    traffic.enabled = 1'b1;
+    wait_cycles(300);
+    traffic.weight[3] = 0;
+    traffic.either_mask[3] = 1'b1;
+    wait_cycles(2);
+    #(random.range(0, 700) * 1ps);
+    rx_rst_n[3][0] = 1'b0;
+    for (int i = model.window.size() - 1; i >= 0; i--) begin
+      if (model.words[model.window[i]].kind == KIND_KEY && model.words[model.window[i]].channel == 3) begin
+        model.words[model.window[i]].outcome = FETCH_EITHER;
+      end
+    end
+    wait_cycles(1200);
+    results_before = model.data_results;
+    wait_cycles(400);
+    if (model.data_results - results_before < 100) fail("other channels stopped retiring while a lane was held");
+
+    // fetches of channel 3 may still fail until its link is back
+    wait_negedge();
+    rx_rst_n[3][0] = 1'b1;
+    access_after_reset(channel_address(3, REG_LANE_CONTROL), 1'b0);
+    traffic.weight[3] = 1;
+    queue_key(fresh_key(3, 1'b0), 1'b0, 0);
+    link_up();
+    traffic.either_mask[3] = 1'b0;
+    wait_cycles(200);
+    checkpoint(1'b0);
+    read_range(channel_address(3, REG_FAILED_FETCHES), 1, 32'hFFFFFFFF, '1);
+    fence();
+    if (model.failed_retired == 0) fail("no confirmed packet failed");
+  endtask
+
+  // main
+
+  initial begin
+    int delay_ps;
+    model = new();
+    failures = 0;
+    armed = 1'b0;
+    scan_phase = 1'b0;
+    release_cycle = 0;
+    last_progress = 0;
+    offering = 1'b0;
+    next_id = 0;
+    words_taken = 0;
+    decisions = {};
+    directed = {};
+    hot_keys = {};
+    previous_key = '0;
+    current = blank_item();
+    ready_mode = READY_ALWAYS;
+    ready_permille = 1000;
+    result_timing = 1'b0;
+    timed_results = 0;
+    first_result_cycle = 0;
+    last_result_cycle = 0;
+    held_valid = 1'b0;
+    reset_edges = 0;
+    held_data = '0;
+    held_seq = '0;
+    for (int c = 0; c < 4; c++) for (int offset = 0; offset < 16; offset++) counter_base[c][offset] = 0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 150000;
+    trace = $value$plusargs("trace=%d", trace_interval);
+    trace_results = $test$plusargs("trace_results");
+    if (trace && trace_interval <= 0) trace_interval = 2000;
+    random = new(longint'(seed));
+    idle_traffic();
+    delay_ps = random.range(50, 400);
+    for (int c = 0; c < 4; c++) knobs[c] = default_knobs(c, delay_ps);
+    if (test == "deskew") deskew_knobs();
+    $display("test %s seed %0d period %0.4f ns", test, seed, period_ns);
+
+    power_on();
+    link_up();
+    case (test)
+      "workload": test_workload();
+      "merge": test_merge();
+      "config": test_config();
+      "errors": test_errors();
+      "deskew": test_deskew();
+      "core_reset": test_core_reset();
+      "link_resets": test_link_resets();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (test == "config") scan_shift();
+
+    for (int c = 0; c < 4; c++) begin
+      if (stats[c].strict_faults != 0) fail($sformatf("far end %0d saw %0d faults on the transmit lanes", c, stats[c].strict_faults));
+    end
+    if (model.errors != 0 && failures == 0) fail(model.message);
+    $display("%0d words: %0d results, %0d with data, %0d reads, %0d retired silently, %0d failed",
+             words_taken, model.results, model.data_results, model.read_results, model.silent_retired, model.failed_retired);
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
