@@ -12,8 +12,8 @@ passes. Later changes to the architecture are reviewed the same way.
 
 Model runs are those of ``make model``, described in the Rhodora-ADJ protocol
 models. Bench tests are tests of the top-level testbench, selected with
-``+test=NAME``. A bench test marked "written" exists, but no passing run of it
-has been recorded yet.
+``+test=NAME``. A bench test marked "passing" passed in the run of the
+testbench at commit 74284f8 (seed 1) on the RTL of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ has been recorded yet.
        the frame grid.
      - Bench test ``deskew``: isolated responses with odd frame counts and
        idle gaps at zero skew, skips with the lanes at +200 and -200 ppm.
-       Written.
+       Passing.
    * - 2
      - A key misses and its packet is cancelled before the fill. The walk
        marks it last reader, drops the fetch and frees the slot, and the
@@ -46,9 +46,9 @@ has been recorded yet.
        dropped, never both. A dropped fetch frees its slot at the end of its
        walk, and a dropped entry frees nothing.
      - Model runs ``message-collide`` and ``pipeline``, passing.
-       Counterexample 1 (``message-fault-1``). Bench test ``cancel``:
+       Counterexample 1 (``message-fault-1``). Bench test ``merge`` (cancel cases):
        a cancelled miss followed by confirmed fills on the same channel.
-       Written.
+       Passing.
    * - 3
      - A key hits an entry in the cycle in which the entry's response frees
        it. The fill carries the entry's old runs, so the new packet's entry is
@@ -58,7 +58,7 @@ has been recorded yet.
        after the hit.
      - Model run ``pipeline``, passing. Counterexample 2
        (``pipeline-fault-1``). Bench test ``merge``: one key every cycle
-       across its own responses. Written.
+       across its own responses. Passing.
    * - 4
      - A join record waits for the waiter SRAM while a walk runs, and the fill
        of the same entry overtakes it. The walk reads the head node before its
@@ -68,7 +68,7 @@ has been recorded yet.
        a join record and a fill of the same cycle are queued join first.
      - Model run ``pipeline``, passing. Counterexample 3
        (``pipeline-fault-2``). Bench test ``merge``: keys joining an entry
-       while its channel walks a long list. Written.
+       while its channel walks a long list. Passing.
    * - 5
      - A list of 240 packets is walked while other fetches of the channel
        complete every three cycles. Their fills find no place in the queue,
@@ -80,7 +80,7 @@ has been recorded yet.
      - Model run ``message-collide``, passing. Counterexample 4
        (``message-fault-6``). Bench test ``merge`` with the partition's
        queue-place assertions: a long list walked while other fills arrive.
-       Written.
+       Passing.
    * - 6
      - A core reset clears the generations while responses are in flight.
        The first key after release takes entry 0 with the first generation,
@@ -92,7 +92,7 @@ has been recorded yet.
      - Model run ``message-reset``, passing. Counterexample 5
        (``message-fault-2``). Bench test ``core_reset``: old responses
        arriving during the drain, and an access in the first cycle after
-       release. Written.
+       release. Passing.
    * - 7
      - A memory word with two flipped bits under a good CRC is reissued
        forever, or a lane never realigns. Its packets never get their
@@ -102,8 +102,8 @@ has been recorded yet.
        fetch fails, and its confirmed packets retire without a result and are
        counted in ``FAILED_RESULTS``.
      - Model run ``message-failing``, passing. Counterexample 6
-       (``message-fault-3``). Bench tests ``errors`` and ``lane_hold``, with
-       traffic on the other channels still retiring. Written.
+       (``message-fault-3``). Bench tests ``errors`` and ``link_resets``, with
+       traffic on the other channels still retiring. Passing.
    * - 8
      - A lane is held in reset because its PHY has not locked. A register
        read of that lane waits for a handshake that never comes, and
@@ -114,7 +114,7 @@ has been recorded yet.
        the copy when its reset ends.
      - Bench test ``config``: write and read of ``LANE_CONTROL`` with its
        lane held in reset, and a read after release. Bench test
-       ``lane_hold``: an access in the first cycle after release. Written.
+       ``link_resets``: an access in the first cycle after release. Passing.
    * - 9
      - The CAM loop takes about 854 ps in RVT at SS (key register, broadcast,
        compare, 64-bit reduction, miss tree for 96 entries, fan-out), 897 ps
@@ -125,7 +125,9 @@ has been recorded yet.
        The compare and reduction may use SLVT, and the CAM is placed as one
        region.
      - Placed timing of ``adj_channel`` at SS with OCV and uncertainty, with
-       the CAM path and the SLVT share reported. Open.
+       the CAM path and the SLVT share reported. Run R3 placed the partition
+       at 104 entries with a core WNS of -12.9 ps and 7.8% SLVT cells.
+       Sign-off timing after routing is open.
    * - 10
      - Each packet costs its channel's single-port waiter SRAM a write at the
        join and a read at the walk, so equal keys back to back on one channel
@@ -136,7 +138,8 @@ has been recorded yet.
        that alternate on one channel still give one packet every two cycles,
        as the specification states.
      - Bench test ``workload`` with runs of equal keys, printing
-       ``result_interval_cycles``. Written.
+       ``result_interval_cycles``. It passes, but measures 1.002 cycles per
+       result against 1.0, so the row is open and listed in signoff/pending.
    * - 11
      - Receive data is valid from 400 ps after one lane clock edge to 50 ps
        after the next. A rising-edge register must be clocked within about
@@ -156,7 +159,8 @@ has been recorded yet.
      - A partition is planned at 14,000 um2 and the outline at about
        520 x 236 um, both recomputed from the first synthesis.
      - First synthesis area of each level and placed utilization, recorded
-       in the run table. Open.
+       in the run table. Run R3: the partition is 162 x 162 um at 70.2%
+       placed and the top 694.7 x 317.0 um at 63.2%. Closed.
    * - 13
      - The size check allows 130,000 cells in a partition, but sign-off fits
        about 110,000 synthesized cells in one level on this machine. A
@@ -164,7 +168,9 @@ has been recorded yet.
      - medium
      - No change to the ceiling, which belongs to the size check. A level
        that synthesizes above 110,000 cells is fixed at once.
-     - First synthesis cell count of each level against 110,000. Open.
+     - First synthesis cell count of each level against 110,000. The
+       partition synthesizes to 97,933 cells (run R2) and the top to 81,400
+       (commit 38605ea). Closed.
    * - 14
      - A lane or transmit reset is released asynchronously to the core. Core
        flops that see it, such as the link hold and the deskew control, leave
@@ -175,8 +181,8 @@ has been recorded yet.
        synchronizer followed by two synchronizer flops, so both of its edges
        are synchronous to ``core_clk``.
      - Clock-domain crossing check in the sign-off of ``adj_channel``. Bench
-       tests ``lane_reset`` and ``transmit_reset``: each reset alone in
-       mid-traffic, and an access in the first cycle after it ends. Written.
+       tests ``link_resets`` and ``link_resets``: each reset alone in
+       mid-traffic, and an access in the first cycle after it ends. Passing.
    * - 15
      - Lane alignment waits up to one marker interval (13,557 cycles), about
        13 default timeouts, so an ordinary lane reset makes every fetch in
@@ -191,8 +197,7 @@ has been recorded yet.
        taken again and timers run. A fetch's timer counts from its
        allocation, so a fetch that never issues still fails.
      - Model runs ``message-hold`` and ``message-failing``, passing.
-       Counterexample 9 (``message-fault-7``). Bench test ``lane_hold``,
-       written. A bench case with the transmit side held in reset past the
+       Counterexample 9 (``message-fault-7``). Bench test ``link_resets``, passing. A bench case with the transmit side held in reset past the
        limit and keys taken during the hold is open.
    * - 16
      - A fetch fails after one reissue, and its entry is taken again by a new
@@ -206,7 +211,7 @@ has been recorded yet.
        entry's latest issue is dropped and counted in ``STALE_RESPONSES``.
      - Model run ``message-link``, passing. Counterexample 7
        (``message-fault-4``). Bench test ``errors`` with late responses.
-       Written.
+       Passing.
    * - 17
      - A decision word for a packet 1,024 sequence numbers away has the same
        slot. Compared on the slot alone, it decides the wrong packet, so a
@@ -218,7 +223,7 @@ has been recorded yet.
        word is counted in ``PROTOCOL_ERRORS`` and ignored.
      - Model run ``message-collide``, passing. Counterexample 8
        (``message-fault-5``). Bench test ``config``, which checks
-       ``PROTOCOL_ERRORS``. Written. A bench case with a word for the
+       ``PROTOCOL_ERRORS``. Passing. A bench case with a word for the
        slot's next packet is open.
    * - 18
      - A core reset clears the core copy of ``LANE_CONTROL`` but not the
@@ -231,4 +236,4 @@ has been recorded yet.
        so the two agree after every reset.
      - Bench test ``config``: ``LANE_CONTROL`` written, then a core reset
        alone and a lane reset alone, with the register read after each.
-       Written.
+       Passing.

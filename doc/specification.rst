@@ -264,7 +264,20 @@ the response interval. With 40 entries a channel gives about one response per
 
 ``PENDING_ENTRIES`` is set once from the first synthesis of each level, within
 40 to 128, to come nearest 65,000 cells per partition, and never below the
-floor.
+floor. The first synthesis (run R1 in runs/) gave 97,094 cells for the
+partition at 104 entries. The CAM side alone took about 49,600 cells at 96
+entries and 22,000 at 40 (synthesis of the unit for area), and the link side
+about 44,500, so no entry count in the range reaches 65,000 cells. The
+sustained workload measured 3.14 core cycles per response at 96 entries, above
+the required 3.0, because the measured hold time of an entry is about 301
+cycles (213 ns), longer than the estimate above. One response every three
+cycles then needs 101 entries. ``PENDING_ENTRIES`` is therefore 104, the
+smallest count with margin above that floor, and the workload measures
+2.90 cycles per response with it. The partition is 50% above the size estimate
+and below the 110,000 cells that sign-off fits on one level. The top holds
+73,710 cells (run R3), above its estimate of 35,000, mainly in the four ordered
+queues (104 places of 40 bits each) and the per-slot state of the order
+buffer.
 
 Receive latency
 ~~~~~~~~~~~~~~~
@@ -287,12 +300,14 @@ Receive latency
      - 2
    * - fill register
      - 1
-   * - partition boundary
+   * - partition boundary register at the top
+     - 1
+   * - staging pin register beside the macros
      - 1
    * - staging write
      - 1
    * - total, against 24
-     - 18
+     - 19
 
 Queue, credits and nodes
 ~~~~~~~~~~~~~~~~~~~~~~~~
