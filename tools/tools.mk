@@ -20,3 +20,9 @@ PNR = PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS) $(LAYPNR) -exit -no_splash -threads $(THR
 
 # the layout tool draws no pictures, so OpenROAD draws them from DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+# equivalence of the placed netlist with the RTL, and the same check on a copy with one gate changed,
+# which has to fail
+EQUIVALENCE_FILES := tools/equivalence.sh
+EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) BUDGET_S=1800 tools/equivalence.sh
+EQUIVALENCE_CATCHES = $(EQUIVALENCE) MUTATE=1
