@@ -16,10 +16,8 @@ foreach line [split $text "\n"] {
 }
 close $filtered
 set ::env(SDC_FILE) $build_dir/abstract_$corner.sdc
-set ::port_drivers 0
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_[string tolower $corner] $build_dir/${level}_[string tolower $corner].lib
-write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef

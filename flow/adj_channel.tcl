@@ -56,6 +56,10 @@ set max_chain_length 2000
 # placement
 set place_density 0.75
 
+# The top's wire from its core_rst_n port to this pin is some 420 um long and takes about 300 ps of the
+# 500 ps bound on the reset, so placement and repair hold the partition's own part to 150 ps.
+set input_budgets {core_rst_n 150}
+
 # units whose own worst path the timing report shows
 set timing_focus {
   "pending-fetch CAM" u_pending_cam.*

@@ -55,6 +55,18 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
+# Placement and repair can hold a port's paths to less than the constraints allow, where the level
+# above needs the rest of the bound. Reports and views take the constraints as written.
+proc read_placement_budgets {} {
+  global input_budgets
+  if {![info exists input_budgets]} {
+    return
+  }
+  dict for {port limit} $input_budgets {
+    set_max_delay $limit -ignore_clock_latency -from [get_ports $port]
+  }
+}
+
 # instances of these masters, in natural name order (u_channel10 after u_channel9)
 proc instances_of {masters} {
   set by_name {}

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_checkpoint 6_scan_stitch.odb
 read_constraints
+read_placement_budgets
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
@@ -40,3 +41,4 @@ check_placement -verbose
 
 save_checkpoint 7_placed.odb
 write_def $build_dir/placed.def
+write_verilog -remove_cells [list $tap_master] $build_dir/placed.v

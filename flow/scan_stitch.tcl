@@ -77,20 +77,41 @@ dict for {clock flops} $domains {
   }
 }
 
-# serpentine over bands of rows, falling-edge flops ahead of rising-edge ones
-proc chain_order {flops} {
+# the edge of a port and its place along that edge
+proc port_place {name} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set box [[$block findBTerm $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMin] <= [$die yMin]} {return [list bottom $x]}
+  if {[$box yMax] >= [$die yMax]} {return [list top $x]}
+  if {[$box xMin] <= [$die xMin]} {return [list left $y]}
+  if {[$box xMax] >= [$die xMax]} {return [list right $y]}
+  error "port $name is not on the die edge"
+}
+
+# Strips 5 um wide that run along the edge of the chain's scan output, taken in turn toward that edge
+# and each in the other direction to the last, so that the chain ends next to its port. Falling-edge
+# flops come ahead of rising-edge ones.
+proc chain_order {flops side} {
   set band [dbu 5.0]
+  set across [expr {$side in {top bottom} ? 2 : 1}]
+  set along [expr {3 - $across}]
+  set toward [expr {$side in {top right} ? 1 : -1}]
   set ordered {}
   foreach falling {1 0} {
     set keyed {}
     foreach flop $flops {
-      lassign $flop inst x y edge
-      if {$edge != $falling} {
+      if {[lindex $flop 3] != $falling} {
         continue
       }
-      set row [expr {$y / $band}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $along $flop]
+      set strip [expr {$toward * ([lindex $flop $across] / $band)}]
+      set position [lindex $flop $along]
+      if {$strip % 2} {
+        set position [expr {-$position}]
+      }
+      lappend keyed [list $strip $position $flop]
     }
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
       lappend ordered [lindex $entry 2]
@@ -110,11 +131,24 @@ dict for {clock flops} $domains {
     error "$clock has [llength $flops] flops, more than [llength $chains] chains of $max_chain_length"
   }
 
-  # vertical slices of the domain, one chain each
-  set by_x [lsort -integer -index 1 $flops]
+  # the domain is cut into slices across the edge of the chain outputs, one chain each, in the order of
+  # their ports along it
+  set places {}
+  set sides {}
   foreach chain $chains {
-    set members [chain_order [lrange $by_x 0 [expr {$size - 1}]]]
-    set by_x [lrange $by_x $size end]
+    lassign [port_place scan_out\[$chain\]] side along
+    dict set places $chain $along
+    lappend sides $side
+  }
+  set sides [lsort -unique $sides]
+  if {[llength $sides] != 1} {
+    error "the scan outputs of $clock lie on several edges: $sides"
+  }
+  set side [lindex $sides 0]
+  set by_place [lsort -integer -index [expr {$side in {top bottom} ? 1 : 2}] $flops]
+  foreach {chain along} [lsort -integer -stride 2 -index 1 $places] {
+    set members [chain_order [lrange $by_place 0 [expr {$size - 1}]] $side]
+    set by_place [lrange $by_place $size end]
 
     set net [port_net scan_in\[$chain\]]
     puts $record "chain $chain $clock scan_in\[$chain\]"
