@@ -67,6 +67,28 @@ yet.
      - not run
      - 73,710 at synthesis
      - 694.7 x 317.0 um, 63.2% placed
+   * - R4
+     - b3bfa15
+     - adj_channel
+     - detailed placement
+     - -13.9
+     - -15.6
+     - not run
+     - not run
+     - not run
+     - 97,933 at synthesis
+     - 162.0 x 162.0 um, 69.9% placed
+   * - R4
+     - b3bfa15
+     - rhodora_adj
+     - detailed placement
+     - +14.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 81,446 at synthesis
+     - 694.7 x 317.0 um, 64.1% placed
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read
