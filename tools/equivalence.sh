@@ -1,7 +1,6 @@
 #!/bin/bash
 set -euo pipefail
 
-project=$(pwd)
 budget=${BUDGET_S:-1800}
 mutate=${MUTATE:-0}
 mkdir -p "$WORK_DIR" "$(dirname "$REPORT")"
@@ -110,6 +109,14 @@ if [ -z "$clocks" ]; then
 fi
 liberty=$(for lib in $libraries; do printf "'%s', " "$lib"; done)
 
+# Where the reference holds x, synthesis has picked a value for it, so an x of the reference may stand
+# for any value.
+open_values=$(awk '$1 ~ /^(x|undriven|full_case|parallel_case)$/ { print $1 " " $2 }' "$work/in/findings.txt" | sort -u | paste -sd, - | sed 's/,/, /g')
+golden_x=free
+if [ -n "$open_values" ]; then
+  golden_x=dont_care
+fi
+
 # Several clocks need control_rule off, so glitches on clocks and resets are not looked for. The scan
 # enable and test mode are held at 0, so the proof covers functional mode alone.
 cat > "$work/job.yaml" <<EOF
@@ -120,7 +127,7 @@ verilog_design1_top: '$LEVEL'
 verilog_design2_top: '$LEVEL'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$clocks]
 control_rule: off
@@ -151,6 +158,7 @@ fi
   echo "eqcheck exit $status, ${verdict:-no verdict}, $seconds s, threads $THREADS"
   echo "clocks: $clocks"
   echo "held: scan_en 0, test_mode 0; scan outputs left out; partition views: ${BLOCK_LIBS:-none}"
+  echo "golden_x: $golden_x${open_values:+ (reference findings: $open_values)}"
 } > "$work/summary.txt"
 cat "$work/summary.txt"
 if [ "$status" -ne "$expected" ]; then
