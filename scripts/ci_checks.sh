@@ -51,13 +51,11 @@ step floorplan_check_catches make floorplan_check_negative
 
 # equivalence of the last netlist of the flow with the RTL
 step equivalence_channel make equivalence LEVEL=adj_channel
-# The top's proof with the partitions as black boxes does not finish yet, so only the partition is
-# proved here; the README lists the top's proof as open.
+step equivalence_top make equivalence LEVEL=rhodora_adj
 
 # constraints and taps on the placed layouts
 step early_channel signoff_step early_channel signoff/adj_channel.toml --early "$BUILD/adj_channel/placed.def"
-# The top's early run has not yet passed once on the views of three corners, so it stays out until it
-# has; the README lists it as open.
+step early_top signoff_step early_top signoff/rhodora_adj.toml --early "$BUILD/rhodora_adj/placed.def"
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -84,7 +84,7 @@ with `PENDING_ENTRIES` = 104; the top-level testbench, whose seven runs pass
 under the sign-off command; both levels synthesized, floorplanned, given a
 power grid, scan-swapped, placed and scan-stitched at full size, with the
 floorplan check passing; placed timing within 5% of the period at both
-levels (run R4); the partition's placed netlist proved equal to its RTL.
+levels (run R4); both placed netlists proved equal to their RTL, and both early sign-off runs pass every judged check.
 
 Open:
 
@@ -93,10 +93,8 @@ Open:
 - The testbench catches too few mutants: 23 of 30 (bar 85%) and 12 of 20 in
   control logic (bar 70%), in the mutant run at commit 74284f8. Survivors need
   better tests.
-- The equivalence proof covers the partition's placed netlist only; the
-  top's proof with the partitions as black boxes has not finished, so CI does
-  not run it yet. The top's early sign-off run on its placed layout is not in
-  CI either until it has passed once.
+- The equivalence proofs of both placed netlists treat an x of the RTL as
+  don't-care and cover functional mode only (tools/README.rst).
 - The seven runs take about 60 s together in the simulator, above the 40 s
   that the sign-off command asks for, because every distinct clock edge of
   the 21 clocks and about 2,500 clock gates re-evaluates the design.
