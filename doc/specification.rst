@@ -279,6 +279,13 @@ and below the 110,000 cells that sign-off fits on one level. The top holds
 queues (104 places of 40 bits each) and the per-slot state of the order
 buffer.
 
+The later testbench's far end lets responses bunch on the link, and its
+workload measures 3.158 cycles per response at 104 entries (commit 74284f8).
+The same workload with ``PENDING_ENTRIES`` set to 112 and nothing else changed
+measured 3.261 (bench items all passing, on a copy of commit ac9c8bd), so the
+entry count is not what limits the interval there. The cause is not yet found,
+and the goal stays open.
+
 Receive latency
 ~~~~~~~~~~~~~~~
 
