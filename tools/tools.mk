@@ -16,7 +16,8 @@ SYNTH = $(GATESYN) $(SYNTH_SCRIPT)
 
 # layout stages are OpenROAD Tcl, run with hooks of this tool's own
 PNR_HOOKS := tools/laypnr_hooks.tcl
-PNR = PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS) $(LAYPNR) -exit -no_splash -threads $(THREADS)
+PNR_THREADS = PNR_HOOKS=$(CURDIR)/$(PNR_HOOKS) $(LAYPNR) -exit -no_splash -threads $(1)
+PNR = $(call PNR_THREADS,$(THREADS))
 
 # the layout tool draws no pictures, so OpenROAD draws them from DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
