@@ -621,7 +621,9 @@ The partition keeps a count of the places of the top's queue
 allocated entry, and one for each closed run, and it takes a key only while a
 place, a free waiter node and a free entry are available for it. The top
 returns a place with ``free_place`` when it removes a join record or a fill
-from the queue. A fill is never held back. ``join_hit`` is raised for every key
+from the queue. The partition registers ``free_valid``, ``free_node`` and
+``free_place`` at its pins, so a returned node or place counts from the second
+cycle after its return. A fill is never held back. ``join_hit`` is raised for every key
 that hits, whether or not it closes a run, and the top returns that packet's
 staging credit.
 

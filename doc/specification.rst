@@ -279,12 +279,29 @@ and below the 110,000 cells that sign-off fits on one level. The top holds
 queues (104 places of 40 bits each) and the per-slot state of the order
 buffer.
 
-The later testbench's far end lets responses bunch on the link, and its
-workload measures 3.158 cycles per response at 104 entries (commit 74284f8).
-The same workload with ``PENDING_ENTRIES`` set to 112 and nothing else changed
-measured 3.261 (bench items all passing, on a copy of commit ac9c8bd), so the
-entry count is not what limits the interval there. The cause is not yet found,
-and the goal stays open.
+The later testbench's far end lets responses bunch on the link. Its first
+workload measured two channels at a time, each offered half the keys, and gave
+3.158 cycles per response at 104 entries (commit 74284f8) and 3.261 with
+``PENDING_ENTRIES`` set to 112. The loss comes from the lookup port, which is
+in order. A key for a channel with no free entry holds the request stage, and
+the keys behind it wait, although their own channel has entries free. The gap
+that this leaves in one channel's issues returns a round trip later as a gap in
+its fills, which then holds back the other channel's keys, so the loss does not
+die out. The figures below come from a scratch copy of the testbench with
+probes and a longer window, seed 1, which is not kept in the repository. In
+it the head key waited 123 of the 600 measured cycles for a full channel 0,
+while channel 1 had free entries in every one of them and held 95.5 entries on
+average. The 600-cycle window also depends on which channel fills first after
+the start. Over 12,000 cycles the same workload gave 3.195 cycles per response
+at 104 entries and 2.965 at 112.
+
+Queues of 8 and 32 keys per channel in ``lookup_ingress``, which let keys pass
+a key that waits for another channel, gave 3.121 and 3.023 over 12,000 cycles
+in that scratch copy, and one key register per channel gave 3.162. None meets
+the requirement, and the 32-key queues would add about 9,500 flops to the top,
+so the port stays in order. The testbench also measures each channel alone at
+a key every cycle, which gives 2.970 cycles per response and meets the
+requirement by 1%.
 
 Receive latency
 ~~~~~~~~~~~~~~~
@@ -363,6 +380,10 @@ power alone. Each partition's grid ends in M6 straps, which are its supply
 pins. The top joins them through M7 and feeds its own M8 and M9 mesh from a
 bump array on M9. The 2.5% static drop is shared as 1.5% at the top and 1.0%
 inside a partition, because the drops of the two levels add.
+
+Utilization is the area of the standard cells, tap cells, SRAMs and partitions
+placed in a level, over its core area. Fill and decap cells do not count. The
+partitions start at 68% and the top at 62%.
 
 The outline is recomputed from the first synthesis and frozen at RTL freeze.
 

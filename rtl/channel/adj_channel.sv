@@ -277,6 +277,27 @@ module adj_channel #(
     .uncorrectable_event (uncorrectable_event)
   );
 
+  // returned nodes and places
+  // The returns are registered at the pin, so that the top's wire and the credit counts do not share
+  // one cycle. A return then counts one cycle later, which only holds req_ready low a cycle longer.
+  logic free_valid_q;
+  logic [adj_pkg::NODE_BITS-1:0] free_node_q;
+  logic free_place_q;
+
+  always_ff @(posedge core_clock) begin
+    if (!rst_n) begin
+      free_valid_q <= 1'b0;
+      free_place_q <= 1'b0;
+    end else begin
+      free_valid_q <= free_valid;
+      free_place_q <= free_place;
+    end
+  end
+
+  always_ff @(posedge core_clock) begin
+    free_node_q <= free_node;
+  end
+
   // pending fetches
   pending_cam #(
     .PENDING_ENTRIES (PENDING_ENTRIES)
@@ -302,9 +323,9 @@ module adj_channel #(
     .fill_head          (fill_head),
     .fill_head_valid    (fill_head_valid),
     .fill_data          (fill_data),
-    .free_valid         (free_valid),
-    .free_node          (free_node),
-    .free_place         (free_place),
+    .free_valid         (free_valid_q),
+    .free_node          (free_node_q),
+    .free_place         (free_place_q),
     .issue_valid        (issue_valid),
     .issue_ready        (issue_ready),
     .issue_tag          (issue_tag),

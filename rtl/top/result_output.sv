@@ -52,9 +52,10 @@ module result_output (
   localparam int GROUP_SLOTS = 1 << OFFSET_BITS;
   localparam int GROUPS = 1 << (SLOT_BITS - OFFSET_BITS);
 
-  // Seven tokens cover the six cycles from an issue to the head register, with
-  // one to spare.
-  localparam int TOKEN_DEPTH = 7;
+  // A token returns to the scan seven cycles after its issue, and a scan that
+  // waited for a token can lose one more cycle to its lookup phase when it
+  // restarts. Eight tokens cover both, so a backlog leaves without a bubble.
+  localparam int TOKEN_DEPTH = 8;
   localparam int TOKEN_BITS = 1 + 1 + 1 + 2 + STAGING_BITS + 3 + 32;
 
   // The output holds six results: the five cycles that a result counts
@@ -75,7 +76,7 @@ module result_output (
   logic [GROUPS-1:0] looked_ready;
   logic [GROUPS-1:0] looked_confirmed;
   logic issue;
-  logic [2:0] token_count;
+  logic [3:0] token_count;
   logic read_confirmed;
   logic confirmed_d1;
   logic confirmed_d2;
@@ -172,7 +173,7 @@ module result_output (
   // The flags are looked up a cycle ahead, and the next slot meanwhile. A word
   // not ready is looked up again. Flags only rise while a word waits, so a
   // lookup a cycle old never issues a word too early.
-  assign issue = looked & (|(looked_ready & looked_group)) & (token_count < 3'(TOKEN_DEPTH));
+  assign issue = looked & (|(looked_ready & looked_group)) & (token_count < 4'(TOKEN_DEPTH));
   assign look_slot = scan_seq[SLOT_BITS-1:0] + SLOT_BITS'(looked);
 
   always_ff @(posedge clk) begin
@@ -230,7 +231,7 @@ module result_output (
         token_read <= (token_read == 3'(TOKEN_DEPTH - 1)) ? '0 : token_read + 1'b1;
       end
       token_stored <= token_stored + 3'(read_entry_valid) - 3'(head_load);
-      token_count <= token_count + 3'(issue) - 3'(pop);
+      token_count <= token_count + 4'(issue) - 4'(pop);
     end
   end
 
