@@ -167,6 +167,7 @@ module far_end
   logic [57:0] descrambler [4];
   lane_block_t deskew_queue [4][$];
   bit aligned;
+  int sweep_position;
   int request_position;
   logic [63:0] request_high;
   longint request_ps;
@@ -185,6 +186,7 @@ module far_end
     frame_position = 0;
     gap_left = 0;
     aligned = 1'b0;
+    sweep_position = 0;
     request_position = 0;
     request_high = '0;
     request_ps = 0;
@@ -394,6 +396,7 @@ module far_end
     check_epoch();
     while (serial_count[l] < 32) begin
       block = next_lane_block(l);
+      if (knobs.bad_sync_lanes[l]) block[1:0] = 2'b00;
       serial_bits[l] |= 128'(block) << serial_count[l];
       serial_count[l] += 66;
     end
@@ -692,6 +695,10 @@ module far_end
     case (response.kind)
       RESPONSE_SINGLE: begin
         first = random.range(0, 136);
+        if (knobs.sweep_singles) begin
+          first = sweep_position;
+          sweep_position = (sweep_position + 1) % 137;
+        end
         codeword[first] ^= 1'b1;
       end
       RESPONSE_DOUBLE, RESPONSE_POISON: begin

@@ -204,6 +204,7 @@ module rhodora_adj_tb;
   bit scan_phase;
   longint release_cycle;
   longint last_progress;
+  longint last_taken;
 
   lookup_item_t directed [$];
   lookup_item_t current;
@@ -369,6 +370,7 @@ module rhodora_adj_tb;
     logic [47:0] word;
     longint due;
     last_progress = cycle;
+    last_taken = cycle;
     words_taken++;
     if (item.cfg) begin
       low = item.low;
@@ -822,6 +824,7 @@ module rhodora_adj_tb;
         all_up &= up[c];
       end
       if (cycle - start > 40000) begin
+        for (int c = 0; c < 4; c++) if (!up[c]) $display("channel %0d: link status %03h", c, model.read_data[seq[c]][11:0]);
         fail("link status never showed every channel up");
         $finish;
       end
@@ -883,7 +886,13 @@ module rhodora_adj_tb;
     access_after_reset(channel_address(c, REG_TIMEOUT), 1'b0);
   endtask
 
+  // Every reset falls once before the first clock edge. A reset that starts low has no falling edge,
+  // and its synchronizers would keep their start state, which the assertions behind them then judge.
   task automatic power_on();
+    core_rst_n = 1'b1;
+    rx_rst_n = '1;
+    tx_rst_n = '1;
+    #(1ps);
     core_rst_n = 1'b0;
     rx_rst_n = '0;
     tx_rst_n = '0;
@@ -967,9 +976,11 @@ module rhodora_adj_tb;
 
   task automatic test_workload();
     real worst;
+    real alone_worst;
     real interval;
     int sent;
     int sent_before [2];
+    int fetches_before;
     int c;
     longint start;
 
@@ -1026,6 +1037,50 @@ module rhodora_adj_tb;
     end
     result_timing = 1'b0;
     checkpoint(1'b1);
+
+    // Each channel alone at a key every cycle, printed beside the figure. The lookup port is in
+    // order, so with two channels a key waiting for a full channel also holds back the other one.
+    alone_worst = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      mixed_traffic();
+      for (int other = 0; other < 4; other++) traffic.weight[other] = other == k ? 1 : 0;
+      traffic.repeat_permille = 0;
+      traffic.reuse_permille = 100;
+      traffic.cancel_permille = 50;
+      traffic.late_permille = 0;
+      traffic.enabled = 1'b1;
+
+      // the last channel's results are held back from the start, which its measurement does not see
+      if (k == 3) begin
+        ready_mode = READY_LOW;
+        fetches_before = stats[k].requests - stats[k].reissues;
+      end
+      wait_cycles(300);
+      sent_before[0] = stats[k].good_sent;
+      start = cycle;
+      wait_cycles(600);
+      sent = stats[k].good_sent - sent_before[0];
+      interval = real'(cycle - start) / real'(sent + 1e-9);
+      $display("channel %0d alone: %0d responses in %0d cycles", k, sent, cycle - start);
+      if (interval > alone_worst) alone_worst = interval;
+    end
+    $display("channel-alone response interval %0.3f cycles", alone_worst);
+
+    // the channel's 512 staging credits used up while its results are held, then let go
+    start = cycle;
+    while (cycle - last_taken < 150) begin
+      @(posedge core_clk);
+      if (cycle - start > 4000) begin
+        fail("lookups never stopped with the results held");
+        $finish;
+      end
+    end
+    sent = stats[3].requests - stats[3].reissues - fetches_before;
+    $display("channel 3: %0d fetches with the results held, lookups stopped at cycle %0d", sent, last_taken);
+    if (sent < 480) fail($sformatf("lookups stopped after %0d fetches, before the staging credits ran out", sent));
+    ready_mode = READY_ALWAYS;
+
+    checkpoint(1'b1);
     $display("FIGURE response_interval_cycles %0.3f", worst);
     $display("FIGURE result_interval_cycles %0.3f", real'(last_result_cycle - first_result_cycle + 1) / real'(BACKLOG));
   endtask
@@ -1039,6 +1094,12 @@ module rhodora_adj_tb;
     // slow responses below stay well inside the timeout
     write_all_channels(REG_TIMEOUT, 4000);
     fence();
+
+    // most first responses carry a single flipped bit, at one codeword position after another
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].single_permille = 700;
+      knobs[c].sweep_singles = 1'b1;
+    end
 
     // runs of equal keys, some interrupted so that runs close
     for (int i = 0; i < 20; i++) begin
@@ -1095,6 +1156,22 @@ module rhodora_adj_tb;
       if (n % 50 == 49) wait_directed();
     end
     wait_directed();
+
+    // On each channel two keys alternate with fresh keys, so that nearly every hit closes a run
+    // while the fresh keys' fills arrive, and a join and a fill often enter the queue together.
+    // The round trip is halved, so that the waiter nodes and queue places last.
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].round_trip_ps = 90000;
+      key = fresh_key(c, 1'b0);
+      other = fresh_key(c, 1'b0);
+      for (int n = 0; n < 300; n++) begin
+        queue_key(key, random.chance(100), random.range(0, 60));
+        queue_key(fresh_key(c, 1'b0), random.chance(100), random.range(0, 60));
+        queue_key(other, random.chance(100), random.range(0, 60));
+      end
+      wait_directed();
+      knobs[c].round_trip_ps = 180000 - 3000;
+    end
     test_cancel();
   endtask
 
@@ -1237,13 +1314,46 @@ module rhodora_adj_tb;
     read_expect(address);
     link_up();
     run_traffic(200);
+
+    // Every lane is held in reset at once. Its register is written twice and read from the copy,
+    // and the lane takes the last value when its reset ends. That value only inverts the lane,
+    // because unscrambled idle blocks show valid sync bits at three other offsets, and lanes that
+    // bypassed the descrambler were seen to lock at one of them.
+    quiesce();
+    rx_rst_n = '0;
+    wait_cycles(20);
+    for (int c = 0; c < 4; c++) begin
+      for (int l = 0; l < 4; l++) begin
+        address = channel_address(c, REG_LANE_CONTROL + 8'(l));
+        write_register(address, 32'(random.range(2, 3)));
+        read_expect(address);
+        write_register(address, 32'h1);
+        read_expect(address);
+        knobs[c].invert_lanes[l] = 1'b1;
+        knobs[c].plain_lanes[l] = 1'b0;
+      end
+      read_range(channel_address(c, REG_LINK_STATUS), 32'h00000FA0, 32'h00000FA0, 32'h00000FFF);
+    end
+    fence();
+    wait_negedge();
+    rx_rst_n = '1;
+    access_after_reset(channel_address(3, REG_LANE_CONTROL + 8'd3), 1'b0);
+    link_up();
+    for (int c = 0; c < 4; c++) begin
+      for (int l = 0; l < 4; l++) read_expect(channel_address(c, REG_LANE_CONTROL + 8'(l)));
+    end
     checkpoint(1'b0);
   endtask
 
-  // after the checks: a short shift in scan mode, which nothing checks
+  // After the checks, a short shift in scan mode, which nothing checks. The core reset is held through
+  // the shift, because the stitched partition shifts chain data onto its outputs, and the top's RTL has
+  // no chains and would count that data as join hits and credit returns.
   task automatic scan_shift();
     scan_phase = 1'b1;
     for (int c = 0; c < 4; c++) knobs[c].strict = 1'b0;
+    wait_negedge();
+    core_rst_n = 1'b0;
+    wait_cycles(4);
     test_mode = 1'b1;
     scan_en = 1'b1;
     repeat (20) begin
@@ -1305,6 +1415,59 @@ module rhodora_adj_tb;
     run_traffic(100);
     checkpoint(1'b1);
     if (model.failed_retired == 0) fail("no confirmed packet of a failing fetch was seen");
+    test_timeout_race();
+  endtask
+
+  // The timeout is set near the response time and no reissue is allowed, so many fetches fail
+  // while their responses are on the way, and those responses arrive stale. Every response that
+  // is sent arrives, so each failed fetch either lost its response or made one stale response.
+  task automatic test_timeout_race();
+    logic [31:0] failed;
+    logic [31:0] stale;
+    int dropped_before [4];
+
+    write_all_channels(REG_MAX_REISSUES, 0);
+    write_all_channels(REG_TIMEOUT, 256);
+    write_all_channels(REG_FAILED_FETCHES, 0);
+    write_all_channels(REG_STALE_RESPONSES, 0);
+    fence();
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].drop_permille = 200;
+      knobs[c].poison_enable = 1'b0;
+      dropped_before[c] = stats[c].dropped;
+    end
+
+    // responses for no entry, stale without a failed fetch, which the check below must catch
+    if ($test$plusargs("check_fault")) begin
+      for (int c = 0; c < 4; c++) knobs[c].bogus_permille = 30;
+    end
+
+    // each channel alone, so that every entry is used
+    for (int c = 0; c < 4; c++) begin
+      mixed_traffic();
+      for (int k = 0; k < 4; k++) traffic.weight[k] = k == c ? 1 : 0;
+      traffic.either_mask = '1;
+      traffic.late_permille = 0;
+      run_traffic(450);
+    end
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].drop_permille = 0;
+      knobs[c].bogus_permille = 0;
+    end
+    checkpoint(1'b0);
+    wait_far_idle();
+
+    for (int c = 0; c < 4; c++) begin
+      read_value(channel_address(c, REG_FAILED_FETCHES), failed);
+      read_value(channel_address(c, REG_STALE_RESPONSES), stale);
+      $display("channel %0d: %0d fetches failed by timeout, %0d stale responses, %0d responses dropped", c, failed, stale,
+               stats[c].dropped - dropped_before[c]);
+      if (failed != stale + 32'(stats[c].dropped - dropped_before[c])) begin
+        fail($sformatf("channel %0d: %0d failed fetches against %0d stale and %0d dropped responses", c, failed, stale,
+                       stats[c].dropped - dropped_before[c]));
+      end
+      if (stale == 0) fail($sformatf("channel %0d: no timeout met its response in flight", c));
+    end
   endtask
 
   // per-lane skew, lane clocks at +200 and -200 ppm, skips, idle gaps and a random data delay
@@ -1352,24 +1515,54 @@ module rhodora_adj_tb;
     checkpoint(1'b1);
   endtask
 
+  task automatic wait_retired(int unsigned seq);
+    longint start;
+    start = cycle;
+    while (model.words[seq].live) begin
+      @(posedge core_clk);
+      if (cycle - start > 60000) begin
+        fail($sformatf("seq %0d never retired", seq));
+        $finish;
+      end
+    end
+  endtask
+
   // a lane register written, then a core reset alone in mid-traffic with
   // responses in flight, then a lane reset alone
   task automatic test_core_reset();
     logic [15:0] address;
+    lookup_item_t item;
+    int unsigned seq;
 
     address = channel_address(2, REG_LANE_CONTROL + 8'd1);
     write_register(address, 32'h2);
     fence();
     knobs[2].plain_lanes[1] = 1'b1;
     read_expect(address);
+
+    // The first fetch of channel 2 has two packets. The first is confirmed and read, and the
+    // second stays undecided, so the staging word that was read is still in use at the reset.
     mixed_traffic();
+    traffic.weight[2] = 0;
+    item = key_item(fresh_key(2, 1'b0), 1'b0, 0);
+    void'(push(item));
+    item.decision = DECISION_NONE;
+    item.id = next_id++;
+    void'(push(item));
     traffic.enabled = 1'b1;
-    wait_cycles(400);
+    wait_taken(item.id - 1, seq);
+    wait_retired(seq);
+    wait_cycles(100);
     core_reset(30);
+
+    // the first fetch of channel 2 after the reset, alone on its channel until its result
     read_expect(address);
+    wait_taken(push(key_item(fresh_key(2, 1'b0), 1'b0, 0)), seq);
     traffic.enabled = 1'b1;
     link_up();
     read_expect(address);
+    wait_retired(seq);
+    traffic.weight[2] = 1;
     wait_cycles(200);
     quiesce();
     lane_reset(2, 1, 60);
@@ -1394,9 +1587,17 @@ module rhodora_adj_tb;
     wait_cycles(300);
     #(random.range(0, 700) * 1ps);
     traffic.enabled = 1'b0;
+
+    // Lane 2 of channel 0 sends invalid sync headers for about 30 blocks first. That lane loses
+    // block lock exactly once, and its link comes back by itself.
+    knobs[0].strict = 1'b0;
+    knobs[0].bad_sync_lanes[2] = 1'b1;
+    wait_cycles(100);
+    knobs[0].bad_sync_lanes[2] = 1'b0;
     lane_reset(2, 1, 300);
     queue_key(fresh_key(2, 1'b0), 1'b0, 0);
     link_up();
+    for (int l = 0; l < 4; l++) read_range(channel_address(0, REG_LANE_ERRORS + 8'(l)), l == 2, l == 2, '1);
     traffic.enabled = 1'b1;
     wait_cycles(300);
     #(random.range(0, 700) * 1ps);
@@ -1409,6 +1610,7 @@ module rhodora_adj_tb;
     traffic.enabled = 1'b1;
     wait_cycles(200);
     checkpoint(1'b0);
+
     test_lane_hold();
   endtask
 
@@ -1463,6 +1665,7 @@ module rhodora_adj_tb;
     scan_phase = 1'b0;
     release_cycle = 0;
     last_progress = 0;
+    last_taken = 0;
     offering = 1'b0;
     next_id = 0;
     words_taken = 0;
