@@ -9,7 +9,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth place abstracts views floorplan_check floorplan_check_negative equivalence \
+.PHONY: all synth place pictures cts route_global route_detail finish gds route abstracts views floorplan_check floorplan_check_negative equivalence bench_catches \
   equivalence_catches check model clean FORCE
 
 all: place
@@ -23,11 +23,20 @@ RTL_rhodora_adj := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv))
 SDC_adj_channel ?= constraints/adj_channel_func.sdc
 SDC_rhodora_adj ?= constraints/rhodora_adj_func.sdc
 
-# the top places the partition by its placed abstract
+# The top places the partition by the views of its routed layout. PARTITION_VIEWS=placed starts the
+# top from the placed partition's abstract instead, ahead of its routing.
+PARTITION_VIEWS ?= routed
+view_suffix = $(if $(filter placed,$(PARTITION_VIEWS)),_placed)
 BLOCKS_adj_channel :=
 BLOCKS_rhodora_adj := adj_channel
-block_lefs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block).lef)
-block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)_ss.lib)
+block_lefs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)$(view_suffix).lef)
+block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)$(view_suffix)_ss.lib)
+block_views = $(call block_lefs,$(1)) $(foreach block,$(BLOCKS_$(1)),$(foreach corner,ss tt ff,$(BUILD)/$(block)/$(block)$(view_suffix)_$(corner).lib))
+block_gds = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)
+
+# threads of the routing stages, fixed for each level so that a route repeats exactly
+ROUTE_THREADS_adj_channel ?= 8
+ROUTE_THREADS_rhodora_adj ?= 8
 
 FLOW_COMMON := flow/common.tcl flow/asap7.tcl tools/tools.mk $(PNR_HOOKS)
 
@@ -35,7 +44,9 @@ FLOW_COMMON := flow/common.tcl flow/asap7.tcl tools/tools.mk $(PNR_HOOKS)
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   SDC_FILE=$(SDC_$(1)) BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))"
 
-equivalence_env = $(call stage_env,$(1)) RTL_FILES="$(RTL_$(1))" NETLIST=$(BUILD)/$(1)/placed.v \
+# the equivalence proof takes the last netlist of the flow, the routed one unless EQUIVALENCE_STAGE=placed
+EQUIVALENCE_STAGE ?= final
+equivalence_env = $(call stage_env,$(1)) RTL_FILES="$(RTL_$(1))" NETLIST=$(BUILD)/$(1)/$(EQUIVALENCE_STAGE).v \
   STAGES=$(BUILD)/$(1)/synth_stages
 
 # A stage reruns when the content of its inputs changes, not their dates: each stage
@@ -48,12 +59,13 @@ $(BUILD)/$(1)/stamps/$(2): $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(1) level, $(2) stage script, $(3) checkpoint read, $(4) files written, $(5) further inputs
+# $(1) level, $(2) stage script, $(3) checkpoint read, $(4) files written, $(5) further inputs,
+# $(6) threads if not THREADS, $(7) stamp and log name if not the script's, $(8) further environment
 define layout_stage
-$(call stamp,$(1),$(2),flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $(BUILD)/$(1)/$(3) $(5) $(call block_lefs,$(1)) $(call block_libs,$(1)),$(THREADS))
-$(addprefix $(BUILD)/$(1)/,$(4)) &: $(BUILD)/$(1)/stamps/$(2)
+$(call stamp,$(1),$(or $(7),$(2)),flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON) $(BUILD)/$(1)/$(3) $(5) $(call block_views,$(1)),$(or $(6),$(THREADS)) $(8))
+$(addprefix $(BUILD)/$(1)/,$(4)) &: $(BUILD)/$(1)/stamps/$(or $(7),$(2))
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	$(call stage_env,$(1)) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	$(call stage_env,$(1)) $(8) $(call PNR_THREADS,$(or $(6),$(THREADS))) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(or $(7),$(2)).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(or $(7),$(2)).log; exit 1; }
 endef
 
 define level_rules
@@ -70,21 +82,40 @@ $(call layout_stage,$(1),scan_stitch,5_global.odb,6_scan_stitch.odb scan_chains.
 $(call layout_stage,$(1),place_detail,6_scan_stitch.odb,7_placed.odb placed.def placed.v,$(SDC_$(1)))
 $(call layout_stage,$(1),report_timing,7_placed.odb,reports/timing_ss.txt,$(SDC_$(1)))
 
+$(call layout_stage,$(1),cts,7_placed.odb,8_cts.odb reports/cts.txt,$(SDC_$(1)))
+$(call layout_stage,$(1),shift_hold,8_cts.odb,8_shift_hold.odb reports/shift_hold.txt,$(SDC_$(1)) $(subst _func,_shift,$(SDC_$(1))))
+$(call layout_stage,$(1),route_global,8_shift_hold.odb,9_groute.odb reports/route_global.txt,$(SDC_$(1)))
+$(call layout_stage,$(1),route_detail,9_groute.odb,10_routed.odb reports/route_detail.txt,$(SDC_$(1)),$(ROUTE_THREADS_$(1)))
+$(call layout_stage,$(1),finish,10_routed.odb,11_final.odb final.def final.v final.spef,$(SDC_$(1)))
+$(call layout_stage,$(1),report_final,11_final.odb,reports/final_ss.txt,$(SDC_$(1)) $(BUILD)/$(1)/final.spef,,report_final_SS,CORNER=SS)
+$(call layout_stage,$(1),report_final,11_final.odb,reports/final_ff.txt,$(SDC_$(1)) $(BUILD)/$(1)/final.spef,,report_final_FF,CORNER=FF)
+
+$(call stamp,$(1),gds,scripts/gds_merge.py $(BUILD)/$(1)/final.def $(call block_lefs,$(1)) $(call block_gds,$(1)),)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds
+	DEF=$(BUILD)/$(1)/final.def TOP=$(1) LEFS="$(LEF_FILES) $(call block_lefs,$(1))" \
+	  GDS="$(CELL_GDS) $(call block_gds,$(1))" TECHNOLOGY=$(PLATFORM_DIR)/KLayout/asap7.lyt OUTPUT=$$@ \
+	  $(GDS_MERGE) > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
 $(call stamp,$(1),picture,scripts/layout_picture.tcl $(BUILD)/$(1)/placed.def $(call block_lefs,$(1)),)
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/stamps/picture
 	LEFS="$(LEF_FILES) $(call block_lefs,$(1))" DEF=$(BUILD)/$(1)/placed.def PICTURE=$$@ \
 	  $(PICTURE) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+
+$(call stamp,$(1),picture_final,scripts/layout_picture.tcl $(BUILD)/$(1)/final.def $(call block_lefs,$(1)),)
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/stamps/picture_final
+	LEFS="$(LEF_FILES) $(call block_lefs,$(1))" DEF=$(BUILD)/$(1)/final.def PICTURE=$$@ \
+	  $(PICTURE) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/picture_final.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture_final.log; exit 1; }
 
 $(BUILD)/$(1)/reports/floorplan_check.txt: scripts/floorplan_check.tcl flow/$(1).tcl $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/scan_chains.txt FORCE
 	@rm -f $$@
 	$(call stage_env,$(1)) CHECK_SET="$(CHECK_SET)" $(PNR) scripts/floorplan_check.tcl > $$@.log 2>&1 || { grep -v '^pass' $$@.log | tail -20; exit 1; }
 	mv $$@.log $$@
 
-$(BUILD)/$(1)/reports/equivalence.txt: $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/1_synth.v $(RTL_$(1)) $(call block_libs,$(1)) $(EQUIVALENCE_FILES)
+$(BUILD)/$(1)/reports/equivalence.txt: $(BUILD)/$(1)/$(EQUIVALENCE_STAGE).v $(BUILD)/$(1)/1_synth.v $(RTL_$(1)) $(call block_libs,$(1)) $(EQUIVALENCE_FILES)
 	$(call equivalence_env,$(1)) WORK_DIR=$(BUILD)/$(1)/equivalence REPORT=$$@ \
 	  $(EQUIVALENCE) > $(BUILD)/$(1)/logs/equivalence.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/equivalence.log; exit 1; }
 
-$(BUILD)/$(1)/reports/equivalence_catches.txt: $(BUILD)/$(1)/placed.v $(BUILD)/$(1)/1_synth.v $(RTL_$(1)) $(call block_libs,$(1)) $(EQUIVALENCE_FILES)
+$(BUILD)/$(1)/reports/equivalence_catches.txt: $(BUILD)/$(1)/$(EQUIVALENCE_STAGE).v $(BUILD)/$(1)/1_synth.v $(RTL_$(1)) $(call block_libs,$(1)) $(EQUIVALENCE_FILES)
 	$(call equivalence_env,$(1)) WORK_DIR=$(BUILD)/$(1)/equivalence_catches REPORT=$$@ \
 	  $(EQUIVALENCE_CATCHES) > $(BUILD)/$(1)/logs/equivalence_catches.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/equivalence_catches.log; exit 1; }
 endef
@@ -92,29 +123,53 @@ endef
 LEF_FILES := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef fakeram_256x64.lef)
 
+# cell layouts for the GDS merge; the SRAM macros have none and stay empty cells
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds)
+PYTHON_EXE ?= python3
+GDS_MERGE = $(PYTHON_EXE) scripts/gds_merge.py
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# placed abstract of the partition: its LEF, and a timing view for each corner in a session of its own
+# Views of a level: its LEF, and a timing view for each corner in a session of its own. The routed
+# views read the extracted parasitics and the built tree; the partition's placed ones (file names
+# ending in _placed) estimate wires from placement and take clocks as ideal, for a top that starts early.
 VIEW_CORNERS := SS TT FF
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
-$(eval $(call stamp,adj_channel,abstract_lef,flow/abstract_lef.tcl flow/adj_channel.tcl $(FLOW_COMMON) $(BUILD)/adj_channel/7_placed.odb,))
-$(BUILD)/adj_channel/adj_channel.lef: $(BUILD)/adj_channel/stamps/abstract_lef
-	$(call stage_env,adj_channel) $(PNR) flow/abstract_lef.tcl > $(BUILD)/adj_channel/logs/abstract_lef.log 2>&1 || { tail -20 $(BUILD)/adj_channel/logs/abstract_lef.log; exit 1; }
-
-define timing_view
-$(call stamp,adj_channel,abstract_$(1),flow/abstract.tcl flow/adj_channel.tcl $(FLOW_COMMON) $(BUILD)/adj_channel/7_placed.odb $(SDC_adj_channel),$(THREADS))
-$(BUILD)/adj_channel/adj_channel_$(call lower,$(1)).lib: $(BUILD)/adj_channel/stamps/abstract_$(1)
-	$(call stage_env,adj_channel) CORNER=$(1) $(PNR) flow/abstract.tcl > $(BUILD)/adj_channel/logs/abstract_$(1).log 2>&1 || { tail -20 $(BUILD)/adj_channel/logs/abstract_$(1).log; exit 1; }
+# $(1) level, $(2) checkpoint, $(3) name suffix
+define lef_view
+$(call stamp,$(1),abstract_lef$(3),flow/abstract_lef.tcl flow/$(1).tcl $(FLOW_COMMON) $(BUILD)/$(1)/$(2) $(call block_views,$(1)),)
+$(BUILD)/$(1)/$(1)$(3).lef: $(BUILD)/$(1)/stamps/abstract_lef$(3)
+	$(call stage_env,$(1)) ABSTRACT_CHECKPOINT=$(2) ABSTRACT_NAME=$(1)$(3) \
+	  $(PNR) flow/abstract_lef.tcl > $(BUILD)/$(1)/logs/abstract_lef$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/abstract_lef$(3).log; exit 1; }
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
 
-PARTITION_VIEWS := $(BUILD)/adj_channel/adj_channel.lef \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/adj_channel/adj_channel_$(call lower,$(corner)).lib)
+# $(1) level, $(2) checkpoint, $(3) name suffix, $(4) parasitics, $(5) corner
+define timing_view
+$(call stamp,$(1),abstract$(3)_$(5),flow/abstract.tcl flow/$(1).tcl $(FLOW_COMMON) $(BUILD)/$(1)/$(2) $(4) $(SDC_$(1)) $(call block_views,$(1)),$(THREADS))
+$(BUILD)/$(1)/$(1)$(3)_$(call lower,$(5)).lib: $(BUILD)/$(1)/stamps/abstract$(3)_$(5)
+	$(call stage_env,$(1)) CORNER=$(5) ABSTRACT_CHECKPOINT=$(2) ABSTRACT_NAME=$(1)$(3) ABSTRACT_SPEF=$(4) \
+	  $(PNR) flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract$(3)_$(5).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/abstract$(3)_$(5).log; exit 1; }
+endef
+
+$(eval $(call lef_view,adj_channel,7_placed.odb,_placed))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,adj_channel,7_placed.odb,_placed,,$(corner))))
+$(foreach level,$(LEVELS),$(eval $(call lef_view,$(level),11_final.odb,)))
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(level),11_final.odb,,$(BUILD)/$(level)/final.spef,$(corner)))))
+
+PARTITION_VIEWS_BUILT := $(call block_views,rhodora_adj)
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(level)/reports/timing_ss.txt $(BUILD)/$(level)/placed.png)
-abstracts: $(PARTITION_VIEWS)
+abstracts: $(PARTITION_VIEWS_BUILT)
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/8_cts.odb)
+route_global: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_groute.odb)
+route_detail: $(foreach level,$(LEVELS),$(BUILD)/$(level)/10_routed.odb)
+finish: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/reports/final_ss.txt $(BUILD)/$(level)/reports/final_ff.txt)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png $(BUILD)/$(level)/final.png)
+route: place finish gds pictures
 floorplan_check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/floorplan_check.txt)
 
 # The check must fail on settings that break the targets: a lower utilization and a routing layer above
@@ -133,31 +188,39 @@ CHECK_LEVELS = $(or $(LEVEL),$(LEVELS))
 equivalence: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/reports/equivalence.txt)
 equivalence_catches: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/reports/equivalence_catches.txt)
 
-# hand-off views built so far; GDS and SPEF come with routing
+# hand-off views of both levels: routed netlists, parasitics, GDS, LEF, SS, TT and FF Liberty, and the
+# constraints of both modes
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(foreach level,$(LEVELS),$(VIEWS)/$(level).v $(VIEWS)/$(level)_func.sdc $(VIEWS)/$(level)_shift.sdc) \
-  $(addprefix $(VIEWS)/,$(notdir $(PARTITION_VIEWS)))
+VIEW_FILES := $(foreach level,$(LEVELS),$(VIEWS)/$(level).v $(VIEWS)/$(level).spef $(VIEWS)/$(level).gds \
+  $(VIEWS)/$(level)_func.sdc $(VIEWS)/$(level)_shift.sdc $(VIEWS)/$(level).lef \
+  $(foreach corner,ss tt ff,$(VIEWS)/$(level)_$(corner).lib))
 
-$(VIEWS)/%.v: $(BUILD)/%/placed.v
+$(VIEWS)/%.v: $(BUILD)/%/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.spef: $(BUILD)/%/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.gds: $(BUILD)/%/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/adj_channel.lef: $(BUILD)/adj_channel/adj_channel.lef
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/adj_channel_%.lib: $(BUILD)/adj_channel/adj_channel_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+$(foreach level,$(LEVELS),$(eval $(VIEWS)/$(level).lef: $(BUILD)/$(level)/$(level).lef ; @mkdir -p $$(@D) && cp $$< $$@))
+$(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(eval $(VIEWS)/$(level)_$(corner).lib: $(BUILD)/$(level)/$(level)_$(corner).lib ; @mkdir -p $$(@D) && cp $$< $$@)))
 
 views: $(VIEW_FILES)
 	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > manifest.txt
-	@echo "views in $(VIEWS): placed netlists, constraints of both modes, the partition's LEF and its SS, TT and FF Liberty"
-	@echo "not built yet: GDS, SPEF and the top's own LEF and Liberty, which follow routing"
+	@echo "views in $(VIEWS): routed netlists, SPEF, GDS, LEF and SS, TT and FF Liberty of both levels,"
+	@echo "and the constraints of both modes"
+
+# the testbench's timeout race check on responses that belong to no fetch, which it must report
+bench_catches:
+	sh tb/fault_run.sh $(abspath $(BUILD))/bench_fault
 
 # the project's test command, as CI runs it
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 check:
 	FUNCTION_CHECKS=$(FUNCTION_CHECKS) BUILD=$(BUILD) scripts/ci_checks.sh
 
@@ -167,3 +230,6 @@ model:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(VIEWS)
+
+# target scripts and own simulations
+include scripts/targets.mk scripts/verify.mk scripts/gate.mk

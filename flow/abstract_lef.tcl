@@ -1,4 +1,4 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_checkpoint 7_placed.odb
-write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+open_checkpoint $::env(ABSTRACT_CHECKPOINT)
+write_abstract_lef -bloat_occupied_layers $build_dir/$::env(ABSTRACT_NAME).lef

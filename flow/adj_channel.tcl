@@ -1,5 +1,7 @@
-# outline from the synthesized area, every flop counted as its scan twin
-set cell_area 17320.0
+# Outline from the standard-cell area after the clock tree and its repair (18,335 um2, 108,042 cells).
+# Sized from the synthesized area with scan flops (17,320 um2), the core reached 73% after the tree
+# and global routing left a gcell over capacity.
+set cell_area 18335.0
 set utilization 0.68
 set aspect 1.0
 set core_margin 1.08
@@ -53,8 +55,9 @@ set scan_chains {
 set scan_exclude {*u_sync_* *u_rst_sync_*}
 set max_chain_length 2000
 
-# placement
-set place_density 0.75
+# Placement packs cells to this density wherever it can. At 0.75 the middle of the pending table,
+# where the key compare fans out, left a few gcells one track over capacity in global routing.
+set place_density 0.70
 
 # The top's wire from its core_rst_n port to this pin is some 420 um long and takes about 300 ps of the
 # 500 ps bound on the reset, so placement and repair hold the partition's own part to 150 ps.
@@ -67,3 +70,20 @@ set timing_focus {
 set utilization_bounds {0.60 0.80}
 set macro_halo 2.0
 set grid_cut_pitch {}
+
+# clock tree, with a skew limit under the 60 ps of the specification to leave room for routing
+set clock_max_skew 40
+set clock_max_slew 60
+
+# Hold is repaired to 15 ps at both corners, because hold inside a partition reads some 5 ps
+# worse in flat timing than alone.
+set hold_margin 15
+
+# Shift-mode hold is not repaired yet. Its misses are on paths between clock domains, which scan_clk
+# times as one clock. Estimated from placement they read -266 ps at 370 endpoints, where sign-off saw
+# -73 ps at 21, and a repair on the estimate took 9,311 buffers and 892 ps of functional setup.
+set shift_hold_repair 0
+
+# Global routing keeps 15% of each layer's tracks for the detailed router. With a quarter or a fifth kept,
+# one to three gcells in the middle of the pending table stayed one track over capacity, at 35% average use.
+set layer_adjustment 0.15

@@ -70,6 +70,14 @@ if {[llength $partitions]} {
     set x [expr {$x + $partition_width + $channel}]
   }
   set partition_top [expr {$y + $partition_height}]
+
+  # Soft blockages above the partitions keep global placement out of the rows where the wires leave
+  # their core-side pins. Without them those rows were filled and global routing ran one track over.
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    set strip [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [dbu $partition_escape]}]]
+    $strip setSoft
+  }
 }
 
 # the partition whose outputs reach a macro's inputs first, searched backwards level by level through the logic
@@ -174,6 +182,22 @@ if {[llength $partitions]} {
     lappend placed_macros $bank
     incr index
   }
+}
+
+# Soft blockages along each SRAM's pin edge keep global placement out of the rows where its pins are
+# reached. Without them the cells beside the pins filled the channel and global routing ran one track
+# over at the pin edges.
+foreach macro $placed_macros {
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "MY"} {
+    set inner [expr {[$box xMax] + [dbu $macro_halo]}]
+    set outer [expr {$inner + [dbu $macro_pin_escape]}]
+  } else {
+    set outer [expr {[$box xMin] - [dbu $macro_halo]}]
+    set inner [expr {$outer - [dbu $macro_pin_escape]}]
+  }
+  set strip [odb::dbBlockage_create $block [expr {min($inner, $outer)}] [$box yMin] [expr {max($inner, $outer)}] [$box yMax]]
+  $strip setSoft
 }
 
 # no two macros or partitions within each other's halo

@@ -8,12 +8,14 @@ set core_margin 1.08
 set partition_master adj_channel
 set partition_inset 4.0
 set partition_channel 12.0
+set partition_escape 6.0
 set staging_master fakeram_256x128
 set waiter_master fakeram7_256x32
 set order_master fakeram_256x64
 set macro_halo 2.0
 set macro_row_gap 12.0
 set macro_pin_gap 20.0
+set macro_pin_escape 4.0
 set order_center_gap 30.0
 
 # routing, M8 and M9 carry power alone
@@ -55,6 +57,33 @@ set scan_pass_through {16 16}
 set scan_exclude {*u_sync_* *u_rst_sync_*}
 set max_chain_length 2000
 
-# placement
-set place_density 0.70
+# Placement density a little above the top's average use, so that the logic between the partitions'
+# core-side pins and the SRAM row spreads out. At 0.70 the rows there left two gcells one track over.
+set place_density 0.65
 set utilization_bounds {0.55 0.75}
+
+# clock tree
+set clock_max_skew 50
+set clock_max_slew 60
+set hold_margin 10
+
+# Shift-mode hold is not repaired at the top. Its misses there are at the functional input ports, which
+# the shift constraints time from 0 ps, and a repair in the shift session alone took 1,384 buffers and
+# cost 357 ps of functional setup.
+set shift_hold_repair 0
+
+# Global routing keeps 5% of each layer's tracks for the detailed router, at some 10% average use.
+# With a quarter, 15% or a tenth kept, one to four gcells stayed one track over capacity, each run
+# in another place (under a partition's lane pins, above its core-side pins, at SRAM pin edges).
+set layer_adjustment 0.05
+
+# Flip-chip bumps on M9, in rows 40 um apart that alternate between VDD and VSS. Along a row the
+# bumps stand 43.2 um apart on every second M9 strap of their net, and VSS rows sit one strap
+# (10.8 um) to the side of VDD rows. A bump feeds its strap over the 16 um of its pad, so it is
+# given as five feed points along the strap.
+set bump_rows {VDD 18.5 VSS 58.5 VDD 98.5 VSS 138.5 VDD 178.5 VSS 218.5 VDD 258.5 VSS 298.5}
+set bump_first {VDD 16.88 VSS 27.68}
+set bump_pitch 43.2
+set bumps_per_row 16
+set bump_pad 16.0
+set bump_layer M9

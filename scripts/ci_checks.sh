@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 LOGS=$BUILD/ci
 mkdir -p "$LOGS"
 passed=0
@@ -43,11 +43,25 @@ signoff_step() {
 # function checks on the RTL
 step function_top signoff_step function_top signoff/rhodora_adj.toml --only "$FUNCTION_CHECKS"
 step function_channel signoff_step function_channel signoff/adj_channel.toml --only lock,design,bench
+step bench_catches make bench_catches
 
-# layout at full size, as far as each level goes
-step flow make place abstracts
+# layout at full size through detailed routing, fill and GDS at both levels, and the gate on each
+step flow make route views
+step gate make gate
+step gate_catches make gate_negative
 step floorplan_check make floorplan_check
 step floorplan_check_catches make floorplan_check_negative
+
+# scan shift through every chain and the reset simulation, on the last netlists
+step scan_records make scan_records
+step scan_shift make scan_shift
+step scan_shift_catches make scan_shift_catches
+step reset_sim make reset_sim
+step reset_sim_catches make reset_sim_catches
+
+# the project's own target scripts and flat timing
+step targets make targets
+step targets_catches make targets_negative
 
 # equivalence of the last netlist of the flow with the RTL
 step equivalence_channel make equivalence LEVEL=adj_channel

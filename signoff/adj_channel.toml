@@ -53,6 +53,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register bus is 32 bits wide at every level, and no register of the partition is wider than 24 bits"
+
 # crossings
 [[crossing]]
 scheme = "reset"
