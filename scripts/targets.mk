@@ -24,12 +24,20 @@ target_env = TARGET=$(1) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(TARGET_STAGE) PLAC
   TOP_DIR=$(TARGET_INPUT)/rhodora_adj PARTITION_DIR=$(TARGET_INPUT)/adj_channel \
   SDC_FILE=$(SDC_rhodora_adj) PARTITION_SDC=$(SDC_adj_channel)
 
+# A miss that signoff/pending lists under the target's name stays open and lets make go on, and a
+# listed target that passes fails, so that the row is removed.
 # $(1) target, $(2) report, $(3) script, $(4) further environment, $(5) interpreter if not the layout tool
 define run_target
 	@mkdir -p $(dir $(2))
 	$(call target_env,$(1)) REPORT=$(2) $(4) $(or $(5),$(TARGET_SESSION)) scripts/targets/$(3) > $(2).log 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|TARGET) ' $(2).log; \
-	  if [ $$status -ne 0 ] && ! grep -q '^TARGET FAIL' $(2).log; then tail -5 $(2).log; fi; exit $$status
+	  if [ $$status -ne 0 ] && ! grep -q '^TARGET FAIL' $(2).log; then tail -5 $(2).log; fi; \
+	  listed=$$(grep -c '^$(1)[[:space:]]' signoff/pending); \
+	  if [ $$status -eq 1 ] && grep -q '^TARGET FAIL' $(2).log && [ $$listed -gt 0 ]; then \
+	    echo "TARGET OPEN $(1): the miss is listed in signoff/pending"; status=0; \
+	  elif [ $$status -eq 0 ] && [ $$listed -gt 0 ]; then \
+	    echo "TARGET FAIL $(1): passes, but signoff/pending still lists it"; status=1; fi; \
+	  exit $$status
 endef
 
 # A run on a bad input passes only if the script exits 1 with the message given as $(3).
