@@ -385,7 +385,35 @@ Utilization is the area of the standard cells, tap cells, SRAMs and partitions
 placed in a level, over its core area. Fill and decap cells do not count. The
 partitions start at 68% and the top at 62%.
 
-The outline is recomputed from the first synthesis and frozen at RTL freeze.
+The outline was first sized from synthesis and is recomputed from the routed
+partition and the top's placed area (run R5, commit 9c4b9e6), then frozen at
+RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Area placed
+     - Utilization
+     - Core
+     - Outline
+   * - ``adj_channel``
+     - 18,786 um2 of cells and taps, routed
+     - 68%
+     - 27,626 um2, 166.2 x 166.2 um
+     - 168.4 x 168.4 um
+   * - ``rhodora_adj``
+     - 18,928 um2 of cells, 16,131 um2 of SRAMs and taps, four partitions of
+       28,350 um2
+     - 62%
+     - 239,440 um2, 717.1 x 333.9 um
+     - 719.3 x 336.0 um (2.14:1)
+
+The top's core width is set by the row of partitions (two insets of 4.32 um,
+four partitions of 168.4 um and three channels of 11.66 um), and its height by
+the area. R5 itself was built on the outline sized at the tree
+(166.8 x 166.9 um and 713.2 x 322.9 um), where the partition reached 69.3% and
+the top 65.9%.
 
 Clock tree targets
 ------------------

@@ -2,12 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Timing is at SS (0.63 V,
-100 C) with 5% on-chip variation and the constraints' uncertainty. Before the
-clock tree, clocks are ideal and wires are estimated from placement, so the
-figures are estimates. Figures at the top rest on the partition's placed SS
-timing view and on the typical-only SRAM views (derated by 10%). Hold,
-overflow and DRC come with the clock tree and routing and are not measured
-yet.
+100 C) with 5% on-chip variation and the constraints' uncertainty, and hold
+also at FF. Up to placement, clocks are ideal and wires are estimated from
+placement, so those figures are estimates, and the top rests on the
+partition's placed SS timing view. From R5 on, the figures are the flow's own
+final report on extracted wires with the built clock trees, and the top reads
+the routed partition's views. The SRAM views are typical only and are derated
+by 10%. Records of the runs that decided something are in ``runs/records/``.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +90,28 @@ yet.
      - not run
      - 81,446 at synthesis
      - 694.7 x 317.0 um, 64.1% placed
+   * - R5
+     - 9c4b9e6
+     - adj_channel
+     - GDS, sign-off run
+     - -0.5
+     - -0.8
+     - +18.7 SS, +2.4 FF
+     - 0
+     - 0
+     - 111,263 placed and routed
+     - 166.8 x 166.9 um, 69.3%
+   * - R5
+     - 9c4b9e6
+     - rhodora_adj
+     - GDS, sign-off run
+     - +3.5
+     - 0
+     - +24.6 SS, +9.3 FF
+     - 0
+     - 0
+     - 150,995 placed and routed
+     - 713.2 x 322.9 um, 65.9%
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read

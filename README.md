@@ -9,37 +9,41 @@ The design has two levels: the channel partition `adj_channel`, hardened once
 and placed four times, and the top `rhodora_adj` with the packet-order logic
 and 16 SRAMs.
 
-![rhodora_adj after placement](runs/pictures/rhodora_adj_placed.png)
+![rhodora_adj, routed](runs/pictures/rhodora_adj_routed.png)
 
-The four partitions stand in a row on the south edge; each channel's staging
-and waiter SRAMs sit above its partition, and the order-buffer banks at the
-middle of the north edge (placed layout of run R4; the partition alone is in
-`runs/pictures/adj_channel_placed.png`).
+![adj_channel, routed](runs/pictures/adj_channel_routed.png)
+
+The top (713.2 x 322.9 um) holds the four partitions in a row on the south
+edge, each channel's staging and waiter SRAMs above its partition, and the
+order-buffer banks at the middle of the north edge. The partition is
+166.8 x 166.9 um. Both pictures are the routed layouts of run R5 (commit
+9c4b9e6), drawn by `scripts/layout_picture.tcl` and scaled down.
 
 ## Targets and measured results
 
-Timing figures are at SS with 5% on-chip variation and the constraints'
-uncertainty, after placement with ideal clocks and estimated wires, so they
-are estimates. The SRAM views are typical only (derated by 10%). Nothing has
-been routed or signed off yet.
+Figures are from run R5, the flow of commit 9c4b9e6 on the RTL of commit
+a9ad509 (`runs/runs.rst` and `runs/records/r5_first_routing.rst`). Timing is
+at SS (0.63 V, 100 C) with 5% on-chip variation and the constraints'
+uncertainty on extracted wires and built clock trees, and hold also at FF.
+The SRAM views are typical only and are derated by 10%.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, partition | 709 ps | WNS -13.9 ps after placement | R4, commit b3bfa15 |
-| core clock, top | 709 ps | WNS +14.6 ps after placement | R4, commit b3bfa15 |
-| lane and transmit clocks | 1137.5 ps | WNS +86.5 / +146.9 ps (partition) | R3 |
-| response interval, worst channel | at most 3.0 core cycles | 3.158, open | bench workload, commit 74284f8 |
-| result interval | at most 1.0 core cycle | 1.002, open | bench workload, commit 74284f8 |
-| deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew, commit 74284f8 |
-| SLVT share | at most 25% of cells | 7.8% partition, 14.2% top | R3 |
-| cells, partition | about 65,000 (110,000 sign-off fit) | 97,933 | R2, commit b728b2b |
-| cells, top | about 35,000 (size check 105,000) | 81,446 | R4, commit b3bfa15 |
-| receive latency | at most 24 core cycles | 19 planned, not yet measured by a script | specification |
-| Gray-bus delay and spread | 500 ps, 100 ps | bounded by the constraints; no report yet | not run |
-| core insertion and skew | 640 ps, 120 / 60 ps | no clock tree yet | not run |
-| lane and transmit insertion and skew | 380 ps, 60 ps | no clock tree yet | not run |
-| static IR drop | 1.0% partition, 1.5% top | not run | not run |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass; the rest needs routing | see Status |
+| core clock, partition alone | 709 ps | setup WNS -0.5 ps (2 endpoints), hold +18.7 SS / +2.4 FF | R5, flow's final report |
+| core clock, top with partition views | 709 ps | setup WNS +3.5 ps, hold +24.6 SS / +9.3 FF | R5, flow's final report |
+| flat timing, top with four routed partitions | 0 ps | SS setup -22.4 ps (core reset into a partition), core_clk -9.7 ps; FF hold +15.1 ps | R5, `make targets` |
+| core_clk insertion, pin to every flop and macro | at most 640 ps | 586.0 ps | R5, `make targets` |
+| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 103.9 / 29.0 ps | R5, `make targets` |
+| lane and transmit insertion / skew | at most 380 / 60 ps | 261.7 / 15.9 ps | R5, `make targets` |
+| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 167.7 / 56.8 ps at SS, 78.2 ps delay at FF | R5, `make targets` |
+| SLVT share | at most 25% of cells | 13.6% top, 11.3% partition, 11.9% whole | R5, `make targets` |
+| receive latency | at most 24 core cycles | 23.20 (channel 3) | R5, `make targets` |
+| utilization | 68% partition, 62% top | 69.3%, 65.9% | R5, `make targets` |
+| response interval, worst channel | at most 3.0 core cycles | 3.158 two channels sharing the port (open); 2.970 one channel alone | bench workload, commit 33a95a8 |
+| result interval | at most 1.0 core cycle | 1.000 | bench workload, commit 33a95a8 |
+| deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew, commit 33a95a8 |
+| global-route overflow, router violations | none | 0, 0 at both levels | R5 |
+| sign-off | SIGNOFF PASS at both levels | see Status | R5 sign-off runs |
 
 ## Documents
 
@@ -49,10 +53,12 @@ been routed or signed off yet.
   requests meet.
 - `doc/design_review.rst`: the review table, each finding with its test or run.
 - `model/README.rst`: the protocol models (`make model`).
-- `runs/runs.rst`: the table of flow runs and a record of each run that decided
-  something.
+- `runs/runs.rst`: the table of flow runs, with records of the runs that
+  decided something in `runs/records/` and sign-off excerpts in
+  `runs/excerpts/`.
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence tools,
   their versions and which one runs each step.
+- `scripts/verify/README.rst`: the scan-shift and reset simulations.
 
 ## Building and testing
 
@@ -60,47 +66,61 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It runs the function checks of the sign-off command on the RTL, the flow of
-both levels at full size as far as it goes, the floorplan and scan check, the
-equivalence check of the last netlist against the RTL, and the sign-off
-command's early checks on each placed layout, and ends with a line
-`N passed, N failed`.
+It runs the function checks of the sign-off command on the RTL (lock, design,
+bench, mutants and coverage), the testbench's own fault run, the flow of both
+levels at full size through detailed routing, fill and GDS, the gate on each
+routed layout (unconstrained endpoints, constraints that match nothing,
+macros, supplies, unrouted nets, router violations and slack not listed in
+`signoff/pending`), the floorplan and scan check, the scan-shift and reset
+simulations, the target scripts and flat timing, the equivalence of each
+routed netlist with its RTL, and the sign-off command's early checks on each
+placed layout. Each check of the project's own is run once more on a bad
+input, which it must reject. The command ends with a line `N passed, N failed`.
 
-Other targets: `make place` (both levels through placement), `make
-floorplan_check`, `make model` (the protocol models, outside CI; needs the
-`rumur` package, which the target installs).
+Other targets: `make route` (both levels to GDS), `make views` (the hand-off
+views in `build/views`: routed netlists, SPEF, GDS, LEF and SS, TT and FF
+Liberty of both levels, and the constraints of both modes), `make targets`,
+`make gate`, `make equivalence`, `make model` (the protocol models, outside
+CI; needs the `rumur` package, which the target installs).
 
 The flow needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Verilator, and the
 sign-off command `signoff`, which is the project's sign-off: only its
-`SIGNOFF PASS` counts as signed off. `build/` holds every result and is not
+`SIGNOFF PASS` counts as signed off. The full sign-off run of a level is
+`signoff run signoff/<level>.toml --record`, about 40 minutes and 30 GB for a
+level, so it stays outside CI. `build/` holds every result and is not
 committed.
 
 ## Status
 
-Closed: the specification, interface and review table; both protocol models
-(`make model`, six runs and ten fault variants); the whole RTL at full size
-with `PENDING_ENTRIES` = 104; the top-level testbench, whose seven runs pass
-under the sign-off command; both levels synthesized, floorplanned, given a
-power grid, scan-swapped, placed and scan-stitched at full size, with the
-floorplan check passing; placed timing within 5% of the period at both
-levels (run R4); both placed netlists proved equal to their RTL, and both early sign-off runs pass every judged check.
+RTL freeze is declared at commit a9ad509. Later RTL changes need a reason from
+a report, a review or a failing test. The outline recomputed from the routed
+partition and the top's placed area is 168.4 x 168.4 um for the partition
+(68%) and 719.3 x 336.0 um for the top (62%, 2.14:1); the specification
+(Floorplan) gives the derivation. R5 was built on the outline sized after the
+clock tree (166.8 x 166.9 um and 713.2 x 322.9 um), and the recomputed
+outline has not been built yet.
 
-Open:
+Closed: the specification, interface and review table; both protocol models;
+the whole RTL at full size with `PENDING_ENTRIES` = 104; the testbench, with
+27 of 30 mutants caught (16 of 20 in control logic) and 99.9% of lines and
+99.6% of branches covered; both levels through clock trees, routing, fill and
+GDS with no overflow and no router violation (R5); the routed netlists proved
+equal to their RTL; scan shift through all 16 chains of the partition and 80
+of the top; the reset simulation of every reset alone; the target scripts,
+each seen to fail on a bad input.
 
-- The workload measures 3.158 core cycles per response (limit 3.0) and 1.002
-  per result (limit 1.0). Both stand in `signoff/pending`.
-- The testbench catches too few mutants: 23 of 30 (bar 85%) and 12 of 20 in
-  control logic (bar 70%), in the mutant run at commit 74284f8. Survivors need
-  better tests.
-- The equivalence proofs of both placed netlists treat an x of the RTL as
-  don't-care and cover functional mode only (tools/README.rst).
-- The seven runs take about 60 s together in the simulator, above the 40 s
-  that the sign-off command asks for, because every distinct clock edge of
-  the 21 clocks and about 2,500 clock gates re-evaluates the design.
-- Clock trees, routing, GDS, the hand-off views after routing, the full
-  sign-off run in both modes, flat timing across the hierarchy and the
-  project's own target scripts (insertion, skew, Gray buses, latency) have not
-  been run. RTL freeze has not been declared.
-- The partition is 50% and the top 130% above the size estimates; the
-  specification gives the reasons.
+Open, each in `signoff/pending` with its figures:
+
+- The response interval with two channels sharing the in-order lookup port,
+  3.158 core cycles against 3.0. A channel alone gives 2.970. The
+  specification (Sizes and margins, Pending entries) gives the cause.
+- Shift-mode hold on paths that cross clock domains in functional mode, which
+  scan_clk times as one clock. A repair in the shift session alone cost far
+  more functional setup than it saved (run record R5).
+- Flat setup at SS: the core reset's path into a partition's reset
+  synchronizer (-22.4 ps) and 67 core_clk endpoints (-9.7 ps at worst).
+- The partition's SS setup of -0.5 ps at two endpoints.
+- The SRAM clock pins arrive up to 104 ps after the earliest flops of the top,
+  which cost 16,408 hold buffers.
+- The full sign-off results of both levels are listed below with what fails.
