@@ -127,7 +127,8 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
      - Placed timing of ``adj_channel`` at SS with OCV and uncertainty, with
        the CAM path and the SLVT share reported. Run R3 placed the partition
        at 104 entries with a core WNS of -12.9 ps and 7.8% SLVT cells.
-       Sign-off timing after routing is open.
+       The sign-off run of the routed partition in run R5 meets functional
+       setup and hold at SS, TT and FF, with 11.3% SLVT cells. Closed.
    * - 10
      - Each packet costs its channel's single-port waiter SRAM a write at the
        join and a read at the walk, so equal keys back to back on one channel
@@ -138,8 +139,9 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
        that alternate on one channel still give one packet every two cycles,
        as the specification states.
      - Bench test ``workload`` with runs of equal keys, printing
-       ``result_interval_cycles``. It passes, but measures 1.002 cycles per
-       result against 1.0, so the row is open and listed in signoff/pending.
+       ``result_interval_cycles``. It measured 1.002 cycles per result until
+       the result scan got its eighth token (commit a9ad509), and 1.000 since.
+       Closed.
    * - 11
      - Receive data is valid from 400 ps after one lane clock edge to 50 ps
        after the next. A rising-edge register must be clocked within about
@@ -150,7 +152,9 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
        the rising edge, which holds for any lane insertion from 0 to about
        600 ps.
      - Setup and hold of ``rx_data*`` at SS and FF in the sign-off of
-       ``adj_channel``, and the lane insertion report. Open.
+       ``adj_channel``, and the lane insertion report. Both passed in run R5
+       (functional slack at every corner, lane insertion at most 261.7 ps).
+       Closed.
    * - 12
      - The storage of a partition alone needs about 10,400 scan flops. The
        first partition size in the plan would have been 78 to 87% full
