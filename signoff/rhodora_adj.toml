@@ -1,6 +1,9 @@
 include = "signoff/rhodora_adj.limits.toml"
 design = "design.json"
 
+# The constraint audit of the routed top did not finish within the default time-out (run R5).
+patience = 3
+
 # Corners of the partition's timing views. An early run before all three are written can point
 # them at one, as in -D typical_view=ss -D fast_view=ss.
 [vars]

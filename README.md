@@ -43,7 +43,7 @@ The SRAM views are typical only and are derated by 10%.
 | result interval | at most 1.0 core cycle | 1.000 | bench workload, commit 33a95a8 |
 | deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew, commit 33a95a8 |
 | global-route overflow, router violations | none | 0, 0 at both levels | R5 |
-| sign-off | SIGNOFF PASS at both levels | see Status | R5 sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | not yet: misses listed in `signoff/pending` (see Status) | R5 sign-off runs |
 
 ## Documents
 
@@ -87,8 +87,9 @@ The flow needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Verilator, and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. The full sign-off run of a level is
-`signoff run signoff/<level>.toml --record`, about 40 minutes and 30 GB for a
-level, so it stays outside CI. `build/` holds every result and is not
+`signoff run signoff/<level>.toml --record`, about 40 minutes for the
+partition and over an hour for the top, with 10 to 30 GB, so it stays outside
+CI and runs one level at a time. `build/` holds every result and is not
 committed.
 
 ## Status
@@ -123,4 +124,27 @@ Open, each in `signoff/pending` with its figures:
 - The partition's SS setup of -0.5 ps at two endpoints.
 - The SRAM clock pins arrive up to 104 ps after the earliest flops of the top,
   which cost 16,408 hold buffers.
-- The full sign-off results of both levels are listed below with what fails.
+
+Sign-off runs of R5 (`signoff run signoff/<level>.toml --record`, excerpts in
+`runs/excerpts/`):
+
+- `rhodora_adj`: lock, size, structure, design, bench, crossings, equiv,
+  coverage, grid, gatesim, parasitics, corners, rtl, lvs, macros, mutants,
+  power, routing and drc pass. Slack misses setup at SS by 10.9 ps on three
+  paths from `confirm_data` and shift-mode hold at the confirm inputs; ir
+  reads 3.75% on VDD and 2.86% on VSS against 1.5% at the north middle, above
+  the last VDD bump row; electrical counts 1,145 pass-through lane and scan
+  ports with no buffer at the top. The constraint audit behind sdc,
+  exceptions, clocks and constrained had not finished after 60 minutes and was
+  stopped, so those four checks have no verdict (the configuration now sets
+  `patience = 3`), and levels fails because the partition's own run recorded
+  no GDS. The verdict is SIGNOFF FAIL, with the response-interval goal open.
+- `adj_channel`: lock, placement, size, structure, design, bench, grid,
+  equiv, coverage, crossings, lvs, parasitics, corners, rtl, drc, routing,
+  gatesim, power and ir pass, and functional setup and hold are met at SS, TT
+  and FF. It misses shift-mode hold across clock domains (-88 ps at SS), the
+  slew of `scan_en` into the pending table's clock gates (359 ps against
+  320 ps at 52 pins), and the mutant bar (24 of 30 of its mutants caught
+  through the top's bench, 80% against 85%). The run was ended by the
+  machine's out-of-memory killer after its ir check, so it wrote no record
+  row.
