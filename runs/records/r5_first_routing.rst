@@ -150,3 +150,21 @@ their own parasitics):
 Not run or not met: the shift-mode hold repair (above); the flat setup at SS
 (listed as ``flat_setup_ss`` in ``signoff/pending``). The outline recomputed
 from these areas (specification, Floorplan) has not been built yet.
+
+Sign-off runs
+-------------
+
+Both levels ran ``signoff run signoff/<level>.toml --record`` on the R5
+layouts; ``runs/excerpts/`` holds both logs without the mutant notes. The top
+passed 20 checks, among them DRC, LVS, routing, power, gate-level simulation
+and equivalence, and failed ir (3.75% on VDD), slack (-10.9 ps setup at SS on
+three paths from ``confirm_data``, and shift-mode hold), electrical (1,145
+pass-through ports without a buffer) and levels. Its constraint audit ran past
+60 minutes and was stopped, so sdc, exceptions, clocks and constrained have no
+verdict from it; the configuration now sets ``patience = 3``. The
+partition's run was ended by the machine's out-of-memory killer after its ir
+check, while the top's run and a CI check shared the machine. Up to there it
+passed DRC, LVS, routing, power, ir, gate-level simulation and equivalence,
+and met functional timing at every corner, and it failed shift-mode hold,
+the slew of ``scan_en`` into the pending table's clock gates, and the mutant
+bar. Its audit checks were run again alone with ``--only``.

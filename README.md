@@ -104,8 +104,8 @@ outline has not been built yet.
 
 Closed: the specification, interface and review table; both protocol models;
 the whole RTL at full size with `PENDING_ENTRIES` = 104; the testbench, with
-27 of 30 mutants caught (16 of 20 in control logic) and 99.9% of lines and
-99.6% of branches covered; both levels through clock trees, routing, fill and
+27 of 30 mutants caught (16 of 20 in control logic) and 99.8% of lines and
+99.4% of branches covered in the top's sign-off run of R5; both levels through clock trees, routing, fill and
 GDS with no overflow and no router violation (R5); the routed netlists proved
 equal to their RTL; scan shift through all 16 chains of the partition and 80
 of the top; the reset simulation of every reset alone; the target scripts,
