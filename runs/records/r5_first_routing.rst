@@ -167,4 +167,8 @@ check, while the top's run and a CI check shared the machine. Up to there it
 passed DRC, LVS, routing, power, ir, gate-level simulation and equivalence,
 and met functional timing at every corner, and it failed shift-mode hold,
 the slew of ``scan_en`` into the pending table's clock gates, and the mutant
-bar. Its audit checks were run again alone with ``--only``.
+bar. Its audit checks were started again alone (``--only
+clocks,sdc,constrained,exceptions``); the functional audit finished, but the
+shift audit had covered half its endpoints after 35 minutes and the run was
+stopped, so those four checks have a verdict on the partition only from the
+earlier full run on the layout before the slew margin, where all four passed.

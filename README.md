@@ -147,4 +147,6 @@ Sign-off runs of R5 (`signoff run signoff/<level>.toml --record`, excerpts in
   320 ps at 52 pins), and the mutant bar (24 of 30 of its mutants caught
   through the top's bench, 80% against 85%). The run was ended by the
   machine's out-of-memory killer after its ir check, so it wrote no record
-  row.
+  row, and a rerun of its audit checks alone was stopped unfinished, so sdc,
+  constrained, exceptions and clocks were last judged (and passed) on the
+  layout before the slew margin of global routing.
