@@ -62,7 +62,7 @@ if {[llength $partitions]} {
   set partition_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
   set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
   set channel [expr {floor($partition_channel / $column_grid) * $column_grid}]
-  set y [expr {ceil($partition_inset / $row_height) * $row_height}]
+  set y [expr {ceil($partition_south_inset / $row_height) * $row_height}]
   set x [expr {ceil($partition_inset / $column_grid) * $column_grid}]
   foreach partition $partitions {
     place_macro -macro_name [$partition getName] -location [list $x $y] -orientation R0 -exact

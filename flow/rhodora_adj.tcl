@@ -7,6 +7,9 @@ set core_margin 1.08
 # partitions on the south edge, srams of each channel above its partition, order buffer at the north middle
 set partition_master adj_channel
 set partition_inset 4.0
+# Each lane port gets its buffer in the band below its partition, and a band of 4 um left the router
+# 6 tracks short along the south edge, so the partitions stand 12 um above it.
+set partition_south_inset 12.0
 set partition_channel 12.0
 set partition_escape 6.0
 set staging_master fakeram_256x128
@@ -43,8 +46,8 @@ set grid_straps {
   M5 0.12 5.4 0.3
   M6 0.288 5.4 0.513
   M7 0.544 10.8 2.0
-  M8 1.6 21.6 5.0
-  M9 1.6 21.6 5.0
+  M8 1.6 10.8 5.0
+  M9 1.6 10.8 5.0
 }
 set grid_cut_pitch {M6-M7 0.078 M8-M9 0.114}
 
@@ -77,13 +80,17 @@ set shift_hold_repair 0
 # in another place (under a partition's lane pins, above its core-side pins, at SRAM pin edges).
 set layer_adjustment 0.05
 
-# Flip-chip bumps on M9, in rows 40 um apart that alternate between VDD and VSS. Along a row the
-# bumps stand 43.2 um apart on every second M9 strap of their net, and VSS rows sit one strap
-# (10.8 um) to the side of VDD rows. A bump feeds its strap over the 16 um of its pad, so it is
-# given as five feed points along the strap.
-set bump_rows {VDD 18.5 VSS 58.5 VDD 98.5 VSS 138.5 VDD 178.5 VSS 218.5 VDD 258.5 VSS 298.5}
-set bump_first {VDD 16.88 VSS 27.68}
-set bump_pitch 43.2
-set bumps_per_row 16
+# Flip-chip bumps on M9 in a checkerboard of 9 rows 35 um apart, centred on the die, so that the
+# north and south edges lie as close to a row as the middle does. Along a row the bumps stand 32.4 um
+# apart and alternate between VDD and VSS, and the next row starts with the other net. A VDD bump sits
+# on every third VDD strap of M9, a VSS bump on the VSS strap 5.4 um to its right. A bump feeds its
+# strap over the 16 um of its pad, so it is given as five feed points along the strap.
+set bump_rows 9
+set bump_row_first 21.5
+set bump_row_pitch 35.0
+set bump_first 33.08
+set bump_pitch 32.4
+set bump_net_offset {VDD 0.0 VSS 5.4}
+set bumps_per_row 21
 set bump_pad 16.0
 set bump_layer M9
