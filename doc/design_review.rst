@@ -241,3 +241,15 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
      - Bench test ``config``: ``LANE_CONTROL`` written, then a core reset
        alone and a lane reset alone, with the register read after each.
        Passing.
+   * - 19
+     - Sign-off asks for a buffer at every top port that switches, and the
+       lane ports run from the south edge straight into partition pins. With
+       the partitions 4 um inside the south edge, their 1,385 port buffers
+       share that band, the lane nets run sideways along it, and global
+       routing ends with 10,258 gcells over capacity there.
+     - medium
+     - The partitions stand 12 um inside the south edge, so that each lane
+       port's buffer sits in the band below its partition pin.
+     - Floorplan check (12 um) and run R6: no gcell over capacity, no router
+       violation, electrical passes at the top. Passing in the flow; the
+       sign-off figure is in the run record of R6.

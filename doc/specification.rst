@@ -367,7 +367,8 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 2.2:1. The four partitions stand in a row
-on the south edge, 4 um inside it, with 12 um channels between them. The north
+on the south edge, 12 um inside it, with 12 um channels between them. The band
+below them holds the buffers of the lane ports (design review, row 19). The north
 band holds the top logic and SRAMs. Each channel's two staging SRAMs and its
 waiter SRAM sit directly above its partition, where its fills arrive. The
 order-buffer banks and the result logic sit at the middle of the north edge,
@@ -377,9 +378,12 @@ facing the logic.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 power alone. Each partition's grid ends in M6 straps, which are its supply
-pins. The top joins them through M7 and feeds its own M8 and M9 mesh from a
-bump array on M9. The 2.5% static drop is shared as 1.5% at the top and 1.0%
-inside a partition, because the drops of the two levels add.
+pins. The top joins them through M7 and feeds its own M8 and M9 mesh, with
+straps of 1.6 um every 10.8 um for each net, from a bump array on M9. The bumps
+form a checkerboard of 9 rows of 21, with rows 35 um apart and bumps 32.4 um
+apart along a row, alternating between VDD and VSS and centred on the die.
+The 2.5% static drop is shared as 1.5% at the top and 1.0% inside a
+partition, because the drops of the two levels add.
 
 Utilization is the area of the standard cells, tap cells, SRAMs and partitions
 placed in a level, over its core area. Fill and decap cells do not count. The

@@ -122,14 +122,14 @@ foreach inst [$block getInsts] {
 }
 check [expr {[llength $intruders] == 0}] "keep-outs: [llength $intruders] cells inside a macro halo [lrange $intruders 0 2]"
 
-# partitions in a row 4 um inside the south edge, channels of at most 12 um
+# partitions in a row 12 um inside the south edge, channels of at most 12 um
 if {[info exists partition_master]} {
   set partitions [instances_of $partition_master]
   set previous ""
   foreach partition $partitions {
     set box [$partition getBBox]
     set inset [microns [expr {[$box yMin] - [$die yMin]}]]
-    check [expr {abs($inset - 4.0) <= 0.5}] [format "[$partition getName] %.2f um inside the south edge" $inset]
+    check [expr {abs($inset - 12.0) <= 0.5}] [format "[$partition getName] %.2f um inside the south edge" $inset]
     if {$previous ne ""} {
       set channel [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
       check [expr {$channel > 0 && $channel <= 12.0}] [format "channel west of [$partition getName] %.2f um" $channel]
