@@ -1,4 +1,5 @@
 include = "signoff/adj_channel.limits.toml"
+patience = 2
 design = "designs/adj_channel.json"
 
 [files]
