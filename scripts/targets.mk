@@ -100,7 +100,7 @@ targets:
 	@echo "levels with a $(TARGET_STAGE) layout in $(TARGET_INPUT): $(or $(strip $(foreach level,$(LEVELS),$(if $(call level_built,$(level)),$(level)))),none)"
 	@failed=""; for target in $(TARGET_LIST); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  echo "targets run: $(TARGET_LIST)"; \
-	  if [ -n "$$failed" ]; then echo "targets missed or not run:$$failed"; exit 1; fi; echo "all targets met"
+	  if [ -n "$$failed" ]; then echo "targets missed or not run:$$failed"; exit 1; fi; echo "no target missed outside signoff/pending (each listed miss is a TARGET OPEN line above)"
 
 # each check on a bad input of its own
 flat_timing_negative: $(call placed_spefs,top)
