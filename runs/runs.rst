@@ -112,6 +112,50 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
      - 0
      - 150,995 placed and routed
      - 713.2 x 322.9 um, 65.9%
+   * - R6 trial
+     - b646547 but partitions 4 um inside, 20 ps setup margin
+     - rhodora_adj
+     - global route, failed
+     - not reached
+     - not reached
+     - not reached
+     - 10,258 gcells
+     - not reached
+     - not recorded
+     - 713.2 x 322.9 um
+   * - R6 trial 2
+     - b646547 but 20 ps setup margin at global routing
+     - rhodora_adj
+     - GDS
+     - +2.7
+     - 0
+     - +51.5 SS, +15.2 FF
+     - 0
+     - 0
+     - 151,039 placed and routed
+     - 713.2 x 322.9 um
+   * - R6
+     - b646547
+     - adj_channel
+     - GDS, sign-off run (same layout as R5)
+     - -0.5
+     - -0.8
+     - +18.7 SS, +2.4 FF
+     - 0
+     - 0
+     - 111,263 placed and routed
+     - 166.8 x 166.9 um, 69.3%
+   * - R6
+     - b646547
+     - rhodora_adj
+     - GDS, sign-off run
+     - +2.0
+     - 0
+     - +28.7 SS, +9.7 FF
+     - 0
+     - 0
+     - 151,001 placed and routed
+     - 713.2 x 322.9 um, 65.8%
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read

@@ -1,8 +1,9 @@
 include = "signoff/rhodora_adj.limits.toml"
 design = "design.json"
 
-# The constraint audit of the routed top did not finish within the default time-out (run R5).
-patience = 3
+# The constraint audit of the routed top times one search from each port, some 5 s each, and cannot
+# finish within any practical time-out (run record R6), so the time-outs are doubled only.
+patience = 2
 
 # Corners of the partition's timing views. An early run before all three are written can point
 # them at one, as in -D typical_view=ss -D fast_view=ss.
@@ -65,136 +66,197 @@ macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram7_256x32 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 sources.VDD = [
-  ["M9", 16.88, 10.50], ["M9", 16.88, 14.50], ["M9", 16.88, 18.50], ["M9", 16.88, 22.50], ["M9", 16.88, 26.50],
-  ["M9", 60.08, 10.50], ["M9", 60.08, 14.50], ["M9", 60.08, 18.50], ["M9", 60.08, 22.50], ["M9", 60.08, 26.50],
-  ["M9", 103.28, 10.50], ["M9", 103.28, 14.50], ["M9", 103.28, 18.50], ["M9", 103.28, 22.50], ["M9", 103.28, 26.50],
-  ["M9", 146.48, 10.50], ["M9", 146.48, 14.50], ["M9", 146.48, 18.50], ["M9", 146.48, 22.50], ["M9", 146.48, 26.50],
-  ["M9", 189.68, 10.50], ["M9", 189.68, 14.50], ["M9", 189.68, 18.50], ["M9", 189.68, 22.50], ["M9", 189.68, 26.50],
-  ["M9", 232.88, 10.50], ["M9", 232.88, 14.50], ["M9", 232.88, 18.50], ["M9", 232.88, 22.50], ["M9", 232.88, 26.50],
-  ["M9", 276.08, 10.50], ["M9", 276.08, 14.50], ["M9", 276.08, 18.50], ["M9", 276.08, 22.50], ["M9", 276.08, 26.50],
-  ["M9", 319.28, 10.50], ["M9", 319.28, 14.50], ["M9", 319.28, 18.50], ["M9", 319.28, 22.50], ["M9", 319.28, 26.50],
-  ["M9", 362.48, 10.50], ["M9", 362.48, 14.50], ["M9", 362.48, 18.50], ["M9", 362.48, 22.50], ["M9", 362.48, 26.50],
-  ["M9", 405.68, 10.50], ["M9", 405.68, 14.50], ["M9", 405.68, 18.50], ["M9", 405.68, 22.50], ["M9", 405.68, 26.50],
-  ["M9", 448.88, 10.50], ["M9", 448.88, 14.50], ["M9", 448.88, 18.50], ["M9", 448.88, 22.50], ["M9", 448.88, 26.50],
-  ["M9", 492.08, 10.50], ["M9", 492.08, 14.50], ["M9", 492.08, 18.50], ["M9", 492.08, 22.50], ["M9", 492.08, 26.50],
-  ["M9", 535.28, 10.50], ["M9", 535.28, 14.50], ["M9", 535.28, 18.50], ["M9", 535.28, 22.50], ["M9", 535.28, 26.50],
-  ["M9", 578.48, 10.50], ["M9", 578.48, 14.50], ["M9", 578.48, 18.50], ["M9", 578.48, 22.50], ["M9", 578.48, 26.50],
-  ["M9", 621.68, 10.50], ["M9", 621.68, 14.50], ["M9", 621.68, 18.50], ["M9", 621.68, 22.50], ["M9", 621.68, 26.50],
-  ["M9", 664.88, 10.50], ["M9", 664.88, 14.50], ["M9", 664.88, 18.50], ["M9", 664.88, 22.50], ["M9", 664.88, 26.50],
-  ["M9", 16.88, 90.50], ["M9", 16.88, 94.50], ["M9", 16.88, 98.50], ["M9", 16.88, 102.50], ["M9", 16.88, 106.50],
-  ["M9", 60.08, 90.50], ["M9", 60.08, 94.50], ["M9", 60.08, 98.50], ["M9", 60.08, 102.50], ["M9", 60.08, 106.50],
-  ["M9", 103.28, 90.50], ["M9", 103.28, 94.50], ["M9", 103.28, 98.50], ["M9", 103.28, 102.50], ["M9", 103.28, 106.50],
-  ["M9", 146.48, 90.50], ["M9", 146.48, 94.50], ["M9", 146.48, 98.50], ["M9", 146.48, 102.50], ["M9", 146.48, 106.50],
-  ["M9", 189.68, 90.50], ["M9", 189.68, 94.50], ["M9", 189.68, 98.50], ["M9", 189.68, 102.50], ["M9", 189.68, 106.50],
-  ["M9", 232.88, 90.50], ["M9", 232.88, 94.50], ["M9", 232.88, 98.50], ["M9", 232.88, 102.50], ["M9", 232.88, 106.50],
-  ["M9", 276.08, 90.50], ["M9", 276.08, 94.50], ["M9", 276.08, 98.50], ["M9", 276.08, 102.50], ["M9", 276.08, 106.50],
-  ["M9", 319.28, 90.50], ["M9", 319.28, 94.50], ["M9", 319.28, 98.50], ["M9", 319.28, 102.50], ["M9", 319.28, 106.50],
-  ["M9", 362.48, 90.50], ["M9", 362.48, 94.50], ["M9", 362.48, 98.50], ["M9", 362.48, 102.50], ["M9", 362.48, 106.50],
-  ["M9", 405.68, 90.50], ["M9", 405.68, 94.50], ["M9", 405.68, 98.50], ["M9", 405.68, 102.50], ["M9", 405.68, 106.50],
-  ["M9", 448.88, 90.50], ["M9", 448.88, 94.50], ["M9", 448.88, 98.50], ["M9", 448.88, 102.50], ["M9", 448.88, 106.50],
-  ["M9", 492.08, 90.50], ["M9", 492.08, 94.50], ["M9", 492.08, 98.50], ["M9", 492.08, 102.50], ["M9", 492.08, 106.50],
-  ["M9", 535.28, 90.50], ["M9", 535.28, 94.50], ["M9", 535.28, 98.50], ["M9", 535.28, 102.50], ["M9", 535.28, 106.50],
-  ["M9", 578.48, 90.50], ["M9", 578.48, 94.50], ["M9", 578.48, 98.50], ["M9", 578.48, 102.50], ["M9", 578.48, 106.50],
-  ["M9", 621.68, 90.50], ["M9", 621.68, 94.50], ["M9", 621.68, 98.50], ["M9", 621.68, 102.50], ["M9", 621.68, 106.50],
-  ["M9", 664.88, 90.50], ["M9", 664.88, 94.50], ["M9", 664.88, 98.50], ["M9", 664.88, 102.50], ["M9", 664.88, 106.50],
-  ["M9", 16.88, 170.50], ["M9", 16.88, 174.50], ["M9", 16.88, 178.50], ["M9", 16.88, 182.50], ["M9", 16.88, 186.50],
-  ["M9", 60.08, 170.50], ["M9", 60.08, 174.50], ["M9", 60.08, 178.50], ["M9", 60.08, 182.50], ["M9", 60.08, 186.50],
-  ["M9", 103.28, 170.50], ["M9", 103.28, 174.50], ["M9", 103.28, 178.50], ["M9", 103.28, 182.50], ["M9", 103.28, 186.50],
-  ["M9", 146.48, 170.50], ["M9", 146.48, 174.50], ["M9", 146.48, 178.50], ["M9", 146.48, 182.50], ["M9", 146.48, 186.50],
-  ["M9", 189.68, 170.50], ["M9", 189.68, 174.50], ["M9", 189.68, 178.50], ["M9", 189.68, 182.50], ["M9", 189.68, 186.50],
-  ["M9", 232.88, 170.50], ["M9", 232.88, 174.50], ["M9", 232.88, 178.50], ["M9", 232.88, 182.50], ["M9", 232.88, 186.50],
-  ["M9", 276.08, 170.50], ["M9", 276.08, 174.50], ["M9", 276.08, 178.50], ["M9", 276.08, 182.50], ["M9", 276.08, 186.50],
-  ["M9", 319.28, 170.50], ["M9", 319.28, 174.50], ["M9", 319.28, 178.50], ["M9", 319.28, 182.50], ["M9", 319.28, 186.50],
-  ["M9", 362.48, 170.50], ["M9", 362.48, 174.50], ["M9", 362.48, 178.50], ["M9", 362.48, 182.50], ["M9", 362.48, 186.50],
-  ["M9", 405.68, 170.50], ["M9", 405.68, 174.50], ["M9", 405.68, 178.50], ["M9", 405.68, 182.50], ["M9", 405.68, 186.50],
-  ["M9", 448.88, 170.50], ["M9", 448.88, 174.50], ["M9", 448.88, 178.50], ["M9", 448.88, 182.50], ["M9", 448.88, 186.50],
-  ["M9", 492.08, 170.50], ["M9", 492.08, 174.50], ["M9", 492.08, 178.50], ["M9", 492.08, 182.50], ["M9", 492.08, 186.50],
-  ["M9", 535.28, 170.50], ["M9", 535.28, 174.50], ["M9", 535.28, 178.50], ["M9", 535.28, 182.50], ["M9", 535.28, 186.50],
-  ["M9", 578.48, 170.50], ["M9", 578.48, 174.50], ["M9", 578.48, 178.50], ["M9", 578.48, 182.50], ["M9", 578.48, 186.50],
-  ["M9", 621.68, 170.50], ["M9", 621.68, 174.50], ["M9", 621.68, 178.50], ["M9", 621.68, 182.50], ["M9", 621.68, 186.50],
-  ["M9", 664.88, 170.50], ["M9", 664.88, 174.50], ["M9", 664.88, 178.50], ["M9", 664.88, 182.50], ["M9", 664.88, 186.50],
-  ["M9", 16.88, 250.50], ["M9", 16.88, 254.50], ["M9", 16.88, 258.50], ["M9", 16.88, 262.50], ["M9", 16.88, 266.50],
-  ["M9", 60.08, 250.50], ["M9", 60.08, 254.50], ["M9", 60.08, 258.50], ["M9", 60.08, 262.50], ["M9", 60.08, 266.50],
-  ["M9", 103.28, 250.50], ["M9", 103.28, 254.50], ["M9", 103.28, 258.50], ["M9", 103.28, 262.50], ["M9", 103.28, 266.50],
-  ["M9", 146.48, 250.50], ["M9", 146.48, 254.50], ["M9", 146.48, 258.50], ["M9", 146.48, 262.50], ["M9", 146.48, 266.50],
-  ["M9", 189.68, 250.50], ["M9", 189.68, 254.50], ["M9", 189.68, 258.50], ["M9", 189.68, 262.50], ["M9", 189.68, 266.50],
-  ["M9", 232.88, 250.50], ["M9", 232.88, 254.50], ["M9", 232.88, 258.50], ["M9", 232.88, 262.50], ["M9", 232.88, 266.50],
-  ["M9", 276.08, 250.50], ["M9", 276.08, 254.50], ["M9", 276.08, 258.50], ["M9", 276.08, 262.50], ["M9", 276.08, 266.50],
-  ["M9", 319.28, 250.50], ["M9", 319.28, 254.50], ["M9", 319.28, 258.50], ["M9", 319.28, 262.50], ["M9", 319.28, 266.50],
-  ["M9", 362.48, 250.50], ["M9", 362.48, 254.50], ["M9", 362.48, 258.50], ["M9", 362.48, 262.50], ["M9", 362.48, 266.50],
-  ["M9", 405.68, 250.50], ["M9", 405.68, 254.50], ["M9", 405.68, 258.50], ["M9", 405.68, 262.50], ["M9", 405.68, 266.50],
-  ["M9", 448.88, 250.50], ["M9", 448.88, 254.50], ["M9", 448.88, 258.50], ["M9", 448.88, 262.50], ["M9", 448.88, 266.50],
-  ["M9", 492.08, 250.50], ["M9", 492.08, 254.50], ["M9", 492.08, 258.50], ["M9", 492.08, 262.50], ["M9", 492.08, 266.50],
-  ["M9", 535.28, 250.50], ["M9", 535.28, 254.50], ["M9", 535.28, 258.50], ["M9", 535.28, 262.50], ["M9", 535.28, 266.50],
-  ["M9", 578.48, 250.50], ["M9", 578.48, 254.50], ["M9", 578.48, 258.50], ["M9", 578.48, 262.50], ["M9", 578.48, 266.50],
-  ["M9", 621.68, 250.50], ["M9", 621.68, 254.50], ["M9", 621.68, 258.50], ["M9", 621.68, 262.50], ["M9", 621.68, 266.50],
-  ["M9", 664.88, 250.50], ["M9", 664.88, 254.50], ["M9", 664.88, 258.50], ["M9", 664.88, 262.50], ["M9", 664.88, 266.50],
+  ["M9", 33.08, 13.50], ["M9", 33.08, 17.50], ["M9", 33.08, 21.50], ["M9", 33.08, 25.50], ["M9", 33.08, 29.50],
+  ["M9", 97.88, 13.50], ["M9", 97.88, 17.50], ["M9", 97.88, 21.50], ["M9", 97.88, 25.50], ["M9", 97.88, 29.50],
+  ["M9", 162.68, 13.50], ["M9", 162.68, 17.50], ["M9", 162.68, 21.50], ["M9", 162.68, 25.50], ["M9", 162.68, 29.50],
+  ["M9", 227.48, 13.50], ["M9", 227.48, 17.50], ["M9", 227.48, 21.50], ["M9", 227.48, 25.50], ["M9", 227.48, 29.50],
+  ["M9", 292.28, 13.50], ["M9", 292.28, 17.50], ["M9", 292.28, 21.50], ["M9", 292.28, 25.50], ["M9", 292.28, 29.50],
+  ["M9", 357.08, 13.50], ["M9", 357.08, 17.50], ["M9", 357.08, 21.50], ["M9", 357.08, 25.50], ["M9", 357.08, 29.50],
+  ["M9", 421.88, 13.50], ["M9", 421.88, 17.50], ["M9", 421.88, 21.50], ["M9", 421.88, 25.50], ["M9", 421.88, 29.50],
+  ["M9", 486.68, 13.50], ["M9", 486.68, 17.50], ["M9", 486.68, 21.50], ["M9", 486.68, 25.50], ["M9", 486.68, 29.50],
+  ["M9", 551.48, 13.50], ["M9", 551.48, 17.50], ["M9", 551.48, 21.50], ["M9", 551.48, 25.50], ["M9", 551.48, 29.50],
+  ["M9", 616.28, 13.50], ["M9", 616.28, 17.50], ["M9", 616.28, 21.50], ["M9", 616.28, 25.50], ["M9", 616.28, 29.50],
+  ["M9", 681.08, 13.50], ["M9", 681.08, 17.50], ["M9", 681.08, 21.50], ["M9", 681.08, 25.50], ["M9", 681.08, 29.50],
+  ["M9", 65.48, 48.50], ["M9", 65.48, 52.50], ["M9", 65.48, 56.50], ["M9", 65.48, 60.50], ["M9", 65.48, 64.50],
+  ["M9", 130.28, 48.50], ["M9", 130.28, 52.50], ["M9", 130.28, 56.50], ["M9", 130.28, 60.50], ["M9", 130.28, 64.50],
+  ["M9", 195.08, 48.50], ["M9", 195.08, 52.50], ["M9", 195.08, 56.50], ["M9", 195.08, 60.50], ["M9", 195.08, 64.50],
+  ["M9", 259.88, 48.50], ["M9", 259.88, 52.50], ["M9", 259.88, 56.50], ["M9", 259.88, 60.50], ["M9", 259.88, 64.50],
+  ["M9", 324.68, 48.50], ["M9", 324.68, 52.50], ["M9", 324.68, 56.50], ["M9", 324.68, 60.50], ["M9", 324.68, 64.50],
+  ["M9", 389.48, 48.50], ["M9", 389.48, 52.50], ["M9", 389.48, 56.50], ["M9", 389.48, 60.50], ["M9", 389.48, 64.50],
+  ["M9", 454.28, 48.50], ["M9", 454.28, 52.50], ["M9", 454.28, 56.50], ["M9", 454.28, 60.50], ["M9", 454.28, 64.50],
+  ["M9", 519.08, 48.50], ["M9", 519.08, 52.50], ["M9", 519.08, 56.50], ["M9", 519.08, 60.50], ["M9", 519.08, 64.50],
+  ["M9", 583.88, 48.50], ["M9", 583.88, 52.50], ["M9", 583.88, 56.50], ["M9", 583.88, 60.50], ["M9", 583.88, 64.50],
+  ["M9", 648.68, 48.50], ["M9", 648.68, 52.50], ["M9", 648.68, 56.50], ["M9", 648.68, 60.50], ["M9", 648.68, 64.50],
+  ["M9", 33.08, 83.50], ["M9", 33.08, 87.50], ["M9", 33.08, 91.50], ["M9", 33.08, 95.50], ["M9", 33.08, 99.50],
+  ["M9", 97.88, 83.50], ["M9", 97.88, 87.50], ["M9", 97.88, 91.50], ["M9", 97.88, 95.50], ["M9", 97.88, 99.50],
+  ["M9", 162.68, 83.50], ["M9", 162.68, 87.50], ["M9", 162.68, 91.50], ["M9", 162.68, 95.50], ["M9", 162.68, 99.50],
+  ["M9", 227.48, 83.50], ["M9", 227.48, 87.50], ["M9", 227.48, 91.50], ["M9", 227.48, 95.50], ["M9", 227.48, 99.50],
+  ["M9", 292.28, 83.50], ["M9", 292.28, 87.50], ["M9", 292.28, 91.50], ["M9", 292.28, 95.50], ["M9", 292.28, 99.50],
+  ["M9", 357.08, 83.50], ["M9", 357.08, 87.50], ["M9", 357.08, 91.50], ["M9", 357.08, 95.50], ["M9", 357.08, 99.50],
+  ["M9", 421.88, 83.50], ["M9", 421.88, 87.50], ["M9", 421.88, 91.50], ["M9", 421.88, 95.50], ["M9", 421.88, 99.50],
+  ["M9", 486.68, 83.50], ["M9", 486.68, 87.50], ["M9", 486.68, 91.50], ["M9", 486.68, 95.50], ["M9", 486.68, 99.50],
+  ["M9", 551.48, 83.50], ["M9", 551.48, 87.50], ["M9", 551.48, 91.50], ["M9", 551.48, 95.50], ["M9", 551.48, 99.50],
+  ["M9", 616.28, 83.50], ["M9", 616.28, 87.50], ["M9", 616.28, 91.50], ["M9", 616.28, 95.50], ["M9", 616.28, 99.50],
+  ["M9", 681.08, 83.50], ["M9", 681.08, 87.50], ["M9", 681.08, 91.50], ["M9", 681.08, 95.50], ["M9", 681.08, 99.50],
+  ["M9", 65.48, 118.50], ["M9", 65.48, 122.50], ["M9", 65.48, 126.50], ["M9", 65.48, 130.50], ["M9", 65.48, 134.50],
+  ["M9", 130.28, 118.50], ["M9", 130.28, 122.50], ["M9", 130.28, 126.50], ["M9", 130.28, 130.50], ["M9", 130.28, 134.50],
+  ["M9", 195.08, 118.50], ["M9", 195.08, 122.50], ["M9", 195.08, 126.50], ["M9", 195.08, 130.50], ["M9", 195.08, 134.50],
+  ["M9", 259.88, 118.50], ["M9", 259.88, 122.50], ["M9", 259.88, 126.50], ["M9", 259.88, 130.50], ["M9", 259.88, 134.50],
+  ["M9", 324.68, 118.50], ["M9", 324.68, 122.50], ["M9", 324.68, 126.50], ["M9", 324.68, 130.50], ["M9", 324.68, 134.50],
+  ["M9", 389.48, 118.50], ["M9", 389.48, 122.50], ["M9", 389.48, 126.50], ["M9", 389.48, 130.50], ["M9", 389.48, 134.50],
+  ["M9", 454.28, 118.50], ["M9", 454.28, 122.50], ["M9", 454.28, 126.50], ["M9", 454.28, 130.50], ["M9", 454.28, 134.50],
+  ["M9", 519.08, 118.50], ["M9", 519.08, 122.50], ["M9", 519.08, 126.50], ["M9", 519.08, 130.50], ["M9", 519.08, 134.50],
+  ["M9", 583.88, 118.50], ["M9", 583.88, 122.50], ["M9", 583.88, 126.50], ["M9", 583.88, 130.50], ["M9", 583.88, 134.50],
+  ["M9", 648.68, 118.50], ["M9", 648.68, 122.50], ["M9", 648.68, 126.50], ["M9", 648.68, 130.50], ["M9", 648.68, 134.50],
+  ["M9", 33.08, 153.50], ["M9", 33.08, 157.50], ["M9", 33.08, 161.50], ["M9", 33.08, 165.50], ["M9", 33.08, 169.50],
+  ["M9", 97.88, 153.50], ["M9", 97.88, 157.50], ["M9", 97.88, 161.50], ["M9", 97.88, 165.50], ["M9", 97.88, 169.50],
+  ["M9", 162.68, 153.50], ["M9", 162.68, 157.50], ["M9", 162.68, 161.50], ["M9", 162.68, 165.50], ["M9", 162.68, 169.50],
+  ["M9", 227.48, 153.50], ["M9", 227.48, 157.50], ["M9", 227.48, 161.50], ["M9", 227.48, 165.50], ["M9", 227.48, 169.50],
+  ["M9", 292.28, 153.50], ["M9", 292.28, 157.50], ["M9", 292.28, 161.50], ["M9", 292.28, 165.50], ["M9", 292.28, 169.50],
+  ["M9", 357.08, 153.50], ["M9", 357.08, 157.50], ["M9", 357.08, 161.50], ["M9", 357.08, 165.50], ["M9", 357.08, 169.50],
+  ["M9", 421.88, 153.50], ["M9", 421.88, 157.50], ["M9", 421.88, 161.50], ["M9", 421.88, 165.50], ["M9", 421.88, 169.50],
+  ["M9", 486.68, 153.50], ["M9", 486.68, 157.50], ["M9", 486.68, 161.50], ["M9", 486.68, 165.50], ["M9", 486.68, 169.50],
+  ["M9", 551.48, 153.50], ["M9", 551.48, 157.50], ["M9", 551.48, 161.50], ["M9", 551.48, 165.50], ["M9", 551.48, 169.50],
+  ["M9", 616.28, 153.50], ["M9", 616.28, 157.50], ["M9", 616.28, 161.50], ["M9", 616.28, 165.50], ["M9", 616.28, 169.50],
+  ["M9", 681.08, 153.50], ["M9", 681.08, 157.50], ["M9", 681.08, 161.50], ["M9", 681.08, 165.50], ["M9", 681.08, 169.50],
+  ["M9", 65.48, 188.50], ["M9", 65.48, 192.50], ["M9", 65.48, 196.50], ["M9", 65.48, 200.50], ["M9", 65.48, 204.50],
+  ["M9", 130.28, 188.50], ["M9", 130.28, 192.50], ["M9", 130.28, 196.50], ["M9", 130.28, 200.50], ["M9", 130.28, 204.50],
+  ["M9", 195.08, 188.50], ["M9", 195.08, 192.50], ["M9", 195.08, 196.50], ["M9", 195.08, 200.50], ["M9", 195.08, 204.50],
+  ["M9", 259.88, 188.50], ["M9", 259.88, 192.50], ["M9", 259.88, 196.50], ["M9", 259.88, 200.50], ["M9", 259.88, 204.50],
+  ["M9", 324.68, 188.50], ["M9", 324.68, 192.50], ["M9", 324.68, 196.50], ["M9", 324.68, 200.50], ["M9", 324.68, 204.50],
+  ["M9", 389.48, 188.50], ["M9", 389.48, 192.50], ["M9", 389.48, 196.50], ["M9", 389.48, 200.50], ["M9", 389.48, 204.50],
+  ["M9", 454.28, 188.50], ["M9", 454.28, 192.50], ["M9", 454.28, 196.50], ["M9", 454.28, 200.50], ["M9", 454.28, 204.50],
+  ["M9", 519.08, 188.50], ["M9", 519.08, 192.50], ["M9", 519.08, 196.50], ["M9", 519.08, 200.50], ["M9", 519.08, 204.50],
+  ["M9", 583.88, 188.50], ["M9", 583.88, 192.50], ["M9", 583.88, 196.50], ["M9", 583.88, 200.50], ["M9", 583.88, 204.50],
+  ["M9", 648.68, 188.50], ["M9", 648.68, 192.50], ["M9", 648.68, 196.50], ["M9", 648.68, 200.50], ["M9", 648.68, 204.50],
+  ["M9", 33.08, 223.50], ["M9", 33.08, 227.50], ["M9", 33.08, 231.50], ["M9", 33.08, 235.50], ["M9", 33.08, 239.50],
+  ["M9", 97.88, 223.50], ["M9", 97.88, 227.50], ["M9", 97.88, 231.50], ["M9", 97.88, 235.50], ["M9", 97.88, 239.50],
+  ["M9", 162.68, 223.50], ["M9", 162.68, 227.50], ["M9", 162.68, 231.50], ["M9", 162.68, 235.50], ["M9", 162.68, 239.50],
+  ["M9", 227.48, 223.50], ["M9", 227.48, 227.50], ["M9", 227.48, 231.50], ["M9", 227.48, 235.50], ["M9", 227.48, 239.50],
+  ["M9", 292.28, 223.50], ["M9", 292.28, 227.50], ["M9", 292.28, 231.50], ["M9", 292.28, 235.50], ["M9", 292.28, 239.50],
+  ["M9", 357.08, 223.50], ["M9", 357.08, 227.50], ["M9", 357.08, 231.50], ["M9", 357.08, 235.50], ["M9", 357.08, 239.50],
+  ["M9", 421.88, 223.50], ["M9", 421.88, 227.50], ["M9", 421.88, 231.50], ["M9", 421.88, 235.50], ["M9", 421.88, 239.50],
+  ["M9", 486.68, 223.50], ["M9", 486.68, 227.50], ["M9", 486.68, 231.50], ["M9", 486.68, 235.50], ["M9", 486.68, 239.50],
+  ["M9", 551.48, 223.50], ["M9", 551.48, 227.50], ["M9", 551.48, 231.50], ["M9", 551.48, 235.50], ["M9", 551.48, 239.50],
+  ["M9", 616.28, 223.50], ["M9", 616.28, 227.50], ["M9", 616.28, 231.50], ["M9", 616.28, 235.50], ["M9", 616.28, 239.50],
+  ["M9", 681.08, 223.50], ["M9", 681.08, 227.50], ["M9", 681.08, 231.50], ["M9", 681.08, 235.50], ["M9", 681.08, 239.50],
+  ["M9", 65.48, 258.50], ["M9", 65.48, 262.50], ["M9", 65.48, 266.50], ["M9", 65.48, 270.50], ["M9", 65.48, 274.50],
+  ["M9", 130.28, 258.50], ["M9", 130.28, 262.50], ["M9", 130.28, 266.50], ["M9", 130.28, 270.50], ["M9", 130.28, 274.50],
+  ["M9", 195.08, 258.50], ["M9", 195.08, 262.50], ["M9", 195.08, 266.50], ["M9", 195.08, 270.50], ["M9", 195.08, 274.50],
+  ["M9", 259.88, 258.50], ["M9", 259.88, 262.50], ["M9", 259.88, 266.50], ["M9", 259.88, 270.50], ["M9", 259.88, 274.50],
+  ["M9", 324.68, 258.50], ["M9", 324.68, 262.50], ["M9", 324.68, 266.50], ["M9", 324.68, 270.50], ["M9", 324.68, 274.50],
+  ["M9", 389.48, 258.50], ["M9", 389.48, 262.50], ["M9", 389.48, 266.50], ["M9", 389.48, 270.50], ["M9", 389.48, 274.50],
+  ["M9", 454.28, 258.50], ["M9", 454.28, 262.50], ["M9", 454.28, 266.50], ["M9", 454.28, 270.50], ["M9", 454.28, 274.50],
+  ["M9", 519.08, 258.50], ["M9", 519.08, 262.50], ["M9", 519.08, 266.50], ["M9", 519.08, 270.50], ["M9", 519.08, 274.50],
+  ["M9", 583.88, 258.50], ["M9", 583.88, 262.50], ["M9", 583.88, 266.50], ["M9", 583.88, 270.50], ["M9", 583.88, 274.50],
+  ["M9", 648.68, 258.50], ["M9", 648.68, 262.50], ["M9", 648.68, 266.50], ["M9", 648.68, 270.50], ["M9", 648.68, 274.50],
+  ["M9", 33.08, 293.50], ["M9", 33.08, 297.50], ["M9", 33.08, 301.50], ["M9", 33.08, 305.50], ["M9", 33.08, 309.50],
+  ["M9", 97.88, 293.50], ["M9", 97.88, 297.50], ["M9", 97.88, 301.50], ["M9", 97.88, 305.50], ["M9", 97.88, 309.50],
+  ["M9", 162.68, 293.50], ["M9", 162.68, 297.50], ["M9", 162.68, 301.50], ["M9", 162.68, 305.50], ["M9", 162.68, 309.50],
+  ["M9", 227.48, 293.50], ["M9", 227.48, 297.50], ["M9", 227.48, 301.50], ["M9", 227.48, 305.50], ["M9", 227.48, 309.50],
+  ["M9", 292.28, 293.50], ["M9", 292.28, 297.50], ["M9", 292.28, 301.50], ["M9", 292.28, 305.50], ["M9", 292.28, 309.50],
+  ["M9", 357.08, 293.50], ["M9", 357.08, 297.50], ["M9", 357.08, 301.50], ["M9", 357.08, 305.50], ["M9", 357.08, 309.50],
+  ["M9", 421.88, 293.50], ["M9", 421.88, 297.50], ["M9", 421.88, 301.50], ["M9", 421.88, 305.50], ["M9", 421.88, 309.50],
+  ["M9", 486.68, 293.50], ["M9", 486.68, 297.50], ["M9", 486.68, 301.50], ["M9", 486.68, 305.50], ["M9", 486.68, 309.50],
+  ["M9", 551.48, 293.50], ["M9", 551.48, 297.50], ["M9", 551.48, 301.50], ["M9", 551.48, 305.50], ["M9", 551.48, 309.50],
+  ["M9", 616.28, 293.50], ["M9", 616.28, 297.50], ["M9", 616.28, 301.50], ["M9", 616.28, 305.50], ["M9", 616.28, 309.50],
+  ["M9", 681.08, 293.50], ["M9", 681.08, 297.50], ["M9", 681.08, 301.50], ["M9", 681.08, 305.50], ["M9", 681.08, 309.50],
 ]
 sources.VSS = [
-  ["M9", 27.68, 50.50], ["M9", 27.68, 54.50], ["M9", 27.68, 58.50], ["M9", 27.68, 62.50], ["M9", 27.68, 66.50],
-  ["M9", 70.88, 50.50], ["M9", 70.88, 54.50], ["M9", 70.88, 58.50], ["M9", 70.88, 62.50], ["M9", 70.88, 66.50],
-  ["M9", 114.08, 50.50], ["M9", 114.08, 54.50], ["M9", 114.08, 58.50], ["M9", 114.08, 62.50], ["M9", 114.08, 66.50],
-  ["M9", 157.28, 50.50], ["M9", 157.28, 54.50], ["M9", 157.28, 58.50], ["M9", 157.28, 62.50], ["M9", 157.28, 66.50],
-  ["M9", 200.48, 50.50], ["M9", 200.48, 54.50], ["M9", 200.48, 58.50], ["M9", 200.48, 62.50], ["M9", 200.48, 66.50],
-  ["M9", 243.68, 50.50], ["M9", 243.68, 54.50], ["M9", 243.68, 58.50], ["M9", 243.68, 62.50], ["M9", 243.68, 66.50],
-  ["M9", 286.88, 50.50], ["M9", 286.88, 54.50], ["M9", 286.88, 58.50], ["M9", 286.88, 62.50], ["M9", 286.88, 66.50],
-  ["M9", 330.08, 50.50], ["M9", 330.08, 54.50], ["M9", 330.08, 58.50], ["M9", 330.08, 62.50], ["M9", 330.08, 66.50],
-  ["M9", 373.28, 50.50], ["M9", 373.28, 54.50], ["M9", 373.28, 58.50], ["M9", 373.28, 62.50], ["M9", 373.28, 66.50],
-  ["M9", 416.48, 50.50], ["M9", 416.48, 54.50], ["M9", 416.48, 58.50], ["M9", 416.48, 62.50], ["M9", 416.48, 66.50],
-  ["M9", 459.68, 50.50], ["M9", 459.68, 54.50], ["M9", 459.68, 58.50], ["M9", 459.68, 62.50], ["M9", 459.68, 66.50],
-  ["M9", 502.88, 50.50], ["M9", 502.88, 54.50], ["M9", 502.88, 58.50], ["M9", 502.88, 62.50], ["M9", 502.88, 66.50],
-  ["M9", 546.08, 50.50], ["M9", 546.08, 54.50], ["M9", 546.08, 58.50], ["M9", 546.08, 62.50], ["M9", 546.08, 66.50],
-  ["M9", 589.28, 50.50], ["M9", 589.28, 54.50], ["M9", 589.28, 58.50], ["M9", 589.28, 62.50], ["M9", 589.28, 66.50],
-  ["M9", 632.48, 50.50], ["M9", 632.48, 54.50], ["M9", 632.48, 58.50], ["M9", 632.48, 62.50], ["M9", 632.48, 66.50],
-  ["M9", 675.68, 50.50], ["M9", 675.68, 54.50], ["M9", 675.68, 58.50], ["M9", 675.68, 62.50], ["M9", 675.68, 66.50],
-  ["M9", 27.68, 130.50], ["M9", 27.68, 134.50], ["M9", 27.68, 138.50], ["M9", 27.68, 142.50], ["M9", 27.68, 146.50],
-  ["M9", 70.88, 130.50], ["M9", 70.88, 134.50], ["M9", 70.88, 138.50], ["M9", 70.88, 142.50], ["M9", 70.88, 146.50],
-  ["M9", 114.08, 130.50], ["M9", 114.08, 134.50], ["M9", 114.08, 138.50], ["M9", 114.08, 142.50], ["M9", 114.08, 146.50],
-  ["M9", 157.28, 130.50], ["M9", 157.28, 134.50], ["M9", 157.28, 138.50], ["M9", 157.28, 142.50], ["M9", 157.28, 146.50],
-  ["M9", 200.48, 130.50], ["M9", 200.48, 134.50], ["M9", 200.48, 138.50], ["M9", 200.48, 142.50], ["M9", 200.48, 146.50],
-  ["M9", 243.68, 130.50], ["M9", 243.68, 134.50], ["M9", 243.68, 138.50], ["M9", 243.68, 142.50], ["M9", 243.68, 146.50],
-  ["M9", 286.88, 130.50], ["M9", 286.88, 134.50], ["M9", 286.88, 138.50], ["M9", 286.88, 142.50], ["M9", 286.88, 146.50],
-  ["M9", 330.08, 130.50], ["M9", 330.08, 134.50], ["M9", 330.08, 138.50], ["M9", 330.08, 142.50], ["M9", 330.08, 146.50],
-  ["M9", 373.28, 130.50], ["M9", 373.28, 134.50], ["M9", 373.28, 138.50], ["M9", 373.28, 142.50], ["M9", 373.28, 146.50],
-  ["M9", 416.48, 130.50], ["M9", 416.48, 134.50], ["M9", 416.48, 138.50], ["M9", 416.48, 142.50], ["M9", 416.48, 146.50],
-  ["M9", 459.68, 130.50], ["M9", 459.68, 134.50], ["M9", 459.68, 138.50], ["M9", 459.68, 142.50], ["M9", 459.68, 146.50],
-  ["M9", 502.88, 130.50], ["M9", 502.88, 134.50], ["M9", 502.88, 138.50], ["M9", 502.88, 142.50], ["M9", 502.88, 146.50],
-  ["M9", 546.08, 130.50], ["M9", 546.08, 134.50], ["M9", 546.08, 138.50], ["M9", 546.08, 142.50], ["M9", 546.08, 146.50],
-  ["M9", 589.28, 130.50], ["M9", 589.28, 134.50], ["M9", 589.28, 138.50], ["M9", 589.28, 142.50], ["M9", 589.28, 146.50],
-  ["M9", 632.48, 130.50], ["M9", 632.48, 134.50], ["M9", 632.48, 138.50], ["M9", 632.48, 142.50], ["M9", 632.48, 146.50],
-  ["M9", 675.68, 130.50], ["M9", 675.68, 134.50], ["M9", 675.68, 138.50], ["M9", 675.68, 142.50], ["M9", 675.68, 146.50],
-  ["M9", 27.68, 210.50], ["M9", 27.68, 214.50], ["M9", 27.68, 218.50], ["M9", 27.68, 222.50], ["M9", 27.68, 226.50],
-  ["M9", 70.88, 210.50], ["M9", 70.88, 214.50], ["M9", 70.88, 218.50], ["M9", 70.88, 222.50], ["M9", 70.88, 226.50],
-  ["M9", 114.08, 210.50], ["M9", 114.08, 214.50], ["M9", 114.08, 218.50], ["M9", 114.08, 222.50], ["M9", 114.08, 226.50],
-  ["M9", 157.28, 210.50], ["M9", 157.28, 214.50], ["M9", 157.28, 218.50], ["M9", 157.28, 222.50], ["M9", 157.28, 226.50],
-  ["M9", 200.48, 210.50], ["M9", 200.48, 214.50], ["M9", 200.48, 218.50], ["M9", 200.48, 222.50], ["M9", 200.48, 226.50],
-  ["M9", 243.68, 210.50], ["M9", 243.68, 214.50], ["M9", 243.68, 218.50], ["M9", 243.68, 222.50], ["M9", 243.68, 226.50],
-  ["M9", 286.88, 210.50], ["M9", 286.88, 214.50], ["M9", 286.88, 218.50], ["M9", 286.88, 222.50], ["M9", 286.88, 226.50],
-  ["M9", 330.08, 210.50], ["M9", 330.08, 214.50], ["M9", 330.08, 218.50], ["M9", 330.08, 222.50], ["M9", 330.08, 226.50],
-  ["M9", 373.28, 210.50], ["M9", 373.28, 214.50], ["M9", 373.28, 218.50], ["M9", 373.28, 222.50], ["M9", 373.28, 226.50],
-  ["M9", 416.48, 210.50], ["M9", 416.48, 214.50], ["M9", 416.48, 218.50], ["M9", 416.48, 222.50], ["M9", 416.48, 226.50],
-  ["M9", 459.68, 210.50], ["M9", 459.68, 214.50], ["M9", 459.68, 218.50], ["M9", 459.68, 222.50], ["M9", 459.68, 226.50],
-  ["M9", 502.88, 210.50], ["M9", 502.88, 214.50], ["M9", 502.88, 218.50], ["M9", 502.88, 222.50], ["M9", 502.88, 226.50],
-  ["M9", 546.08, 210.50], ["M9", 546.08, 214.50], ["M9", 546.08, 218.50], ["M9", 546.08, 222.50], ["M9", 546.08, 226.50],
-  ["M9", 589.28, 210.50], ["M9", 589.28, 214.50], ["M9", 589.28, 218.50], ["M9", 589.28, 222.50], ["M9", 589.28, 226.50],
-  ["M9", 632.48, 210.50], ["M9", 632.48, 214.50], ["M9", 632.48, 218.50], ["M9", 632.48, 222.50], ["M9", 632.48, 226.50],
-  ["M9", 675.68, 210.50], ["M9", 675.68, 214.50], ["M9", 675.68, 218.50], ["M9", 675.68, 222.50], ["M9", 675.68, 226.50],
-  ["M9", 27.68, 290.50], ["M9", 27.68, 294.50], ["M9", 27.68, 298.50], ["M9", 27.68, 302.50], ["M9", 27.68, 306.50],
-  ["M9", 70.88, 290.50], ["M9", 70.88, 294.50], ["M9", 70.88, 298.50], ["M9", 70.88, 302.50], ["M9", 70.88, 306.50],
-  ["M9", 114.08, 290.50], ["M9", 114.08, 294.50], ["M9", 114.08, 298.50], ["M9", 114.08, 302.50], ["M9", 114.08, 306.50],
-  ["M9", 157.28, 290.50], ["M9", 157.28, 294.50], ["M9", 157.28, 298.50], ["M9", 157.28, 302.50], ["M9", 157.28, 306.50],
-  ["M9", 200.48, 290.50], ["M9", 200.48, 294.50], ["M9", 200.48, 298.50], ["M9", 200.48, 302.50], ["M9", 200.48, 306.50],
-  ["M9", 243.68, 290.50], ["M9", 243.68, 294.50], ["M9", 243.68, 298.50], ["M9", 243.68, 302.50], ["M9", 243.68, 306.50],
-  ["M9", 286.88, 290.50], ["M9", 286.88, 294.50], ["M9", 286.88, 298.50], ["M9", 286.88, 302.50], ["M9", 286.88, 306.50],
-  ["M9", 330.08, 290.50], ["M9", 330.08, 294.50], ["M9", 330.08, 298.50], ["M9", 330.08, 302.50], ["M9", 330.08, 306.50],
-  ["M9", 373.28, 290.50], ["M9", 373.28, 294.50], ["M9", 373.28, 298.50], ["M9", 373.28, 302.50], ["M9", 373.28, 306.50],
-  ["M9", 416.48, 290.50], ["M9", 416.48, 294.50], ["M9", 416.48, 298.50], ["M9", 416.48, 302.50], ["M9", 416.48, 306.50],
-  ["M9", 459.68, 290.50], ["M9", 459.68, 294.50], ["M9", 459.68, 298.50], ["M9", 459.68, 302.50], ["M9", 459.68, 306.50],
-  ["M9", 502.88, 290.50], ["M9", 502.88, 294.50], ["M9", 502.88, 298.50], ["M9", 502.88, 302.50], ["M9", 502.88, 306.50],
-  ["M9", 546.08, 290.50], ["M9", 546.08, 294.50], ["M9", 546.08, 298.50], ["M9", 546.08, 302.50], ["M9", 546.08, 306.50],
-  ["M9", 589.28, 290.50], ["M9", 589.28, 294.50], ["M9", 589.28, 298.50], ["M9", 589.28, 302.50], ["M9", 589.28, 306.50],
-  ["M9", 632.48, 290.50], ["M9", 632.48, 294.50], ["M9", 632.48, 298.50], ["M9", 632.48, 302.50], ["M9", 632.48, 306.50],
-  ["M9", 675.68, 290.50], ["M9", 675.68, 294.50], ["M9", 675.68, 298.50], ["M9", 675.68, 302.50], ["M9", 675.68, 306.50],
+  ["M9", 70.88, 13.50], ["M9", 70.88, 17.50], ["M9", 70.88, 21.50], ["M9", 70.88, 25.50], ["M9", 70.88, 29.50],
+  ["M9", 135.68, 13.50], ["M9", 135.68, 17.50], ["M9", 135.68, 21.50], ["M9", 135.68, 25.50], ["M9", 135.68, 29.50],
+  ["M9", 200.48, 13.50], ["M9", 200.48, 17.50], ["M9", 200.48, 21.50], ["M9", 200.48, 25.50], ["M9", 200.48, 29.50],
+  ["M9", 265.28, 13.50], ["M9", 265.28, 17.50], ["M9", 265.28, 21.50], ["M9", 265.28, 25.50], ["M9", 265.28, 29.50],
+  ["M9", 330.08, 13.50], ["M9", 330.08, 17.50], ["M9", 330.08, 21.50], ["M9", 330.08, 25.50], ["M9", 330.08, 29.50],
+  ["M9", 394.88, 13.50], ["M9", 394.88, 17.50], ["M9", 394.88, 21.50], ["M9", 394.88, 25.50], ["M9", 394.88, 29.50],
+  ["M9", 459.68, 13.50], ["M9", 459.68, 17.50], ["M9", 459.68, 21.50], ["M9", 459.68, 25.50], ["M9", 459.68, 29.50],
+  ["M9", 524.48, 13.50], ["M9", 524.48, 17.50], ["M9", 524.48, 21.50], ["M9", 524.48, 25.50], ["M9", 524.48, 29.50],
+  ["M9", 589.28, 13.50], ["M9", 589.28, 17.50], ["M9", 589.28, 21.50], ["M9", 589.28, 25.50], ["M9", 589.28, 29.50],
+  ["M9", 654.08, 13.50], ["M9", 654.08, 17.50], ["M9", 654.08, 21.50], ["M9", 654.08, 25.50], ["M9", 654.08, 29.50],
+  ["M9", 38.48, 48.50], ["M9", 38.48, 52.50], ["M9", 38.48, 56.50], ["M9", 38.48, 60.50], ["M9", 38.48, 64.50],
+  ["M9", 103.28, 48.50], ["M9", 103.28, 52.50], ["M9", 103.28, 56.50], ["M9", 103.28, 60.50], ["M9", 103.28, 64.50],
+  ["M9", 168.08, 48.50], ["M9", 168.08, 52.50], ["M9", 168.08, 56.50], ["M9", 168.08, 60.50], ["M9", 168.08, 64.50],
+  ["M9", 232.88, 48.50], ["M9", 232.88, 52.50], ["M9", 232.88, 56.50], ["M9", 232.88, 60.50], ["M9", 232.88, 64.50],
+  ["M9", 297.68, 48.50], ["M9", 297.68, 52.50], ["M9", 297.68, 56.50], ["M9", 297.68, 60.50], ["M9", 297.68, 64.50],
+  ["M9", 362.48, 48.50], ["M9", 362.48, 52.50], ["M9", 362.48, 56.50], ["M9", 362.48, 60.50], ["M9", 362.48, 64.50],
+  ["M9", 427.28, 48.50], ["M9", 427.28, 52.50], ["M9", 427.28, 56.50], ["M9", 427.28, 60.50], ["M9", 427.28, 64.50],
+  ["M9", 492.08, 48.50], ["M9", 492.08, 52.50], ["M9", 492.08, 56.50], ["M9", 492.08, 60.50], ["M9", 492.08, 64.50],
+  ["M9", 556.88, 48.50], ["M9", 556.88, 52.50], ["M9", 556.88, 56.50], ["M9", 556.88, 60.50], ["M9", 556.88, 64.50],
+  ["M9", 621.68, 48.50], ["M9", 621.68, 52.50], ["M9", 621.68, 56.50], ["M9", 621.68, 60.50], ["M9", 621.68, 64.50],
+  ["M9", 686.48, 48.50], ["M9", 686.48, 52.50], ["M9", 686.48, 56.50], ["M9", 686.48, 60.50], ["M9", 686.48, 64.50],
+  ["M9", 70.88, 83.50], ["M9", 70.88, 87.50], ["M9", 70.88, 91.50], ["M9", 70.88, 95.50], ["M9", 70.88, 99.50],
+  ["M9", 135.68, 83.50], ["M9", 135.68, 87.50], ["M9", 135.68, 91.50], ["M9", 135.68, 95.50], ["M9", 135.68, 99.50],
+  ["M9", 200.48, 83.50], ["M9", 200.48, 87.50], ["M9", 200.48, 91.50], ["M9", 200.48, 95.50], ["M9", 200.48, 99.50],
+  ["M9", 265.28, 83.50], ["M9", 265.28, 87.50], ["M9", 265.28, 91.50], ["M9", 265.28, 95.50], ["M9", 265.28, 99.50],
+  ["M9", 330.08, 83.50], ["M9", 330.08, 87.50], ["M9", 330.08, 91.50], ["M9", 330.08, 95.50], ["M9", 330.08, 99.50],
+  ["M9", 394.88, 83.50], ["M9", 394.88, 87.50], ["M9", 394.88, 91.50], ["M9", 394.88, 95.50], ["M9", 394.88, 99.50],
+  ["M9", 459.68, 83.50], ["M9", 459.68, 87.50], ["M9", 459.68, 91.50], ["M9", 459.68, 95.50], ["M9", 459.68, 99.50],
+  ["M9", 524.48, 83.50], ["M9", 524.48, 87.50], ["M9", 524.48, 91.50], ["M9", 524.48, 95.50], ["M9", 524.48, 99.50],
+  ["M9", 589.28, 83.50], ["M9", 589.28, 87.50], ["M9", 589.28, 91.50], ["M9", 589.28, 95.50], ["M9", 589.28, 99.50],
+  ["M9", 654.08, 83.50], ["M9", 654.08, 87.50], ["M9", 654.08, 91.50], ["M9", 654.08, 95.50], ["M9", 654.08, 99.50],
+  ["M9", 38.48, 118.50], ["M9", 38.48, 122.50], ["M9", 38.48, 126.50], ["M9", 38.48, 130.50], ["M9", 38.48, 134.50],
+  ["M9", 103.28, 118.50], ["M9", 103.28, 122.50], ["M9", 103.28, 126.50], ["M9", 103.28, 130.50], ["M9", 103.28, 134.50],
+  ["M9", 168.08, 118.50], ["M9", 168.08, 122.50], ["M9", 168.08, 126.50], ["M9", 168.08, 130.50], ["M9", 168.08, 134.50],
+  ["M9", 232.88, 118.50], ["M9", 232.88, 122.50], ["M9", 232.88, 126.50], ["M9", 232.88, 130.50], ["M9", 232.88, 134.50],
+  ["M9", 297.68, 118.50], ["M9", 297.68, 122.50], ["M9", 297.68, 126.50], ["M9", 297.68, 130.50], ["M9", 297.68, 134.50],
+  ["M9", 362.48, 118.50], ["M9", 362.48, 122.50], ["M9", 362.48, 126.50], ["M9", 362.48, 130.50], ["M9", 362.48, 134.50],
+  ["M9", 427.28, 118.50], ["M9", 427.28, 122.50], ["M9", 427.28, 126.50], ["M9", 427.28, 130.50], ["M9", 427.28, 134.50],
+  ["M9", 492.08, 118.50], ["M9", 492.08, 122.50], ["M9", 492.08, 126.50], ["M9", 492.08, 130.50], ["M9", 492.08, 134.50],
+  ["M9", 556.88, 118.50], ["M9", 556.88, 122.50], ["M9", 556.88, 126.50], ["M9", 556.88, 130.50], ["M9", 556.88, 134.50],
+  ["M9", 621.68, 118.50], ["M9", 621.68, 122.50], ["M9", 621.68, 126.50], ["M9", 621.68, 130.50], ["M9", 621.68, 134.50],
+  ["M9", 686.48, 118.50], ["M9", 686.48, 122.50], ["M9", 686.48, 126.50], ["M9", 686.48, 130.50], ["M9", 686.48, 134.50],
+  ["M9", 70.88, 153.50], ["M9", 70.88, 157.50], ["M9", 70.88, 161.50], ["M9", 70.88, 165.50], ["M9", 70.88, 169.50],
+  ["M9", 135.68, 153.50], ["M9", 135.68, 157.50], ["M9", 135.68, 161.50], ["M9", 135.68, 165.50], ["M9", 135.68, 169.50],
+  ["M9", 200.48, 153.50], ["M9", 200.48, 157.50], ["M9", 200.48, 161.50], ["M9", 200.48, 165.50], ["M9", 200.48, 169.50],
+  ["M9", 265.28, 153.50], ["M9", 265.28, 157.50], ["M9", 265.28, 161.50], ["M9", 265.28, 165.50], ["M9", 265.28, 169.50],
+  ["M9", 330.08, 153.50], ["M9", 330.08, 157.50], ["M9", 330.08, 161.50], ["M9", 330.08, 165.50], ["M9", 330.08, 169.50],
+  ["M9", 394.88, 153.50], ["M9", 394.88, 157.50], ["M9", 394.88, 161.50], ["M9", 394.88, 165.50], ["M9", 394.88, 169.50],
+  ["M9", 459.68, 153.50], ["M9", 459.68, 157.50], ["M9", 459.68, 161.50], ["M9", 459.68, 165.50], ["M9", 459.68, 169.50],
+  ["M9", 524.48, 153.50], ["M9", 524.48, 157.50], ["M9", 524.48, 161.50], ["M9", 524.48, 165.50], ["M9", 524.48, 169.50],
+  ["M9", 589.28, 153.50], ["M9", 589.28, 157.50], ["M9", 589.28, 161.50], ["M9", 589.28, 165.50], ["M9", 589.28, 169.50],
+  ["M9", 654.08, 153.50], ["M9", 654.08, 157.50], ["M9", 654.08, 161.50], ["M9", 654.08, 165.50], ["M9", 654.08, 169.50],
+  ["M9", 38.48, 188.50], ["M9", 38.48, 192.50], ["M9", 38.48, 196.50], ["M9", 38.48, 200.50], ["M9", 38.48, 204.50],
+  ["M9", 103.28, 188.50], ["M9", 103.28, 192.50], ["M9", 103.28, 196.50], ["M9", 103.28, 200.50], ["M9", 103.28, 204.50],
+  ["M9", 168.08, 188.50], ["M9", 168.08, 192.50], ["M9", 168.08, 196.50], ["M9", 168.08, 200.50], ["M9", 168.08, 204.50],
+  ["M9", 232.88, 188.50], ["M9", 232.88, 192.50], ["M9", 232.88, 196.50], ["M9", 232.88, 200.50], ["M9", 232.88, 204.50],
+  ["M9", 297.68, 188.50], ["M9", 297.68, 192.50], ["M9", 297.68, 196.50], ["M9", 297.68, 200.50], ["M9", 297.68, 204.50],
+  ["M9", 362.48, 188.50], ["M9", 362.48, 192.50], ["M9", 362.48, 196.50], ["M9", 362.48, 200.50], ["M9", 362.48, 204.50],
+  ["M9", 427.28, 188.50], ["M9", 427.28, 192.50], ["M9", 427.28, 196.50], ["M9", 427.28, 200.50], ["M9", 427.28, 204.50],
+  ["M9", 492.08, 188.50], ["M9", 492.08, 192.50], ["M9", 492.08, 196.50], ["M9", 492.08, 200.50], ["M9", 492.08, 204.50],
+  ["M9", 556.88, 188.50], ["M9", 556.88, 192.50], ["M9", 556.88, 196.50], ["M9", 556.88, 200.50], ["M9", 556.88, 204.50],
+  ["M9", 621.68, 188.50], ["M9", 621.68, 192.50], ["M9", 621.68, 196.50], ["M9", 621.68, 200.50], ["M9", 621.68, 204.50],
+  ["M9", 686.48, 188.50], ["M9", 686.48, 192.50], ["M9", 686.48, 196.50], ["M9", 686.48, 200.50], ["M9", 686.48, 204.50],
+  ["M9", 70.88, 223.50], ["M9", 70.88, 227.50], ["M9", 70.88, 231.50], ["M9", 70.88, 235.50], ["M9", 70.88, 239.50],
+  ["M9", 135.68, 223.50], ["M9", 135.68, 227.50], ["M9", 135.68, 231.50], ["M9", 135.68, 235.50], ["M9", 135.68, 239.50],
+  ["M9", 200.48, 223.50], ["M9", 200.48, 227.50], ["M9", 200.48, 231.50], ["M9", 200.48, 235.50], ["M9", 200.48, 239.50],
+  ["M9", 265.28, 223.50], ["M9", 265.28, 227.50], ["M9", 265.28, 231.50], ["M9", 265.28, 235.50], ["M9", 265.28, 239.50],
+  ["M9", 330.08, 223.50], ["M9", 330.08, 227.50], ["M9", 330.08, 231.50], ["M9", 330.08, 235.50], ["M9", 330.08, 239.50],
+  ["M9", 394.88, 223.50], ["M9", 394.88, 227.50], ["M9", 394.88, 231.50], ["M9", 394.88, 235.50], ["M9", 394.88, 239.50],
+  ["M9", 459.68, 223.50], ["M9", 459.68, 227.50], ["M9", 459.68, 231.50], ["M9", 459.68, 235.50], ["M9", 459.68, 239.50],
+  ["M9", 524.48, 223.50], ["M9", 524.48, 227.50], ["M9", 524.48, 231.50], ["M9", 524.48, 235.50], ["M9", 524.48, 239.50],
+  ["M9", 589.28, 223.50], ["M9", 589.28, 227.50], ["M9", 589.28, 231.50], ["M9", 589.28, 235.50], ["M9", 589.28, 239.50],
+  ["M9", 654.08, 223.50], ["M9", 654.08, 227.50], ["M9", 654.08, 231.50], ["M9", 654.08, 235.50], ["M9", 654.08, 239.50],
+  ["M9", 38.48, 258.50], ["M9", 38.48, 262.50], ["M9", 38.48, 266.50], ["M9", 38.48, 270.50], ["M9", 38.48, 274.50],
+  ["M9", 103.28, 258.50], ["M9", 103.28, 262.50], ["M9", 103.28, 266.50], ["M9", 103.28, 270.50], ["M9", 103.28, 274.50],
+  ["M9", 168.08, 258.50], ["M9", 168.08, 262.50], ["M9", 168.08, 266.50], ["M9", 168.08, 270.50], ["M9", 168.08, 274.50],
+  ["M9", 232.88, 258.50], ["M9", 232.88, 262.50], ["M9", 232.88, 266.50], ["M9", 232.88, 270.50], ["M9", 232.88, 274.50],
+  ["M9", 297.68, 258.50], ["M9", 297.68, 262.50], ["M9", 297.68, 266.50], ["M9", 297.68, 270.50], ["M9", 297.68, 274.50],
+  ["M9", 362.48, 258.50], ["M9", 362.48, 262.50], ["M9", 362.48, 266.50], ["M9", 362.48, 270.50], ["M9", 362.48, 274.50],
+  ["M9", 427.28, 258.50], ["M9", 427.28, 262.50], ["M9", 427.28, 266.50], ["M9", 427.28, 270.50], ["M9", 427.28, 274.50],
+  ["M9", 492.08, 258.50], ["M9", 492.08, 262.50], ["M9", 492.08, 266.50], ["M9", 492.08, 270.50], ["M9", 492.08, 274.50],
+  ["M9", 556.88, 258.50], ["M9", 556.88, 262.50], ["M9", 556.88, 266.50], ["M9", 556.88, 270.50], ["M9", 556.88, 274.50],
+  ["M9", 621.68, 258.50], ["M9", 621.68, 262.50], ["M9", 621.68, 266.50], ["M9", 621.68, 270.50], ["M9", 621.68, 274.50],
+  ["M9", 686.48, 258.50], ["M9", 686.48, 262.50], ["M9", 686.48, 266.50], ["M9", 686.48, 270.50], ["M9", 686.48, 274.50],
+  ["M9", 70.88, 293.50], ["M9", 70.88, 297.50], ["M9", 70.88, 301.50], ["M9", 70.88, 305.50], ["M9", 70.88, 309.50],
+  ["M9", 135.68, 293.50], ["M9", 135.68, 297.50], ["M9", 135.68, 301.50], ["M9", 135.68, 305.50], ["M9", 135.68, 309.50],
+  ["M9", 200.48, 293.50], ["M9", 200.48, 297.50], ["M9", 200.48, 301.50], ["M9", 200.48, 305.50], ["M9", 200.48, 309.50],
+  ["M9", 265.28, 293.50], ["M9", 265.28, 297.50], ["M9", 265.28, 301.50], ["M9", 265.28, 305.50], ["M9", 265.28, 309.50],
+  ["M9", 330.08, 293.50], ["M9", 330.08, 297.50], ["M9", 330.08, 301.50], ["M9", 330.08, 305.50], ["M9", 330.08, 309.50],
+  ["M9", 394.88, 293.50], ["M9", 394.88, 297.50], ["M9", 394.88, 301.50], ["M9", 394.88, 305.50], ["M9", 394.88, 309.50],
+  ["M9", 459.68, 293.50], ["M9", 459.68, 297.50], ["M9", 459.68, 301.50], ["M9", 459.68, 305.50], ["M9", 459.68, 309.50],
+  ["M9", 524.48, 293.50], ["M9", 524.48, 297.50], ["M9", 524.48, 301.50], ["M9", 524.48, 305.50], ["M9", 524.48, 309.50],
+  ["M9", 589.28, 293.50], ["M9", 589.28, 297.50], ["M9", 589.28, 301.50], ["M9", 589.28, 305.50], ["M9", 589.28, 309.50],
+  ["M9", 654.08, 293.50], ["M9", 654.08, 297.50], ["M9", 654.08, 301.50], ["M9", 654.08, 305.50], ["M9", 654.08, 309.50],
 ]
 
 # crossings
