@@ -55,8 +55,11 @@ flow's own drop analysis on the routed top at TT with an activity of 0.2
      - 0.39%
      - 0.36%
 
-Scaled by the ratio of sign-off to this analysis in R5, R6 reads about 1.3%
-on VDD and 1.2% on VSS. The sign-off run below gives the measured figure.
+Scaled by the ratio of sign-off to this analysis in R5, R6 would read about
+1.3% on VDD and 1.2% on VSS. The sign-off run of R6 read 1.84% and 1.77%
+(below): its power is 323.2 mW against R5's 167.3 mW, because each partition
+now counts with the 39.09 mW of its own sign-off run, which R5's top run did
+not have, so the scaling from R5 does not hold.
 
 Confirm port
 ------------
@@ -125,3 +128,36 @@ worsens flat setup. Both are listed in ``signoff/pending`` (``core_clock``,
 
 The Gray buses, lane clocks, receive latency and the partition's figures are
 those of R5, since the partition is the same.
+
+Sign-off runs
+-------------
+
+Both runs used the configuration and pending file of commit 23add3a, the
+partition's first, since the top's levels check reads it. The partition's run
+(``signoff run signoff/adj_channel.toml --record``, 48 minutes, all cores)
+says SIGNOFF OPEN with the same items as before: shift-mode hold, the slew of
+``scan_en`` into the pending table's clock gates, and the mutant bar.
+
+The top's first run on all 15 cores was ended by the machine's out-of-memory
+killer nine minutes in, while timing, equivalence and the gate-level
+simulation's compiles ran side by side (47 GB). Run again with ``-j 8``, it
+peaked at 40.6 GB and took 144 minutes (``runs/excerpts/rhodora_adj_signoff_r6.txt``):
+
+- electrical passes: the buffer at every port cleared the 1,145 ports of R5;
+- slack: functional setup and hold pass at SS, TT and FF (setup +6.3 ps);
+  the pending row for R5's setup miss therefore failed as a row under which
+  nothing fails, and is removed. Shift-mode hold misses by 43 ps at SS on 98
+  endpoints, from ``confirm_valid``, ``confirm_data`` and ``result_ready``,
+  against 14 ps on 42 in R5;
+- ir fails: 1.84% on VDD, over ``u_channel2``, and 1.77% on VSS, at the
+  waiter SRAM ``u_waiter2``, against 1.5%. The row is now in the pending file;
+- sdc, exceptions, clocks and constrained: the constraint audit had not
+  finished after 120 minutes in either mode, as the pending rows foresaw;
+- mutants 27 of 30 (90%, control 16 of 20), coverage 99.8% of lines and
+  99.4% of branches, drc on 476 of 2,376 windows, lvs, routing, gatesim,
+  power and the rest pass; levels and goals are open as listed.
+
+The verdict is SIGNOFF FAIL on ir and slack, the two items that the pending
+file did not cover when the run started. The ir row has been added and the
+setup row removed since; the run has not been repeated with the file as it
+is now.

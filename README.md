@@ -13,37 +13,42 @@ and 16 SRAMs.
 
 ![adj_channel, routed](runs/pictures/adj_channel_routed.png)
 
-The top (713.2 x 322.9 um) holds the four partitions in a row on the south
-edge, each channel's staging and waiter SRAMs above its partition, and the
-order-buffer banks at the middle of the north edge. The partition is
-166.8 x 166.9 um. Both pictures are the routed layouts of run R5 (commit
-9c4b9e6), drawn by `scripts/layout_picture.tcl` and scaled down.
+The top (713.2 x 322.9 um) holds the four partitions in a row 12 um above the
+south edge, each channel's staging and waiter SRAMs above its partition, and
+the order-buffer banks at the middle of the north edge. The partition is
+166.8 x 166.9 um. The pictures are the routed layouts of run R6 (commit
+b646547) for the top and of run R5 (commit 9c4b9e6) for the partition, which
+R6 rebuilds unchanged; `scripts/layout_picture.tcl` drew them, and they are
+scaled down.
 
 ## Targets and measured results
 
-Figures are from run R5, the flow of commit 9c4b9e6 on the RTL of commit
-a9ad509 (`runs/runs.rst` and `runs/records/r5_first_routing.rst`). Timing is
-at SS (0.63 V, 100 C) with 5% on-chip variation and the constraints'
-uncertainty on extracted wires and built clock trees, and hold also at FF.
-The SRAM views are typical only and are derated by 10%.
+Figures are from run R6, the flow of commit b646547 on the RTL of commit
+a9ad509 (`runs/runs.rst`, `runs/records/r6_top_ports_power.rst`, and the
+excerpts `runs/excerpts/r6_routed_reports.txt` and `r6_targets.txt`). The
+partition of R6 is the same layout as in R5. Timing is at SS (0.63 V, 100 C)
+with 5% on-chip variation and the constraints' uncertainty on extracted wires
+and built clock trees, and hold also at FF. The SRAM views are typical only
+and are derated by 10%.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, partition alone | 709 ps | setup WNS -0.5 ps (2 endpoints), hold +18.7 SS / +2.4 FF | R5, flow's final report |
-| core clock, top with partition views | 709 ps | setup WNS +3.5 ps, hold +24.6 SS / +9.3 FF | R5, flow's final report |
-| flat timing, top with four routed partitions | 0 ps | SS setup -22.4 ps (core reset into a partition), core_clk -9.7 ps; FF hold +15.1 ps | R5, `make targets` |
-| core_clk insertion, pin to every flop and macro | at most 640 ps | 586.0 ps | R5, `make targets` |
-| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 103.9 / 29.0 ps | R5, `make targets` |
-| lane and transmit insertion / skew | at most 380 / 60 ps | 261.7 / 15.9 ps | R5, `make targets` |
-| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 167.7 / 56.8 ps at SS, 78.2 ps delay at FF | R5, `make targets` |
-| SLVT share | at most 25% of cells | 13.6% top, 11.3% partition, 11.9% whole | R5, `make targets` |
-| receive latency | at most 24 core cycles | 23.20 (channel 3) | R5, `make targets` |
-| utilization | 68% partition, 62% top | 69.3%, 65.9% | R5, `make targets` |
+| core clock, partition alone | 709 ps | setup WNS -0.5 ps (2 endpoints, open), hold +18.7 SS / +2.4 FF | R5 = R6, flow's final report |
+| core clock, top with partition views | 709 ps | setup WNS +2.0 ps, hold +28.7 SS / +9.7 FF | R6, flow's final report |
+| flat timing, top with four routed partitions | 0 ps | SS setup -27.1 ps (core reset into a partition, open), core_clk -16.1 ps at 112 endpoints (open); FF hold +15.1 ps | R6, `make targets` |
+| core_clk insertion, pin to every flop and macro | at most 640 ps | 634.9 ps | R6, `make targets` |
+| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 124.3 (open) / 29.0 ps | R6, `make targets` |
+| lane and transmit insertion / skew | at most 380 / 60 ps | 261.7 / 15.9 ps | R6, `make targets` |
+| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 167.7 / 56.8 ps at SS, 78.2 ps delay at FF | R6, `make targets` |
+| SLVT share | at most 25% of cells | 8.7% top, 11.3% partition, 10.6% whole | R6, `make targets` |
+| receive latency | at most 24 core cycles | 23.20 (channel 3) | R6, `make targets` |
+| utilization | 68% partition, 62% top | 69.3%, 65.8% | R6, `make targets` |
 | response interval, worst channel | at most 3.0 core cycles | 3.158 two channels sharing the port (open); 2.970 one channel alone | bench workload, commit 33a95a8 |
 | result interval | at most 1.0 core cycle | 1.000 | bench workload, commit 33a95a8 |
 | deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew, commit 33a95a8 |
-| global-route overflow, router violations | none | 0, 0 at both levels | R5 |
-| sign-off | SIGNOFF PASS at both levels | not yet: misses listed in `signoff/pending` (see Status) | R5 sign-off runs |
+| global-route overflow, router violations | none | 0, 0 at both levels | R6 |
+| static IR drop at the top | at most 1.5% | 1.84% VDD, 1.77% VSS (open) | R6, sign-off run |
+| sign-off | SIGNOFF PASS at both levels | not yet: SIGNOFF OPEN for the partition, SIGNOFF FAIL for the top on two items since listed or removed in `signoff/pending` (see Status) | R6 sign-off runs |
 
 ## Documents
 
@@ -87,10 +92,11 @@ The flow needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Verilator, and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. The full sign-off run of a level is
-`signoff run signoff/<level>.toml --record`, about 40 minutes for the
-partition and over an hour for the top, with 10 to 30 GB, so it stays outside
-CI and runs one level at a time. `build/` holds every result and is not
-committed.
+`signoff run signoff/<level>.toml --record`. In R6 it took 48 minutes for the
+partition and 144 minutes for the top with `-j 8` (up to 41 GB; on all 15
+cores the top's run ran out of the machine's 47 GB), so it stays outside CI
+and runs one level at a time, the partition first, since the top's run reads
+the partition's. `build/` holds every result and is not committed.
 
 ## Status
 
@@ -98,55 +104,75 @@ RTL freeze is declared at commit a9ad509. Later RTL changes need a reason from
 a report, a review or a failing test. The outline recomputed from the routed
 partition and the top's placed area is 168.4 x 168.4 um for the partition
 (68%) and 719.3 x 336.0 um for the top (62%, 2.14:1); the specification
-(Floorplan) gives the derivation. R5 was built on the outline sized after the
-clock tree (166.8 x 166.9 um and 713.2 x 322.9 um), and the recomputed
-outline has not been built yet.
+(Floorplan) gives the derivation. R5 and R6 were built on the outline sized
+after the clock tree (166.8 x 166.9 um and 713.2 x 322.9 um), and the
+recomputed outline has not been built yet.
 
 Closed: the specification, interface and review table; both protocol models;
 the whole RTL at full size with `PENDING_ENTRIES` = 104; the testbench, with
 27 of 30 mutants caught (16 of 20 in control logic) and 99.8% of lines and
-99.4% of branches covered in the top's sign-off run of R5; both levels through clock trees, routing, fill and
-GDS with no overflow and no router violation (R5); the routed netlists proved
-equal to their RTL; scan shift through all 16 chains of the partition and 80
-of the top; the reset simulation of every reset alone; the target scripts,
-each seen to fail on a bad input.
+99.4% of branches covered in the top's sign-off run of R6; both levels
+through clock trees, routing, fill and GDS with no overflow and no router violation (R6);
+the routed netlists proved equal to their RTL (R6); scan shift through all 16
+chains of the partition and 80 of the top, and the reset simulation of every
+reset alone, on the routed netlists of R6; the target scripts, each seen to
+fail on a bad input; a buffer at every port of the top, so that electrical
+passes there; the top's functional setup and hold at SS, TT and FF in
+sign-off.
 
 Open, each in `signoff/pending` with its figures:
 
 - The response interval with two channels sharing the in-order lookup port,
   3.158 core cycles against 3.0. A channel alone gives 2.970. The
   specification (Sizes and margins, Pending entries) gives the cause.
-- Shift-mode hold on paths that cross clock domains in functional mode, which
-  scan_clk times as one clock. A repair in the shift session alone cost far
-  more functional setup than it saved (run record R5).
-- Flat setup at SS: the core reset's path into a partition's reset
-  synchronizer (-22.4 ps) and 67 core_clk endpoints (-9.7 ps at worst).
-- The partition's SS setup of -0.5 ps at two endpoints.
-- The SRAM clock pins arrive up to 104 ps after the earliest flops of the top,
-  which cost 16,408 hold buffers.
+- Shift-mode hold: in the partition on paths that cross clock domains in
+  functional mode, which scan_clk times as one clock (-88 ps at SS), and at
+  the top from the confirm and result-ready inputs (-43 ps at SS). A repair in
+  the shift session alone cost far more functional setup than it saved (run
+  record R5).
+- The slew of `scan_en` into the pending table's clock gates in the partition
+  (359 ps against 320 ps at 52 pins), and the partition's mutant bar (24 of
+  30 of its mutants caught through the top's bench, 80% against 85%).
+- Static IR drop at the top: 1.84% on VDD and 1.77% on VSS against 1.5%, over
+  the partitions and the waiter SRAMs (R6 sign-off; R5 read 3.75% and 2.86%).
+- Flat setup at SS: the core reset's path into the partitions' reset
+  synchronizers (-27.1 ps) and 112 core_clk endpoints (-16.1 ps at worst).
+- core_clk skew across the hierarchy, 124.3 ps against 120: the staging SRAM
+  `u_staging0_0` hangs on a register-tree leaf 116 um away (634.9 ps), and
+  the earliest top register is clocked at 510.6 ps.
+- The partition's SS setup of -0.5 ps at two endpoints in the flow's final
+  report (sign-off reads +0.4 ps).
+- The top's constraint audit behind sdc, exceptions, constrained and clocks
+  does not finish: it runs one timing search from each of the top's 1,491
+  port bits, twice in each mode, at some 5 s a search on the routed top (own
+  probe on the R5 layout), and stopped at its 120-minute time-out in R5 and
+  R6. The rows start with `tool:`. Standing in for them: the early runs of
+  the sign-off command in CI, which judge sdc, exceptions and constrained on
+  the placed top and pass, and the gate on the routed top, which fails on an
+  unconstrained endpoint or a constraint that matches nothing (26 passed in
+  R6); the clock trees' figures come from the target scripts.
+Not in `signoff/pending`, because its bars are met, but a weakness: three of
+the 30 mutants of the top's sign-off run survive its bench (a deskew
+output-ready term, a clock gate's test enable, a reset synchronizer's first
+stage), and four of the 20 in control logic (the reset of the retry timer's
+reissue counts, a lane error counter bit, a lane-control copy and a
+receive-lane full flag). No test has been added for them yet.
 
-Sign-off runs of R5 (`signoff run signoff/<level>.toml --record`, excerpts in
-`runs/excerpts/`):
+Sign-off runs of R6 (`signoff run signoff/<level>.toml --record`, excerpts in
+`runs/excerpts/`, rows in `runs/signoff.csv`):
 
-- `rhodora_adj`: lock, size, structure, design, bench, crossings, equiv,
-  coverage, grid, gatesim, parasitics, corners, rtl, lvs, macros, mutants,
-  power, routing and drc pass. Slack misses setup at SS by 10.9 ps on three
-  paths from `confirm_data` and shift-mode hold at the confirm inputs; ir
-  reads 3.75% on VDD and 2.86% on VSS against 1.5% at the north middle, above
-  the last VDD bump row; electrical counts 1,145 pass-through lane and scan
-  ports with no buffer at the top. The constraint audit behind sdc,
-  exceptions, clocks and constrained had not finished after 60 minutes and was
-  stopped, so those four checks have no verdict (the configuration now sets
-  `patience = 3`), and levels fails because the partition's own run recorded
-  no GDS. The verdict is SIGNOFF FAIL, with the response-interval goal open.
-- `adj_channel`: lock, placement, size, structure, design, bench, grid,
-  equiv, coverage, crossings, lvs, parasitics, corners, rtl, drc, routing,
-  gatesim, power and ir pass, and functional setup and hold are met at SS, TT
-  and FF. It misses shift-mode hold across clock domains (-88 ps at SS), the
-  slew of `scan_en` into the pending table's clock gates (359 ps against
-  320 ps at 52 pins), and the mutant bar (24 of 30 of its mutants caught
-  through the top's bench, 80% against 85%). The run was ended by the
-  machine's out-of-memory killer after its ir check, so it wrote no record
-  row, and a rerun of its audit checks alone was stopped unfinished, so sdc,
-  constrained, exceptions and clocks were last judged (and passed) on the
-  layout before the slew margin of global routing.
+- `adj_channel`: SIGNOFF OPEN. Lock, placement, size, structure, design,
+  bench, grid, equiv, crossings, coverage, parasitics, corners, lvs, rtl, drc,
+  gatesim, routing, power, ir, exceptions, constrained, clocks and sdc pass;
+  functional setup and hold are met at SS, TT and FF. Open: shift-mode hold,
+  the slew of `scan_en` and the mutant bar, as listed above.
+- `rhodora_adj`: SIGNOFF FAIL. Lock, size, structure, design, bench,
+  placement, grid, crossings, equiv, coverage, rtl, electrical, parasitics,
+  corners, lvs, gatesim, macros, power, routing, mutants and drc pass;
+  functional setup (+6.3 ps at SS) and hold pass at SS, TT and FF. It failed
+  on ir (1.84% and 1.77%, not yet listed when the run started) and on slack,
+  whose pending row for R5's functional setup miss no longer had a miss under
+  it; the ir row has been added and the setup row removed since. Open as
+  listed: shift-mode hold, the constraint audit (time-out), levels (the
+  partition is OPEN) and the response-interval goal. Run record R6 gives the
+  details.
