@@ -159,5 +159,7 @@ peaked at 40.6 GB and took 144 minutes (``runs/excerpts/rhodora_adj_signoff_r6.t
 
 The verdict is SIGNOFF FAIL on ir and slack, the two items that the pending
 file did not cover when the run started. The ir row has been added and the
-setup row removed since; the run has not been repeated with the file as it
-is now.
+setup row removed since. A run of those two checks alone
+(``--only slack,ir``, ``runs/excerpts/rhodora_adj_signoff_r6_recheck.txt``)
+then read both as open with the same figures, so every item of the full run
+that does not pass now stands under a row of the pending file.

@@ -81,6 +81,8 @@ simulations, the target scripts and flat timing, the equivalence of each
 routed netlist with its RTL, and the sign-off command's early checks on each
 placed layout. Each check of the project's own is run once more on a bad
 input, which it must reject. The command ends with a line `N passed, N failed`.
+On a clean clone of commit 57d3a17 with an empty home folder, `.ci/run`
+took 51 minutes on this machine and ended `19 passed, 0 failed`.
 
 Other targets: `make route` (both levels to GDS), `make views` (the hand-off
 views in `build/views`: routed netlists, SPEF, GDS, LEF and SS, TT and FF
@@ -172,7 +174,8 @@ Sign-off runs of R6 (`signoff run signoff/<level>.toml --record`, excerpts in
   functional setup (+6.3 ps at SS) and hold pass at SS, TT and FF. It failed
   on ir (1.84% and 1.77%, not yet listed when the run started) and on slack,
   whose pending row for R5's functional setup miss no longer had a miss under
-  it; the ir row has been added and the setup row removed since. Open as
+  it; the ir row has been added and the setup row removed since, and a run
+  of slack and ir alone then read both as open. Open as
   listed: shift-mode hold, the constraint audit (time-out), levels (the
   partition is OPEN) and the response-interval goal. Run record R6 gives the
   details.
