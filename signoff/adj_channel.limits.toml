@@ -52,3 +52,10 @@ output_ns = [0.0, 0.4]
 against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Outline fixed at RTL freeze: 168.4 x 168.4 um, the routed partition's cell area at the
+# specification's 68% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 28200
+max = 28400

@@ -97,3 +97,10 @@ max = 3.0
 [[goal]]
 figure = "bench_result_interval_cycles"
 max = 1.0
+
+# Outline fixed at RTL freeze: 719.3 x 336.0 um (2.14:1), the top's placed area at the
+# specification's 62% utilization, with the four partitions at their fixed outline.
+[[goal]]
+figure = "die_area_um2"
+min = 240800
+max = 242000
