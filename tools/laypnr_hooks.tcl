@@ -13,6 +13,6 @@ proc tool_options_clock_tree_synthesis {} {
 # After detailed routing, timing is repaired on extracted wires, and what changes is routed and
 # extracted again in the same step.
 proc tool_step_after_detailed_route {} {
-  global hold_margin rcx_rules
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+  global hold_margin setup_margin rcx_rules
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
 }
