@@ -32,6 +32,7 @@ BLOCKS_rhodora_adj := adj_channel
 block_lefs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)$(view_suffix).lef)
 block_libs = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/$(block)$(view_suffix)_ss.lib)
 block_views = $(call block_lefs,$(1)) $(foreach block,$(BLOCKS_$(1)),$(foreach corner,ss tt ff,$(BUILD)/$(block)/$(block)$(view_suffix)_$(corner).lib))
+block_scan_clocks = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/reports/scan_clock.txt)
 block_gds = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)
 
 # threads of the routing stages, fixed for each level so that a route repeats exactly
@@ -82,8 +83,8 @@ $(call layout_stage,$(1),scan_stitch,5_global.odb,6_scan_stitch.odb scan_chains.
 $(call layout_stage,$(1),place_detail,6_scan_stitch.odb,7_placed.odb placed.def placed.v,$(SDC_$(1)))
 $(call layout_stage,$(1),report_timing,7_placed.odb,reports/timing_ss.txt,$(SDC_$(1)))
 
-$(call layout_stage,$(1),cts,7_placed.odb,8_cts.odb reports/cts.txt,$(SDC_$(1)))
-$(call layout_stage,$(1),shift_hold,8_cts.odb,8_shift_hold.odb reports/shift_hold.txt,$(SDC_$(1)) $(subst _func,_shift,$(SDC_$(1))))
+$(call layout_stage,$(1),cts,7_placed.odb,8_cts.odb reports/cts.txt,$(SDC_$(1)) flow/scan_clock.tcl)
+$(call layout_stage,$(1),shift_hold,8_cts.odb,8_shift_hold.odb reports/shift_hold.txt reports/scan_clock.txt,$(SDC_$(1)) $(subst _func,_shift,$(SDC_$(1))) flow/scan_clock.tcl $(call block_scan_clocks,$(1)))
 $(call layout_stage,$(1),route_global,8_shift_hold.odb,9_groute.odb reports/route_global.txt,$(SDC_$(1)))
 $(call layout_stage,$(1),route_detail,9_groute.odb,10_routed.odb reports/route_detail.txt,$(SDC_$(1)),$(ROUTE_THREADS_$(1)))
 $(call layout_stage,$(1),finish,10_routed.odb,11_final.odb final.def final.v final.spef,$(SDC_$(1)))
@@ -172,13 +173,13 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png $(BUILD)/$(leve
 route: place finish gds pictures
 floorplan_check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/floorplan_check.txt)
 
-# The check must fail on settings that break the targets: a lower utilization and a routing layer above
+# The check must fail on settings that break the targets: an outline other than the fixed one and a routing layer above
 # the partition's limit, each of which it has to name.
 floorplan_check_negative: $(BUILD)/adj_channel/placed.def $(BUILD)/adj_channel/scan_chains.txt
 	@rm -f $(BUILD)/adj_channel/reports/$@.txt
-	$(call stage_env,adj_channel) CHECK_SET="utilization=0.5 max_routing_layer=M7" $(PNR) scripts/floorplan_check.tcl \
+	$(call stage_env,adj_channel) CHECK_SET="outline=160.0 max_routing_layer=M7" $(PNR) scripts/floorplan_check.tcl \
 	  > $(BUILD)/adj_channel/reports/$@.log 2>&1; test $$? -eq 1
-	grep -q '^FAIL  outline utilization setting 0.5,' $(BUILD)/adj_channel/reports/$@.log
+	grep -q '^FAIL  outline setting 160.0,' $(BUILD)/adj_channel/reports/$@.log
 	grep -q '^FAIL  signal routing up to M7,' $(BUILD)/adj_channel/reports/$@.log
 	grep -q '^2 failed$$' $(BUILD)/adj_channel/reports/$@.log
 	mv $(BUILD)/adj_channel/reports/$@.log $(BUILD)/adj_channel/reports/$@.txt

@@ -1,9 +1,7 @@
-# Outline from the standard-cell area after the clock tree and its repair (18,335 um2, 108,042 cells).
-# Sized from the synthesized area with scan flops (17,320 um2), the core reached 73% after the tree
-# and global routing left a gcell over capacity.
+# Outline fixed at RTL freeze from the routed partition's 18,786 um2 of cells and taps at 68%
+# (specification, Floorplan). The cell area is the synthesized estimate that the floorplan reports against.
+set outline {168.4 168.4}
 set cell_area 18335.0
-set utilization 0.68
-set aspect 1.0
 set core_margin 1.08
 
 # routing
@@ -57,7 +55,7 @@ set max_chain_length 2000
 
 # Placement packs cells to this density wherever it can. At 0.75 the middle of the pending table,
 # where the key compare fans out, left a few gcells one track over capacity in global routing.
-set place_density 0.70
+set place_density 0.67
 
 # The top's wire from its core_rst_n port to this pin is some 420 um long and takes about 300 ps of the
 # 500 ps bound on the reset, so placement and repair hold the partition's own part to 150 ps.
@@ -74,6 +72,10 @@ set grid_cut_pitch {}
 # clock tree, with a skew limit under the 60 ps of the specification to leave room for routing
 set clock_max_skew 40
 set clock_max_slew 60
+
+# Setup is repaired to 15 ps, so that the final report keeps at least 10 ps, because it and sign-off
+# differ by a few ps.
+set setup_margin 15
 
 # Hold is repaired to 15 ps at both corners, because hold inside a partition reads some 5 ps
 # worse in flat timing than alone.

@@ -74,6 +74,13 @@ set rc_script $platform_dir/setRC.tcl
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# scan clock distribution: root, branch and repeater buffers, a repeater every span (um) of the way
+# to a far load, and the stage that delays an early branch in shift mode
+set scan_clock_root BUFx16f_ASAP7_75t_SL
+set scan_clock_branch BUFx12f_ASAP7_75t_SL
+set scan_clock_span 120
+set scan_clock_delay BUFx2_ASAP7_75t_R
+
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19, so estimates
 # take the layer's own values.
 set clock_wire_layer M5

@@ -79,13 +79,28 @@ proc read_constraints {} {
 # Placement and repair can hold a port's paths to less than the constraints allow, where the level
 # above needs the rest of the bound. Reports and views take the constraints as written.
 proc read_placement_budgets {} {
-  global input_budgets
-  if {![info exists input_budgets]} {
-    return
+  global input_budgets partition_pin_budgets partition_master
+  if {[info exists input_budgets]} {
+    dict for {port limit} $input_budgets {
+      set_max_delay $limit -ignore_clock_latency -from [get_ports $port]
+    }
   }
-  dict for {port limit} $input_budgets {
-    set_max_delay $limit -ignore_clock_latency -from [get_ports $port]
+  if {[info exists partition_pin_budgets]} {
+    set partitions [lmap inst [instances_of $partition_master] {$inst getName}]
+    dict for {port limit} $partition_pin_budgets {
+      set_max_delay $limit -ignore_clock_latency -from [get_ports $port] \
+        -to [get_pins [lmap partition $partitions {string cat $partition / $port}]]
+    }
   }
+}
+
+# scan_en and test_mode are held constant in both modes, so timing sees no slew on their trees; they
+# are freed while slew, load and fanout are repaired, so that their trees are built to the limits too
+proc repair_design_with_test_nets {args} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  repair_design {*}$args
+  set_case_analysis 0 $test_ports
 }
 
 # instances of these masters, in natural name order (u_channel10 after u_channel9)

@@ -45,18 +45,9 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 
-# SRAM clock pins leave the tree builder, which would put them on a macro tree of their own with
-# another latency, and are joined to the register tree once it stands
-set sram_clocks {}
-foreach sram [instances_of $macro_masters] {
-  foreach iterm [$sram getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
-      lappend sram_clocks $iterm [$iterm getNet]
-      $iterm disconnect
-    }
-  }
-}
-
+# The SRAM clock pins stay in the tree, which balances them with the registers. Joined to the
+# nearest register leaf after the tree was built, they arrived up to 116 ps after the earliest
+# register and drew some 16,000 hold buffers onto their inputs (runs R5 and R6).
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tool_options clock_tree_synthesis]
@@ -118,77 +109,15 @@ foreach name $pass_through_nets {
   $net setNonDefaultRule NULL
 }
 
-# the net that a clock net's tree starts from, up through the tree's buffers
-proc tree_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set master [[$driver getInst] getMaster]
-    if {[lsearch -exact $::clock_buffers [$master getName]] < 0 && $master ne [[ord::get_db] findMaster $::clock_root_buffer]} {
-      return $net
-    }
-    set input ""
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq ""} {
-      return $net
-    }
-    set net $input
-  }
-}
-
-# each SRAM clock pin on the nearest leaf net of the tree that grew from its former net
-if {[llength $sram_clocks]} {
-  set leaves {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {![dict exists $leaves [$net getName]] && [$net getFirstOutput] ne "NULL"} {
-        dict set leaves [$net getName] [list $net [tree_root $net] [[$net getFirstOutput] getAvgXY]]
-      }
-    }
-  }
-  foreach {iterm former} $sram_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 0
-    dict for {name leaf} $leaves {
-      lassign $leaf net root place
-      if {$root ne $former} {
-        continue
-      }
-      set distance [expr {abs([lindex $place 1] - $x) + abs([lindex $place 2] - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "no register tree grew from [$former getName] for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    puts [format "%s clock on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
-  }
-}
+source $flow_dir/scan_clock.tcl
+build_scan_clock
 
 refresh_timing {estimate_parasitics -placement}
 report_stage cts_tree "clock tree built, before repair, SS and FF, wires estimated from placement"
 report_cts -out_file $build_dir/reports/cts_builder.txt
 
 # setup, then hold with a margin at both corners
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

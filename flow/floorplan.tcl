@@ -29,7 +29,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist cells %.0f um2, %.0f um2 with scan flops; the outline is set for %.0f um2" $netlist_area $scan_area $cell_area]
 
-# outline from cell area, macro area and utilization
+# outline fixed at RTL freeze; the core is snapped inside it to the column grid and to row pairs
+lassign $outline die_width die_height
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $column_grid) * $column_grid}]
+set core_height [expr {floor(($die_height - 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
 set occupied $cell_area
 set placed_masters $macro_masters
 if {[info exists partition_master]} {
@@ -39,17 +42,8 @@ foreach inst [instances_of $placed_masters] {
   set master [$inst getMaster]
   set occupied [expr {$occupied + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_width [expr {sqrt($occupied / $utilization * $aspect)}]
-if {[llength $partitions]} {
-  set row_width [expr {2 * $partition_inset + [llength $partitions] * [microns [[[lindex $partitions 0] getMaster] getWidth]] + ([llength $partitions] - 1) * $partition_channel}]
-  set core_width [expr {max($core_width, $row_width)}]
-}
-set core_height [expr {$occupied / $utilization / $core_width}]
-set core_width [expr {ceil($core_width / $column_grid) * $column_grid}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, occupied %.0f um2" $die_width $die_height $core_width $core_height $occupied]
+puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, %.0f um2 occupied at synthesis, %.1f%%" \
+  $die_width $die_height $core_width $core_height $occupied [expr {100.0 * $occupied / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

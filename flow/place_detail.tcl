@@ -11,11 +11,11 @@ estimate_parasitics -placement
 buffer_ports
 repair_tie_fanout -separation 1 [join $tie_low /]
 repair_tie_fanout -separation 1 [join $tie_high /]
-repair_design
+repair_design_with_test_nets
 
 # setup with ideal clocks, ahead of the clock tree
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement
 optimize_mirroring

@@ -1,16 +1,15 @@
-# outline from the synthesized area, every flop counted as its scan twin; macros and partitions are added by query
+# outline fixed at RTL freeze: the partition row sets the width, the placed area at 62% the height
+set outline {719.3 336.0}
 set cell_area 14620.0
-set utilization 0.62
-set aspect 2.2
 set core_margin 1.08
 
 # partitions on the south edge, srams of each channel above its partition, order buffer at the north middle
 set partition_master adj_channel
-set partition_inset 4.0
+set partition_inset 4.32
 # Each lane port gets its buffer in the band below its partition, and a band of 4 um left the router
 # 6 tracks short along the south edge, so the partitions stand 12 um above it.
 set partition_south_inset 12.0
-set partition_channel 12.0
+set partition_channel 11.66
 set partition_escape 6.0
 set staging_master fakeram_256x128
 set waiter_master fakeram7_256x32
@@ -27,27 +26,31 @@ set max_routing_layer M7
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
-# north ports at the middle of the edge; lane ports are placed below their partition pins
+# North ports at the middle of the edge, scan_clk beside core_clk, so that both clocks enter where
+# the tree starts; lane ports are placed below their partition pins.
 set pin_pitch {top 8 left 20 right 20}
 set pin_edges {
   top {
     lookup_valid lookup_cfg lookup_data* lookup_ready
-    core_clk core_rst_n
+    core_clk scan_clk core_rst_n
     result_valid result_data* result_seq* result_ready
     confirm_valid confirm_data*
   }
-  left {scan_clk scan_en test_mode scan_in*}
+  left {scan_en test_mode scan_in*}
   right {scan_out*}
 }
 
-# power grid: rails and M5/M6 as in the partitions, M7 onto the partition pins, M8/M9 mesh with pins on M9
+# Power grid: rails and M5/M6 as in the partitions, M7 onto the partition pins, M8/M9 mesh with pins
+# on M9. M8 and M9 carry power alone, so they take straps of the widest rule (2 um) at half the pitch
+# of run R6, where 1.6 um straps every 10.8 um left 1.84% of static drop over the partitions, which
+# draw some 2.5 times the current per area of the top's own cells. Every R6 VDD strap keeps its centre.
 set grid_pin_layer M9
 set grid_straps {
   M5 0.12 5.4 0.3
   M6 0.288 5.4 0.513
   M7 0.544 10.8 2.0
-  M8 1.6 10.8 5.0
-  M9 1.6 10.8 5.0
+  M8 2.0 5.4 4.8
+  M9 2.0 5.4 4.8
 }
 set grid_cut_pitch {M6-M7 0.078 M8-M9 0.114}
 
@@ -65,9 +68,18 @@ set max_chain_length 2000
 set place_density 0.65
 set utilization_bounds {0.55 0.75}
 
+# The core reset reaches the partitions' reset synchronizers within 500 ps, of which a partition holds its
+# own part to 150 ps. Without a bound of its own the top's part took 437 ps to the far partition through
+# eleven small buffers (flat timing of run R6), so placement and repair hold it to 330 ps.
+set partition_pin_budgets {core_rst_n 330}
+
 # clock tree
 set clock_max_skew 50
 set clock_max_slew 60
+# Setup is repaired to 15 ps, so that the final report keeps at least 10 ps, because it and sign-off
+# differ by a few ps.
+set setup_margin 15
+
 set hold_margin 10
 
 # Shift-mode hold is not repaired at the top. Its misses there are at the functional input ports, which
@@ -83,14 +95,14 @@ set layer_adjustment 0.05
 # Flip-chip bumps on M9 in a checkerboard of 9 rows 35 um apart, centred on the die, so that the
 # north and south edges lie as close to a row as the middle does. Along a row the bumps stand 32.4 um
 # apart and alternate between VDD and VSS, and the next row starts with the other net. A VDD bump sits
-# on every third VDD strap of M9, a VSS bump on the VSS strap 5.4 um to its right. A bump feeds its
+# on every sixth VDD strap of M9, a VSS bump on the VSS strap 2.7 um to its right. A bump feeds its
 # strap over the 16 um of its pad, so it is given as five feed points along the strap.
 set bump_rows 9
-set bump_row_first 21.5
+set bump_row_first 28.0
 set bump_row_pitch 35.0
 set bump_first 33.08
 set bump_pitch 32.4
-set bump_net_offset {VDD 0.0 VSS 5.4}
+set bump_net_offset {VDD 0.0 VSS 2.7}
 set bumps_per_row 21
 set bump_pad 16.0
 set bump_layer M9

@@ -14,11 +14,11 @@ report_stage route_global_first "global route, before repair, SS and FF, wires f
 # Slew and load, then setup and hold, each with the cells it moves routed again. Slews are repaired
 # to a quarter under the limit, because extracted wires later read up to 17% slower than here.
 global_route -start_incremental
-repair_design -slew_margin 25
+repair_design_with_test_nets -slew_margin 25
 detailed_placement
 global_route -end_incremental
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -12,8 +12,8 @@ if {[info exists ::env(CHECK_SET)]} {
 
 # targets of the specification
 set targets {
-  adj_channel {utilization 0.68 placed {0.60 0.78} aspect {}}
-  rhodora_adj {utilization 0.62 placed {0.55 0.72} aspect {2.2 0.15}}
+  adj_channel {outline {168.4 168.4} placed {0.60 0.78}}
+  rhodora_adj {outline {719.3 336.0} placed {0.55 0.72}}
 }
 set max_flops 2000
 set orientations {R0 MY}
@@ -48,8 +48,9 @@ proc level_of {name} {
 
 # settings
 set target [dict get $targets $level]
-check [expr {abs($utilization - [dict get $target utilization]) < 1e-6}] \
-  "outline utilization setting $utilization, target [dict get $target utilization]"
+lassign [dict get $target outline] target_width target_height
+check [expr {[llength $outline] == 2 && abs([lindex $outline 0] - $target_width) < 1e-6 && abs([lindex $outline 1] - $target_height) < 1e-6}] \
+  "outline setting $outline, fixed outline $target_width x $target_height um"
 check [expr {[level_of $max_routing_layer] == [level_of $top_layer]}] \
   "signal routing up to $max_routing_layer, limit $top_layer"
 check [expr {[level_of $min_routing_layer] >= 1 && [level_of $min_routing_layer] < [level_of $max_routing_layer]}] \
@@ -63,11 +64,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-if {[llength [dict get $target aspect]]} {
-  lassign [dict get $target aspect] ratio tolerance
-  check [expr {abs($die_width / $die_height - $ratio) <= $tolerance}] \
-    [format "outline %.1f x %.1f um, ratio %.2f, target %.1f" $die_width $die_height [expr {$die_width / $die_height}] $ratio]
-}
+check [expr {abs($die_width - $target_width) < 0.001 && abs($die_height - $target_height) < 0.001}] \
+  [format "outline %.3f x %.3f um, fixed outline %.1f x %.1f um" $die_width $die_height $target_width $target_height]
 
 # placed utilization: cells, taps and macros over the core
 set cell_area 0.0

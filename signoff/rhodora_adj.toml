@@ -66,197 +66,197 @@ macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram7_256x32 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 sources.VDD = [
-  ["M9", 33.08, 13.50], ["M9", 33.08, 17.50], ["M9", 33.08, 21.50], ["M9", 33.08, 25.50], ["M9", 33.08, 29.50],
-  ["M9", 97.88, 13.50], ["M9", 97.88, 17.50], ["M9", 97.88, 21.50], ["M9", 97.88, 25.50], ["M9", 97.88, 29.50],
-  ["M9", 162.68, 13.50], ["M9", 162.68, 17.50], ["M9", 162.68, 21.50], ["M9", 162.68, 25.50], ["M9", 162.68, 29.50],
-  ["M9", 227.48, 13.50], ["M9", 227.48, 17.50], ["M9", 227.48, 21.50], ["M9", 227.48, 25.50], ["M9", 227.48, 29.50],
-  ["M9", 292.28, 13.50], ["M9", 292.28, 17.50], ["M9", 292.28, 21.50], ["M9", 292.28, 25.50], ["M9", 292.28, 29.50],
-  ["M9", 357.08, 13.50], ["M9", 357.08, 17.50], ["M9", 357.08, 21.50], ["M9", 357.08, 25.50], ["M9", 357.08, 29.50],
-  ["M9", 421.88, 13.50], ["M9", 421.88, 17.50], ["M9", 421.88, 21.50], ["M9", 421.88, 25.50], ["M9", 421.88, 29.50],
-  ["M9", 486.68, 13.50], ["M9", 486.68, 17.50], ["M9", 486.68, 21.50], ["M9", 486.68, 25.50], ["M9", 486.68, 29.50],
-  ["M9", 551.48, 13.50], ["M9", 551.48, 17.50], ["M9", 551.48, 21.50], ["M9", 551.48, 25.50], ["M9", 551.48, 29.50],
-  ["M9", 616.28, 13.50], ["M9", 616.28, 17.50], ["M9", 616.28, 21.50], ["M9", 616.28, 25.50], ["M9", 616.28, 29.50],
-  ["M9", 681.08, 13.50], ["M9", 681.08, 17.50], ["M9", 681.08, 21.50], ["M9", 681.08, 25.50], ["M9", 681.08, 29.50],
-  ["M9", 65.48, 48.50], ["M9", 65.48, 52.50], ["M9", 65.48, 56.50], ["M9", 65.48, 60.50], ["M9", 65.48, 64.50],
-  ["M9", 130.28, 48.50], ["M9", 130.28, 52.50], ["M9", 130.28, 56.50], ["M9", 130.28, 60.50], ["M9", 130.28, 64.50],
-  ["M9", 195.08, 48.50], ["M9", 195.08, 52.50], ["M9", 195.08, 56.50], ["M9", 195.08, 60.50], ["M9", 195.08, 64.50],
-  ["M9", 259.88, 48.50], ["M9", 259.88, 52.50], ["M9", 259.88, 56.50], ["M9", 259.88, 60.50], ["M9", 259.88, 64.50],
-  ["M9", 324.68, 48.50], ["M9", 324.68, 52.50], ["M9", 324.68, 56.50], ["M9", 324.68, 60.50], ["M9", 324.68, 64.50],
-  ["M9", 389.48, 48.50], ["M9", 389.48, 52.50], ["M9", 389.48, 56.50], ["M9", 389.48, 60.50], ["M9", 389.48, 64.50],
-  ["M9", 454.28, 48.50], ["M9", 454.28, 52.50], ["M9", 454.28, 56.50], ["M9", 454.28, 60.50], ["M9", 454.28, 64.50],
-  ["M9", 519.08, 48.50], ["M9", 519.08, 52.50], ["M9", 519.08, 56.50], ["M9", 519.08, 60.50], ["M9", 519.08, 64.50],
-  ["M9", 583.88, 48.50], ["M9", 583.88, 52.50], ["M9", 583.88, 56.50], ["M9", 583.88, 60.50], ["M9", 583.88, 64.50],
-  ["M9", 648.68, 48.50], ["M9", 648.68, 52.50], ["M9", 648.68, 56.50], ["M9", 648.68, 60.50], ["M9", 648.68, 64.50],
-  ["M9", 33.08, 83.50], ["M9", 33.08, 87.50], ["M9", 33.08, 91.50], ["M9", 33.08, 95.50], ["M9", 33.08, 99.50],
-  ["M9", 97.88, 83.50], ["M9", 97.88, 87.50], ["M9", 97.88, 91.50], ["M9", 97.88, 95.50], ["M9", 97.88, 99.50],
-  ["M9", 162.68, 83.50], ["M9", 162.68, 87.50], ["M9", 162.68, 91.50], ["M9", 162.68, 95.50], ["M9", 162.68, 99.50],
-  ["M9", 227.48, 83.50], ["M9", 227.48, 87.50], ["M9", 227.48, 91.50], ["M9", 227.48, 95.50], ["M9", 227.48, 99.50],
-  ["M9", 292.28, 83.50], ["M9", 292.28, 87.50], ["M9", 292.28, 91.50], ["M9", 292.28, 95.50], ["M9", 292.28, 99.50],
-  ["M9", 357.08, 83.50], ["M9", 357.08, 87.50], ["M9", 357.08, 91.50], ["M9", 357.08, 95.50], ["M9", 357.08, 99.50],
-  ["M9", 421.88, 83.50], ["M9", 421.88, 87.50], ["M9", 421.88, 91.50], ["M9", 421.88, 95.50], ["M9", 421.88, 99.50],
-  ["M9", 486.68, 83.50], ["M9", 486.68, 87.50], ["M9", 486.68, 91.50], ["M9", 486.68, 95.50], ["M9", 486.68, 99.50],
-  ["M9", 551.48, 83.50], ["M9", 551.48, 87.50], ["M9", 551.48, 91.50], ["M9", 551.48, 95.50], ["M9", 551.48, 99.50],
-  ["M9", 616.28, 83.50], ["M9", 616.28, 87.50], ["M9", 616.28, 91.50], ["M9", 616.28, 95.50], ["M9", 616.28, 99.50],
-  ["M9", 681.08, 83.50], ["M9", 681.08, 87.50], ["M9", 681.08, 91.50], ["M9", 681.08, 95.50], ["M9", 681.08, 99.50],
-  ["M9", 65.48, 118.50], ["M9", 65.48, 122.50], ["M9", 65.48, 126.50], ["M9", 65.48, 130.50], ["M9", 65.48, 134.50],
-  ["M9", 130.28, 118.50], ["M9", 130.28, 122.50], ["M9", 130.28, 126.50], ["M9", 130.28, 130.50], ["M9", 130.28, 134.50],
-  ["M9", 195.08, 118.50], ["M9", 195.08, 122.50], ["M9", 195.08, 126.50], ["M9", 195.08, 130.50], ["M9", 195.08, 134.50],
-  ["M9", 259.88, 118.50], ["M9", 259.88, 122.50], ["M9", 259.88, 126.50], ["M9", 259.88, 130.50], ["M9", 259.88, 134.50],
-  ["M9", 324.68, 118.50], ["M9", 324.68, 122.50], ["M9", 324.68, 126.50], ["M9", 324.68, 130.50], ["M9", 324.68, 134.50],
-  ["M9", 389.48, 118.50], ["M9", 389.48, 122.50], ["M9", 389.48, 126.50], ["M9", 389.48, 130.50], ["M9", 389.48, 134.50],
-  ["M9", 454.28, 118.50], ["M9", 454.28, 122.50], ["M9", 454.28, 126.50], ["M9", 454.28, 130.50], ["M9", 454.28, 134.50],
-  ["M9", 519.08, 118.50], ["M9", 519.08, 122.50], ["M9", 519.08, 126.50], ["M9", 519.08, 130.50], ["M9", 519.08, 134.50],
-  ["M9", 583.88, 118.50], ["M9", 583.88, 122.50], ["M9", 583.88, 126.50], ["M9", 583.88, 130.50], ["M9", 583.88, 134.50],
-  ["M9", 648.68, 118.50], ["M9", 648.68, 122.50], ["M9", 648.68, 126.50], ["M9", 648.68, 130.50], ["M9", 648.68, 134.50],
-  ["M9", 33.08, 153.50], ["M9", 33.08, 157.50], ["M9", 33.08, 161.50], ["M9", 33.08, 165.50], ["M9", 33.08, 169.50],
-  ["M9", 97.88, 153.50], ["M9", 97.88, 157.50], ["M9", 97.88, 161.50], ["M9", 97.88, 165.50], ["M9", 97.88, 169.50],
-  ["M9", 162.68, 153.50], ["M9", 162.68, 157.50], ["M9", 162.68, 161.50], ["M9", 162.68, 165.50], ["M9", 162.68, 169.50],
-  ["M9", 227.48, 153.50], ["M9", 227.48, 157.50], ["M9", 227.48, 161.50], ["M9", 227.48, 165.50], ["M9", 227.48, 169.50],
-  ["M9", 292.28, 153.50], ["M9", 292.28, 157.50], ["M9", 292.28, 161.50], ["M9", 292.28, 165.50], ["M9", 292.28, 169.50],
-  ["M9", 357.08, 153.50], ["M9", 357.08, 157.50], ["M9", 357.08, 161.50], ["M9", 357.08, 165.50], ["M9", 357.08, 169.50],
-  ["M9", 421.88, 153.50], ["M9", 421.88, 157.50], ["M9", 421.88, 161.50], ["M9", 421.88, 165.50], ["M9", 421.88, 169.50],
-  ["M9", 486.68, 153.50], ["M9", 486.68, 157.50], ["M9", 486.68, 161.50], ["M9", 486.68, 165.50], ["M9", 486.68, 169.50],
-  ["M9", 551.48, 153.50], ["M9", 551.48, 157.50], ["M9", 551.48, 161.50], ["M9", 551.48, 165.50], ["M9", 551.48, 169.50],
-  ["M9", 616.28, 153.50], ["M9", 616.28, 157.50], ["M9", 616.28, 161.50], ["M9", 616.28, 165.50], ["M9", 616.28, 169.50],
-  ["M9", 681.08, 153.50], ["M9", 681.08, 157.50], ["M9", 681.08, 161.50], ["M9", 681.08, 165.50], ["M9", 681.08, 169.50],
-  ["M9", 65.48, 188.50], ["M9", 65.48, 192.50], ["M9", 65.48, 196.50], ["M9", 65.48, 200.50], ["M9", 65.48, 204.50],
-  ["M9", 130.28, 188.50], ["M9", 130.28, 192.50], ["M9", 130.28, 196.50], ["M9", 130.28, 200.50], ["M9", 130.28, 204.50],
-  ["M9", 195.08, 188.50], ["M9", 195.08, 192.50], ["M9", 195.08, 196.50], ["M9", 195.08, 200.50], ["M9", 195.08, 204.50],
-  ["M9", 259.88, 188.50], ["M9", 259.88, 192.50], ["M9", 259.88, 196.50], ["M9", 259.88, 200.50], ["M9", 259.88, 204.50],
-  ["M9", 324.68, 188.50], ["M9", 324.68, 192.50], ["M9", 324.68, 196.50], ["M9", 324.68, 200.50], ["M9", 324.68, 204.50],
-  ["M9", 389.48, 188.50], ["M9", 389.48, 192.50], ["M9", 389.48, 196.50], ["M9", 389.48, 200.50], ["M9", 389.48, 204.50],
-  ["M9", 454.28, 188.50], ["M9", 454.28, 192.50], ["M9", 454.28, 196.50], ["M9", 454.28, 200.50], ["M9", 454.28, 204.50],
-  ["M9", 519.08, 188.50], ["M9", 519.08, 192.50], ["M9", 519.08, 196.50], ["M9", 519.08, 200.50], ["M9", 519.08, 204.50],
-  ["M9", 583.88, 188.50], ["M9", 583.88, 192.50], ["M9", 583.88, 196.50], ["M9", 583.88, 200.50], ["M9", 583.88, 204.50],
-  ["M9", 648.68, 188.50], ["M9", 648.68, 192.50], ["M9", 648.68, 196.50], ["M9", 648.68, 200.50], ["M9", 648.68, 204.50],
-  ["M9", 33.08, 223.50], ["M9", 33.08, 227.50], ["M9", 33.08, 231.50], ["M9", 33.08, 235.50], ["M9", 33.08, 239.50],
-  ["M9", 97.88, 223.50], ["M9", 97.88, 227.50], ["M9", 97.88, 231.50], ["M9", 97.88, 235.50], ["M9", 97.88, 239.50],
-  ["M9", 162.68, 223.50], ["M9", 162.68, 227.50], ["M9", 162.68, 231.50], ["M9", 162.68, 235.50], ["M9", 162.68, 239.50],
-  ["M9", 227.48, 223.50], ["M9", 227.48, 227.50], ["M9", 227.48, 231.50], ["M9", 227.48, 235.50], ["M9", 227.48, 239.50],
-  ["M9", 292.28, 223.50], ["M9", 292.28, 227.50], ["M9", 292.28, 231.50], ["M9", 292.28, 235.50], ["M9", 292.28, 239.50],
-  ["M9", 357.08, 223.50], ["M9", 357.08, 227.50], ["M9", 357.08, 231.50], ["M9", 357.08, 235.50], ["M9", 357.08, 239.50],
-  ["M9", 421.88, 223.50], ["M9", 421.88, 227.50], ["M9", 421.88, 231.50], ["M9", 421.88, 235.50], ["M9", 421.88, 239.50],
-  ["M9", 486.68, 223.50], ["M9", 486.68, 227.50], ["M9", 486.68, 231.50], ["M9", 486.68, 235.50], ["M9", 486.68, 239.50],
-  ["M9", 551.48, 223.50], ["M9", 551.48, 227.50], ["M9", 551.48, 231.50], ["M9", 551.48, 235.50], ["M9", 551.48, 239.50],
-  ["M9", 616.28, 223.50], ["M9", 616.28, 227.50], ["M9", 616.28, 231.50], ["M9", 616.28, 235.50], ["M9", 616.28, 239.50],
-  ["M9", 681.08, 223.50], ["M9", 681.08, 227.50], ["M9", 681.08, 231.50], ["M9", 681.08, 235.50], ["M9", 681.08, 239.50],
-  ["M9", 65.48, 258.50], ["M9", 65.48, 262.50], ["M9", 65.48, 266.50], ["M9", 65.48, 270.50], ["M9", 65.48, 274.50],
-  ["M9", 130.28, 258.50], ["M9", 130.28, 262.50], ["M9", 130.28, 266.50], ["M9", 130.28, 270.50], ["M9", 130.28, 274.50],
-  ["M9", 195.08, 258.50], ["M9", 195.08, 262.50], ["M9", 195.08, 266.50], ["M9", 195.08, 270.50], ["M9", 195.08, 274.50],
-  ["M9", 259.88, 258.50], ["M9", 259.88, 262.50], ["M9", 259.88, 266.50], ["M9", 259.88, 270.50], ["M9", 259.88, 274.50],
-  ["M9", 324.68, 258.50], ["M9", 324.68, 262.50], ["M9", 324.68, 266.50], ["M9", 324.68, 270.50], ["M9", 324.68, 274.50],
-  ["M9", 389.48, 258.50], ["M9", 389.48, 262.50], ["M9", 389.48, 266.50], ["M9", 389.48, 270.50], ["M9", 389.48, 274.50],
-  ["M9", 454.28, 258.50], ["M9", 454.28, 262.50], ["M9", 454.28, 266.50], ["M9", 454.28, 270.50], ["M9", 454.28, 274.50],
-  ["M9", 519.08, 258.50], ["M9", 519.08, 262.50], ["M9", 519.08, 266.50], ["M9", 519.08, 270.50], ["M9", 519.08, 274.50],
-  ["M9", 583.88, 258.50], ["M9", 583.88, 262.50], ["M9", 583.88, 266.50], ["M9", 583.88, 270.50], ["M9", 583.88, 274.50],
-  ["M9", 648.68, 258.50], ["M9", 648.68, 262.50], ["M9", 648.68, 266.50], ["M9", 648.68, 270.50], ["M9", 648.68, 274.50],
-  ["M9", 33.08, 293.50], ["M9", 33.08, 297.50], ["M9", 33.08, 301.50], ["M9", 33.08, 305.50], ["M9", 33.08, 309.50],
-  ["M9", 97.88, 293.50], ["M9", 97.88, 297.50], ["M9", 97.88, 301.50], ["M9", 97.88, 305.50], ["M9", 97.88, 309.50],
-  ["M9", 162.68, 293.50], ["M9", 162.68, 297.50], ["M9", 162.68, 301.50], ["M9", 162.68, 305.50], ["M9", 162.68, 309.50],
-  ["M9", 227.48, 293.50], ["M9", 227.48, 297.50], ["M9", 227.48, 301.50], ["M9", 227.48, 305.50], ["M9", 227.48, 309.50],
-  ["M9", 292.28, 293.50], ["M9", 292.28, 297.50], ["M9", 292.28, 301.50], ["M9", 292.28, 305.50], ["M9", 292.28, 309.50],
-  ["M9", 357.08, 293.50], ["M9", 357.08, 297.50], ["M9", 357.08, 301.50], ["M9", 357.08, 305.50], ["M9", 357.08, 309.50],
-  ["M9", 421.88, 293.50], ["M9", 421.88, 297.50], ["M9", 421.88, 301.50], ["M9", 421.88, 305.50], ["M9", 421.88, 309.50],
-  ["M9", 486.68, 293.50], ["M9", 486.68, 297.50], ["M9", 486.68, 301.50], ["M9", 486.68, 305.50], ["M9", 486.68, 309.50],
-  ["M9", 551.48, 293.50], ["M9", 551.48, 297.50], ["M9", 551.48, 301.50], ["M9", 551.48, 305.50], ["M9", 551.48, 309.50],
-  ["M9", 616.28, 293.50], ["M9", 616.28, 297.50], ["M9", 616.28, 301.50], ["M9", 616.28, 305.50], ["M9", 616.28, 309.50],
-  ["M9", 681.08, 293.50], ["M9", 681.08, 297.50], ["M9", 681.08, 301.50], ["M9", 681.08, 305.50], ["M9", 681.08, 309.50],
+  ["M9", 33.08, 20.00], ["M9", 33.08, 24.00], ["M9", 33.08, 28.00], ["M9", 33.08, 32.00], ["M9", 33.08, 36.00],
+  ["M9", 97.88, 20.00], ["M9", 97.88, 24.00], ["M9", 97.88, 28.00], ["M9", 97.88, 32.00], ["M9", 97.88, 36.00],
+  ["M9", 162.68, 20.00], ["M9", 162.68, 24.00], ["M9", 162.68, 28.00], ["M9", 162.68, 32.00], ["M9", 162.68, 36.00],
+  ["M9", 227.48, 20.00], ["M9", 227.48, 24.00], ["M9", 227.48, 28.00], ["M9", 227.48, 32.00], ["M9", 227.48, 36.00],
+  ["M9", 292.28, 20.00], ["M9", 292.28, 24.00], ["M9", 292.28, 28.00], ["M9", 292.28, 32.00], ["M9", 292.28, 36.00],
+  ["M9", 357.08, 20.00], ["M9", 357.08, 24.00], ["M9", 357.08, 28.00], ["M9", 357.08, 32.00], ["M9", 357.08, 36.00],
+  ["M9", 421.88, 20.00], ["M9", 421.88, 24.00], ["M9", 421.88, 28.00], ["M9", 421.88, 32.00], ["M9", 421.88, 36.00],
+  ["M9", 486.68, 20.00], ["M9", 486.68, 24.00], ["M9", 486.68, 28.00], ["M9", 486.68, 32.00], ["M9", 486.68, 36.00],
+  ["M9", 551.48, 20.00], ["M9", 551.48, 24.00], ["M9", 551.48, 28.00], ["M9", 551.48, 32.00], ["M9", 551.48, 36.00],
+  ["M9", 616.28, 20.00], ["M9", 616.28, 24.00], ["M9", 616.28, 28.00], ["M9", 616.28, 32.00], ["M9", 616.28, 36.00],
+  ["M9", 681.08, 20.00], ["M9", 681.08, 24.00], ["M9", 681.08, 28.00], ["M9", 681.08, 32.00], ["M9", 681.08, 36.00],
+  ["M9", 65.48, 55.00], ["M9", 65.48, 59.00], ["M9", 65.48, 63.00], ["M9", 65.48, 67.00], ["M9", 65.48, 71.00],
+  ["M9", 130.28, 55.00], ["M9", 130.28, 59.00], ["M9", 130.28, 63.00], ["M9", 130.28, 67.00], ["M9", 130.28, 71.00],
+  ["M9", 195.08, 55.00], ["M9", 195.08, 59.00], ["M9", 195.08, 63.00], ["M9", 195.08, 67.00], ["M9", 195.08, 71.00],
+  ["M9", 259.88, 55.00], ["M9", 259.88, 59.00], ["M9", 259.88, 63.00], ["M9", 259.88, 67.00], ["M9", 259.88, 71.00],
+  ["M9", 324.68, 55.00], ["M9", 324.68, 59.00], ["M9", 324.68, 63.00], ["M9", 324.68, 67.00], ["M9", 324.68, 71.00],
+  ["M9", 389.48, 55.00], ["M9", 389.48, 59.00], ["M9", 389.48, 63.00], ["M9", 389.48, 67.00], ["M9", 389.48, 71.00],
+  ["M9", 454.28, 55.00], ["M9", 454.28, 59.00], ["M9", 454.28, 63.00], ["M9", 454.28, 67.00], ["M9", 454.28, 71.00],
+  ["M9", 519.08, 55.00], ["M9", 519.08, 59.00], ["M9", 519.08, 63.00], ["M9", 519.08, 67.00], ["M9", 519.08, 71.00],
+  ["M9", 583.88, 55.00], ["M9", 583.88, 59.00], ["M9", 583.88, 63.00], ["M9", 583.88, 67.00], ["M9", 583.88, 71.00],
+  ["M9", 648.68, 55.00], ["M9", 648.68, 59.00], ["M9", 648.68, 63.00], ["M9", 648.68, 67.00], ["M9", 648.68, 71.00],
+  ["M9", 33.08, 90.00], ["M9", 33.08, 94.00], ["M9", 33.08, 98.00], ["M9", 33.08, 102.00], ["M9", 33.08, 106.00],
+  ["M9", 97.88, 90.00], ["M9", 97.88, 94.00], ["M9", 97.88, 98.00], ["M9", 97.88, 102.00], ["M9", 97.88, 106.00],
+  ["M9", 162.68, 90.00], ["M9", 162.68, 94.00], ["M9", 162.68, 98.00], ["M9", 162.68, 102.00], ["M9", 162.68, 106.00],
+  ["M9", 227.48, 90.00], ["M9", 227.48, 94.00], ["M9", 227.48, 98.00], ["M9", 227.48, 102.00], ["M9", 227.48, 106.00],
+  ["M9", 292.28, 90.00], ["M9", 292.28, 94.00], ["M9", 292.28, 98.00], ["M9", 292.28, 102.00], ["M9", 292.28, 106.00],
+  ["M9", 357.08, 90.00], ["M9", 357.08, 94.00], ["M9", 357.08, 98.00], ["M9", 357.08, 102.00], ["M9", 357.08, 106.00],
+  ["M9", 421.88, 90.00], ["M9", 421.88, 94.00], ["M9", 421.88, 98.00], ["M9", 421.88, 102.00], ["M9", 421.88, 106.00],
+  ["M9", 486.68, 90.00], ["M9", 486.68, 94.00], ["M9", 486.68, 98.00], ["M9", 486.68, 102.00], ["M9", 486.68, 106.00],
+  ["M9", 551.48, 90.00], ["M9", 551.48, 94.00], ["M9", 551.48, 98.00], ["M9", 551.48, 102.00], ["M9", 551.48, 106.00],
+  ["M9", 616.28, 90.00], ["M9", 616.28, 94.00], ["M9", 616.28, 98.00], ["M9", 616.28, 102.00], ["M9", 616.28, 106.00],
+  ["M9", 681.08, 90.00], ["M9", 681.08, 94.00], ["M9", 681.08, 98.00], ["M9", 681.08, 102.00], ["M9", 681.08, 106.00],
+  ["M9", 65.48, 125.00], ["M9", 65.48, 129.00], ["M9", 65.48, 133.00], ["M9", 65.48, 137.00], ["M9", 65.48, 141.00],
+  ["M9", 130.28, 125.00], ["M9", 130.28, 129.00], ["M9", 130.28, 133.00], ["M9", 130.28, 137.00], ["M9", 130.28, 141.00],
+  ["M9", 195.08, 125.00], ["M9", 195.08, 129.00], ["M9", 195.08, 133.00], ["M9", 195.08, 137.00], ["M9", 195.08, 141.00],
+  ["M9", 259.88, 125.00], ["M9", 259.88, 129.00], ["M9", 259.88, 133.00], ["M9", 259.88, 137.00], ["M9", 259.88, 141.00],
+  ["M9", 324.68, 125.00], ["M9", 324.68, 129.00], ["M9", 324.68, 133.00], ["M9", 324.68, 137.00], ["M9", 324.68, 141.00],
+  ["M9", 389.48, 125.00], ["M9", 389.48, 129.00], ["M9", 389.48, 133.00], ["M9", 389.48, 137.00], ["M9", 389.48, 141.00],
+  ["M9", 454.28, 125.00], ["M9", 454.28, 129.00], ["M9", 454.28, 133.00], ["M9", 454.28, 137.00], ["M9", 454.28, 141.00],
+  ["M9", 519.08, 125.00], ["M9", 519.08, 129.00], ["M9", 519.08, 133.00], ["M9", 519.08, 137.00], ["M9", 519.08, 141.00],
+  ["M9", 583.88, 125.00], ["M9", 583.88, 129.00], ["M9", 583.88, 133.00], ["M9", 583.88, 137.00], ["M9", 583.88, 141.00],
+  ["M9", 648.68, 125.00], ["M9", 648.68, 129.00], ["M9", 648.68, 133.00], ["M9", 648.68, 137.00], ["M9", 648.68, 141.00],
+  ["M9", 33.08, 160.00], ["M9", 33.08, 164.00], ["M9", 33.08, 168.00], ["M9", 33.08, 172.00], ["M9", 33.08, 176.00],
+  ["M9", 97.88, 160.00], ["M9", 97.88, 164.00], ["M9", 97.88, 168.00], ["M9", 97.88, 172.00], ["M9", 97.88, 176.00],
+  ["M9", 162.68, 160.00], ["M9", 162.68, 164.00], ["M9", 162.68, 168.00], ["M9", 162.68, 172.00], ["M9", 162.68, 176.00],
+  ["M9", 227.48, 160.00], ["M9", 227.48, 164.00], ["M9", 227.48, 168.00], ["M9", 227.48, 172.00], ["M9", 227.48, 176.00],
+  ["M9", 292.28, 160.00], ["M9", 292.28, 164.00], ["M9", 292.28, 168.00], ["M9", 292.28, 172.00], ["M9", 292.28, 176.00],
+  ["M9", 357.08, 160.00], ["M9", 357.08, 164.00], ["M9", 357.08, 168.00], ["M9", 357.08, 172.00], ["M9", 357.08, 176.00],
+  ["M9", 421.88, 160.00], ["M9", 421.88, 164.00], ["M9", 421.88, 168.00], ["M9", 421.88, 172.00], ["M9", 421.88, 176.00],
+  ["M9", 486.68, 160.00], ["M9", 486.68, 164.00], ["M9", 486.68, 168.00], ["M9", 486.68, 172.00], ["M9", 486.68, 176.00],
+  ["M9", 551.48, 160.00], ["M9", 551.48, 164.00], ["M9", 551.48, 168.00], ["M9", 551.48, 172.00], ["M9", 551.48, 176.00],
+  ["M9", 616.28, 160.00], ["M9", 616.28, 164.00], ["M9", 616.28, 168.00], ["M9", 616.28, 172.00], ["M9", 616.28, 176.00],
+  ["M9", 681.08, 160.00], ["M9", 681.08, 164.00], ["M9", 681.08, 168.00], ["M9", 681.08, 172.00], ["M9", 681.08, 176.00],
+  ["M9", 65.48, 195.00], ["M9", 65.48, 199.00], ["M9", 65.48, 203.00], ["M9", 65.48, 207.00], ["M9", 65.48, 211.00],
+  ["M9", 130.28, 195.00], ["M9", 130.28, 199.00], ["M9", 130.28, 203.00], ["M9", 130.28, 207.00], ["M9", 130.28, 211.00],
+  ["M9", 195.08, 195.00], ["M9", 195.08, 199.00], ["M9", 195.08, 203.00], ["M9", 195.08, 207.00], ["M9", 195.08, 211.00],
+  ["M9", 259.88, 195.00], ["M9", 259.88, 199.00], ["M9", 259.88, 203.00], ["M9", 259.88, 207.00], ["M9", 259.88, 211.00],
+  ["M9", 324.68, 195.00], ["M9", 324.68, 199.00], ["M9", 324.68, 203.00], ["M9", 324.68, 207.00], ["M9", 324.68, 211.00],
+  ["M9", 389.48, 195.00], ["M9", 389.48, 199.00], ["M9", 389.48, 203.00], ["M9", 389.48, 207.00], ["M9", 389.48, 211.00],
+  ["M9", 454.28, 195.00], ["M9", 454.28, 199.00], ["M9", 454.28, 203.00], ["M9", 454.28, 207.00], ["M9", 454.28, 211.00],
+  ["M9", 519.08, 195.00], ["M9", 519.08, 199.00], ["M9", 519.08, 203.00], ["M9", 519.08, 207.00], ["M9", 519.08, 211.00],
+  ["M9", 583.88, 195.00], ["M9", 583.88, 199.00], ["M9", 583.88, 203.00], ["M9", 583.88, 207.00], ["M9", 583.88, 211.00],
+  ["M9", 648.68, 195.00], ["M9", 648.68, 199.00], ["M9", 648.68, 203.00], ["M9", 648.68, 207.00], ["M9", 648.68, 211.00],
+  ["M9", 33.08, 230.00], ["M9", 33.08, 234.00], ["M9", 33.08, 238.00], ["M9", 33.08, 242.00], ["M9", 33.08, 246.00],
+  ["M9", 97.88, 230.00], ["M9", 97.88, 234.00], ["M9", 97.88, 238.00], ["M9", 97.88, 242.00], ["M9", 97.88, 246.00],
+  ["M9", 162.68, 230.00], ["M9", 162.68, 234.00], ["M9", 162.68, 238.00], ["M9", 162.68, 242.00], ["M9", 162.68, 246.00],
+  ["M9", 227.48, 230.00], ["M9", 227.48, 234.00], ["M9", 227.48, 238.00], ["M9", 227.48, 242.00], ["M9", 227.48, 246.00],
+  ["M9", 292.28, 230.00], ["M9", 292.28, 234.00], ["M9", 292.28, 238.00], ["M9", 292.28, 242.00], ["M9", 292.28, 246.00],
+  ["M9", 357.08, 230.00], ["M9", 357.08, 234.00], ["M9", 357.08, 238.00], ["M9", 357.08, 242.00], ["M9", 357.08, 246.00],
+  ["M9", 421.88, 230.00], ["M9", 421.88, 234.00], ["M9", 421.88, 238.00], ["M9", 421.88, 242.00], ["M9", 421.88, 246.00],
+  ["M9", 486.68, 230.00], ["M9", 486.68, 234.00], ["M9", 486.68, 238.00], ["M9", 486.68, 242.00], ["M9", 486.68, 246.00],
+  ["M9", 551.48, 230.00], ["M9", 551.48, 234.00], ["M9", 551.48, 238.00], ["M9", 551.48, 242.00], ["M9", 551.48, 246.00],
+  ["M9", 616.28, 230.00], ["M9", 616.28, 234.00], ["M9", 616.28, 238.00], ["M9", 616.28, 242.00], ["M9", 616.28, 246.00],
+  ["M9", 681.08, 230.00], ["M9", 681.08, 234.00], ["M9", 681.08, 238.00], ["M9", 681.08, 242.00], ["M9", 681.08, 246.00],
+  ["M9", 65.48, 265.00], ["M9", 65.48, 269.00], ["M9", 65.48, 273.00], ["M9", 65.48, 277.00], ["M9", 65.48, 281.00],
+  ["M9", 130.28, 265.00], ["M9", 130.28, 269.00], ["M9", 130.28, 273.00], ["M9", 130.28, 277.00], ["M9", 130.28, 281.00],
+  ["M9", 195.08, 265.00], ["M9", 195.08, 269.00], ["M9", 195.08, 273.00], ["M9", 195.08, 277.00], ["M9", 195.08, 281.00],
+  ["M9", 259.88, 265.00], ["M9", 259.88, 269.00], ["M9", 259.88, 273.00], ["M9", 259.88, 277.00], ["M9", 259.88, 281.00],
+  ["M9", 324.68, 265.00], ["M9", 324.68, 269.00], ["M9", 324.68, 273.00], ["M9", 324.68, 277.00], ["M9", 324.68, 281.00],
+  ["M9", 389.48, 265.00], ["M9", 389.48, 269.00], ["M9", 389.48, 273.00], ["M9", 389.48, 277.00], ["M9", 389.48, 281.00],
+  ["M9", 454.28, 265.00], ["M9", 454.28, 269.00], ["M9", 454.28, 273.00], ["M9", 454.28, 277.00], ["M9", 454.28, 281.00],
+  ["M9", 519.08, 265.00], ["M9", 519.08, 269.00], ["M9", 519.08, 273.00], ["M9", 519.08, 277.00], ["M9", 519.08, 281.00],
+  ["M9", 583.88, 265.00], ["M9", 583.88, 269.00], ["M9", 583.88, 273.00], ["M9", 583.88, 277.00], ["M9", 583.88, 281.00],
+  ["M9", 648.68, 265.00], ["M9", 648.68, 269.00], ["M9", 648.68, 273.00], ["M9", 648.68, 277.00], ["M9", 648.68, 281.00],
+  ["M9", 33.08, 300.00], ["M9", 33.08, 304.00], ["M9", 33.08, 308.00], ["M9", 33.08, 312.00], ["M9", 33.08, 316.00],
+  ["M9", 97.88, 300.00], ["M9", 97.88, 304.00], ["M9", 97.88, 308.00], ["M9", 97.88, 312.00], ["M9", 97.88, 316.00],
+  ["M9", 162.68, 300.00], ["M9", 162.68, 304.00], ["M9", 162.68, 308.00], ["M9", 162.68, 312.00], ["M9", 162.68, 316.00],
+  ["M9", 227.48, 300.00], ["M9", 227.48, 304.00], ["M9", 227.48, 308.00], ["M9", 227.48, 312.00], ["M9", 227.48, 316.00],
+  ["M9", 292.28, 300.00], ["M9", 292.28, 304.00], ["M9", 292.28, 308.00], ["M9", 292.28, 312.00], ["M9", 292.28, 316.00],
+  ["M9", 357.08, 300.00], ["M9", 357.08, 304.00], ["M9", 357.08, 308.00], ["M9", 357.08, 312.00], ["M9", 357.08, 316.00],
+  ["M9", 421.88, 300.00], ["M9", 421.88, 304.00], ["M9", 421.88, 308.00], ["M9", 421.88, 312.00], ["M9", 421.88, 316.00],
+  ["M9", 486.68, 300.00], ["M9", 486.68, 304.00], ["M9", 486.68, 308.00], ["M9", 486.68, 312.00], ["M9", 486.68, 316.00],
+  ["M9", 551.48, 300.00], ["M9", 551.48, 304.00], ["M9", 551.48, 308.00], ["M9", 551.48, 312.00], ["M9", 551.48, 316.00],
+  ["M9", 616.28, 300.00], ["M9", 616.28, 304.00], ["M9", 616.28, 308.00], ["M9", 616.28, 312.00], ["M9", 616.28, 316.00],
+  ["M9", 681.08, 300.00], ["M9", 681.08, 304.00], ["M9", 681.08, 308.00], ["M9", 681.08, 312.00], ["M9", 681.08, 316.00],
 ]
 sources.VSS = [
-  ["M9", 70.88, 13.50], ["M9", 70.88, 17.50], ["M9", 70.88, 21.50], ["M9", 70.88, 25.50], ["M9", 70.88, 29.50],
-  ["M9", 135.68, 13.50], ["M9", 135.68, 17.50], ["M9", 135.68, 21.50], ["M9", 135.68, 25.50], ["M9", 135.68, 29.50],
-  ["M9", 200.48, 13.50], ["M9", 200.48, 17.50], ["M9", 200.48, 21.50], ["M9", 200.48, 25.50], ["M9", 200.48, 29.50],
-  ["M9", 265.28, 13.50], ["M9", 265.28, 17.50], ["M9", 265.28, 21.50], ["M9", 265.28, 25.50], ["M9", 265.28, 29.50],
-  ["M9", 330.08, 13.50], ["M9", 330.08, 17.50], ["M9", 330.08, 21.50], ["M9", 330.08, 25.50], ["M9", 330.08, 29.50],
-  ["M9", 394.88, 13.50], ["M9", 394.88, 17.50], ["M9", 394.88, 21.50], ["M9", 394.88, 25.50], ["M9", 394.88, 29.50],
-  ["M9", 459.68, 13.50], ["M9", 459.68, 17.50], ["M9", 459.68, 21.50], ["M9", 459.68, 25.50], ["M9", 459.68, 29.50],
-  ["M9", 524.48, 13.50], ["M9", 524.48, 17.50], ["M9", 524.48, 21.50], ["M9", 524.48, 25.50], ["M9", 524.48, 29.50],
-  ["M9", 589.28, 13.50], ["M9", 589.28, 17.50], ["M9", 589.28, 21.50], ["M9", 589.28, 25.50], ["M9", 589.28, 29.50],
-  ["M9", 654.08, 13.50], ["M9", 654.08, 17.50], ["M9", 654.08, 21.50], ["M9", 654.08, 25.50], ["M9", 654.08, 29.50],
-  ["M9", 38.48, 48.50], ["M9", 38.48, 52.50], ["M9", 38.48, 56.50], ["M9", 38.48, 60.50], ["M9", 38.48, 64.50],
-  ["M9", 103.28, 48.50], ["M9", 103.28, 52.50], ["M9", 103.28, 56.50], ["M9", 103.28, 60.50], ["M9", 103.28, 64.50],
-  ["M9", 168.08, 48.50], ["M9", 168.08, 52.50], ["M9", 168.08, 56.50], ["M9", 168.08, 60.50], ["M9", 168.08, 64.50],
-  ["M9", 232.88, 48.50], ["M9", 232.88, 52.50], ["M9", 232.88, 56.50], ["M9", 232.88, 60.50], ["M9", 232.88, 64.50],
-  ["M9", 297.68, 48.50], ["M9", 297.68, 52.50], ["M9", 297.68, 56.50], ["M9", 297.68, 60.50], ["M9", 297.68, 64.50],
-  ["M9", 362.48, 48.50], ["M9", 362.48, 52.50], ["M9", 362.48, 56.50], ["M9", 362.48, 60.50], ["M9", 362.48, 64.50],
-  ["M9", 427.28, 48.50], ["M9", 427.28, 52.50], ["M9", 427.28, 56.50], ["M9", 427.28, 60.50], ["M9", 427.28, 64.50],
-  ["M9", 492.08, 48.50], ["M9", 492.08, 52.50], ["M9", 492.08, 56.50], ["M9", 492.08, 60.50], ["M9", 492.08, 64.50],
-  ["M9", 556.88, 48.50], ["M9", 556.88, 52.50], ["M9", 556.88, 56.50], ["M9", 556.88, 60.50], ["M9", 556.88, 64.50],
-  ["M9", 621.68, 48.50], ["M9", 621.68, 52.50], ["M9", 621.68, 56.50], ["M9", 621.68, 60.50], ["M9", 621.68, 64.50],
-  ["M9", 686.48, 48.50], ["M9", 686.48, 52.50], ["M9", 686.48, 56.50], ["M9", 686.48, 60.50], ["M9", 686.48, 64.50],
-  ["M9", 70.88, 83.50], ["M9", 70.88, 87.50], ["M9", 70.88, 91.50], ["M9", 70.88, 95.50], ["M9", 70.88, 99.50],
-  ["M9", 135.68, 83.50], ["M9", 135.68, 87.50], ["M9", 135.68, 91.50], ["M9", 135.68, 95.50], ["M9", 135.68, 99.50],
-  ["M9", 200.48, 83.50], ["M9", 200.48, 87.50], ["M9", 200.48, 91.50], ["M9", 200.48, 95.50], ["M9", 200.48, 99.50],
-  ["M9", 265.28, 83.50], ["M9", 265.28, 87.50], ["M9", 265.28, 91.50], ["M9", 265.28, 95.50], ["M9", 265.28, 99.50],
-  ["M9", 330.08, 83.50], ["M9", 330.08, 87.50], ["M9", 330.08, 91.50], ["M9", 330.08, 95.50], ["M9", 330.08, 99.50],
-  ["M9", 394.88, 83.50], ["M9", 394.88, 87.50], ["M9", 394.88, 91.50], ["M9", 394.88, 95.50], ["M9", 394.88, 99.50],
-  ["M9", 459.68, 83.50], ["M9", 459.68, 87.50], ["M9", 459.68, 91.50], ["M9", 459.68, 95.50], ["M9", 459.68, 99.50],
-  ["M9", 524.48, 83.50], ["M9", 524.48, 87.50], ["M9", 524.48, 91.50], ["M9", 524.48, 95.50], ["M9", 524.48, 99.50],
-  ["M9", 589.28, 83.50], ["M9", 589.28, 87.50], ["M9", 589.28, 91.50], ["M9", 589.28, 95.50], ["M9", 589.28, 99.50],
-  ["M9", 654.08, 83.50], ["M9", 654.08, 87.50], ["M9", 654.08, 91.50], ["M9", 654.08, 95.50], ["M9", 654.08, 99.50],
-  ["M9", 38.48, 118.50], ["M9", 38.48, 122.50], ["M9", 38.48, 126.50], ["M9", 38.48, 130.50], ["M9", 38.48, 134.50],
-  ["M9", 103.28, 118.50], ["M9", 103.28, 122.50], ["M9", 103.28, 126.50], ["M9", 103.28, 130.50], ["M9", 103.28, 134.50],
-  ["M9", 168.08, 118.50], ["M9", 168.08, 122.50], ["M9", 168.08, 126.50], ["M9", 168.08, 130.50], ["M9", 168.08, 134.50],
-  ["M9", 232.88, 118.50], ["M9", 232.88, 122.50], ["M9", 232.88, 126.50], ["M9", 232.88, 130.50], ["M9", 232.88, 134.50],
-  ["M9", 297.68, 118.50], ["M9", 297.68, 122.50], ["M9", 297.68, 126.50], ["M9", 297.68, 130.50], ["M9", 297.68, 134.50],
-  ["M9", 362.48, 118.50], ["M9", 362.48, 122.50], ["M9", 362.48, 126.50], ["M9", 362.48, 130.50], ["M9", 362.48, 134.50],
-  ["M9", 427.28, 118.50], ["M9", 427.28, 122.50], ["M9", 427.28, 126.50], ["M9", 427.28, 130.50], ["M9", 427.28, 134.50],
-  ["M9", 492.08, 118.50], ["M9", 492.08, 122.50], ["M9", 492.08, 126.50], ["M9", 492.08, 130.50], ["M9", 492.08, 134.50],
-  ["M9", 556.88, 118.50], ["M9", 556.88, 122.50], ["M9", 556.88, 126.50], ["M9", 556.88, 130.50], ["M9", 556.88, 134.50],
-  ["M9", 621.68, 118.50], ["M9", 621.68, 122.50], ["M9", 621.68, 126.50], ["M9", 621.68, 130.50], ["M9", 621.68, 134.50],
-  ["M9", 686.48, 118.50], ["M9", 686.48, 122.50], ["M9", 686.48, 126.50], ["M9", 686.48, 130.50], ["M9", 686.48, 134.50],
-  ["M9", 70.88, 153.50], ["M9", 70.88, 157.50], ["M9", 70.88, 161.50], ["M9", 70.88, 165.50], ["M9", 70.88, 169.50],
-  ["M9", 135.68, 153.50], ["M9", 135.68, 157.50], ["M9", 135.68, 161.50], ["M9", 135.68, 165.50], ["M9", 135.68, 169.50],
-  ["M9", 200.48, 153.50], ["M9", 200.48, 157.50], ["M9", 200.48, 161.50], ["M9", 200.48, 165.50], ["M9", 200.48, 169.50],
-  ["M9", 265.28, 153.50], ["M9", 265.28, 157.50], ["M9", 265.28, 161.50], ["M9", 265.28, 165.50], ["M9", 265.28, 169.50],
-  ["M9", 330.08, 153.50], ["M9", 330.08, 157.50], ["M9", 330.08, 161.50], ["M9", 330.08, 165.50], ["M9", 330.08, 169.50],
-  ["M9", 394.88, 153.50], ["M9", 394.88, 157.50], ["M9", 394.88, 161.50], ["M9", 394.88, 165.50], ["M9", 394.88, 169.50],
-  ["M9", 459.68, 153.50], ["M9", 459.68, 157.50], ["M9", 459.68, 161.50], ["M9", 459.68, 165.50], ["M9", 459.68, 169.50],
-  ["M9", 524.48, 153.50], ["M9", 524.48, 157.50], ["M9", 524.48, 161.50], ["M9", 524.48, 165.50], ["M9", 524.48, 169.50],
-  ["M9", 589.28, 153.50], ["M9", 589.28, 157.50], ["M9", 589.28, 161.50], ["M9", 589.28, 165.50], ["M9", 589.28, 169.50],
-  ["M9", 654.08, 153.50], ["M9", 654.08, 157.50], ["M9", 654.08, 161.50], ["M9", 654.08, 165.50], ["M9", 654.08, 169.50],
-  ["M9", 38.48, 188.50], ["M9", 38.48, 192.50], ["M9", 38.48, 196.50], ["M9", 38.48, 200.50], ["M9", 38.48, 204.50],
-  ["M9", 103.28, 188.50], ["M9", 103.28, 192.50], ["M9", 103.28, 196.50], ["M9", 103.28, 200.50], ["M9", 103.28, 204.50],
-  ["M9", 168.08, 188.50], ["M9", 168.08, 192.50], ["M9", 168.08, 196.50], ["M9", 168.08, 200.50], ["M9", 168.08, 204.50],
-  ["M9", 232.88, 188.50], ["M9", 232.88, 192.50], ["M9", 232.88, 196.50], ["M9", 232.88, 200.50], ["M9", 232.88, 204.50],
-  ["M9", 297.68, 188.50], ["M9", 297.68, 192.50], ["M9", 297.68, 196.50], ["M9", 297.68, 200.50], ["M9", 297.68, 204.50],
-  ["M9", 362.48, 188.50], ["M9", 362.48, 192.50], ["M9", 362.48, 196.50], ["M9", 362.48, 200.50], ["M9", 362.48, 204.50],
-  ["M9", 427.28, 188.50], ["M9", 427.28, 192.50], ["M9", 427.28, 196.50], ["M9", 427.28, 200.50], ["M9", 427.28, 204.50],
-  ["M9", 492.08, 188.50], ["M9", 492.08, 192.50], ["M9", 492.08, 196.50], ["M9", 492.08, 200.50], ["M9", 492.08, 204.50],
-  ["M9", 556.88, 188.50], ["M9", 556.88, 192.50], ["M9", 556.88, 196.50], ["M9", 556.88, 200.50], ["M9", 556.88, 204.50],
-  ["M9", 621.68, 188.50], ["M9", 621.68, 192.50], ["M9", 621.68, 196.50], ["M9", 621.68, 200.50], ["M9", 621.68, 204.50],
-  ["M9", 686.48, 188.50], ["M9", 686.48, 192.50], ["M9", 686.48, 196.50], ["M9", 686.48, 200.50], ["M9", 686.48, 204.50],
-  ["M9", 70.88, 223.50], ["M9", 70.88, 227.50], ["M9", 70.88, 231.50], ["M9", 70.88, 235.50], ["M9", 70.88, 239.50],
-  ["M9", 135.68, 223.50], ["M9", 135.68, 227.50], ["M9", 135.68, 231.50], ["M9", 135.68, 235.50], ["M9", 135.68, 239.50],
-  ["M9", 200.48, 223.50], ["M9", 200.48, 227.50], ["M9", 200.48, 231.50], ["M9", 200.48, 235.50], ["M9", 200.48, 239.50],
-  ["M9", 265.28, 223.50], ["M9", 265.28, 227.50], ["M9", 265.28, 231.50], ["M9", 265.28, 235.50], ["M9", 265.28, 239.50],
-  ["M9", 330.08, 223.50], ["M9", 330.08, 227.50], ["M9", 330.08, 231.50], ["M9", 330.08, 235.50], ["M9", 330.08, 239.50],
-  ["M9", 394.88, 223.50], ["M9", 394.88, 227.50], ["M9", 394.88, 231.50], ["M9", 394.88, 235.50], ["M9", 394.88, 239.50],
-  ["M9", 459.68, 223.50], ["M9", 459.68, 227.50], ["M9", 459.68, 231.50], ["M9", 459.68, 235.50], ["M9", 459.68, 239.50],
-  ["M9", 524.48, 223.50], ["M9", 524.48, 227.50], ["M9", 524.48, 231.50], ["M9", 524.48, 235.50], ["M9", 524.48, 239.50],
-  ["M9", 589.28, 223.50], ["M9", 589.28, 227.50], ["M9", 589.28, 231.50], ["M9", 589.28, 235.50], ["M9", 589.28, 239.50],
-  ["M9", 654.08, 223.50], ["M9", 654.08, 227.50], ["M9", 654.08, 231.50], ["M9", 654.08, 235.50], ["M9", 654.08, 239.50],
-  ["M9", 38.48, 258.50], ["M9", 38.48, 262.50], ["M9", 38.48, 266.50], ["M9", 38.48, 270.50], ["M9", 38.48, 274.50],
-  ["M9", 103.28, 258.50], ["M9", 103.28, 262.50], ["M9", 103.28, 266.50], ["M9", 103.28, 270.50], ["M9", 103.28, 274.50],
-  ["M9", 168.08, 258.50], ["M9", 168.08, 262.50], ["M9", 168.08, 266.50], ["M9", 168.08, 270.50], ["M9", 168.08, 274.50],
-  ["M9", 232.88, 258.50], ["M9", 232.88, 262.50], ["M9", 232.88, 266.50], ["M9", 232.88, 270.50], ["M9", 232.88, 274.50],
-  ["M9", 297.68, 258.50], ["M9", 297.68, 262.50], ["M9", 297.68, 266.50], ["M9", 297.68, 270.50], ["M9", 297.68, 274.50],
-  ["M9", 362.48, 258.50], ["M9", 362.48, 262.50], ["M9", 362.48, 266.50], ["M9", 362.48, 270.50], ["M9", 362.48, 274.50],
-  ["M9", 427.28, 258.50], ["M9", 427.28, 262.50], ["M9", 427.28, 266.50], ["M9", 427.28, 270.50], ["M9", 427.28, 274.50],
-  ["M9", 492.08, 258.50], ["M9", 492.08, 262.50], ["M9", 492.08, 266.50], ["M9", 492.08, 270.50], ["M9", 492.08, 274.50],
-  ["M9", 556.88, 258.50], ["M9", 556.88, 262.50], ["M9", 556.88, 266.50], ["M9", 556.88, 270.50], ["M9", 556.88, 274.50],
-  ["M9", 621.68, 258.50], ["M9", 621.68, 262.50], ["M9", 621.68, 266.50], ["M9", 621.68, 270.50], ["M9", 621.68, 274.50],
-  ["M9", 686.48, 258.50], ["M9", 686.48, 262.50], ["M9", 686.48, 266.50], ["M9", 686.48, 270.50], ["M9", 686.48, 274.50],
-  ["M9", 70.88, 293.50], ["M9", 70.88, 297.50], ["M9", 70.88, 301.50], ["M9", 70.88, 305.50], ["M9", 70.88, 309.50],
-  ["M9", 135.68, 293.50], ["M9", 135.68, 297.50], ["M9", 135.68, 301.50], ["M9", 135.68, 305.50], ["M9", 135.68, 309.50],
-  ["M9", 200.48, 293.50], ["M9", 200.48, 297.50], ["M9", 200.48, 301.50], ["M9", 200.48, 305.50], ["M9", 200.48, 309.50],
-  ["M9", 265.28, 293.50], ["M9", 265.28, 297.50], ["M9", 265.28, 301.50], ["M9", 265.28, 305.50], ["M9", 265.28, 309.50],
-  ["M9", 330.08, 293.50], ["M9", 330.08, 297.50], ["M9", 330.08, 301.50], ["M9", 330.08, 305.50], ["M9", 330.08, 309.50],
-  ["M9", 394.88, 293.50], ["M9", 394.88, 297.50], ["M9", 394.88, 301.50], ["M9", 394.88, 305.50], ["M9", 394.88, 309.50],
-  ["M9", 459.68, 293.50], ["M9", 459.68, 297.50], ["M9", 459.68, 301.50], ["M9", 459.68, 305.50], ["M9", 459.68, 309.50],
-  ["M9", 524.48, 293.50], ["M9", 524.48, 297.50], ["M9", 524.48, 301.50], ["M9", 524.48, 305.50], ["M9", 524.48, 309.50],
-  ["M9", 589.28, 293.50], ["M9", 589.28, 297.50], ["M9", 589.28, 301.50], ["M9", 589.28, 305.50], ["M9", 589.28, 309.50],
-  ["M9", 654.08, 293.50], ["M9", 654.08, 297.50], ["M9", 654.08, 301.50], ["M9", 654.08, 305.50], ["M9", 654.08, 309.50],
+  ["M9", 68.18, 20.00], ["M9", 68.18, 24.00], ["M9", 68.18, 28.00], ["M9", 68.18, 32.00], ["M9", 68.18, 36.00],
+  ["M9", 132.98, 20.00], ["M9", 132.98, 24.00], ["M9", 132.98, 28.00], ["M9", 132.98, 32.00], ["M9", 132.98, 36.00],
+  ["M9", 197.78, 20.00], ["M9", 197.78, 24.00], ["M9", 197.78, 28.00], ["M9", 197.78, 32.00], ["M9", 197.78, 36.00],
+  ["M9", 262.58, 20.00], ["M9", 262.58, 24.00], ["M9", 262.58, 28.00], ["M9", 262.58, 32.00], ["M9", 262.58, 36.00],
+  ["M9", 327.38, 20.00], ["M9", 327.38, 24.00], ["M9", 327.38, 28.00], ["M9", 327.38, 32.00], ["M9", 327.38, 36.00],
+  ["M9", 392.18, 20.00], ["M9", 392.18, 24.00], ["M9", 392.18, 28.00], ["M9", 392.18, 32.00], ["M9", 392.18, 36.00],
+  ["M9", 456.98, 20.00], ["M9", 456.98, 24.00], ["M9", 456.98, 28.00], ["M9", 456.98, 32.00], ["M9", 456.98, 36.00],
+  ["M9", 521.78, 20.00], ["M9", 521.78, 24.00], ["M9", 521.78, 28.00], ["M9", 521.78, 32.00], ["M9", 521.78, 36.00],
+  ["M9", 586.58, 20.00], ["M9", 586.58, 24.00], ["M9", 586.58, 28.00], ["M9", 586.58, 32.00], ["M9", 586.58, 36.00],
+  ["M9", 651.38, 20.00], ["M9", 651.38, 24.00], ["M9", 651.38, 28.00], ["M9", 651.38, 32.00], ["M9", 651.38, 36.00],
+  ["M9", 35.78, 55.00], ["M9", 35.78, 59.00], ["M9", 35.78, 63.00], ["M9", 35.78, 67.00], ["M9", 35.78, 71.00],
+  ["M9", 100.58, 55.00], ["M9", 100.58, 59.00], ["M9", 100.58, 63.00], ["M9", 100.58, 67.00], ["M9", 100.58, 71.00],
+  ["M9", 165.38, 55.00], ["M9", 165.38, 59.00], ["M9", 165.38, 63.00], ["M9", 165.38, 67.00], ["M9", 165.38, 71.00],
+  ["M9", 230.18, 55.00], ["M9", 230.18, 59.00], ["M9", 230.18, 63.00], ["M9", 230.18, 67.00], ["M9", 230.18, 71.00],
+  ["M9", 294.98, 55.00], ["M9", 294.98, 59.00], ["M9", 294.98, 63.00], ["M9", 294.98, 67.00], ["M9", 294.98, 71.00],
+  ["M9", 359.78, 55.00], ["M9", 359.78, 59.00], ["M9", 359.78, 63.00], ["M9", 359.78, 67.00], ["M9", 359.78, 71.00],
+  ["M9", 424.58, 55.00], ["M9", 424.58, 59.00], ["M9", 424.58, 63.00], ["M9", 424.58, 67.00], ["M9", 424.58, 71.00],
+  ["M9", 489.38, 55.00], ["M9", 489.38, 59.00], ["M9", 489.38, 63.00], ["M9", 489.38, 67.00], ["M9", 489.38, 71.00],
+  ["M9", 554.18, 55.00], ["M9", 554.18, 59.00], ["M9", 554.18, 63.00], ["M9", 554.18, 67.00], ["M9", 554.18, 71.00],
+  ["M9", 618.98, 55.00], ["M9", 618.98, 59.00], ["M9", 618.98, 63.00], ["M9", 618.98, 67.00], ["M9", 618.98, 71.00],
+  ["M9", 683.78, 55.00], ["M9", 683.78, 59.00], ["M9", 683.78, 63.00], ["M9", 683.78, 67.00], ["M9", 683.78, 71.00],
+  ["M9", 68.18, 90.00], ["M9", 68.18, 94.00], ["M9", 68.18, 98.00], ["M9", 68.18, 102.00], ["M9", 68.18, 106.00],
+  ["M9", 132.98, 90.00], ["M9", 132.98, 94.00], ["M9", 132.98, 98.00], ["M9", 132.98, 102.00], ["M9", 132.98, 106.00],
+  ["M9", 197.78, 90.00], ["M9", 197.78, 94.00], ["M9", 197.78, 98.00], ["M9", 197.78, 102.00], ["M9", 197.78, 106.00],
+  ["M9", 262.58, 90.00], ["M9", 262.58, 94.00], ["M9", 262.58, 98.00], ["M9", 262.58, 102.00], ["M9", 262.58, 106.00],
+  ["M9", 327.38, 90.00], ["M9", 327.38, 94.00], ["M9", 327.38, 98.00], ["M9", 327.38, 102.00], ["M9", 327.38, 106.00],
+  ["M9", 392.18, 90.00], ["M9", 392.18, 94.00], ["M9", 392.18, 98.00], ["M9", 392.18, 102.00], ["M9", 392.18, 106.00],
+  ["M9", 456.98, 90.00], ["M9", 456.98, 94.00], ["M9", 456.98, 98.00], ["M9", 456.98, 102.00], ["M9", 456.98, 106.00],
+  ["M9", 521.78, 90.00], ["M9", 521.78, 94.00], ["M9", 521.78, 98.00], ["M9", 521.78, 102.00], ["M9", 521.78, 106.00],
+  ["M9", 586.58, 90.00], ["M9", 586.58, 94.00], ["M9", 586.58, 98.00], ["M9", 586.58, 102.00], ["M9", 586.58, 106.00],
+  ["M9", 651.38, 90.00], ["M9", 651.38, 94.00], ["M9", 651.38, 98.00], ["M9", 651.38, 102.00], ["M9", 651.38, 106.00],
+  ["M9", 35.78, 125.00], ["M9", 35.78, 129.00], ["M9", 35.78, 133.00], ["M9", 35.78, 137.00], ["M9", 35.78, 141.00],
+  ["M9", 100.58, 125.00], ["M9", 100.58, 129.00], ["M9", 100.58, 133.00], ["M9", 100.58, 137.00], ["M9", 100.58, 141.00],
+  ["M9", 165.38, 125.00], ["M9", 165.38, 129.00], ["M9", 165.38, 133.00], ["M9", 165.38, 137.00], ["M9", 165.38, 141.00],
+  ["M9", 230.18, 125.00], ["M9", 230.18, 129.00], ["M9", 230.18, 133.00], ["M9", 230.18, 137.00], ["M9", 230.18, 141.00],
+  ["M9", 294.98, 125.00], ["M9", 294.98, 129.00], ["M9", 294.98, 133.00], ["M9", 294.98, 137.00], ["M9", 294.98, 141.00],
+  ["M9", 359.78, 125.00], ["M9", 359.78, 129.00], ["M9", 359.78, 133.00], ["M9", 359.78, 137.00], ["M9", 359.78, 141.00],
+  ["M9", 424.58, 125.00], ["M9", 424.58, 129.00], ["M9", 424.58, 133.00], ["M9", 424.58, 137.00], ["M9", 424.58, 141.00],
+  ["M9", 489.38, 125.00], ["M9", 489.38, 129.00], ["M9", 489.38, 133.00], ["M9", 489.38, 137.00], ["M9", 489.38, 141.00],
+  ["M9", 554.18, 125.00], ["M9", 554.18, 129.00], ["M9", 554.18, 133.00], ["M9", 554.18, 137.00], ["M9", 554.18, 141.00],
+  ["M9", 618.98, 125.00], ["M9", 618.98, 129.00], ["M9", 618.98, 133.00], ["M9", 618.98, 137.00], ["M9", 618.98, 141.00],
+  ["M9", 683.78, 125.00], ["M9", 683.78, 129.00], ["M9", 683.78, 133.00], ["M9", 683.78, 137.00], ["M9", 683.78, 141.00],
+  ["M9", 68.18, 160.00], ["M9", 68.18, 164.00], ["M9", 68.18, 168.00], ["M9", 68.18, 172.00], ["M9", 68.18, 176.00],
+  ["M9", 132.98, 160.00], ["M9", 132.98, 164.00], ["M9", 132.98, 168.00], ["M9", 132.98, 172.00], ["M9", 132.98, 176.00],
+  ["M9", 197.78, 160.00], ["M9", 197.78, 164.00], ["M9", 197.78, 168.00], ["M9", 197.78, 172.00], ["M9", 197.78, 176.00],
+  ["M9", 262.58, 160.00], ["M9", 262.58, 164.00], ["M9", 262.58, 168.00], ["M9", 262.58, 172.00], ["M9", 262.58, 176.00],
+  ["M9", 327.38, 160.00], ["M9", 327.38, 164.00], ["M9", 327.38, 168.00], ["M9", 327.38, 172.00], ["M9", 327.38, 176.00],
+  ["M9", 392.18, 160.00], ["M9", 392.18, 164.00], ["M9", 392.18, 168.00], ["M9", 392.18, 172.00], ["M9", 392.18, 176.00],
+  ["M9", 456.98, 160.00], ["M9", 456.98, 164.00], ["M9", 456.98, 168.00], ["M9", 456.98, 172.00], ["M9", 456.98, 176.00],
+  ["M9", 521.78, 160.00], ["M9", 521.78, 164.00], ["M9", 521.78, 168.00], ["M9", 521.78, 172.00], ["M9", 521.78, 176.00],
+  ["M9", 586.58, 160.00], ["M9", 586.58, 164.00], ["M9", 586.58, 168.00], ["M9", 586.58, 172.00], ["M9", 586.58, 176.00],
+  ["M9", 651.38, 160.00], ["M9", 651.38, 164.00], ["M9", 651.38, 168.00], ["M9", 651.38, 172.00], ["M9", 651.38, 176.00],
+  ["M9", 35.78, 195.00], ["M9", 35.78, 199.00], ["M9", 35.78, 203.00], ["M9", 35.78, 207.00], ["M9", 35.78, 211.00],
+  ["M9", 100.58, 195.00], ["M9", 100.58, 199.00], ["M9", 100.58, 203.00], ["M9", 100.58, 207.00], ["M9", 100.58, 211.00],
+  ["M9", 165.38, 195.00], ["M9", 165.38, 199.00], ["M9", 165.38, 203.00], ["M9", 165.38, 207.00], ["M9", 165.38, 211.00],
+  ["M9", 230.18, 195.00], ["M9", 230.18, 199.00], ["M9", 230.18, 203.00], ["M9", 230.18, 207.00], ["M9", 230.18, 211.00],
+  ["M9", 294.98, 195.00], ["M9", 294.98, 199.00], ["M9", 294.98, 203.00], ["M9", 294.98, 207.00], ["M9", 294.98, 211.00],
+  ["M9", 359.78, 195.00], ["M9", 359.78, 199.00], ["M9", 359.78, 203.00], ["M9", 359.78, 207.00], ["M9", 359.78, 211.00],
+  ["M9", 424.58, 195.00], ["M9", 424.58, 199.00], ["M9", 424.58, 203.00], ["M9", 424.58, 207.00], ["M9", 424.58, 211.00],
+  ["M9", 489.38, 195.00], ["M9", 489.38, 199.00], ["M9", 489.38, 203.00], ["M9", 489.38, 207.00], ["M9", 489.38, 211.00],
+  ["M9", 554.18, 195.00], ["M9", 554.18, 199.00], ["M9", 554.18, 203.00], ["M9", 554.18, 207.00], ["M9", 554.18, 211.00],
+  ["M9", 618.98, 195.00], ["M9", 618.98, 199.00], ["M9", 618.98, 203.00], ["M9", 618.98, 207.00], ["M9", 618.98, 211.00],
+  ["M9", 683.78, 195.00], ["M9", 683.78, 199.00], ["M9", 683.78, 203.00], ["M9", 683.78, 207.00], ["M9", 683.78, 211.00],
+  ["M9", 68.18, 230.00], ["M9", 68.18, 234.00], ["M9", 68.18, 238.00], ["M9", 68.18, 242.00], ["M9", 68.18, 246.00],
+  ["M9", 132.98, 230.00], ["M9", 132.98, 234.00], ["M9", 132.98, 238.00], ["M9", 132.98, 242.00], ["M9", 132.98, 246.00],
+  ["M9", 197.78, 230.00], ["M9", 197.78, 234.00], ["M9", 197.78, 238.00], ["M9", 197.78, 242.00], ["M9", 197.78, 246.00],
+  ["M9", 262.58, 230.00], ["M9", 262.58, 234.00], ["M9", 262.58, 238.00], ["M9", 262.58, 242.00], ["M9", 262.58, 246.00],
+  ["M9", 327.38, 230.00], ["M9", 327.38, 234.00], ["M9", 327.38, 238.00], ["M9", 327.38, 242.00], ["M9", 327.38, 246.00],
+  ["M9", 392.18, 230.00], ["M9", 392.18, 234.00], ["M9", 392.18, 238.00], ["M9", 392.18, 242.00], ["M9", 392.18, 246.00],
+  ["M9", 456.98, 230.00], ["M9", 456.98, 234.00], ["M9", 456.98, 238.00], ["M9", 456.98, 242.00], ["M9", 456.98, 246.00],
+  ["M9", 521.78, 230.00], ["M9", 521.78, 234.00], ["M9", 521.78, 238.00], ["M9", 521.78, 242.00], ["M9", 521.78, 246.00],
+  ["M9", 586.58, 230.00], ["M9", 586.58, 234.00], ["M9", 586.58, 238.00], ["M9", 586.58, 242.00], ["M9", 586.58, 246.00],
+  ["M9", 651.38, 230.00], ["M9", 651.38, 234.00], ["M9", 651.38, 238.00], ["M9", 651.38, 242.00], ["M9", 651.38, 246.00],
+  ["M9", 35.78, 265.00], ["M9", 35.78, 269.00], ["M9", 35.78, 273.00], ["M9", 35.78, 277.00], ["M9", 35.78, 281.00],
+  ["M9", 100.58, 265.00], ["M9", 100.58, 269.00], ["M9", 100.58, 273.00], ["M9", 100.58, 277.00], ["M9", 100.58, 281.00],
+  ["M9", 165.38, 265.00], ["M9", 165.38, 269.00], ["M9", 165.38, 273.00], ["M9", 165.38, 277.00], ["M9", 165.38, 281.00],
+  ["M9", 230.18, 265.00], ["M9", 230.18, 269.00], ["M9", 230.18, 273.00], ["M9", 230.18, 277.00], ["M9", 230.18, 281.00],
+  ["M9", 294.98, 265.00], ["M9", 294.98, 269.00], ["M9", 294.98, 273.00], ["M9", 294.98, 277.00], ["M9", 294.98, 281.00],
+  ["M9", 359.78, 265.00], ["M9", 359.78, 269.00], ["M9", 359.78, 273.00], ["M9", 359.78, 277.00], ["M9", 359.78, 281.00],
+  ["M9", 424.58, 265.00], ["M9", 424.58, 269.00], ["M9", 424.58, 273.00], ["M9", 424.58, 277.00], ["M9", 424.58, 281.00],
+  ["M9", 489.38, 265.00], ["M9", 489.38, 269.00], ["M9", 489.38, 273.00], ["M9", 489.38, 277.00], ["M9", 489.38, 281.00],
+  ["M9", 554.18, 265.00], ["M9", 554.18, 269.00], ["M9", 554.18, 273.00], ["M9", 554.18, 277.00], ["M9", 554.18, 281.00],
+  ["M9", 618.98, 265.00], ["M9", 618.98, 269.00], ["M9", 618.98, 273.00], ["M9", 618.98, 277.00], ["M9", 618.98, 281.00],
+  ["M9", 683.78, 265.00], ["M9", 683.78, 269.00], ["M9", 683.78, 273.00], ["M9", 683.78, 277.00], ["M9", 683.78, 281.00],
+  ["M9", 68.18, 300.00], ["M9", 68.18, 304.00], ["M9", 68.18, 308.00], ["M9", 68.18, 312.00], ["M9", 68.18, 316.00],
+  ["M9", 132.98, 300.00], ["M9", 132.98, 304.00], ["M9", 132.98, 308.00], ["M9", 132.98, 312.00], ["M9", 132.98, 316.00],
+  ["M9", 197.78, 300.00], ["M9", 197.78, 304.00], ["M9", 197.78, 308.00], ["M9", 197.78, 312.00], ["M9", 197.78, 316.00],
+  ["M9", 262.58, 300.00], ["M9", 262.58, 304.00], ["M9", 262.58, 308.00], ["M9", 262.58, 312.00], ["M9", 262.58, 316.00],
+  ["M9", 327.38, 300.00], ["M9", 327.38, 304.00], ["M9", 327.38, 308.00], ["M9", 327.38, 312.00], ["M9", 327.38, 316.00],
+  ["M9", 392.18, 300.00], ["M9", 392.18, 304.00], ["M9", 392.18, 308.00], ["M9", 392.18, 312.00], ["M9", 392.18, 316.00],
+  ["M9", 456.98, 300.00], ["M9", 456.98, 304.00], ["M9", 456.98, 308.00], ["M9", 456.98, 312.00], ["M9", 456.98, 316.00],
+  ["M9", 521.78, 300.00], ["M9", 521.78, 304.00], ["M9", 521.78, 308.00], ["M9", 521.78, 312.00], ["M9", 521.78, 316.00],
+  ["M9", 586.58, 300.00], ["M9", 586.58, 304.00], ["M9", 586.58, 308.00], ["M9", 586.58, 312.00], ["M9", 586.58, 316.00],
+  ["M9", 651.38, 300.00], ["M9", 651.38, 304.00], ["M9", 651.38, 308.00], ["M9", 651.38, 312.00], ["M9", 651.38, 316.00],
 ]
 
 # crossings
