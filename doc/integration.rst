@@ -1,0 +1,611 @@
+Rhodora-ADJ integration
+=======================
+
+Rhodora-ADJ (``rhodora_adj``) is the adjacency prefetch resolver of one
+forwarding slice, and the chip places one copy of it in each of its four
+slices. The block is a hard macro in ASAP7. It contains four placed copies of
+the hardened channel partition ``adj_channel`` (``u_channel0`` to
+``u_channel3``, west to east) in a row along its south edge, the 16 SRAMs
+above them, and the packet-order logic. The lookup, confirm and result
+interfaces face the slice pipeline on the north edge, and each partition's
+four receive lanes and transmit lanes face its PHY on the south edge.
+
+Every figure below names its source. A figure from run R6 or from the
+sign-off runs of R6 describes the layout of R6 and will be replaced by the
+figure of the release run. A figure from the constraints or the
+specification holds for the release as well. R6 was built on the outline
+sized after the clock tree. The outline fixed at RTL freeze has not been
+built yet. Neither level is signed off (Open items).
+
+Outline
+-------
+
+The fixed outline comes from the placed area of R5 at the specification's
+utilization, as the Rhodora-ADJ specification derives it (Floorplan). The
+limits of both levels hold it as a die-area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fixed outline, for the release
+     - Die-area goal
+     - R6 outline
+     - R6 utilization
+   * - ``rhodora_adj``
+     - 719.3 x 336.0 um (2.14:1)
+     - 240,800 to 242,000 um2
+     - 713.232 x 322.920 um (230,317 um2)
+     - 65.8%
+   * - ``adj_channel``
+     - 168.4 x 168.4 um
+     - 28,200 to 28,400 um2
+     - 166.752 x 166.860 um (27,824 um2)
+     - 69.3%
+
+The R6 outlines are therefore below both die-area goals. The core is inset
+1.08 um from the die on every side at both levels. The abstract has no
+SYMMETRY statement, and the block was built and analysed in orientation R0
+only.
+
+In R6 the partitions stand at x = 4.32 + 178.416 C um, y = 12.15 um, in R0,
+with 11.66 um channels between them. The band below them holds the buffers of
+the lane ports. Each channel's two staging SRAMs and its waiter SRAM stand
+above its partition at y = 191.2 um, and the four order-buffer banks stand at
+the middle of the north edge.
+
+Pins
+----
+
+In R6 every signal port connects to one buffer inside the block, except
+``core_clk``, which enters the root of the top's clock tree, and the lane and
+transmit clocks, which run from the port straight to the partition pin (about
+12 um of wire, no buffer).
+Pin shapes are 0.024 x 0.084 um at the die edge. The order along each edge is
+set in the layout settings of the top. The coordinates are those of R6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and layer
+     - Pins, in order
+     - Bits
+     - R6 position
+   * - north, M5, 0.384 um apart
+     - ``lookup_valid``, ``lookup_cfg``, ``lookup_data[63:0]``,
+       ``lookup_ready``, ``core_clk``, ``core_rst_n``, ``result_valid``,
+       ``result_data[127:0]``, ``result_seq[15:0]``, ``result_ready``,
+       ``confirm_valid``, ``confirm_data[47:0]``
+     - 264
+     - x = 306.1 to 407.1 um (``core_clk`` at 331.8 um)
+   * - west, M4, 0.96 um apart
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+     - 19
+     - y = 152.8 to 170.1 um
+   * - east, M4, 0.96 um apart
+     - ``scan_out[15:0]``
+     - 16
+     - y = 154.3 to 168.7 um
+   * - south, M5, 0.24 um apart, one group per channel C
+     - ``scan_in`` and ``scan_out`` of chains 16 + 16C to 31 + 16C, then for
+       each lane L ``ch<C>_rx_clk<L>``, ``ch<C>_rx_rst_n<L>``,
+       ``ch<C>_rx_data<L>[31:0]``, then ``ch<C>_tx_clk``, ``ch<C>_tx_rst_n``
+       and ``ch<C>_tx_data0`` to ``ch<C>_tx_data3``
+     - 4 x 298
+     - x = 52.0 + 178.4 C to 123.3 + 178.4 C um, directly below the
+       partition's own pins
+
+The block has 1,491 signal pins. The supply pins are on M9 (Power).
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``rhodora_adj``
+     - ``adj_channel``
+   * - M1
+     - cell rails
+     - cell rails
+   * - M2 to M6
+     - signals, M5 and M6 straps of the cell grid, pins on M4 and M5
+     - signals, M5 and M6 straps, pins on M5, supply pins on M6
+   * - M7
+     - signals, and straps of 0.544 um every 10.8 um onto the partitions'
+       M6 supply pins
+     - not used
+   * - M8
+     - power only, horizontal straps
+     - not used
+   * - M9
+     - power only, vertical straps, supply pins and bumps
+     - not used
+
+The top's abstract obstructs M1 to M9 over its whole outline, so no layer is
+left free over the block and chip wiring must go around it. The partition's
+abstract obstructs M1 to M6 and leaves M7 and above to the top. In R6 the
+top's signal wiring used M2 to M7 (29,486 um on M7) and none on M8 or M9. The
+PDK has no antenna rules, and the abstracts carry no antenna data.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The top's M8 and M9 mesh has
+straps of 1.6 um every 10.8 um for each net, with VDD and VSS straps 5.4 um
+apart. Each partition's grid ends in M6 straps, which the top joins through
+M7. The M9 straps are the supply pins of the abstract (65 VDD and 66 VSS,
+full height in R6).
+
+The static drop was analysed with ideal supplies at the bumps of the block's
+own array, which the chip's package must provide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump array
+     - Value
+   * - rows
+     - 9, 35 um apart, the first at y = 21.5 um (centred on the R6 die)
+   * - bumps in a row
+     - 21, 32.4 um apart, on M9, pads of 16 um
+   * - nets
+     - checkerboard, 95 VDD and 94 VSS. A row alternates VDD and VSS, and the
+       next row starts with the other net. Bump i of a row stands on the VDD
+       strap at x = 33.08 + 32.4 i um, or for a VSS bump on the VSS strap
+       5.4 um to the right of it
+   * - feed points in the analysis
+     - five along each bump's strap over its pad, 475 on VDD and 470 on VSS
+
+The power is that of the testbench's sustained workload in functional mode
+(8,219 ns of activity, simulated without cell delays, so glitch power is left
+out), at TT and 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - total power, functional mode
+     - 323.2 mW
+     - R6 top sign-off
+   * - supply current, functional mode
+     - 461.7 mA (4.9 mA per bump on average)
+     - derived from the line above
+   * - four partitions
+     - 4 x 39.09 mW
+     - R6 partition sign-off
+   * - top standard cells
+     - 39.9 mW
+     - R6 top sign-off
+   * - 16 SRAMs
+     - 127.0 mW, the sum of 63.0 mW from their Liberty and 64.0 mW from
+       the specification's 5 mW per 256x128 and 3 mW per other macro, as
+       sign-off adds them
+     - R6 top sign-off
+   * - supply current, shift mode
+     - not analysed
+     - none
+   * - static drop, top
+     - 1.84% on VDD (12.9 mV, over ``u_channel2`` at 444.5, 94.7 um) and
+       1.77% on VSS (12.4 mV, at ``u_waiter2`` at 450.3, 212.0 um), against
+       1.5% (open)
+     - R6 top sign-off
+   * - static drop, partition
+     - 0.58% on VDD (4.03 mV) and 0.39% on VSS (2.73 mV), against 1.0%
+     - R6 partition sign-off
+
+The 2.5% of the specification is shared as 1.5% at the top and 1.0% in a
+partition, because the drops of the two levels add. In R6 the worst sum is
+2.42% on VDD. The chip's own drop to the bumps is not part of these figures.
+All power and drop figures are estimates, because the SRAM power rests on
+typical-only views and the specification's allowance.
+
+Clocks
+------
+
+All clocks are asynchronous to each other. Each clock root passes a clock mux
+that selects ``scan_clk`` when ``test_mode`` is 1. Insertion and skew are at
+SS, late, on the routed layouts with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion held by the block
+     - Skew
+     - Source
+   * - ``core_clk``
+     - 709 ps
+     - 510.6 to 634.9 ps from the block's pin to every flop and macro,
+       partitions included (limit 640 ps). The latest is the clock pin of the
+       staging SRAM ``u_staging0_0``. Partition registers 537.6 to 578.3 ps
+     - 124.3 ps across the hierarchy (limit 120 ps, open), 29.0 ps inside
+       each partition (limit 60 ps)
+     - R6 target scripts, flat
+   * - ``ch<C>_rx_clk0``
+     - 1137.5 ps
+     - 261.7 ps from the partition pin (limit 380 ps)
+     - 15.9 ps (limit 60 ps)
+     - R6 (partition of R5)
+   * - ``ch<C>_rx_clk1``
+     - 1137.5 ps
+     - 208.0 ps
+     - 7.5 ps
+     - R6 (partition of R5)
+   * - ``ch<C>_rx_clk2``
+     - 1137.5 ps
+     - 219.4 ps
+     - 14.7 ps
+     - R6 (partition of R5)
+   * - ``ch<C>_rx_clk3``
+     - 1137.5 ps
+     - 206.0 ps
+     - 9.6 ps
+     - R6 (partition of R5)
+   * - ``ch<C>_tx_clk``
+     - 1137.5 ps
+     - 188.4 ps
+     - 4.9 ps
+     - R6 (partition of R5)
+   * - ``scan_clk``
+     - 5000 ps
+     - not a target. At SS the reference register of the shift budgets is
+       clocked at 1,071.8 ps (early), and the worst confirm-port register at
+       1,224 ps
+     - not measured
+     - R6 top sign-off, shift mode
+
+The lane and transmit periods are cut from 1137.8 ps to 1137.5 ps to cover
++200 ppm. The setup uncertainty is 20 ps on ``core_clk`` and ``scan_clk`` and
+25 ps on the lane and transmit clocks. The hold uncertainty is 8 ps on every
+clock. These figures and a derate of 5% (10% on SRAM cells) are in the
+constraints and need not be added again.
+
+The ``core_clk`` budgets of the ports count from the clock at the block's own
+register nearest the mean arrival of its registers. In the R6 sign-off at SS
+this is ``u_order_buffer.staging_q[27]``, clocked at 535.4 ps. The budgets
+therefore assume that the neighbours' registers on the other end of each port
+are clocked at the same time, which holds when the neighbours are built to the
+same 640 ps insertion, as the specification requires. A neighbour whose
+registers are clocked earlier or later than that mean moves the budget by the
+difference. The lane and transmit budgets count from the clock at the block's
+pin, so they need nothing from the PHY's clock tree.
+
+Port budgets
+------------
+
+Input delays are the time after the reference clock edge at which the far end
+delivers data to the pin. Output delays are the time that the far end needs
+before the next edge. Every input is driven by a ``BUFx4_ASAP7_75t_R``, every
+output is loaded with 10 fF, and the transmit data outputs with 5 fF in
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Mode
+     - Clock and reference
+     - Max
+     - Min
+   * - ``lookup_valid``, ``lookup_cfg``, ``lookup_data``
+     - in
+     - func
+     - ``core_clk``, mean register arrival
+     - 285 ps
+     - 0
+   * - ``lookup_ready``
+     - out
+     - func
+     - ``core_clk``, mean register arrival
+     - 320 ps
+     - 0
+   * - ``confirm_valid``, ``confirm_data``
+     - in
+     - func
+     - ``core_clk``, mean register arrival
+     - 355 ps
+     - 0
+   * - ``result_valid``, ``result_data``, ``result_seq``
+     - out
+     - func
+     - ``core_clk``, mean register arrival
+     - 320 ps
+     - 0
+   * - ``result_ready``
+     - in
+     - func
+     - ``core_clk``, mean register arrival
+     - 355 ps
+     - 0
+   * - ``ch<C>_rx_data<L>``
+     - in
+     - func
+     - ``ch<C>_rx_clk<L>`` at the pin
+     - 400 ps
+     - 50 ps
+   * - ``ch<C>_tx_data<L>``
+     - out
+     - func
+     - ``ch<C>_tx_clk`` at the pin
+     - 400 ps
+     - 0
+   * - ``scan_in``, ``scan_out`` of chains on ``core_clk``
+     - in, out
+     - func
+     - ``core_clk``, mean register arrival
+     - 142 ps
+     - 0
+   * - ``scan_in``, ``scan_out`` of chains on lane and transmit clocks
+     - in, out
+     - func
+     - the chain's clock at the pin
+     - 228 ps
+     - 0
+   * - ``scan_in``, ``scan_en``, ``scan_out``, and every functional data port
+     - in, out
+     - shift
+     - ``scan_clk``, mean register arrival
+     - 1000 ps
+     - 0
+   * - ``core_rst_n``, ``ch<C>_rx_rst_n<L>``, ``ch<C>_tx_rst_n``
+     - in
+     - both
+     - none. Bounded at 500 ps from the pin to the reset synchronizers, with
+       no hold or removal check
+     - 500 ps
+     - none
+
+Receive data is captured on the falling edge of the lane clock inside the
+partition, which holds for any lane insertion from 0 to about 600 ps. The
+chain ends are timed in functional mode only so that no port is left
+unconstrained. ``test_mode``, ``scan_en`` and ``scan_clk`` are held at 0 in
+functional mode.
+
+The constraints of both levels find the reference register with
+``at_mean_arrival``, from the sign-off command's SDC procedures
+(``/opt/signoff/sdc.tcl``), so a timer that reads them needs that file or the
+same procedure. They propagate the clocks only when the Tcl variable
+``clock_tree_built`` is 1, which must be set before they are read on the
+routed views. Otherwise the clocks stay ideal and the budgets count from the
+ideal edge.
+
+Inside the block, the boundary between the top and each partition is
+registered on both sides. Each partition sees 60% of the core cycle (426 ps)
+outside on every core-side port, counted from its own mean ``core_clk``
+arrival.
+
+Resets
+------
+
+Every clock domain has its own reset, asserted low. A reset is asserted
+asynchronously and released through a reset synchronizer in its domain, so
+its clock must run for the release to take effect. No port accepts a transfer
+while the logic behind it is in reset. The behaviour below is specified in
+the Rhodora-ADJ interface (Resets) and was tested by the testbench in the R6
+sign-off run, which also simulated every one of the 21 resets alone on the
+routed netlist with no unknown output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Domain
+     - At the ports
+   * - ``core_rst_n``
+     - core logic of both levels, and every lane and transmit domain through
+       their synchronizers
+     - ``lookup_ready`` and ``result_valid`` are 0 while it is asserted and
+       for ``DRAIN_TIME`` cycles after the release (1,024 by default, 726 ns).
+       Words in flight are lost, and sequence numbers restart at 0. Every
+       ``ch<C>_tx_data<L>`` is 0 from the first transmit clock edge of the
+       reset, then carries unscrambled idle blocks and an alignment marker.
+       Receive data is dropped until the lanes are locked and deskewed again
+   * - ``ch<C>_rx_rst_n<L>``
+     - lane L of channel C
+     - ``ch<C>_rx_data<L>`` is ignored, and channel C takes no frames until
+       its four lanes are locked and deskewed again. Keys are still taken
+       until channel C has no free entry or credit. The lookup port is in
+       order, so a key for channel C then holds ``lookup_ready`` at 0 for
+       every channel. Results leave in packet order, so the results of other
+       channels wait behind channel C's oldest packet. Fetches are held for
+       at most ``REALIGN_LIMIT`` cycles (32,768 by default, 23.2 us) and then
+       reissued or failed by their timers, so a lane held in reset cannot
+       stop the block
+   * - ``ch<C>_tx_rst_n``
+     - transmit side of channel C
+     - ``ch<C>_tx_data0`` to ``ch<C>_tx_data3`` are 0 from the first
+       transmit clock edge of the reset. Channel C issues nothing until the
+       transmit side runs, and after the release it sends unscrambled idle
+       blocks and then an alignment marker. Keys and results behave as for a
+       lane reset
+
+Register accesses to a lane in reset are answered from a copy in the core and
+never wait. A decision word sent while its packet is not in the window (for
+example after a core reset) is counted in ``PROTOCOL_ERRORS`` and ignored.
+
+Test
+----
+
+The block has two timed modes. In ``func``, ``test_mode`` and ``scan_en``
+are 0 and ``scan_clk`` is held at 0. In ``shift``, both are 1, ``scan_clk``
+runs at 200 MHz and clocks every register and SRAM through the clock muxes,
+and the functional clock ports are taken as 0. ``scan_en`` is also the test
+enable of every clock gate. No capture mode (``test_mode`` 1, ``scan_en`` 0)
+is constrained, so capture was not timed in any run.
+
+Chains stay within one functional clock domain, hold at most 2,000 flops, and
+do not invert from ``scan_in`` to ``scan_out``. Synchronizer and
+reset-synchronizer flops are in no chain. The chain lengths are those of the
+scan stitching of R6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Functional clock
+     - Flops each (R6)
+   * - 0 to 14
+     - ``scan_in`` west, ``scan_out`` east
+     - ``core_clk``, top
+     - 1,907
+   * - 15
+     - ``scan_in`` west, ``scan_out`` east
+     - ``core_clk``, top
+     - 1,900
+   * - 16 + 16C to 25 + 16C
+     - south, below ``u_channel<C>``
+     - ``core_clk``, partition
+     - 1,815
+   * - 26 + 16C
+     - south, below ``u_channel<C>``
+     - ``core_clk``, partition
+     - 1,814
+   * - 27 + 16C to 30 + 16C
+     - south, below ``u_channel<C>``
+     - ``ch<C>_rx_clk0`` to ``ch<C>_rx_clk3``
+     - 1,348
+   * - 31 + 16C
+     - south, below ``u_channel<C>``
+     - ``ch<C>_tx_clk``
+     - 456
+
+The block has 80 chains and 133,753 scan flops (30,505 in the top and 25,812
+in each partition). The longest chain takes 1,907 shift cycles, 9.5 us at
+200 MHz. In R6 the scan-shift simulation of the routed netlist, four-state
+and without timing, passed through all 80 chains. The resets were left
+floating in it, so shifting does not depend on them. Shift-mode hold is open
+at both levels (Open items).
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into ``build/views``
+with a SHA-256 manifest. The views of R6 are listed below. The top's netlist
+and SPEF hold ``adj_channel`` as a block, so gate-level timing or simulation
+of the top also needs the partition's netlist, SPEF or Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corners
+   * - routed netlist
+     - ``rhodora_adj.v``, ``adj_channel.v``
+     - none
+   * - parasitics
+     - ``rhodora_adj.spef``, ``adj_channel.spef``
+     - one extraction, one set of RC rules for the slow and fast corners
+   * - layout
+     - ``rhodora_adj.gds`` (with the partition merged in), ``adj_channel.gds``
+     - none
+   * - abstract
+     - ``rhodora_adj.lef``, ``adj_channel.lef``
+     - none
+   * - timing
+     - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+   * - constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - any. Sign-off times both modes at SS, TT and FF and analyses power
+       at TT
+
+The GDS refers to the 16 SRAM cells (``fakeram_256x128``,
+``fakeram7_256x32`` and ``fakeram_256x64``) by name only and contains no
+layout for them. The chip's merge must supply it. DRC and LVS took the SRAMs
+as their LEF pins, and LVS traced metal to the cell pins without extracting
+devices, because the PDK has no LVS deck.
+
+In R6 the top met functional setup and hold with the partition's views at
+every corner: +2.0 ps setup and +28.7 ps hold at SS and +9.7 ps hold at FF in
+the flow's final report, and +6.3 ps setup at SS in sign-off. Flat timing with
+the four routed partitions is open at SS (Open items) and holds at FF
+(+15.1 ps hold).
+
+Typical-only SRAM views
+-----------------------
+
+The SRAM macros have a typical Liberty view only. The constraints derate
+their cell delays by 10% in place of 5% at every corner, and every figure that
+rests on them is an estimate:
+
+- setup and hold of every path into or out of the 16 SRAMs, at SS, TT and FF,
+  and the arcs of the top's SS and FF Liberty views that pass through them
+- the ``core_clk`` arrival at the SRAM clock pins, which sets the latest
+  insertion (634.9 ps at ``u_staging0_0``) and the skew across the hierarchy,
+  computed with the typical view's pin loads
+- the power and static drop of the top, with the SRAM power taken from the
+  typical view plus the specification's allowance
+- DRC and LVS around the SRAMs, which had no layout
+
+Open items
+----------
+
+Each item stands in ``signoff/pending`` with its figure, and the block is not
+signed off until every one is closed. Figures of R5 hold for R6 where the
+partition is concerned, because R6 rebuilt the partition unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - response interval with two channels sharing the lookup port
+     - 3.158 core cycles per response against 3.0. A channel alone gives
+       2.970
+     - testbench workload, commit 33a95a8
+   * - flat setup at SS, top with four routed partitions
+     - -27.1 ps on the core reset's path from the pin into the partitions'
+       reset synchronizers (10 endpoints), and -16.1 ps on ``core_clk`` (112
+       endpoints)
+     - R6 target scripts
+   * - ``core_clk`` skew across the hierarchy
+     - 124.3 ps against 120 ps, from the earliest top register (510.6 ps) to
+       ``u_staging0_0`` (634.9 ps), whose clock pin hangs on a leaf 116 um
+       away
+     - R6 target scripts
+   * - partition setup at SS
+     - -0.5 ps at 2 endpoints in the flow's final report (sign-off reads
+       +0.4 ps)
+     - R6 (partition of R5)
+   * - shift-mode hold, top
+     - -43 ps at SS on 98 endpoints (-27 ps at TT on 123, -19 ps at FF on
+       120), from ``confirm_valid``, ``confirm_data`` and ``result_ready``.
+       Until it is repaired, shift holds there only if the driver keeps its
+       data at least 43 ps after ``scan_clk`` at the reference register
+     - R6 top sign-off
+   * - shift-mode hold, partition
+     - -88 ps at SS on 38 endpoints (-75 ps at FF on 126), on paths that
+       cross clock domains in functional mode, which ``scan_clk`` times as one
+       clock
+     - R6 partition sign-off
+   * - slew of ``scan_en`` in the partition
+     - 359 ps against 320 ps at 52 clock-gate test enables of the pending
+       table
+     - R6 partition sign-off
+   * - static drop, top
+     - 1.84% on VDD and 1.77% on VSS against 1.5%
+     - R6 top sign-off
+   * - constraint audit of the top (sdc, exceptions, constrained, clocks)
+     - no verdict. The audit stopped at its 120-minute time-out, at about
+       5 s for each of 1,491 port bits, twice in each mode. The early
+       sign-off runs on the placed top pass these checks
+     - R6 top sign-off
+   * - partition mutants
+     - 24 of 30 caught (80%) against 85%
+     - R6 partition sign-off
+   * - sign-off of the partition level
+     - SIGNOFF OPEN on the three partition items above
+     - R6 partition sign-off
+
+The die-area goals were added to the limits after R6's sign-off runs, so they
+are not in that list. The R6 outlines (230,317 um2 and 27,824 um2) are below
+the goals of both levels, and the next run builds the fixed outline.

@@ -57,6 +57,8 @@ and are derated by 10%.
 - `doc/interface.rst`: ports, registers, link formats and the outcome where
   requests meet.
 - `doc/design_review.rst`: the review table, each finding with its test or run.
+- `doc/integration.rst`: outline, pins, layers, power, clocks, port budgets,
+  resets, scan chains, views and open items, for placing the block in the chip.
 - `model/README.rst`: the protocol models (`make model`).
 - `runs/runs.rst`: the table of flow runs, with records of the runs that
   decided something in `runs/records/` and sign-off excerpts in
