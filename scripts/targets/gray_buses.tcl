@@ -3,11 +3,17 @@ source [file join [file dirname [info script]] session.tcl]
 set delay_limit 500.0
 set spread_limit 100.0
 
-# Each partition has four elastic buffers and four transmit FIFOs, and each of them passes a write
-# and a read pointer across, so every instance must show 16 Gray buses.
-set buses_per_partition 16
+# Gray buses of one partition instance, named by their synchronizer, and their widths. Each of the
+# four elastic buffers and four transmit FIFOs passes a write and a read pointer across.
+set expected_buses {}
+foreach lane {0 1 2 3} {
+  dict set expected_buses "u_rx_deskew.g_lane\[$lane\].u_sync_write_pointer" 5
+  dict set expected_buses "g_lane\[$lane\].u_rx_lane.u_sync_read_pointer" 5
+  dict set expected_buses "g_tx_lane\[$lane\].u_tx_lane_fifo.u_sync_write_pointer" 4
+  dict set expected_buses "g_tx_lane\[$lane\].u_tx_lane_fifo.u_sync_read_pointer" 4
+}
 
-set corner $::env(CORNER)
+set corner [target_corner]
 open_report "Gray-coded pointer crossings in the partitions, $corner corner"
 
 # The partition's hold false paths are left out, so that the early side of each bit can be timed.
@@ -81,69 +87,99 @@ foreach side {max min} {
   }
 }
 
+# bits by instance and bus
 set buses {}
-set slowest {0.0 "" ""}
 foreach bit $bits {
   lassign $bit launch data_pin launch_clock capture_clock capture
   regexp {^(u_channel\d+)/(.*)$} $capture -> instance synchronizer
   regsub {\.stage_q.*$} $synchronizer {} synchronizer
-  regsub {\[\d+\][^\[]*$} [string range $launch [string length $instance/] end] {} register
+  regexp {^u_channel\d+/(.*\[\d+\])[^\[]*$} $launch -> register
   foreach side {max min} {
     if {![dict exists $delays $side [get_full_name $data_pin]]} {
-      target_fail "no $side path from $launch to [get_full_name $data_pin]"
+      target_fail "no $side arrival from $launch at [get_full_name $data_pin]"
     }
   }
   set late [dict get $delays max [get_full_name $data_pin]]
   set early [dict get $delays min [get_full_name $data_pin]]
-  if {$late > [lindex $slowest 0]} {
-    set slowest [list $late [dict get $launches $launch] $data_pin]
-  }
-  dict lappend buses [list $instance $synchronizer] [list $late $early $register $launch_clock $capture_clock]
+  dict lappend buses [list $instance $synchronizer] [list $late $early $register $launch_clock $capture_clock [dict get $launches $launch] $data_pin]
 }
 
-report_line "delay from the launch clock pin to the first synchronizer flop's D, clock latency left out (ps)"
+report_line "delay from the launch clock pin to the D pin of the first synchronizer flop, clock latency left out (ps)"
 report_line "spread: latest late arrival of any bit less the earliest early arrival of any bit"
-report_line [format "%-11s %-48s %-44s %4s %-22s %8s %8s %8s" instance synchronizer "launch register" bits clocks latest earliest spread]
-set worst_delay 0.0
-set worst_spread 0.0
-set counts {}
-dict for {key entries} $buses {
-  lassign $key instance synchronizer
-  set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
-  set earliest [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
-  set spread [expr {$latest - $earliest}]
-  lassign [lindex $entries 0] - - register launch_clock capture_clock
-  set width [llength $entries]
-  report_line [format "%-11s %-48s %-44s %4d %-22s %8.1f %8.1f %8.1f" $instance $synchronizer $register $width \
-    "$launch_clock>$capture_clock" $latest $earliest $spread]
-  dict incr counts $instance
-  if {$width < 2} {
-    judge 0 "$instance $synchronizer has a single bit, so its bus was not found whole"
-  }
-  if {$latest > $delay_limit} {
-    judge 0 [format "%s %s delay %.1f ps, limit %.0f" $instance $synchronizer $latest $delay_limit]
-  }
-  if {$spread > $spread_limit} {
-    judge 0 [format "%s %s spread %.1f ps, limit %.0f" $instance $synchronizer $spread $spread_limit]
-  }
-  set worst_delay [expr {max($worst_delay, $latest)}]
-  set worst_spread [expr {max($worst_spread, $spread)}]
-}
 report_line ""
-
-set total_bits [llength $bits]
+set slowest {0.0 "" "" "" ""}
+set widest {0.0 "" ""}
 foreach channel $channels {
-  set found [expr {[dict exists $counts u_channel$channel] ? [dict get $counts u_channel$channel] : 0}]
-  judge [expr {$found >= $buses_per_partition}] "u_channel$channel: $found Gray buses, at least $buses_per_partition expected"
+  set instance u_channel$channel
+  report_line $instance
+  report_line [format "  %-48s %-22s %4s %8s %-44s %8s %8s" bus clocks bits latest "worst bit" earliest spread]
+  set found [dict create]
+  dict for {key entries} $buses {
+    if {[lindex $key 0] eq $instance} {
+      dict set found [lindex $key 1] $entries
+    }
+  }
+  set instance_delay {0.0 "" ""}
+  set instance_spread {0.0 ""}
+  foreach synchronizer [lsort -dictionary [dict keys $found]] {
+    set entries [lsort -real -decreasing -index 0 [dict get $found $synchronizer]]
+    lassign [lindex $entries 0] latest - worst_bit launch_clock capture_clock launch_pin data_pin
+    set earliest [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]]
+    set spread [expr {$latest - $earliest}]
+    set width [llength $entries]
+    report_line [format "  %-48s %-22s %4d %8.1f %-44s %8.1f %8.1f" $synchronizer "$launch_clock>$capture_clock" $width \
+      $latest $worst_bit $earliest $spread]
+
+    if {![dict exists $expected_buses $synchronizer]} {
+      judge 0 "$instance $synchronizer is no Gray bus of the partition"
+    } elseif {$width != [dict get $expected_buses $synchronizer]} {
+      judge 0 "$instance $synchronizer has $width bits, [dict get $expected_buses $synchronizer] expected"
+    }
+    if {$latest > $delay_limit} {
+      judge 0 [format "%s %s delay %.1f ps at %s, limit %.0f" $instance $synchronizer $latest $worst_bit $delay_limit]
+    }
+    if {$spread > $spread_limit} {
+      judge 0 [format "%s %s spread %.1f ps, limit %.0f" $instance $synchronizer $spread $spread_limit]
+    }
+    if {$latest > [lindex $instance_delay 0]} {
+      set instance_delay [list $latest $synchronizer $worst_bit]
+    }
+    if {$spread > [lindex $instance_spread 0]} {
+      set instance_spread [list $spread $synchronizer]
+    }
+    if {$latest > [lindex $slowest 0]} {
+      set slowest [list $latest $instance $synchronizer $worst_bit $launch_pin $data_pin]
+    }
+    if {$spread > [lindex $widest 0]} {
+      set widest [list $spread $instance $synchronizer]
+    }
+  }
+  report_line ""
+
+  foreach synchronizer [dict keys $expected_buses] {
+    if {![dict exists $found $synchronizer]} {
+      judge 0 "$instance $synchronizer missing"
+    }
+  }
+  lassign $instance_delay latest synchronizer worst_bit
+  judge [expr {$latest <= $delay_limit}] [format "%s worst delay %.1f ps at %s %s, limit %.0f" \
+    $instance $latest $synchronizer $worst_bit $delay_limit]
+  lassign $instance_spread spread synchronizer
+  judge [expr {$spread <= $spread_limit}] [format "%s worst spread %.1f ps at %s, limit %.0f" \
+    $instance $spread $synchronizer $spread_limit]
+  report_line ""
 }
-judge [expr {$worst_delay <= $delay_limit}] [format "worst bit delay %.1f ps, limit %.0f" $worst_delay $delay_limit]
-judge [expr {$worst_spread <= $spread_limit}] [format "worst spread %.1f ps, limit %.0f" $worst_spread $spread_limit]
-report_line "[dict size $buses] buses, $total_bits bits"
+
+lassign $slowest worst_delay instance synchronizer worst_bit launch_pin data_pin
+report_line [format "slowest bit: %.1f ps, %s %s %s" $worst_delay $instance $synchronizer $worst_bit]
+lassign $widest worst_spread instance synchronizer
+report_line [format "widest spread: %.1f ps, %s %s" $worst_spread $instance $synchronizer]
+report_line "[dict size $buses] buses, [llength $bits] bits"
 report_line ""
 close $report_channel
 
 # the slowest bit in full, which shows its launch clock edge at zero
-report_checks -from [lindex $slowest 1] -to [lindex $slowest 2] -path_delay max -format full_clock_expanded \
+report_checks -from $launch_pin -to $data_pin -path_delay max -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 >> $report_file.part
 set report_channel [open $report_file.part a]
 close_report gray_worst_delay_[string tolower $corner] [format %.1f $worst_delay] ps

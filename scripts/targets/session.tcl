@@ -60,6 +60,14 @@ proc close_report {figure value unit} {
   puts "TARGET PASS $target_name"
 }
 
+# corner of a per-corner report, from CORNER
+proc target_corner {} {
+  if {![info exists ::env(CORNER)] || $::env(CORNER) ni {SS TT FF}} {
+    target_fail "no corner given (CORNER must be SS, TT or FF)"
+  }
+  return $::env(CORNER)
+}
+
 # netlist and parasitics of a level as built at this stage
 proc level_netlist {dir} {
   global stage
