@@ -1,6 +1,7 @@
 include tools/targets.mk
 
-.PHONY: targets targets_negative flat_timing_ss flat_timing_ff core_clock lane_clocks gray_buses_ss gray_buses_ff \
+.PHONY: targets targets_negative handoff_reports flat_timing_ss flat_timing_ff core_clock_ss core_clock_ff lane_clocks_ss \
+  lane_clocks_ff gray_buses_ss gray_buses_ff gray_buses_no_corner \
   slvt_share utilization_adj_channel utilization_rhodora_adj receive_latency \
   flat_timing_negative core_clock_negative lane_clocks_negative gray_buses_negative slvt_share_negative \
   utilization_negative receive_latency_negative
@@ -62,11 +63,11 @@ placed_spefs = $(if $(filter placed,$(TARGET_STAGE)),$(placed_spef_dir)/adj_chan
 flat_timing_ss flat_timing_ff: flat_timing_%: $(call placed_spefs,top)
 	$(call run_target,$@,$(call target_reports,rhodora_adj)/$@.txt,flat_timing.tcl,CORNER=$(call upper,$*))
 
-core_clock: $(call placed_spefs,top)
-	$(call run_target,$@,$(call target_reports,rhodora_adj)/$@.txt,core_clock.tcl)
+core_clock_ss core_clock_ff: core_clock_%: $(call placed_spefs,top)
+	$(call run_target,$@,$(call target_reports,rhodora_adj)/$@.txt,core_clock.tcl,CORNER=$(call upper,$*))
 
-lane_clocks: $(call placed_spefs)
-	$(call run_target,$@,$(call target_reports,adj_channel)/$@.txt,lane_clocks.tcl)
+lane_clocks_ss lane_clocks_ff: lane_clocks_%: $(call placed_spefs)
+	$(call run_target,$@,$(call target_reports,adj_channel)/$@.txt,lane_clocks.tcl,CORNER=$(call upper,$*))
 
 gray_buses_ss gray_buses_ff: gray_buses_%: $(call placed_spefs,top)
 	$(call run_target,$@,$(call target_reports,rhodora_adj)/$@.txt,gray_buses.tcl,CORNER=$(call upper,$*))
@@ -93,14 +94,22 @@ receive_latency:
 
 # every target of the levels built so far; a miss is reported and the others still run
 TARGET_LIST = receive_latency \
-  $(if $(call level_built,adj_channel),lane_clocks utilization_adj_channel slvt_share) \
-  $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_ss flat_timing_ff core_clock \
-    gray_buses_ss gray_buses_ff utilization_rhodora_adj)
+  $(if $(call level_built,adj_channel),lane_clocks_ss lane_clocks_ff utilization_adj_channel slvt_share) \
+  $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_ss flat_timing_ff core_clock_ss \
+    core_clock_ff gray_buses_ss gray_buses_ff utilization_rhodora_adj)
 targets:
 	@echo "levels with a $(TARGET_STAGE) layout in $(TARGET_INPUT): $(or $(strip $(foreach level,$(LEVELS),$(if $(call level_built,$(level)),$(level)))),none)"
 	@failed=""; for target in $(TARGET_LIST); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  echo "targets run: $(TARGET_LIST)"; \
 	  if [ -n "$$failed" ]; then echo "targets missed or not run:$$failed"; exit 1; fi; echo "no target missed outside signoff/pending (each listed miss is a TARGET OPEN line above)"
+
+# Gray buses, clock insertion and skew at both corners, for the hand-off of the routed layouts
+HANDOFF_REPORTS = gray_buses_ss gray_buses_ff core_clock_ss core_clock_ff lane_clocks_ss lane_clocks_ff
+handoff_reports:
+	@failed=""; for target in $(HANDOFF_REPORTS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	  echo "hand-off reports run: $(HANDOFF_REPORTS)"; \
+	  if [ -n "$$failed" ]; then echo "hand-off reports missed or not run:$$failed"; exit 1; fi; \
+	  echo "no hand-off report missed outside signoff/pending"
 
 # each check on a bad input of its own
 flat_timing_negative: $(call placed_spefs,top)
@@ -108,16 +117,20 @@ flat_timing_negative: $(call placed_spefs,top)
 	  SDC_FILE=$(TARGET_CASES)/rhodora_adj_func_overclocked.sdc CORNER=SS $(TARGET_SESSION) scripts/targets/flat_timing.tcl)
 
 core_clock_negative: $(call placed_spefs,top)
-	$(call run_negative,core_clock,$(call target_reports,rhodora_adj)/$@.log,^FAIL  skew inside u_channel2,\
-	  TARGET_EDIT=$(TARGET_CASES)/core_clock_late_sink.tcl $(TARGET_SESSION) scripts/targets/core_clock.tcl)
+	$(call run_negative,core_clock_ss,$(call target_reports,rhodora_adj)/$@.log,^FAIL  skew inside u_channel2,\
+	  TARGET_EDIT=$(TARGET_CASES)/core_clock_late_sink.tcl CORNER=SS $(TARGET_SESSION) scripts/targets/core_clock.tcl)
 
 lane_clocks_negative: $(call placed_spefs)
-	$(call run_negative,lane_clocks,$(call target_reports,adj_channel)/$@.log,^FAIL  rx_clk2 skew,\
-	  TARGET_EDIT=$(TARGET_CASES)/lane_clock_late_sink.tcl $(TARGET_SESSION) scripts/targets/lane_clocks.tcl)
+	$(call run_negative,lane_clocks_ff,$(call target_reports,adj_channel)/$@.log,^FAIL  rx_clk2 skew,\
+	  TARGET_EDIT=$(TARGET_CASES)/lane_clock_late_sink.tcl CORNER=FF $(TARGET_SESSION) scripts/targets/lane_clocks.tcl)
 
 gray_buses_negative: $(call placed_spefs,top)
 	$(call run_negative,gray_buses_ss,$(call target_reports,rhodora_adj)/$@.log,^FAIL  u_channel1 g_tx_lane.1..u_tx_lane_fifo.u_sync_read_pointer delay,\
 	  TARGET_EDIT=$(TARGET_CASES)/gray_bit_late.tcl CORNER=SS $(TARGET_SESSION) scripts/targets/gray_buses.tcl)
+
+gray_buses_no_corner:
+	$(call run_negative,gray_buses_ss,$(call target_reports,rhodora_adj)/$@.log,^TARGET FAIL gray_buses_ss: no corner given,\
+	  CORNER=ST $(TARGET_SESSION) scripts/targets/gray_buses.tcl)
 
 slvt_share_negative:
 	$(call run_negative,slvt_share,$(call target_reports,adj_channel)/$@.log,^FAIL  adj_channel SLVT share,\
@@ -133,7 +146,8 @@ receive_latency_negative:
 
 NEGATIVE_LIST = receive_latency_negative slvt_share_negative utilization_negative \
   $(if $(call level_built,adj_channel),lane_clocks_negative) \
-  $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_negative core_clock_negative gray_buses_negative)
+  $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_negative core_clock_negative \
+    gray_buses_negative gray_buses_no_corner)
 targets_negative:
 	@failed=""; for target in $(NEGATIVE_LIST); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  echo "bad-input runs: $(NEGATIVE_LIST)"; \

@@ -4,8 +4,9 @@ set insertion_limit 380.0
 set skew_limit 60.0
 set lane_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}
 
-open_report "lane and transmit clock insertion and skew inside the partition, SS corner, late"
-load_partition SS
+set corner [target_corner]
+open_report "lane and transmit clock insertion and skew inside the partition, $corner corner, late"
+load_partition $corner
 apply_edits
 
 report_line "arrival from the partition pin (ps)"
@@ -34,4 +35,4 @@ dict for {name result} $results {
   judge [expr {$last - $first <= $skew_limit}] [format "%s skew %.1f ps, limit %.0f" $name [expr {$last - $first}] $skew_limit]
 }
 
-close_report lane_clock_insertion [format %.1f $worst_insertion] ps
+close_report lane_clock_insertion_[string tolower $corner] [format %.1f $worst_insertion] ps
