@@ -38,7 +38,7 @@ block_gds = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)
 ROUTE_THREADS_adj_channel ?= 8
 ROUTE_THREADS_rhodora_adj ?= 8
 
-FLOW_COMMON := flow/common.tcl flow/asap7.tcl tools/tools.mk $(PNR_HOOKS)
+FLOW_COMMON := flow/common.tcl flow/asap7.tcl flow/timing_queries.tcl tools/tools.mk $(PNR_HOOKS)
 
 # environment of every stage of a level
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \

@@ -3,6 +3,7 @@ set build_dir $::env(BUILD_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/asap7.tcl
 source $flow_dir/$level.tcl
+source $flow_dir/timing_queries.tcl
 
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
@@ -198,18 +199,9 @@ proc block_tree_delay {cell pin} {
 # partition pin adds the partition's own tree, as its timing view gives it.
 proc clock_arrivals {clock} {
   set arrivals {}
-  foreach pin [all_registers -clock_pins -clock [get_name $clock]] {
+  foreach pin [clock_sink_pins [get_name $clock]] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $cell]} {
-      continue
-    }
-    set arrival ""
-    foreach edge {rise fall} {
-      set value [get_property $pin arrival_max_$edge]
-      if {$value ne "" && ($arrival eq "" || $value < $arrival)} {
-        set arrival $value
-      }
-    }
+    set arrival [late_clock_arrival $pin]
     if {$arrival eq ""} {
       continue
     }

@@ -10,37 +10,14 @@ puts $report "$level, slow corner (SS), placed, ideal clocks, 5% on-chip variati
 puts $report ""
 puts $report [format "%-14s %10s %10s %10s %10s" "path group" "WNS (ps)" "TNS (ps)" failing endpoints]
 
-# worst and total negative setup slack per clock, and per group of path delays and asynchronous checks,
-# from one path to each endpoint
-set clocks {}
-foreach clock [all_clocks] {
-  lappend clocks [get_name $clock]
-}
-set groups [lsort $clocks]
-foreach group [sta::path_group_names] {
-  if {[lsearch -exact $groups $group] < 0 && $group ne "unconstrained"} {
-    lappend groups $group
-  }
-}
+# worst and total negative setup slack per clock, and per group of path delays and asynchronous checks
+set groups [timing_groups]
 foreach group $groups {
-  set ends [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
-  set worst ""
-  set total 0.0
-  set failing 0
-  foreach end $ends {
-    set slack [get_property $end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
-    }
-  }
+  lassign [group_slack $group max] worst total failing count
   if {$worst eq ""} {
     puts $report [format "%-14s %10s %10s %10d %10d" $group - - 0 0]
   } else {
-    puts $report [format "%-14s %10.1f %10.1f %10d %10d" $group $worst $total $failing [llength $ends]]
+    puts $report [format "%-14s %10.1f %10.1f %10d %10d" $group $worst $total $failing $count]
   }
 }
 puts $report ""

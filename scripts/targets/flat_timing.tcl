@@ -5,25 +5,6 @@ open_report "flat timing across the hierarchy, $corner corner"
 load_flat_design $corner
 apply_edits
 
-# worst and total negative slack, failing and all endpoints of one path group and side
-proc group_slack {group side} {
-  set ends [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]
-  set worst ""
-  set total 0.0
-  set failing 0
-  foreach end $ends {
-    set slack [get_property $end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
-    }
-  }
-  return [list $worst $total $failing [llength $ends]]
-}
-
 set worst {setup "" hold ""}
 proc note_worst {check slack} {
   global worst

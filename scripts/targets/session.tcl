@@ -1,5 +1,6 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. .. flow]]
 source $flow_dir/asap7.tcl
+source $flow_dir/timing_queries.tcl
 
 set target_name $::env(TARGET)
 set report_file $::env(REPORT)
@@ -256,10 +257,9 @@ proc load_partition {corner} {
   report_line ""
 }
 
-# Clock arrival, late side, at the clock pins of registers and macros, less the arrival at the
-# clock's source port. Clock gates are left out, since the tree reaches them early on purpose.
-# Of the two edges the earlier counts, so that a pin behind an inverter is read from the falling
-# edge of the clock.
+# Clock arrival at the clock pins of registers and macros, less the arrival at the clock's source
+# port. Unlike the flow's clock_arrivals, a pin without an arrival fails the target and no partition
+# tree is added, because the flat session times the partitions' own trees.
 proc sink_arrivals {clock} {
   set source [lindex [get_property $clock sources] 0]
   set origin [get_property $source arrival_max_rise]
@@ -267,22 +267,12 @@ proc sink_arrivals {clock} {
     set origin 0.0
   }
   set arrivals {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $cell]} {
-      continue
-    }
-    set arrival ""
-    foreach edge {rise fall} {
-      set value [get_property $pin arrival_max_$edge]
-      if {$value ne "" && ($arrival eq "" || $value < $arrival)} {
-        set arrival $value
-      }
-    }
+  foreach pin [clock_sink_pins $clock] {
+    set arrival [late_clock_arrival $pin]
     if {$arrival eq ""} {
       target_fail "no clock arrival at [get_full_name $pin]"
     }
-    lappend arrivals [list [expr {$arrival - $origin}] [get_full_name $pin] $cell]
+    lappend arrivals [list [expr {$arrival - $origin}] [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name]]
   }
   return [lsort -real -index 0 $arrivals]
 }
