@@ -9,7 +9,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth place pictures cts route_global route_detail finish gds route abstracts views floorplan_check floorplan_check_negative equivalence bench_catches \
+.PHONY: all synth place pictures cts route_global route_detail finish gds route abstracts floorplan_check floorplan_check_negative equivalence bench_catches \
   equivalence_catches check model clean FORCE
 
 all: place
@@ -188,33 +188,6 @@ CHECK_LEVELS = $(or $(LEVEL),$(LEVELS))
 equivalence: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/reports/equivalence.txt)
 equivalence_catches: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/reports/equivalence_catches.txt)
 
-# hand-off views of both levels: routed netlists, parasitics, GDS, LEF, SS, TT and FF Liberty, and the
-# constraints of both modes
-VIEWS := $(BUILD)/views
-VIEW_FILES := $(foreach level,$(LEVELS),$(VIEWS)/$(level).v $(VIEWS)/$(level).spef $(VIEWS)/$(level).gds \
-  $(VIEWS)/$(level)_func.sdc $(VIEWS)/$(level)_shift.sdc $(VIEWS)/$(level).lef \
-  $(foreach corner,ss tt ff,$(VIEWS)/$(level)_$(corner).lib))
-
-$(VIEWS)/%.v: $(BUILD)/%/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/%.spef: $(BUILD)/%/final.spef
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/%.gds: $(BUILD)/%/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-$(foreach level,$(LEVELS),$(eval $(VIEWS)/$(level).lef: $(BUILD)/$(level)/$(level).lef ; @mkdir -p $$(@D) && cp $$< $$@))
-$(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(eval $(VIEWS)/$(level)_$(corner).lib: $(BUILD)/$(level)/$(level)_$(corner).lib ; @mkdir -p $$(@D) && cp $$< $$@)))
-
-views: $(VIEW_FILES)
-	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > manifest.txt
-	@echo "views in $(VIEWS): routed netlists, SPEF, GDS, LEF and SS, TT and FF Liberty of both levels,"
-	@echo "and the constraints of both modes"
-
 # the testbench's timeout race check on responses that belong to no fetch, which it must report
 bench_catches:
 	sh tb/fault_run.sh $(abspath $(BUILD))/bench_fault
@@ -232,4 +205,4 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(VIEWS)
 
 # target scripts and own simulations
-include scripts/targets.mk scripts/verify.mk scripts/gate.mk
+include scripts/targets.mk scripts/verify.mk scripts/gate.mk scripts/views.mk

@@ -103,8 +103,9 @@ targets:
 	  echo "targets run: $(TARGET_LIST)"; \
 	  if [ -n "$$failed" ]; then echo "targets missed or not run:$$failed"; exit 1; fi; echo "no target missed outside signoff/pending (each listed miss is a TARGET OPEN line above)"
 
-# Gray buses, clock insertion and skew at both corners, for the hand-off of the routed layouts
-HANDOFF_REPORTS = gray_buses_ss gray_buses_ff core_clock_ss core_clock_ff lane_clocks_ss lane_clocks_ff
+# Gray buses, clock insertion and skew at both corners, and the resolved constraints, for the hand-off
+# of the routed layouts
+HANDOFF_REPORTS = gray_buses_ss gray_buses_ff core_clock_ss core_clock_ff lane_clocks_ss lane_clocks_ff handoff_sdc_check
 handoff_reports:
 	@failed=""; for target in $(HANDOFF_REPORTS); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  echo "hand-off reports run: $(HANDOFF_REPORTS)"; \
@@ -147,7 +148,7 @@ receive_latency_negative:
 NEGATIVE_LIST = receive_latency_negative slvt_share_negative utilization_negative \
   $(if $(call level_built,adj_channel),lane_clocks_negative) \
   $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_negative core_clock_negative \
-    gray_buses_negative gray_buses_no_corner)
+    gray_buses_negative gray_buses_no_corner handoff_sdc_negative handoff_sdc_unresolved)
 targets_negative:
 	@failed=""; for target in $(NEGATIVE_LIST); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  echo "bad-input runs: $(NEGATIVE_LIST)"; \
