@@ -6,8 +6,9 @@ VERIFY := $(BUILD)/verify
 CELL_MODELS := $(VERIFY)/cells.v
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 
-# the last netlist of the flow: final.v once the level is routed, placed.v before
-last_netlist = $(BUILD)/$(1)/$(if $(shell test $(BUILD)/$(1)/final.v -nt $(BUILD)/$(1)/placed.v && echo routed),final.v,placed.v)
+# the last netlist of the flow, read from TARGET_INPUT like the targets: final.v once the level is routed,
+# placed.v before
+last_netlist = $(TARGET_INPUT)/$(1)/$(if $(shell test $(TARGET_INPUT)/$(1)/final.v -nt $(TARGET_INPUT)/$(1)/placed.v && echo routed),final.v,placed.v)
 
 # every netlist of a level, partitions first
 level_netlists = $(foreach block,$(BLOCKS_$(1)),$(call last_netlist,$(block))) $(call last_netlist,$(1))
@@ -34,9 +35,9 @@ simulate = SIM_TOP=$(2) SIM_FILES="$(CELL_MODELS) $(SRAM_MODELS) $(4) scripts/ve
   SIM_DEFINES="$(level_define_$(1))" SIM_GATES=1 SIM_ARGS="$(5)" SIM_LOG=$(3) $(NETLIST_SIM)
 
 define verify_rules
-$(VERIFY)/$(1)/chains.txt: scripts/verify/scan_chains.tcl $(BUILD)/$(1)/scan_chains.txt $(call last_netlist,$(1)) \
-  $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/scan_chains.txt)
-	tclsh scripts/verify/scan_chains.tcl $(BUILD)/$(1) "$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block))" $$@ \
+$(VERIFY)/$(1)/chains.txt: scripts/verify/scan_chains.tcl $(TARGET_INPUT)/$(1)/scan_chains.txt $(call last_netlist,$(1)) \
+  $(foreach block,$(BLOCKS_$(1)),$(TARGET_INPUT)/$(block)/scan_chains.txt)
+	tclsh scripts/verify/scan_chains.tcl $(TARGET_INPUT)/$(1) "$(foreach block,$(BLOCKS_$(1)),$(TARGET_INPUT)/$(block))" $$@ \
 	  $(call last_netlist,$(1))
 
 $(VERIFY)/$(1)/scan_shift.txt: $(CELL_MODELS) $(SRAM_MODELS) $(call level_netlists,$(1)) $(VERIFY)/$(1)/chains.txt \
@@ -52,7 +53,7 @@ $(VERIFY)/$(1)/scan_shift_catches.txt: $(CELL_MODELS) $(SRAM_MODELS) $(call leve
   scripts/verify/scan_shift_tb.sv scripts/verify/break_netlist.tcl $(NETLIST_SIM_FILES) FORCE
 	@rm -f $$@
 	tclsh scripts/verify/break_netlist.tcl chain $(call last_netlist,$(1)) $(VERIFY)/$(1)/broken_chain.v \
-	  $(BUILD)/$(1)/scan_chains.txt $(BREAK_CHAIN) $(BREAK_POSITION)
+	  $(TARGET_INPUT)/$(1)/scan_chains.txt $(BREAK_CHAIN) $(BREAK_POSITION)
 	$(call simulate,$(1),scan_shift_tb,$$@.log,$(filter-out $(call last_netlist,$(1)),$(call level_netlists,$(1))) \
 	  $(VERIFY)/$(1)/broken_chain.v,chains=$(VERIFY)/$(1)/chains.txt); \
 	  status=$$$$?; rm -f $(VERIFY)/$(1)/broken_chain.v; test $$$$status -eq 1
