@@ -62,7 +62,7 @@ $(VERIFY)/$(1)/scan_shift_catches.txt: $(CELL_MODELS) $(SRAM_MODELS) $(call leve
 	grep '^scan shift: $(CHAINS_$(1)) chains, 1 failed,' $$@.log
 	mv $$@.log $$@
 
-$(VERIFY)/$(1)/reset_sim.txt: $(CELL_MODELS) $(SRAM_MODELS) $(call level_netlists,$(1)) scripts/verify/reset_tb.sv \
+$(VERIFY)/$(1)/reset_sim.txt: $(CELL_MODELS) $(SRAM_MODELS) $(call level_netlists,$(1)) scripts/verify/reset_tb.sv tb/rhodora_adj_ports.svh \
   $(NETLIST_SIM_FILES) FORCE
 	@rm -f $$@
 	$(call simulate,$(1),reset_tb,$$@.log,$(call level_netlists,$(1))) || { tail -50 $$@.log; exit 1; }
@@ -70,7 +70,7 @@ $(VERIFY)/$(1)/reset_sim.txt: $(CELL_MODELS) $(SRAM_MODELS) $(call level_netlist
 	grep '^reset check: $(RESETS_$(1)) of $(RESETS_$(1)) resets, 0 faults$$$$' $$@.log
 	mv $$@.log $$@
 
-$(VERIFY)/$(1)/reset_sim_catches.txt: $(CELL_MODELS) $(SRAM_MODELS) $(call level_netlists,$(1)) scripts/verify/reset_tb.sv \
+$(VERIFY)/$(1)/reset_sim_catches.txt: $(CELL_MODELS) $(SRAM_MODELS) $(call level_netlists,$(1)) scripts/verify/reset_tb.sv tb/rhodora_adj_ports.svh \
   scripts/verify/break_netlist.tcl $(NETLIST_SIM_FILES) FORCE
 	@rm -f $$@
 	@mkdir -p $(VERIFY)/$(1)
