@@ -36,10 +36,10 @@ and are derated by 10%.
 | core clock, partition alone | 709 ps | setup WNS -0.5 ps (2 endpoints, open), hold +18.7 SS / +2.4 FF | R5 = R6, flow's final report |
 | core clock, top with partition views | 709 ps | setup WNS +2.0 ps, hold +28.7 SS / +9.7 FF | R6, flow's final report |
 | flat timing, top with four routed partitions | 0 ps | SS setup -27.1 ps (core reset into a partition, open), core_clk -16.1 ps at 112 endpoints (open); FF hold +15.1 ps | R6, `make targets` |
-| core_clk insertion, pin to every flop and macro | at most 640 ps | 634.9 ps | R6, `make targets` |
-| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 124.3 (open) / 29.0 ps | R6, `make targets` |
-| lane and transmit insertion / skew | at most 380 / 60 ps | 261.7 / 15.9 ps | R6, `make targets` |
-| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 167.7 / 56.8 ps at SS, 78.2 ps delay at FF | R6, `make targets` |
+| core_clk insertion, pin to every flop and macro | at most 640 ps | 634.9 ps SS, 434.3 ps FF (both at the staging SRAM u_staging0_0) | R6, `make handoff_reports` |
+| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 124.3 (open) / 29.0 ps SS, 99.8 / 19.5 ps FF | R6, `make handoff_reports` |
+| lane and transmit insertion / skew | at most 380 / 60 ps | 261.7 / 15.9 ps SS, 167.6 / 12.5 ps FF | R6, `make handoff_reports` |
+| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 167.7 / 56.8 ps SS, 78.2 / 25.2 ps FF, worst on `u_rx_deskew.g_lane[3].u_sync_write_pointer` (bit `write_gray[3]`) in every instance | R6, `make handoff_reports` |
 | SLVT share | at most 25% of cells | 8.7% top, 11.3% partition, 10.6% whole | R6, `make targets` |
 | receive latency | at most 24 core cycles | 23.20 (channel 3) | R6, `make targets` |
 | utilization | 68% partition, 62% top | 69.3%, 65.8% | R6, `make targets` |
@@ -86,9 +86,17 @@ took 51 minutes on this machine and ended `19 passed, 0 failed`.
 
 Other targets: `make route` (both levels to GDS), `make views` (the hand-off
 views in `build/views`: routed netlists, SPEF, GDS, LEF and SS, TT and FF
-Liberty of both levels, and the constraints of both modes), `make targets`,
+Liberty of both levels, and the constraints of both modes with every delay
+resolved on the routed layout), `make handoff_reports` (the Gray-bus and clock
+reports at SS and FF, and `make handoff_sdc_check`, which requires the written
+constraints to give the committed ones' worst setup and hold slack in every
+path group of both modes at SS), `make targets`,
 `make gate`, `make equivalence`, `make model` (the protocol models, outside
-CI; needs the `rumur` package, which the target installs).
+CI; needs the `rumur` package, which the target installs). The target
+scripts, the hand-off views and the netlist simulations read the layouts from
+`TARGET_INPUT`, which is the build folder unless given, so that
+`make handoff_reports BUILD=<folder> TARGET_INPUT=<routed build>` reports on a
+layout built elsewhere without running the flow.
 
 The flow needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Verilator, and the
