@@ -1,4 +1,3 @@
-# usage: tclsh handoff_sdc_check.tcl WRITTEN_SDC COMMITTED_SLACKS WRITTEN_SLACKS
 lassign $argv written_sdc committed_slacks written_slacks
 set failures 0
 
