@@ -114,10 +114,14 @@ module adj_channel #(
   logic [adj_pkg::KEY_BITS-1:0] issue_key;
 
   logic [3:0] fifo_full;
-  logic fifo_write;
-  logic [3:0][65:0] fifo_block;
+  logic [1:0] fifo_write;
+  logic [1:0][65:0] fifo_block;
   logic [3:0] fifo_empty;
-  logic fifo_read;
+  logic [3:0] block_due;
+  logic [11:0] block_time_q;
+  logic marker_time;
+  logic tx_started_q;
+  logic [1:0] fifo_read;
   logic tx_running;
 
   logic [15:0] cfg_timeout;
@@ -359,22 +363,45 @@ module adj_channel #(
     .tx_running  (tx_running)
   );
 
-  // The four lanes take a block in the same transmit cycle, and only when
-  // every lane has one, so that the striping across the lanes never slips.
-  assign fifo_read = fifo_empty == '0;
+  // transmit block times
+  // The transmit side counts its own block times. A marker goes out on every lane once in 4,096
+  // block times, the first one right after a reset, and the block time after it is idle, which
+  // brings the far end's descramblers in step before any request leaves.
+  assign marker_time = block_time_q == '0;
+
+  always_ff @(posedge tx_clock) begin
+    if (!tx_side_rst_n) begin
+      block_time_q <= '0;
+      tx_started_q <= 1'b0;
+    end else if (block_due[0]) begin
+      block_time_q <= block_time_q + 12'd1;
+      if (block_time_q == 12'd1) begin
+        tx_started_q <= 1'b1;
+      end
+    end
+  end
+
+  // The two lanes of a pair take a block in the same transmit cycle, and only
+  // when both have one, so that a request never splits across block times.
+  assign fifo_read[0] = fifo_empty[1:0] == '0 && tx_started_q && !marker_time;
+  assign fifo_read[1] = fifo_empty[3:2] == '0 && tx_started_q && !marker_time;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_tx_lane
-    tx_lane_fifo u_tx_lane_fifo (
+    tx_lane_fifo #(
+      .LANE (lane)
+    ) u_tx_lane_fifo (
       .core_clk    (core_clock),
       .core_rst_n  (rst_n),
       .tx_in_reset (tx_in_reset),
-      .write       (fifo_write),
-      .write_block (fifo_block[lane]),
+      .write       (fifo_write[lane / 2]),
+      .write_block (fifo_block[lane % 2]),
       .full        (fifo_full[lane]),
       .tx_clk      (tx_clock),
       .tx_rst_n    (tx_side_rst_n),
       .empty       (fifo_empty[lane]),
-      .read        (fifo_read),
+      .block_due   (block_due[lane]),
+      .marker_time (marker_time),
+      .read        (fifo_read[lane / 2]),
       .tx_data     (tx_data[lane])
     );
   end

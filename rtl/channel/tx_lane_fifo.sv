@@ -1,4 +1,6 @@
-module tx_lane_fifo (
+module tx_lane_fifo #(
+  parameter int LANE = 0
+) (
   // core side
   input  logic core_clk,
   input  logic core_rst_n,
@@ -11,19 +13,24 @@ module tx_lane_fifo (
   input  logic tx_clk,
   input  logic tx_rst_n,
   output logic empty,
+  output logic block_due,
+  input  logic marker_time,
   input  logic read,
   output logic [31:0] tx_data
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
-  // The pointer round trip between the domains takes up to about 3.3 block times, so five blocks
-  // in flight keep the transmit side fed with one to spare. Filling all eight would only add delay.
-  localparam logic [POINTER_BITS-1:0] FILL_LIMIT = POINTER_BITS'(5);
+  // The FIFO holds request blocks only. The pointer round trip between the domains takes up to
+  // about 3.3 block times, so four blocks keep a backlog of requests flowing.
+  localparam logic [POINTER_BITS-1:0] FILL_LIMIT = POINTER_BITS'(DEPTH);
 
-  localparam logic [65:0] IDLE_BLOCK = {64'h0000_0000_0000_001E, 2'b01};
+  localparam logic [1:0] SYNC_CONTROL = 2'b01;
+  localparam logic [63:0] IDLE_PAYLOAD = 64'h0000_0000_0000_001E;
+  localparam logic [47:0] MARKER_HIGH = 48'hA5C3_0F96_5A3C;
+  localparam logic [7:0] MARKER_LOW = 8'h4B;
 
   logic core_side_rst_n;
   logic [DEPTH-1:0][65:0] storage_q;
@@ -39,8 +46,10 @@ module tx_lane_fifo (
   logic [POINTER_BITS-1:0] read_binary_next;
   logic [POINTER_BITS-1:0] read_gray_q;
   logic [1:0] settle_q;
-  logic block_due;
   logic take;
+  logic [65:0] source;
+  logic [57:0] scrambler_q;
+  logic [63:0] scrambled;
   logic [65:0] block;
 
   // The core side is emptied by a core reset and by the transmit reset as the core sees it. The
@@ -119,11 +128,34 @@ module tx_lane_fifo (
     end
   end
 
-  // The four lanes take their blocks together, when none of them is empty. Before the first block
-  // after a reset, each lane sends unscrambled idles, which the far end takes as idles.
+  // block source
+  // A lane with no block to send carries a scrambled idle. Once in 4,096 block times every lane
+  // carries a marker instead, which goes out unscrambled and leaves the scrambler as it is.
   assign take = block_due && read;
-  assign block = take ? storage_q[read_binary_q[INDEX_BITS-1:0]] : IDLE_BLOCK;
+  assign source = take ? storage_q[read_binary_q[INDEX_BITS-1:0]] : {IDLE_PAYLOAD, SYNC_CONTROL};
   assign read_binary_next = read_binary_q + POINTER_BITS'(take);
+
+  scrambler u_scrambler (
+    .state     (scrambler_q),
+    .data      (source[65:2]),
+    .scrambled (scrambled)
+  );
+
+  always_comb begin
+    if (marker_time) begin
+      block = {MARKER_HIGH, 8'(LANE), MARKER_LOW, SYNC_CONTROL};
+    end else begin
+      block = {scrambled, source[1:0]};
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      scrambler_q <= '0;
+    end else if (block_due && !marker_time) begin
+      scrambler_q <= scrambled[63:6];
+    end
+  end
 
   always_ff @(posedge tx_clk) begin
     if (!tx_rst_n) begin
