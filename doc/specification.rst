@@ -299,9 +299,10 @@ Queues of 8 and 32 keys per channel in ``lookup_ingress``, which let keys pass
 a key that waits for another channel, gave 3.121 and 3.023 over 12,000 cycles
 in that scratch copy, and one key register per channel gave 3.162. None meets
 the requirement, and the 32-key queues would add about 9,500 flops to the top,
-so the port stays in order. The testbench also measures each channel alone at
-a key every cycle, which gives 2.970 cycles per response and meets the
-requirement by 1%.
+so the port stays in order. The workload now warms up for 700 cycles and
+measures over 3,100 cycles (two and ten hold times), and gives 3.263 cycles
+per response for the worst channel (seed 1). That channel alone at a key
+every cycle gives 2.936 and meets the requirement by 2%.
 
 Receive latency
 ~~~~~~~~~~~~~~~

@@ -974,41 +974,61 @@ module rhodora_adj_tb;
 
   // runs
 
-  task automatic test_workload();
-    real worst;
-    real alone_worst;
-    real interval;
+  // An entry is held about 301 cycles from issue to fill. The rate is measured after two hold times
+  // of warm-up and over ten, because a shorter window depends on which channel fills first.
+  localparam int WARM_UP_CYCLES = 700;
+  localparam int WINDOW_CYCLES = 3100;
+
+  task automatic sustained_rate(logic [3:0] channels, output real interval [4]);
+    int sent_before [4];
     int sent;
-    int sent_before [2];
-    int fetches_before;
-    int c;
     longint start;
 
-    // sustained response rate, two channels at a time, each offered half the keys
+    mixed_traffic();
+    for (int c = 0; c < 4; c++) traffic.weight[c] = channels[c];
+    traffic.repeat_permille = 0;
+    traffic.reuse_permille = 100;
+    traffic.cancel_permille = 50;
+    traffic.late_permille = 0;
+    traffic.enabled = 1'b1;
+    wait_cycles(WARM_UP_CYCLES);
+
+    for (int c = 0; c < 4; c++) sent_before[c] = stats[c].good_sent;
+    start = cycle;
+    wait_cycles(WINDOW_CYCLES);
+    for (int c = 0; c < 4; c++) begin
+      interval[c] = 0.0;
+      if (!channels[c]) continue;
+      sent = stats[c].good_sent - sent_before[c];
+      interval[c] = real'(cycle - start) / real'(sent + 1e-9);
+      $display("channel %0d: %0d responses in %0d cycles, %0.3f cycles each, round trip %0d to %0d ps", c, sent,
+               cycle - start, interval[c], stats[c].round_trip_min_ps, stats[c].round_trip_max_ps);
+    end
+  endtask
+
+  task automatic test_workload();
+    real worst;
+    real alone;
+    real interval [4];
+    int worst_channel;
+    int sent;
+    int fetches_before;
+    longint start;
+
+    // two channels at a time, each offered half the keys
     for (int c = 0; c < 4; c++) begin
       knobs[c].marker_interval = 4096;
       knobs[c].gap_permille = 0;
     end
     worst = 0.0;
+    worst_channel = 0;
     for (int pair = 0; pair < 2; pair++) begin
-      mixed_traffic();
-      for (int k = 0; k < 4; k++) traffic.weight[k] = k / 2 == pair ? 1 : 0;
-      traffic.repeat_permille = 0;
-      traffic.reuse_permille = 100;
-      traffic.cancel_permille = 50;
-      traffic.late_permille = 0;
-      traffic.enabled = 1'b1;
-      wait_cycles(300);
-      for (int k = 0; k < 2; k++) sent_before[k] = stats[2 * pair + k].good_sent;
-      start = cycle;
-      wait_cycles(600);
-      for (int k = 0; k < 2; k++) begin
-        c = 2 * pair + k;
-        sent = stats[c].good_sent - sent_before[k];
-        interval = real'(cycle - start) / real'(sent + 1e-9);
-        $display("channel %0d: %0d responses in %0d cycles, round trip %0d to %0d ps", c, sent, cycle - start,
-                 stats[c].round_trip_min_ps, stats[c].round_trip_max_ps);
-        if (interval > worst) worst = interval;
+      sustained_rate(pair == 0 ? 4'b0011 : 4'b1100, interval);
+      for (int c = 2 * pair; c < 2 * pair + 2; c++) begin
+        if (interval[c] > worst) begin
+          worst = interval[c];
+          worst_channel = c;
+        end
       end
     end
 
@@ -1038,39 +1058,30 @@ module rhodora_adj_tb;
     result_timing = 1'b0;
     checkpoint(1'b1);
 
-    // Each channel alone at a key every cycle, printed beside the figure. The lookup port is in
-    // order, so with two channels a key waiting for a full channel also holds back the other one.
-    alone_worst = 0.0;
-    for (int k = 0; k < 4; k++) begin
-      mixed_traffic();
-      for (int other = 0; other < 4; other++) traffic.weight[other] = other == k ? 1 : 0;
-      traffic.repeat_permille = 0;
-      traffic.reuse_permille = 100;
-      traffic.cancel_permille = 50;
-      traffic.late_permille = 0;
-      traffic.enabled = 1'b1;
+    // The worst channel alone at a key every cycle. The lookup port is in order, so with two
+    // channels a key waiting for a full channel also holds back the other one.
+    sustained_rate(4'b0001 << worst_channel, interval);
+    alone = interval[worst_channel];
 
-      // the last channel's results are held back from the start, which its measurement does not see
-      if (k == 3) begin
-        ready_mode = READY_LOW;
-        fetches_before = stats[k].requests - stats[k].reissues;
-      end
-      wait_cycles(300);
-      sent_before[0] = stats[k].good_sent;
-      start = cycle;
-      wait_cycles(600);
-      sent = stats[k].good_sent - sent_before[0];
-      interval = real'(cycle - start) / real'(sent + 1e-9);
-      $display("channel %0d alone: %0d responses in %0d cycles", k, sent, cycle - start);
-      if (interval > alone_worst) alone_worst = interval;
-    end
-    $display("channel-alone response interval %0.3f cycles", alone_worst);
+    // channel 3's 512 staging credits used up from idle while its results are held, then let go
+    quiesce();
+    wait_far_idle();
+    mixed_traffic();
+    for (int c = 0; c < 4; c++) traffic.weight[c] = c == 3;
+    traffic.repeat_permille = 0;
+    traffic.reuse_permille = 100;
+    traffic.cancel_permille = 50;
+    traffic.late_permille = 0;
+    ready_mode = READY_LOW;
+    fetches_before = stats[3].requests - stats[3].reissues;
+    traffic.enabled = 1'b1;
 
-    // the channel's 512 staging credits used up while its results are held, then let go
+    // The first entries leave the port idle for a round trip before their fills return, so only a
+    // pause of two hold times means that the credits have run out.
     start = cycle;
-    while (cycle - last_taken < 150) begin
+    while (cycle - last_taken < 700) begin
       @(posedge core_clk);
-      if (cycle - start > 4000) begin
+      if (cycle - start > 6000) begin
         fail("lookups never stopped with the results held");
         $finish;
       end
@@ -1082,6 +1093,7 @@ module rhodora_adj_tb;
 
     checkpoint(1'b1);
     $display("FIGURE response_interval_cycles %0.3f", worst);
+    $display("channel %0d response interval %0.3f cycles with its pair, %0.3f alone", worst_channel, worst, alone);
     $display("FIGURE result_interval_cycles %0.3f", real'(last_result_cycle - first_result_cycle + 1) / real'(BACKLOG));
   endtask
 

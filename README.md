@@ -43,7 +43,7 @@ and are derated by 10%.
 | SLVT share | at most 25% of cells | 8.7% top, 11.3% partition, 10.6% whole | R6, `make targets` |
 | receive latency | at most 24 core cycles | 23.20 (channel 3) | R6, `make targets` |
 | utilization | 68% partition, 62% top | 69.3%, 65.8% | R6, `make targets` |
-| response interval, worst channel | at most 3.0 core cycles | 3.158 two channels sharing the port (open); 2.970 one channel alone | bench workload, commit 33a95a8 |
+| response interval, worst channel | at most 3.0 core cycles | 3.263 two channels sharing the port (open); 2.936 the same channel alone | bench workload, 3,100-cycle window, seed 1 |
 | result interval | at most 1.0 core cycle | 1.000 | bench workload, commit 33a95a8 |
 | deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew, commit 33a95a8 |
 | global-route overflow, router violations | none | 0, 0 at both levels | R6 |
@@ -125,8 +125,10 @@ sign-off.
 Open, each in `signoff/pending` with its figures:
 
 - The response interval with two channels sharing the in-order lookup port,
-  3.158 core cycles against 3.0. A channel alone gives 2.970. The
-  specification (Sizes and margins, Pending entries) gives the cause.
+  3.263 core cycles against 3.0 over a window of ten hold times. The same
+  channel alone gives 2.936. The specification (Sizes and margins, Pending
+  entries) gives the cause, and the run record of the sustained window the
+  measurement.
 - Shift-mode hold: in the partition on paths that cross clock domains in
   functional mode, which scan_clk times as one clock (-88 ps at SS), and at
   the top from the confirm and result-ready inputs (-43 ps at SS). A repair in
