@@ -401,12 +401,18 @@ descrambled payload is not an idle is treated as an idle and counted as nothing.
 
 Every lane sends an alignment marker in the same block time once every 4,096
 block times. The transmitter sends a marker as the first block time after a
-core or transmit reset, and unscrambled idle blocks before it. It sends no skip
-blocks. Skip blocks are sent only directly after a marker, on any lane, in
-any number. The receiving lane deletes them. The lanes form one stream of
-64-bit words: in each block time, lane 0 carries the first word and lane 3 the
-last. Idle words are dropped from the stream. A request or frame never spans a
-marker, and the frame grid restarts after each marker.
+core or transmit reset, and one block time of idles after it before any
+request. It sends no skip blocks. Skip blocks are sent only directly after a
+marker, on any lane, in any number. The receiving lane deletes them. The lanes
+form one stream of 64-bit words: in each block time, lane 0 carries the first
+word and lane 3 the last. Idle words are dropped from the stream. A request or
+frame never spans a marker, and the frame grid restarts after each marker.
+
+A request fills lanes 0 and 1, or lanes 2 and 3, of one block time, and the
+other lane pair can carry idles. The transmitter puts requests on the two lane
+pairs in turn and sends each as soon as its pair has a free block time, so
+requests can reach the far end in another order than the order of issue. The
+far end must answer each request by its tag alone.
 
 Request (transmit, two stream words, the first carries bits 127 to 64):
 

@@ -250,59 +250,116 @@ Sizes and margins
 Pending entries
 ~~~~~~~~~~~~~~~
 
-An entry is held from its issue to its fill, which is the transmit latency,
-the 180 ns round trip and the receive latency. The transmit latency is about
-four core cycles in the framer, three transmit cycles of FIFO synchronization
-and up to one block time of wait and serialization, about 10 ns. The receive
-latency to the fill is at most 21 core cycles (15 ns), three cycles less than
-the 24-cycle budget to the staging write. The hold time is therefore about
-207 ns, and one response every three cycles needs
-207 ns x 470 M/s = 97.3 entries. The floor of ``PENDING_ENTRIES`` is 98, and
-the figure is checked by the testbench's sustained workload, which measures
-the response interval. With 40 entries a channel gives about one response per
-7.3 cycles.
+An entry is held from the lookup that allocates it to the response that frees
+it. The table gives the mean time of each step over the 709 fetches of
+channel 0 that completed in the two-channel window of the workload (seed 1).
+It was measured with probes in a scratch copy of the testbench of commit
+dec23ea, which is not kept in the repository. The column "before" is the RTL
+of commit 3a7a286 in the same testbench, and "after" the RTL of commit
+15a98f8. The far end's times are taken at its pins and are exact to about one
+PHY word (1.6 cycles).
 
-``PENDING_ENTRIES`` is set once from the first synthesis of each level, within
-40 to 128, to come nearest 65,000 cells per partition, and never below the
-floor. The first synthesis (run R1 in runs/) gave 97,094 cells for the
-partition at 104 entries. The CAM side alone took about 49,600 cells at 96
-entries and 22,000 at 40 (synthesis of the unit for area), and the link side
-about 44,500, so no entry count in the range reaches 65,000 cells. The
-sustained workload measured 3.14 core cycles per response at 96 entries, above
-the required 3.0, because the measured hold time of an entry is about 301
-cycles (213 ns), longer than the estimate above. One response every three
-cycles then needs 101 entries. ``PENDING_ENTRIES`` is therefore 104, the
-smallest count with margin above that floor, and the workload measures
-2.90 cycles per response with it. The partition is 50% above the size estimate
-and below the 110,000 cells that sign-off fits on one level. The top holds
-73,710 cells (run R3), above its estimate of 35,000, mainly in the four ordered
-queues (104 places of 40 bits each) and the per-slot state of the order
-buffer.
+.. list-table::
+   :header-rows: 1
 
-The later testbench's far end lets responses bunch on the link. Its first
-workload measured two channels at a time, each offered half the keys, and gave
-3.158 cycles per response at 104 entries (commit 74284f8) and 3.261 with
-``PENDING_ENTRIES`` set to 112. The loss comes from the lookup port, which is
-in order. A key for a channel with no free entry holds the request stage, and
-the keys behind it wait, although their own channel has entries free. The gap
-that this leaves in one channel's issues returns a round trip later as a gap in
-its fills, which then holds back the other channel's keys, so the loss does not
-die out. The figures below come from a scratch copy of the testbench with
-probes and a longer window, seed 1, which is not kept in the repository. In
-it the head key waited 123 of the 600 measured cycles for a full channel 0,
-while channel 1 had free entries in every one of them and held 95.5 entries on
-average. The 600-cycle window also depends on which channel fills first after
-the start. Over 12,000 cycles the same workload gave 3.195 cycles per response
-at 104 entries and 2.965 at 112.
+   * - Step
+     - Before (core cycles)
+     - After (core cycles)
+   * - lookup miss to the issue register (picker)
+     - 2.12
+     - 2.00
+   * - issue register to the framer
+     - 1.06
+     - 1.00
+   * - framer input register and CRC to the transmit FIFO write
+     - 4.25
+     - 2.04
+   * - FIFO write to the request's last word at the far end (pointer
+       synchronizer, wait for a block time, gearbox, 66 bits on the wire)
+     - 16.37
+     - 8.66
+   * - far end, from the request to the first block of its response at the
+       receive pins (180 ns, 254 cycles, and the far end's own queueing)
+     - 264.16
+     - 265.38
+   * - receive pins to the deskew output (capture, retime, gearbox,
+       descrambler, elastic buffer, pointer synchronizer, deskew, lane skew)
+     - 14.76
+     - 15.28
+   * - frame assembly, to the last of its three stream words
+     - 3.70
+     - 3.90
+   * - CRC and SEC-DED to the response at the CAM, which frees the entry
+     - 2.00
+     - 2.00
+   * - total hold
+     - 308.44
+     - 300.26
+
+A freed entry counts for ``req_ready`` from the second cycle after its
+response. Before the change, the framer wrote a block into the transmit FIFOs
+in every block time, idles included, and kept five blocks in them to cover the
+pointer round trip. A request therefore queued behind two or three idle blocks.
+The framer now writes only requests, each alone into the FIFOs of one lane
+pair, lanes 0-1 and 2-3 in turn. The transmit side takes from both pairs in
+every block time, fills an empty pair with a scrambled idle and sends the
+markers itself, so the scramblers and the block-time count run on ``tx_clk``. A
+request no longer waits for a partner or for idle blocks, and the FIFOs hold
+four blocks instead of eight. The function is unchanged, except that requests
+can reach the far end out of issue order (interface, Link). The receive path,
+the far end's round trip and the CAM loop are as before.
+
+One response every three cycles with a hold time of 300 cycles needs 100 busy
+entries per channel. The in-order lookup port leaves entries idle in the
+two-channel workload, because a key for a full channel holds back the keys for
+the other one. In a scratch copy of the testbench with a window of 4,000
+cycles, the new transmit path at 104 entries left 11.2 entries of channel 0
+idle on average (92.8 busy) and gave 3.07 to 3.24 cycles per response for the
+worst channel at seeds 1 to 3. That asks for 100 + 11 = 111 entries. At 112
+the worst channel gave 2.994 at seed 1, a margin of only 0.2%, so four more
+entries were added. ``PENDING_ENTRIES`` is 116, and 116 entries leave about 12
+entries idle in the two-channel workload (103.6 busy, seed 1).
+
+The sign-off workload warms up for 700 cycles and measures each channel pair
+over 3,100 cycles (two and ten hold times). The figure is the worst channel's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Worst channel with its pair, before (3a7a286, 104 entries)
+     - Worst channel with its pair, after (15a98f8, 116 entries)
+     - Same channel alone, after
+   * - 1
+     - 3.263
+     - 2.862
+     - 2.564
+   * - 2
+     - 3.193
+     - 2.768
+     - 2.549
+   * - 3
+     - 3.460
+     - 2.800
+     - 2.560
+
+The worst figure, 2.862 at seed 1, is 4.6% inside the requirement of 3.0.
+With 40 entries a channel gives about one response per 7.5 cycles.
+
+This is a change of the RTL after the RTL freeze (commit a9ad509), made
+because the response interval failed its sign-off goal. Synthesis of the
+partition gives 94,778 cells and 15,492.4 um2 at 116 entries, against 97,246
+cells and 15,379.8 um2 at commit 3a7a286, so its area grows by 0.7% and stays
+within the fixed outline. The CAM side took about 49,600 cells at 96 entries
+and 22,000 at 40 (synthesis of the unit for area), so no entry count in the
+range brings the partition near the size estimate of 65,000 cells. The
+partition stays below the 110,000 cells that sign-off fits on one level.
 
 Queues of 8 and 32 keys per channel in ``lookup_ingress``, which let keys pass
-a key that waits for another channel, gave 3.121 and 3.023 over 12,000 cycles
-in that scratch copy, and one key register per channel gave 3.162. None meets
-the requirement, and the 32-key queues would add about 9,500 flops to the top,
-so the port stays in order. The workload now warms up for 700 cycles and
-measures over 3,100 cycles (two and ten hold times), and gives 3.263 cycles
-per response for the worst channel (seed 1). That channel alone at a key
-every cycle gives 2.936 and meets the requirement by 2%.
+a key that waits for another channel, gave 3.121 and 3.023 cycles per response
+at 104 entries with the earlier transmit path (12,000-cycle window, seed 1),
+and the 32-key queues would add about 9,500 flops to the top. The port stays
+in order.
 
 Receive latency
 ~~~~~~~~~~~~~~~
