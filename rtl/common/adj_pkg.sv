@@ -1,7 +1,7 @@
 package adj_pkg;
 
   // channel sizing
-  localparam int PENDING_ENTRIES = 116;
+  localparam int PENDING_ENTRIES = 112;
   localparam int ENTRY_BITS = 7;
   localparam int GEN_BITS = 9;
   localparam int TAG_BITS = 16;
