@@ -251,13 +251,13 @@ Pending entries
 ~~~~~~~~~~~~~~~
 
 An entry is held from the lookup that allocates it to the response that frees
-it. The table gives the mean time of each step over the 709 fetches of
-channel 0 that completed in the two-channel window of the workload (seed 1).
-It was measured with probes in a scratch copy of the testbench of commit
-dec23ea, which is not kept in the repository. The column "before" is the RTL
-of commit 3a7a286 in the same testbench, and "after" the RTL of commit
-15a98f8. The far end's times are taken at its pins and are exact to about one
-PHY word (1.6 cycles).
+it. The table gives the mean time of each step over the fetches of channel 0
+(694 before and 705 after) that completed in the two-channel window of the
+workload (seed 1). It was measured with probes in a scratch copy of the
+testbench of commit dec23ea, which is not kept in the repository. The column
+"before" is the RTL of commit 3a7a286 in the same testbench, and "after" the
+new transmit path with 112 entries. The far end's times are taken at its pins
+and are exact to about one PHY word (1.6 cycles).
 
 .. list-table::
    :header-rows: 1
@@ -273,28 +273,28 @@ PHY word (1.6 cycles).
      - 1.00
    * - framer input register and CRC to the transmit FIFO write
      - 4.25
-     - 2.04
+     - 2.00
    * - FIFO write to the request's last word at the far end (pointer
        synchronizer, wait for a block time, gearbox, 66 bits on the wire)
      - 16.37
-     - 8.66
+     - 8.59
    * - far end, from the request to the first block of its response at the
        receive pins (180 ns, 254 cycles, and the far end's own queueing)
      - 264.16
-     - 265.38
+     - 266.46
    * - receive pins to the deskew output (capture, retime, gearbox,
        descrambler, elastic buffer, pointer synchronizer, deskew, lane skew)
      - 14.76
-     - 15.28
+     - 15.20
    * - frame assembly, to the last of its three stream words
      - 3.70
-     - 3.90
+     - 3.77
    * - CRC and SEC-DED to the response at the CAM, which frees the entry
      - 2.00
      - 2.00
    * - total hold
      - 308.44
-     - 300.26
+     - 301.01
 
 A freed entry counts for ``req_ready`` from the second cycle after its
 response. Before the change, the framer wrote a block into the transmit FIFOs
@@ -315,10 +315,9 @@ two-channel workload, because a key for a full channel holds back the keys for
 the other one. In a scratch copy of the testbench with a window of 4,000
 cycles, the new transmit path at 104 entries left 11.2 entries of channel 0
 idle on average (92.8 busy) and gave 3.07 to 3.24 cycles per response for the
-worst channel at seeds 1 to 3. That asks for 100 + 11 = 111 entries. At 112
-the worst channel gave 2.994 at seed 1, a margin of only 0.2%, so four more
-entries were added. ``PENDING_ENTRIES`` is 116, and 116 entries leave about 12
-entries idle in the two-channel workload (103.6 busy, seed 1).
+worst channel at seeds 1 to 3. That asks for 100 + 11 = 111 entries, and
+``PENDING_ENTRIES`` is 112. At 112 entries channel 0 holds 105.2 busy entries
+on average in the sign-off workload (seed 1).
 
 The sign-off workload warms up for 700 cycles and measures each channel pair
 over 3,100 cycles (two and ten hold times). The figure is the worst channel's.
@@ -328,32 +327,32 @@ over 3,100 cycles (two and ten hold times). The figure is the worst channel's.
 
    * - Seed
      - Worst channel with its pair, before (3a7a286, 104 entries)
-     - Worst channel with its pair, after (15a98f8, 116 entries)
+     - Worst channel with its pair, after (112 entries)
      - Same channel alone, after
    * - 1
      - 3.263
-     - 2.862
-     - 2.564
+     - 2.876
+     - 2.612
    * - 2
      - 3.193
-     - 2.768
-     - 2.549
+     - 2.936
+     - 2.641
    * - 3
      - 3.460
-     - 2.800
-     - 2.560
+     - 2.841
+     - 2.647
 
-The worst figure, 2.862 at seed 1, is 4.6% inside the requirement of 3.0.
+The worst figure, 2.936 at seed 2, is 2.1% inside the requirement of 3.0.
 With 40 entries a channel gives about one response per 7.5 cycles.
 
 This is a change of the RTL after the RTL freeze (commit a9ad509), made
 because the response interval failed its sign-off goal. Synthesis of the
-partition gives 94,778 cells and 15,492.4 um2 at 116 entries, against 97,246
-cells and 15,379.8 um2 at commit 3a7a286, so its area grows by 0.7% and stays
-within the fixed outline. The CAM side took about 49,600 cells at 96 entries
-and 22,000 at 40 (synthesis of the unit for area), so no entry count in the
-range brings the partition near the size estimate of 65,000 cells. The
-partition stays below the 110,000 cells that sign-off fits on one level.
+partition gives 93,625 cells and 15,221.3 um2 at 112 entries, against 97,246
+cells and 15,379.8 um2 at commit 3a7a286, so its area falls by 1.0%. The CAM
+side took about 49,600 cells at 96 entries and 22,000 at 40 (synthesis of the
+unit for area), so no entry count in the range brings the partition near the
+size estimate of 65,000 cells. The partition stays below the 110,000 cells
+that sign-off fits on one level.
 
 Queues of 8 and 32 keys per channel in ``lookup_ingress``, which let keys pass
 a key that waits for another channel, gave 3.121 and 3.023 cycles per response
