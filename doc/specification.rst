@@ -353,6 +353,9 @@ side took about 49,600 cells at 96 entries and 22,000 at 40 (synthesis of the
 unit for area), so no entry count in the range brings the partition near the
 size estimate of 65,000 cells. The partition stays below the 110,000 cells
 that sign-off fits on one level.
+The top gains eight places in each of its four ordered queues, which have
+``PENDING_ENTRIES + 8`` places. Its synthesis on the placed partition's views
+gives 83,197 cells, against 82,482 at commit 3a7a286.
 
 Queues of 8 and 32 keys per channel in ``lookup_ingress``, which let keys pass
 a key that waits for another channel, gave 3.121 and 3.023 cycles per response

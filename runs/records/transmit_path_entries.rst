@@ -34,6 +34,9 @@ accounting.
    * - synthesized partition
      - 97,246 cells, 15,379.8 um2
      - 93,625 cells, 15,221.3 um2
+   * - synthesized top, on the placed partition's views
+     - 82,482 cells, 101,130.4 um2
+     - 83,197 cells, 100,708.7 um2
    * - partition global route
      - 0 overflow
      - 4 gcells over capacity
