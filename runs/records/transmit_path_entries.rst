@@ -55,6 +55,6 @@ registers near the middle of the partition. The same flow at commit 3a7a286
 also came down to one gcell in its passes, and then cleared it. The overflow
 of the first routes does not follow the entry count (1,173 tracks before,
 1,520 at 104, 1,265 at 112 and 2,063 at 116), so the CAM region had no
-routing margin before this change. The partition was not routed, and the
-top was not synthesized on the new partition. Timing of the new transmit
+routing margin before this change. The partition was not routed, so the
+top was synthesized on the placed partition's views alone. Timing of the new transmit
 path on ``tx_clk`` (FIFO read, scrambler, gearbox) was seen only in synthesis.
