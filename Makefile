@@ -9,7 +9,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth place pictures cts route_global route_detail finish gds route abstracts floorplan_check floorplan_check_negative equivalence bench_catches \
+.PHONY: signoff all synth place pictures cts route_global route_detail finish gds route abstracts floorplan_check floorplan_check_negative equivalence bench_catches \
   equivalence_catches check model clean FORCE
 
 all: place
@@ -188,6 +188,16 @@ floorplan_check_negative: $(BUILD)/adj_channel/placed.def $(BUILD)/adj_channel/s
 CHECK_LEVELS = $(or $(LEVEL),$(LEVELS))
 equivalence: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/reports/equivalence.txt)
 equivalence_catches: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/reports/equivalence_catches.txt)
+
+# Release: both levels to GDS with their views, the project's own checks and hand-off reports, then the
+# sign-off command on each level with its record, the partition first, since the top's run reads it.
+# The top's run took up to 41 GB with 8 jobs (run R6), so it runs alone.
+SIGNOFF_JOBS ?= 8
+signoff: route views
+	$(MAKE) gate floorplan_check scan_records
+	$(MAKE) scan_shift reset_sim targets handoff_reports equivalence
+	signoff run signoff/adj_channel.toml --record
+	signoff run signoff/rhodora_adj.toml --record -j $(SIGNOFF_JOBS)
 
 # the testbench's timeout race check on responses that belong to no fetch, which it must report
 bench_catches:

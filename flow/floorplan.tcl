@@ -58,10 +58,11 @@ if {[llength $partitions]} {
   set channel [expr {floor($partition_channel / $column_grid) * $column_grid}]
   set y [expr {ceil($partition_south_inset / $row_height) * $row_height}]
   set x [expr {ceil($partition_inset / $column_grid) * $column_grid}]
+  # each partition starts on the column grid, so that its pins stay on the top's tracks
   foreach partition $partitions {
     place_macro -macro_name [$partition getName] -location [list $x $y] -orientation R0 -exact
     lappend column_edges [list $x [expr {$x + $partition_width}]]
-    set x [expr {$x + $partition_width + $channel}]
+    set x [expr {ceil(($x + $partition_width + $channel) / $column_grid) * $column_grid}]
   }
   set partition_top [expr {$y + $partition_height}]
 
