@@ -67,6 +67,12 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 # small cells crowd the pins, and these have no scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
+# Clock gates stay in the fast flavour of the tree's buffers. A gate of another flavour scales otherwise
+# from corner to corner, and a register behind it moved some 36 ps against ungated ones between SS and
+# FF, which took the port paths' hold and setup windows apart (run R7, confirm port).
+set clock_gate_flavour SL
+set clock_gate_dont_use {ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L}
+
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
 

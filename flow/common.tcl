@@ -62,7 +62,7 @@ proc save_checkpoint {name} {
 
 # 5% on-chip variation, 10% on the typical-only sram views
 proc read_constraints {} {
-  global rc_script dont_use_cells macro_masters
+  global rc_script dont_use_cells clock_gate_dont_use macro_masters
   read_sdc $::env(SDC_FILE)
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
@@ -75,6 +75,7 @@ proc read_constraints {} {
   }
   source $rc_script
   set_dont_use $dont_use_cells
+  set_dont_use $clock_gate_dont_use
 }
 
 # Placement and repair can hold a port's paths to less than the constraints allow, where the level

@@ -45,6 +45,17 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 
+# clock gates to the tree's flavour
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {^(ICG\w+_ASAP7_75t_)(R|L)$} $name "\\1$clock_gate_flavour" twin]} {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+  }
+}
+puts "$swapped clock gates to the $clock_gate_flavour flavour"
+
 # The SRAM clock pins stay in the tree, which balances them with the registers. Joined to the
 # nearest register leaf after the tree was built, they arrived up to 116 ps after the earliest
 # register and drew some 16,000 hold buffers onto their inputs (runs R5 and R6).

@@ -68,7 +68,7 @@ proc build_scan_clock {} {
     set feed $trunk
     for {set step 0} {$step < $segments} {incr step} {
       set fraction [expr {double($step) / $segments}]
-      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_branch] scan_clk_repeater_${branch}_$step]
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_branch] scan_clk_repeater_buffer_${branch}_$step]
       place_near $repeater [expr {round($port_x + $fraction * ($x - $port_x))}] [expr {round($port_y + $fraction * ($y - $port_y))}]
       [$repeater findITerm A] connect $feed
       set feed [odb::dbNet_create $block scan_clk_repeater_${branch}_$step]
@@ -76,7 +76,7 @@ proc build_scan_clock {} {
       lappend kept $feed
     }
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_branch] scan_clk_branch_$branch]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_clock_branch] scan_clk_branch_buffer_$branch]
     place_near $buffer $x $y
     [$buffer findITerm A] connect $feed
     set net [odb::dbNet_create $block scan_clk_branch_$branch]
