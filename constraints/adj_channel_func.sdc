@@ -148,3 +148,6 @@ set_false_path -hold -from $fifo_write_side -to [get_clocks tx_clk]
 set_max_delay 500 -ignore_clock_latency -from [get_pins g_tx_lane*.u_tx_lane_fifo.read_gray_q*/CLK] -to [get_clocks core_clk]
 # the read pointer synchronizers in core absorb any sampling time, so no hold check applies
 set_false_path -hold -from [get_pins g_tx_lane*.u_tx_lane_fifo.read_gray_q*/CLK] -to [get_clocks core_clk]
+# the started flag is a single bit into a two-flop synchronizer in core, and it changes once after each reset
+set_max_delay 500 -ignore_clock_latency -from [get_pins tx_started_q*/CLK] -to [get_clocks core_clk]
+set_false_path -hold -from [get_pins tx_started_q*/CLK] -to [get_clocks core_clk]

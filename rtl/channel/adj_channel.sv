@@ -121,6 +121,7 @@ module adj_channel #(
   logic [11:0] block_time_q;
   logic marker_time;
   logic tx_started_q;
+  logic tx_started_core;
   logic [1:0] fifo_read;
   logic tx_running;
 
@@ -353,6 +354,7 @@ module adj_channel #(
     .clk         (core_clock),
     .rst_n       (rst_n),
     .tx_in_reset (tx_in_reset),
+    .tx_started  (tx_started_core),
     .issue_valid (issue_valid),
     .issue_ready (issue_ready),
     .issue_tag   (issue_tag),
@@ -364,14 +366,16 @@ module adj_channel #(
   );
 
   // transmit block times
-  // The transmit side counts its own block times. A marker goes out on every lane once in 4,096
-  // block times, the first one right after a reset, and the block time after it is idle, which
-  // brings the far end's descramblers in step before any request leaves.
+  // After a reset the lanes carry 512 idle block times before the first marker, because a far end
+  // must regain block lock (a hunt of up to 66 bit slips, then 64 valid sync headers) before it
+  // can see that marker. Requests follow the marker and one idle, every 4,096 block times after it.
+  localparam logic [11:0] BLOCK_TIME_RESET = 12'd3584;
+
   assign marker_time = block_time_q == '0;
 
   always_ff @(posedge tx_clock) begin
     if (!tx_side_rst_n) begin
-      block_time_q <= '0;
+      block_time_q <= BLOCK_TIME_RESET;
       tx_started_q <= 1'b0;
     end else if (block_due[0]) begin
       block_time_q <= block_time_q + 12'd1;
@@ -380,6 +384,15 @@ module adj_channel #(
       end
     end
   end
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_sync_tx_started (
+    .clk   (core_clock),
+    .rst_n (rst_n),
+    .d     (tx_started_q),
+    .q     (tx_started_core)
+  );
 
   // The two lanes of a pair take a block in the same transmit cycle, and only
   // when both have one, so that a request never splits across block times.

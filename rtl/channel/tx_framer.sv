@@ -2,6 +2,7 @@ module tx_framer (
   input  logic clk,
   input  logic rst_n,
   input  logic tx_in_reset,
+  input  logic tx_started,
 
   // requests from the CAM side
   input  logic issue_valid,
@@ -41,6 +42,8 @@ module tx_framer (
   logic pair_q;
   logic pair_full;
   logic write;
+
+  logic restart_seen_q;
 
   // a transmit reset flushes everything that waits for the link
   assign clear = !rst_n || tx_in_reset;
@@ -121,13 +124,17 @@ module tx_framer (
     end
   end
 
-  // Requests wait in the FIFOs until the transmit side has sent its first marker and idle block
-  // after a reset, so the core may write as soon as the transmit reset has ended.
+  // transmit running
+  // The transmit side reports its first marker and idle as sent. After a short reset pulse the
+  // synchronized flag can still show the previous start when tx_in_reset falls, so it must be seen
+  // low once before it is believed.
   always_ff @(posedge clk) begin
     if (clear) begin
+      restart_seen_q <= 1'b0;
       tx_running <= 1'b0;
     end else begin
-      tx_running <= 1'b1;
+      restart_seen_q <= restart_seen_q || !tx_started;
+      tx_running <= restart_seen_q && tx_started;
     end
   end
 
