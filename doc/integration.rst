@@ -404,8 +404,8 @@ routed netlist with no unknown output.
        for ``DRAIN_TIME`` cycles after the release (1,024 by default, 726 ns).
        Words in flight are lost, and sequence numbers restart at 0. Every
        ``ch<C>_tx_data<L>`` is 0 from the first transmit clock edge of the
-       reset, then carries unscrambled idle blocks and an alignment marker.
-       Receive data is dropped until the lanes are locked and deskewed again
+       reset and starts as after a transmit reset. Receive data is dropped
+       until the lanes are locked and deskewed again
    * - ``ch<C>_rx_rst_n<L>``
      - lane L of channel C
      - ``ch<C>_rx_data<L>`` is ignored, and channel C takes no frames until
@@ -420,10 +420,19 @@ routed netlist with no unknown output.
    * - ``ch<C>_tx_rst_n``
      - transmit side of channel C
      - ``ch<C>_tx_data0`` to ``ch<C>_tx_data3`` are 0 from the first
-       transmit clock edge of the reset. Channel C issues nothing until the
-       transmit side runs, and after the release it sends unscrambled idle
-       blocks and then an alignment marker. Keys and results behave as for a
-       lane reset
+       transmit clock edge of the reset. After the release they carry 512
+       scrambled idle block times, an alignment marker on every lane and one
+       more idle block time. Channel C issues nothing until then. Keys and
+       results behave as for a lane reset
+
+The far end must regain block lock within the 512 idle block times (1.2 us)
+that follow the release, so that it aligns at the first marker.
+``LINK_STATUS`` bit 5 rises once that marker and the idle after it have left,
+and the link hold keeps the retry timers frozen until then. Requests go alone
+on lanes 0 and 1 or on lanes 2 and 3, the pairs in turn, and can reach the far
+end out of issue order. The far end must answer each request by its tag
+(Rhodora-ADJ interface, Link formats). This transmit start after a reset dates
+from after the R6 run and was simulated on the RTL only.
 
 Register accesses to a lane in reset are answered from a copy in the core and
 never wait. A decision word sent while its packet is not in the window (for

@@ -354,6 +354,10 @@ When a lane reset or a core reset ends, the lane loads the copy. A core reset
 clears the copy, and it reaches the lane register through the lane's reset
 synchronizer, so the two agree after every reset.
 
+``LINK_STATUS`` bit 5 (transmit running) is 0 during a core or transmit reset
+and rises once the first marker after the release and the idle block time
+after it have been sent, about 1,700 cycles after the release.
+
 A configuration access completes before the next one starts. A read sees every
 earlier write.
 
@@ -400,9 +404,10 @@ advance it, and they are recognised by their raw payload. A control block whose
 descrambled payload is not an idle is treated as an idle and counted as nothing.
 
 Every lane sends an alignment marker in the same block time once every 4,096
-block times. The transmitter sends a marker as the first block time after a
-core or transmit reset, and one block time of idles after it before any
-request. It sends no skip blocks. Skip blocks are sent only directly after a
+block times. After a core or transmit reset the transmitter sends 512 block
+times of idles, then a marker, then one block time of idles before any
+request. The idles let a far end regain block lock before the marker, and the
+marker interval counts from this marker. The transmitter sends no skip blocks. Skip blocks are sent only directly after a
 marker, on any lane, in any number. The receiving lane deletes them. The lanes
 form one stream of 64-bit words: in each block time, lane 0 carries the first
 word and lane 3 the last. Idle words are dropped from the stream. A request or
@@ -521,10 +526,11 @@ Resets
        timers
    * - ``ch<C>_tx_rst_n``
      - empties the four transmit FIFOs of channel C on both sides. The channel
-       issues nothing until the transmit side runs again (link hold). Lost
-       requests are reissued by their timers
+       issues nothing until the transmit side runs again, after the first
+       marker and its idle (link hold). Lost requests are reissued by their
+       timers
 
-A link hold (transmit in reset or lanes not deskewed, after the drain time)
+A link hold (transmit not running or lanes not deskewed, after the drain time)
 stops new issues and freezes every retry timer and reissue count, for at most
 ``REALIGN_LIMIT`` cycles in a row. After that, timers run, and fetches can fail.
 A lane or transmit reset reaches the core through a reset synchronizer followed

@@ -185,11 +185,16 @@ lane reset and the core reset, through the lane's reset synchronizer, and the
 transmit domain likewise. This carries a core reset into the lane register, so
 the lane register and its core-side copy agree after every reset.
 
+After a core or transmit reset the transmit side sends idles for 512 block
+times, then a marker on every lane and one block time of idles, and only then
+requests. It counts as running (``tx_running``) once that idle has left, about
+1,700 core cycles after the release (Transmit start after a reset).
+
 While a link direction realigns, fetches would otherwise use up their
 reissues before any response can arrive, because lane alignment waits for a
-marker, up to one marker interval (9.6 us). A link hold (transmit not running,
-or lanes not deskewed, after the drain) therefore stops new issues and freezes
-every retry timer and reissue count. It lasts at most ``REALIGN_LIMIT``
+marker, up to one marker interval (9.6 us) on the receive side. A link hold
+(transmit not running, or lanes not deskewed, after the drain) therefore stops
+new issues and freezes every retry timer and reissue count. It lasts at most ``REALIGN_LIMIT``
 cycles in a row (32,768 cycles, 23.2 us, by default, above two marker
 intervals of 27,114 cycles). After that the timers run and fetches can fail as
 usual, so a lane held in reset cannot stop the order buffer.
@@ -362,6 +367,102 @@ a key that waits for another channel, gave 3.121 and 3.023 cycles per response
 at 104 entries with the earlier transmit path (12,000-cycle window, seed 1),
 and the 32-key queues would add about 9,500 flops to the top. The port stays
 in order.
+
+Transmit start after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A far end that was locked to the transmit lanes loses lock at a reset, because
+the lanes carry words of 0 during the reset and the block boundary moves at the
+release. It must hunt and then see 64 valid sync headers before it can find a
+marker (interface, Link formats). The transmit side therefore sends 512 idle
+block times before its first marker. The block-time count restarts at 3,584,
+so the marker falls where the count wraps to 0 and the marker interval runs
+from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step at the far end
+     - Block times
+   * - losing the old lock (16 invalid headers in one window of 64, at most
+       two windows)
+     - up to 128
+   * - hunt over up to 65 wrong boundaries, about two blocks each because a
+       scrambled header at a wrong boundary is valid half the time
+     - about 130
+   * - valid sync headers for lock
+     - 64
+   * - total, against 512
+     - about 322
+
+The started flag (``tx_started_q``) rises after the idle that follows the
+marker and reaches ``tx_framer`` through two synchronizer flops. The framer
+raises ``tx_running`` only after it has seen the flag low once since the
+reset. A short reset can end in the core before the flag has fallen there,
+and the old value must not end the link hold.
+
+The link hold after a transmit reset thus lasts for the reset and about 514
+block times (1,701 core cycles), which is inside ``REALIGN_LIMIT`` (32,768
+cycles) and keeps every retry timer frozen until the far end has aligned.
+After a core reset the hold starts when ``DRAIN_TIME`` ends, and the transmit
+start overlaps the drain.
+
+This is a change of the RTL after the RTL freeze, made because of finding 1 of
+the Rhodora-ADJ transmit path review. Before it, the first marker went out in
+block time 0 and ``tx_running`` rose a few cycles after the release, so a far
+end that locks as the interface says aligned only at the next marker, 13,575
+core cycles later, while the link hold had already ended. Fetches in flight
+and those issued in the following 7,500 cycles or so used up their reissues
+and failed.
+
+Synthesis of the partition gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - cells
+     - 93,625
+     - 92,856
+   * - registers
+     - 25,453
+     - 25,456
+   * - area
+     - 15,221.3 um2
+     - 15,182.3 um2
+
+The steady state of the link is unchanged, but the power-on link-up moves by
+about 670 cycles, and with it the random traffic of the sign-off workload.
+The worst channel with its pair, in the workload test of the sign-off
+testbench, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Before
+     - After
+   * - 1
+     - 2.876
+     - 3.027
+   * - 2
+     - 2.936
+     - 2.889
+   * - 3
+     - 2.841
+     - 2.955
+   * - 4
+     - 2.944
+     - 2.969
+   * - 5
+     - 2.892
+     - 2.938
+
+At seed 1 the figure is above the requirement of 3.0. The mean over the five
+seeds moves from 2.898 to 2.956. The margin of ``PENDING_ENTRIES`` is
+therefore smaller than the three seeds of the table above suggest.
 
 Receive latency
 ~~~~~~~~~~~~~~~
