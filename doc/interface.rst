@@ -407,11 +407,12 @@ Every lane sends an alignment marker in the same block time once every 4,096
 block times. After a core or transmit reset the transmitter sends 512 block
 times of idles, then a marker, then one block time of idles before any
 request. The idles let a far end regain block lock before the marker, and the
-marker interval counts from this marker. The transmitter sends no skip blocks. Skip blocks are sent only directly after a
-marker, on any lane, in any number. The receiving lane deletes them. The lanes
-form one stream of 64-bit words: in each block time, lane 0 carries the first
-word and lane 3 the last. Idle words are dropped from the stream. A request or
-frame never spans a marker, and the frame grid restarts after each marker.
+marker interval counts from this marker. The transmitter sends no skip
+blocks. Skip blocks are sent only directly after a marker, on any lane, in any
+number. The receiving lane deletes them. The lanes form one stream of 64-bit
+words: in each block time, lane 0 carries the first word and lane 3 the last.
+Idle words are dropped from the stream. A request or frame never spans a
+marker, and the frame grid restarts after each marker.
 
 A request fills lanes 0 and 1, or lanes 2 and 3, of one block time, and the
 other lane pair can carry idles. The transmitter puts requests on the two lane

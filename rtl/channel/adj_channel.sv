@@ -366,9 +366,9 @@ module adj_channel #(
   );
 
   // transmit block times
-  // After a reset the lanes carry 512 idle block times before the first marker, because a far end
-  // must regain block lock (a hunt of up to 66 bit slips, then 64 valid sync headers) before it
-  // can see that marker. Requests follow the marker and one idle, every 4,096 block times after it.
+  // The count restarts 512 block times before the first marker, because a far end must lose its
+  // old lock, hunt over up to 65 bit slips and see 64 valid sync headers before it can find that
+  // marker. Requests follow the marker and one idle.
   localparam logic [11:0] BLOCK_TIME_RESET = 12'd3584;
 
   assign marker_time = block_time_q == '0;
