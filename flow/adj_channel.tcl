@@ -53,9 +53,16 @@ set scan_chains {
 set scan_exclude {*u_sync_* *u_rst_sync_*}
 set max_chain_length 2000
 
-# Placement packs cells to this density wherever it can. At 0.75 the middle of the pending table,
-# where the key compare fans out, left a few gcells one track over capacity in global routing.
-set place_density 0.67
+# Placement packs cells to this density wherever it can, against some 63% on average after synthesis. At
+# 0.75 the middle of the pending table, where the key compare fans out, left a few gcells one track over
+# capacity in global routing, and at 0.67 one gcell stayed over in every build of run R8, each beside a
+# column of the grid's stacked vias from M5 down to the rails.
+set place_density 0.64
+
+# The pending table's valid and marked bits feed the free-entry pick and the compare of every entry, and
+# packed in one column they left a gcell there one track over capacity in three builds of run R8. Each
+# keeps two sites free on either side.
+set placement_padding {u_pending_cam.entry_valid* 2 u_pending_cam.entry_marked* 2}
 
 # The top's wire from its core_rst_n port to this pin is some 420 um long and takes about 300 ps of the
 # 500 ps bound on the reset, so placement and repair hold the partition's own part to 150 ps.
@@ -86,6 +93,8 @@ set hold_margin 15
 # -73 ps at 21, and a repair on the estimate took 9,311 buffers and 892 ps of functional setup.
 set shift_hold_repair 0
 
-# Global routing keeps 15% of each layer's tracks for the detailed router. With a quarter or a fifth kept,
-# one to three gcells in the middle of the pending table stayed one track over capacity, at 35% average use.
-set layer_adjustment 0.15
+# Global routing keeps 12% of each layer's tracks for the detailed router. With a quarter or a fifth kept,
+# one to three gcells in the middle of the pending table stayed one track over capacity, at 35% average use,
+# and with 15% one gcell did so in one of three builds (run R8), while the detailed router had left no
+# violation in any build at 15%.
+set layer_adjustment 0.12

@@ -9,6 +9,22 @@ estimate_parasitics -placement
 # port buffers, then slew, load and fanout, scan_en among them; ports wired to partition pins alone
 # get a buffer too, because sign-off asks for one at every port that switches
 buffer_ports
+
+# The wire between a port and its buffer stays as it is. A later hold repair put its buffers there, on the
+# confirm port, which delayed all 80 registers behind it and left two ports without a buffer of their own
+# (run R7).
+set clock_ports [list scan_clk]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set net [[ord::get_db_block] findNet [get_full_name $port]]
+  if {$net ne "NULL" && [get_full_name $port] ni $clock_ports} {
+    $net setDoNotTouch 1
+  }
+}
 repair_tie_fanout -separation 1 [join $tie_low /]
 repair_tie_fanout -separation 1 [join $tie_high /]
 repair_design_with_test_nets

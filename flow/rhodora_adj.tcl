@@ -66,6 +66,7 @@ set max_chain_length 2000
 # Placement density a little above the top's average use, so that the logic between the partitions'
 # core-side pins and the SRAM row spreads out. At 0.70 the rows there left two gcells one track over.
 set place_density 0.65
+set placement_padding {}
 set utilization_bounds {0.55 0.75}
 
 # The core reset reaches the partitions' reset synchronizers within 500 ps, of which a partition holds its

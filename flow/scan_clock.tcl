@@ -191,13 +191,23 @@ proc add_branch_delay {name stages} {
       break
     }
   }
+  # The stages spread out towards the mux from the repeater that feeds the branch, with the branch buffer
+  # beside that repeater, because
+  # stages piled at the muxes in the middle of the partition left a gcell there over capacity (run R8).
+  set branch_buffer [$block findInst [string map {scan_clk_branch_ scan_clk_branch_buffer_} $name]]
+  set feed [[[$branch_buffer findITerm A] getNet] getFirstOutput]
+  lassign [[$feed getInst] getLocation] root_x root_y
+  $branch_buffer setLocation $root_x $root_y
+  set placed [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${name}_delay_*]]
+  set total [expr {$placed + $stages}]
   set master [[ord::get_db] findMaster $scan_clock_delay]
   $net setDoNotTouch 0
   set kept [list $net]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set count [incr ::scan_clock_stages]
     set delay [odb::dbInst_create $block $master ${name}_delay_$count]
-    place_near $delay $x $y
+    set fraction [expr {double($placed + $stage + 1) / ($total + 1)}]
+    place_near $delay [expr {round($root_x + $fraction * ($x - $root_x))}] [expr {round($root_y + $fraction * ($y - $root_y))}]
     set between [odb::dbNet_create $block ${name}_delay_net_$count]
     lappend kept $between
     $driver disconnect
