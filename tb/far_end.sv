@@ -457,9 +457,15 @@ module far_end
       if (run_length[l][o] >= 64 && (best < 0 || run_length[l][o] > run_length[l][best])) best = o;
     end
     if (best < 0) return;
-    oldest = (words_in[l] - RING_WORDS + 4) * 32;
-    process_position[l] = run_start[l][best];
-    while (process_position[l] < oldest) process_position[l] += 66;
+    // A strict far end passes on only the blocks after the 64th valid header, as a receiver built
+    // to the interface does, so it can align only on a marker that comes after its lock.
+    if (knobs.strict_lock) begin
+      process_position[l] = check_position[l][best];
+    end else begin
+      oldest = (words_in[l] - RING_WORDS + 4) * 32;
+      process_position[l] = run_start[l][best];
+      while (process_position[l] < oldest) process_position[l] += 66;
+    end
     locked[l] = 1'b1;
     window_count[l] = 0;
     invalid_count[l] = 0;

@@ -223,6 +223,7 @@ package ref_model;
     longint old_start_ps;
     longint old_end_ps;
     bit strict;
+    bit strict_lock;
   } far_knobs_t;
 
   typedef struct packed {

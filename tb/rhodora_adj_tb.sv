@@ -1538,6 +1538,35 @@ module rhodora_adj_tb;
     test_lane_hold();
   endtask
 
+  // Channel 1 alone at a key every cycle, with the default timeout and reissues, while its
+  // transmit side is reset in mid-traffic. The far end locks strictly from here on.
+  task automatic test_transmit_reset_traffic();
+    int alignments;
+    longint start;
+
+    knobs[1].strict_lock = 1'b1;
+    mixed_traffic();
+    for (int c = 0; c < 4; c++) traffic.weight[c] = c == 1;
+    traffic.repeat_permille = 0;
+    traffic.reuse_permille = 100;
+    traffic.cancel_permille = 50;
+    traffic.late_permille = 0;
+    traffic.enabled = 1'b1;
+    wait_cycles(1000);
+
+    alignments = stats[1].alignments;
+    transmit_reset(1, 100);
+    wait_cycles(9000);
+    traffic.enabled = 1'b0;
+
+    // wait for the far end to realign
+    start = cycle;
+    while (stats[1].alignments == alignments && cycle - start < 20000) @(posedge core_clk);
+    $display("cycle %0d: far end 1 aligned %0d cycles after the transmit reset", cycle, cycle - start + 9000);
+    link_up();
+    checkpoint(1'b0);
+  endtask
+
   task automatic test_lane_hold();
     int results_before;
 
@@ -1632,6 +1661,7 @@ module rhodora_adj_tb;
       "deskew": test_deskew();
       "core_reset": test_core_reset();
       "link_resets": test_link_resets();
+      "transmit_reset_traffic": test_transmit_reset_traffic();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test == "config") scan_shift();
