@@ -1543,6 +1543,7 @@ module rhodora_adj_tb;
   task automatic test_transmit_reset_traffic();
     int alignments;
     longint start;
+    longint aligned_cycle;
 
     knobs[1].strict_lock = 1'b1;
     mixed_traffic();
@@ -1556,13 +1557,15 @@ module rhodora_adj_tb;
 
     alignments = stats[1].alignments;
     transmit_reset(1, 100);
-    wait_cycles(9000);
-    traffic.enabled = 1'b0;
-
-    // wait for the far end to realign
     start = cycle;
-    while (stats[1].alignments == alignments && cycle - start < 20000) @(posedge core_clk);
-    $display("cycle %0d: far end 1 aligned %0d cycles after the transmit reset", cycle, cycle - start + 9000);
+    aligned_cycle = 0;
+    while (cycle - start < 9000 || (aligned_cycle == 0 && cycle - start < 20000)) begin
+      @(posedge core_clk);
+      if (cycle - start == 9000) traffic.enabled = 1'b0;
+      if (aligned_cycle == 0 && stats[1].alignments != alignments) aligned_cycle = cycle;
+    end
+    traffic.enabled = 1'b0;
+    $display("cycle %0d: far end 1 aligned, transmit reset over at cycle %0d", aligned_cycle, start);
     link_up();
     checkpoint(1'b0);
   endtask
