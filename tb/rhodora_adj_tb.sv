@@ -1538,6 +1538,38 @@ module rhodora_adj_tb;
     test_lane_hold();
   endtask
 
+  // Channel 1 alone at a key every cycle, with the default timeout and reissues, while its
+  // transmit side is reset in mid-traffic. The far end locks strictly from here on.
+  task automatic test_transmit_reset_traffic();
+    int alignments;
+    longint start;
+    longint aligned_cycle;
+
+    knobs[1].strict_lock = 1'b1;
+    mixed_traffic();
+    for (int c = 0; c < 4; c++) traffic.weight[c] = c == 1;
+    traffic.repeat_permille = 0;
+    traffic.reuse_permille = 100;
+    traffic.cancel_permille = 50;
+    traffic.late_permille = 0;
+    traffic.enabled = 1'b1;
+    wait_cycles(1000);
+
+    alignments = stats[1].alignments;
+    transmit_reset(1, 100);
+    start = cycle;
+    aligned_cycle = 0;
+    while (cycle - start < 9000 || (aligned_cycle == 0 && cycle - start < 20000)) begin
+      @(posedge core_clk);
+      if (cycle - start == 9000) traffic.enabled = 1'b0;
+      if (aligned_cycle == 0 && stats[1].alignments != alignments) aligned_cycle = cycle;
+    end
+    traffic.enabled = 1'b0;
+    $display("cycle %0d: far end 1 aligned, transmit reset over at cycle %0d", aligned_cycle, start);
+    link_up();
+    checkpoint(1'b0);
+  endtask
+
   task automatic test_lane_hold();
     int results_before;
 
@@ -1632,6 +1664,7 @@ module rhodora_adj_tb;
       "deskew": test_deskew();
       "core_reset": test_core_reset();
       "link_resets": test_link_resets();
+      "transmit_reset_traffic": test_transmit_reset_traffic();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test == "config") scan_shift();
