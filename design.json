@@ -277,7 +277,8 @@
       "+test=errors +seed=1",
       "+test=deskew +seed=1",
       "+test=core_reset +seed=1",
-      "+test=link_resets +seed=1"
+      "+test=link_resets +seed=1",
+      "+test=entries +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

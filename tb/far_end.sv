@@ -53,6 +53,8 @@ module far_end
     bit open;
     logic [63:0] key;
     int attempts;
+    bit generation_unknown;
+    logic [8:0] generation;
   } entry_t;
 
   random_source random;
@@ -140,6 +142,9 @@ module far_end
   response_t held_queue [$];
   entry_t entries [ENTRIES];
   int last_epoch;
+  int burst_seen;
+  bit generations_dropped;
+  int burst_left;
 
   lane_block_t lane_queue [4][$];
   logic [127:0] serial_bits [4];
@@ -180,6 +185,9 @@ module far_end
     held_queue = {};
     for (int e = 0; e < ENTRIES; e++) entries[e] = '{default: 0};
     last_epoch = 0;
+    burst_seen = 0;
+    generations_dropped = 1'b0;
+    burst_left = 0;
     block_index = 0;
     next_marker = 0;
     frame_bits = '0;
@@ -397,6 +405,18 @@ module far_end
     while (serial_count[l] < 32) begin
       block = next_lane_block(l);
       if (knobs.bad_sync_lanes[l]) block[1:0] = 2'b00;
+
+      // a burst of invalid sync headers on one lane, started by a new burst number
+      if (l == knobs.sync_burst_lane) begin
+        if (knobs.sync_burst != burst_seen) begin
+          burst_seen = knobs.sync_burst;
+          burst_left = knobs.sync_burst_blocks;
+        end
+        if (burst_left > 0) begin
+          block[1:0] = 2'b00;
+          burst_left--;
+        end
+      end
       serial_bits[l] |= 128'(block) << serial_count[l];
       serial_count[l] += 66;
     end
@@ -577,6 +597,14 @@ module far_end
         if (blocks[l].kind == BLOCK_MARKER) markers++;
       end
       if (markers == 4) begin
+        oldest = 0;
+        for (int l = 1; l < 4; l++) if (blocks[l].stamp_ps < blocks[oldest].stamp_ps) oldest = 2'(l);
+        newest = blocks[0].stamp_ps;
+        for (int l = 1; l < 4; l++) if (blocks[l].stamp_ps > newest) newest = blocks[l].stamp_ps;
+        // the four markers must end in the same transmit word
+        if (newest != blocks[oldest].stamp_ps) begin
+          fault($sformatf("markers %0d ps apart on the transmit lanes", newest - blocks[oldest].stamp_ps));
+        end
         for (int l = 0; l < 4; l++) begin
           if (blocks[l].payload[15:8] != 8'(l)) fault($sformatf("marker on lane %0d names lane %0d", l, blocks[l].payload[15:8]));
         end
@@ -630,6 +658,16 @@ module far_end
     entry = tag[6:0];
     stats.requests++;
     if (channel_of(key, knobs.hash_seed) != CHANNEL) fault($sformatf("key %016h hashes to another channel", key));
+
+    // The generation advances by one at every issue of an entry and restarts from 0 at a core
+    // reset. A request lost during a reset would break the count, so it is not judged then.
+    if (!knobs.strict) begin
+      entries[entry].generation_unknown = 1'b1;
+    end else if (!entries[entry].generation_unknown && tag[15:7] != entries[entry].generation + 9'd1) begin
+      fault($sformatf("entry %0d issued with generation %0d after %0d", entry, tag[15:7], entries[entry].generation));
+    end
+    entries[entry].generation_unknown = !knobs.strict;
+    entries[entry].generation = tag[15:7];
 
     reissue = entries[entry].valid && entries[entry].open && entries[entry].key == key;
     attempt = reissue ? entries[entry].attempts + 1 : 0;
@@ -753,6 +791,12 @@ module far_end
     for (int l = 0; l < 4; l++) receive_word(l, tx_data[l], time_ps);
     deskew();
     check_epoch();
+
+    // requests lost to a reset leave gaps in the generations
+    if (!knobs.strict && !generations_dropped) begin
+      for (int e = 0; e < ENTRIES; e++) entries[e].generation_unknown = 1'b1;
+    end
+    generations_dropped = !knobs.strict;
   end
 
 endmodule

@@ -229,6 +229,8 @@ module rhodora_adj_tb;
   logic [15:0] held_seq;
 
   int counter_base [4][16];
+  longint link_back_cycle;
+  longint reissue_cycle;
   bit trace;
   bit trace_results;
   int trace_interval;
@@ -1539,6 +1541,44 @@ module rhodora_adj_tb;
     end
   endtask
 
+  task automatic test_entries();
+    logic [63:0] first;
+    logic [63:0] second;
+    int fetches_before;
+
+    // every entry of channel 0 times out once and is reissued
+    fetches_before = stats[0].requests - stats[0].reissues;
+    knobs[0].drop_permille = 1000;
+    for (int i = 0; i < adj_pkg::PENDING_ENTRIES; i++) queue_key(fresh_key(0, 1'b0), 1'b0, random.range(0, 40));
+    wait_directed();
+    while (stats[0].requests - stats[0].reissues - fetches_before < adj_pkg::PENDING_ENTRIES) @(posedge core_clk);
+    knobs[0].drop_permille = 0;
+    checkpoint(1'b1);
+    $display("channel 0: %0d responses dropped, %0d reissues", stats[0].dropped, stats[0].reissues);
+
+    // Two keys alternate three times on every entry of channel 1, once from an even and once
+    // from an odd slot. The slow link keeps every entry in flight until the last key is in.
+    write_register(channel_address(1, REG_TIMEOUT), 8000);
+    fence();
+    knobs[1].round_trip_ps = 1500000;
+    for (int parity = 0; parity < 2; parity++) begin
+      if (model.next_seq % 2 != parity) read_expect(ADDR_ID);
+      for (int pair = 0; pair < adj_pkg::PENDING_ENTRIES / 2; pair++) begin
+        first = fresh_key(1, 1'b0);
+        second = fresh_key(1, 1'b0);
+        for (int round = 0; round < 3; round++) begin
+          queue_key(first, 1'b0, random.range(0, 40));
+          queue_key(second, 1'b0, random.range(0, 40));
+        end
+      end
+      wait_directed();
+      checkpoint(1'b1);
+    end
+    knobs[1].round_trip_ps = 180000 - 3000;
+    write_register(channel_address(1, REG_TIMEOUT), 1024);
+    checkpoint(1'b1);
+  endtask
+
   // a lane register written, then a core reset alone in mid-traffic with
   // responses in flight, then a lane reset alone
   task automatic test_core_reset();
@@ -1588,6 +1628,8 @@ module rhodora_adj_tb;
 
   task automatic test_link_resets();
     int alignments;
+    int requests_before;
+    longint start;
 
     // a lane reset alone, then a transmit reset alone; the far end realigns
     // only at the marker that follows the transmit reset
@@ -1606,9 +1648,43 @@ module rhodora_adj_tb;
     knobs[0].bad_sync_lanes[2] = 1'b1;
     wait_cycles(100);
     knobs[0].bad_sync_lanes[2] = 1'b0;
-    lane_reset(2, 1, 300);
+
+    // Lane 1 of channel 0 sends bursts of 15 invalid sync headers, one below the loss of lock,
+    // about 100 blocks apart, so that most bursts fall within one 64-block window.
+    knobs[0].sync_burst_lane = 1;
+    knobs[0].sync_burst_blocks = 15;
+    for (int burst = 0; burst < 3; burst++) begin
+      knobs[0].sync_burst++;
+      wait_cycles(330);
+    end
+
+    // Channel 2 sends a fetch just before its lane reset, and the response is lost. The timer is
+    // frozen under the link hold, so the reissue leaves only when the rest of the timeout has run
+    // after the link is back, which the first request of a later key marks.
+    write_register(channel_address(2, REG_TIMEOUT), 2000);
+    fence();
+    requests_before = stats[2].requests;
+    queue_key(fresh_key(2, 1'b0), 1'b0, 0);
+    start = cycle;
+    while (stats[2].requests == requests_before && cycle - start < 200) @(posedge core_clk);
+    link_back_cycle = 0;
+    reissue_cycle = 0;
+    fork
+      begin
+        while (stats[2].requests < requests_before + 2) @(posedge core_clk);
+        link_back_cycle = cycle;
+        while (stats[2].requests < requests_before + 3) @(posedge core_clk);
+        reissue_cycle = cycle;
+      end
+    join_none
+    lane_reset(2, 1, 4000);
     queue_key(fresh_key(2, 1'b0), 1'b0, 0);
     link_up();
+    start = cycle;
+    while (reissue_cycle == 0 && cycle - start < 6000) @(posedge core_clk);
+    $display("channel 2: reissue %0d cycles after the link came back", reissue_cycle - link_back_cycle);
+    if (reissue_cycle == 0 || reissue_cycle - link_back_cycle < 1000) fail("a retry timer ran during the link hold");
+    write_register(channel_address(2, REG_TIMEOUT), 500);
     for (int l = 0; l < 4; l++) read_range(channel_address(0, REG_LANE_ERRORS + 8'(l)), l == 2, l == 2, '1);
     traffic.enabled = 1'b1;
     wait_cycles(300);
@@ -1628,6 +1704,7 @@ module rhodora_adj_tb;
 
   task automatic test_lane_hold();
     int results_before;
+    int read_id;
 
     // a lane of channel 3 held in reset past the realign limit
     write_register(channel_address(3, REG_REALIGN_LIMIT), 200);
@@ -1647,10 +1724,18 @@ module rhodora_adj_tb;
         model.words[model.window[i]].outcome = FETCH_EITHER;
       end
     end
-    wait_cycles(1200);
+
+    // the core answers a read of the lane in reset from its copy
+    wait_cycles(20);
+    read_id = push(read_item(channel_address(3, REG_LANE_CONTROL)));
+    wait_cycles(1180);
     results_before = model.data_results;
     wait_cycles(400);
     if (model.data_results - results_before < 100) fail("other channels stopped retiring while a lane was held");
+
+    if (!taken.exists(read_id) || !model.read_data.exists(taken[read_id])) begin
+      fail("a read of a lane register waited for the lane reset");
+    end
 
     // fetches of channel 3 may still fail until its link is back
     wait_negedge();
@@ -1720,6 +1805,7 @@ module rhodora_adj_tb;
       "deskew": test_deskew();
       "core_reset": test_core_reset();
       "link_resets": test_link_resets();
+      "entries": test_entries();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test == "config") scan_shift();
