@@ -1694,6 +1694,11 @@ module rhodora_adj_tb;
     transmit_reset(1, 100);
     queue_key(fresh_key(1, 1'b0), 1'b0, 0);
     wait_realign(1, alignments);
+    if (stats[1].alignments == alignments) fail("no marker followed the transmit reset");
+
+    // Once the far end has found the first marker, every request must descramble cleanly, which
+    // needs the idle block that follows the marker.
+    knobs[1].strict = 1'b1;
     link_up();
     traffic.enabled = 1'b1;
     wait_cycles(200);
