@@ -135,8 +135,7 @@ Open, each in `signoff/pending` with its figures:
   the shift session alone cost far more functional setup than it saved (run
   record R5).
 - The slew of `scan_en` into the pending table's clock gates in the partition
-  (359 ps against 320 ps at 52 pins), and the partition's mutant bar (24 of
-  30 of its mutants caught through the top's bench, 80% against 85%).
+  (359 ps against 320 ps at 52 pins).
 - Static IR drop at the top: 1.84% on VDD and 1.77% on VSS against 1.5%, over
   the partitions and the waiter SRAMs (R6 sign-off; R5 read 3.75% and 2.86%).
 - Flat setup at SS: the core reset's path into the partitions' reset
@@ -155,12 +154,21 @@ Open, each in `signoff/pending` with its figures:
   the placed top and pass, and the gate on the routed top, which fails on an
   unconstrained endpoint or a constraint that matches nothing (26 passed in
   R6); the clock trees' figures come from the target scripts.
-Not in `signoff/pending`, because its bars are met, but a weakness: three of
-the 30 mutants of the top's sign-off run survive its bench (a deskew
-output-ready term, a clock gate's test enable, a reset synchronizer's first
-stage), and four of the 20 in control logic (the reset of the retry timer's
-reissue counts, a lane error counter bit, a lane-control copy and a
-receive-lane full flag). No test has been added for them yet.
+Mutants that survive the testbench and the reason that no test at the ports
+can see them (runs of the sign-off command's mutant check, record
+`runs/records/mutant_tests.rst`):
+
+| Level | Mutant | Reason |
+|---|---|---|
+| adj_channel | lane 0 receive clock mux inverted | moves the lane domain by half a lane cycle, and both edges fall inside the valid window of `rx_data` |
+| adj_channel, top | receive lane `full` stuck at 0 | the read side realigns before a buffer fills, so `full` is never reached within 12 words of skew (assertion `overflow_check`) |
+| adj_channel | `tx_running` set at the marker block | the first request still reaches the lanes after the idle block, because the path from the core takes longer than two block times |
+| top | deskew `output_free` without `!stream_valid` | delays a deskew read by one core cycle after a block time that completed two frames, and the elastic buffers absorb it |
+| top | clock gate test enable stuck at 0 | acts only in shift mode, and the scan-shift simulation of the netlist covers it |
+| top | first stage of a transmit reset synchronizer stuck at 1 | releases the reset one core cycle earlier, within the uncertainty of an asynchronous release |
+| top | reset of the retry timer's reissue counts lost | every allocation clears the count before it is read |
+| top | bit 12 of a lane error counter stuck at 0 | needs 4,096 losses of lock on one lane |
+| top | lane register copy written under the inverted condition | the copy is written one cycle later, before the next register access can read it |
 
 Sign-off runs of R6 (`signoff run signoff/<level>.toml --record`, excerpts in
 `runs/excerpts/`, rows in `runs/signoff.csv`):
