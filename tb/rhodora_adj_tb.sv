@@ -141,6 +141,8 @@ module rhodora_adj_tb;
   logic [15:0] held_seq;
 
   int counter_base [4][16];
+  longint link_back_cycle;
+  longint reissue_cycle;
   bit trace;
   bit trace_results;
   int trace_interval;
@@ -1451,6 +1453,44 @@ module rhodora_adj_tb;
     end
   endtask
 
+  task automatic test_entries();
+    logic [63:0] first;
+    logic [63:0] second;
+    int fetches_before;
+
+    // every entry of channel 0 times out once and is reissued
+    fetches_before = stats[0].requests - stats[0].reissues;
+    knobs[0].drop_permille = 1000;
+    for (int i = 0; i < adj_pkg::PENDING_ENTRIES; i++) queue_key(fresh_key(0, 1'b0), 1'b0, random.range(0, 40));
+    wait_directed();
+    while (stats[0].requests - stats[0].reissues - fetches_before < adj_pkg::PENDING_ENTRIES) @(posedge core_clk);
+    knobs[0].drop_permille = 0;
+    checkpoint(1'b1);
+    $display("channel 0: %0d responses dropped, %0d reissues", stats[0].dropped, stats[0].reissues);
+
+    // Two keys alternate three times on every entry of channel 1, once from an even and once
+    // from an odd slot. The slow link keeps every entry in flight until the last key is in.
+    write_register(channel_address(1, REG_TIMEOUT), 8000);
+    fence();
+    knobs[1].round_trip_ps = 1500000;
+    for (int parity = 0; parity < 2; parity++) begin
+      if (model.next_seq % 2 != parity) read_expect(ADDR_ID);
+      for (int pair = 0; pair < adj_pkg::PENDING_ENTRIES / 2; pair++) begin
+        first = fresh_key(1, 1'b0);
+        second = fresh_key(1, 1'b0);
+        for (int round = 0; round < 3; round++) begin
+          queue_key(first, 1'b0, random.range(0, 40));
+          queue_key(second, 1'b0, random.range(0, 40));
+        end
+      end
+      wait_directed();
+      checkpoint(1'b1);
+    end
+    knobs[1].round_trip_ps = 180000 - 3000;
+    write_register(channel_address(1, REG_TIMEOUT), 1024);
+    checkpoint(1'b1);
+  endtask
+
   // a lane register written, then a core reset alone in mid-traffic with
   // responses in flight, then a lane reset alone
   task automatic test_core_reset();
@@ -1500,6 +1540,8 @@ module rhodora_adj_tb;
 
   task automatic test_link_resets();
     int alignments;
+    int requests_before;
+    longint start;
 
     // a lane reset alone, then a transmit reset alone; the far end realigns
     // only at the marker that follows the transmit reset
@@ -1521,6 +1563,43 @@ module rhodora_adj_tb;
     lane_reset(2, 1, 300);
     queue_key(fresh_key(2, 1'b0), 1'b0, 0);
     link_up();
+
+    // Lane 1 of channel 0 sends bursts of 15 invalid sync headers, one below the loss of lock,
+    // about 100 blocks apart, so that most bursts fall within one 64-block window.
+    knobs[0].sync_burst_lane = 1;
+    knobs[0].sync_burst_blocks = 15;
+    for (int burst = 0; burst < 3; burst++) begin
+      knobs[0].sync_burst++;
+      wait_cycles(330);
+    end
+
+    // Channel 2 sends a fetch just before its lane reset, and the response is lost. The timer is
+    // frozen under the link hold, so the reissue leaves only when the rest of the timeout has run
+    // after the link is back, which the first request of a later key marks.
+    write_register(channel_address(2, REG_TIMEOUT), 2000);
+    fence();
+    requests_before = stats[2].requests;
+    queue_key(fresh_key(2, 1'b0), 1'b0, 0);
+    start = cycle;
+    while (stats[2].requests == requests_before && cycle - start < 200) @(posedge core_clk);
+    link_back_cycle = 0;
+    reissue_cycle = 0;
+    fork
+      begin
+        while (stats[2].requests < requests_before + 2) @(posedge core_clk);
+        link_back_cycle = cycle;
+        while (stats[2].requests < requests_before + 3) @(posedge core_clk);
+        reissue_cycle = cycle;
+      end
+    join_none
+    lane_reset(2, 1, 4000);
+    queue_key(fresh_key(2, 1'b0), 1'b0, 0);
+    link_up();
+    start = cycle;
+    while (reissue_cycle == 0 && cycle - start < 6000) @(posedge core_clk);
+    $display("channel 2: reissue %0d cycles after the link came back", reissue_cycle - link_back_cycle);
+    if (reissue_cycle == 0 || reissue_cycle - link_back_cycle < 1000) fail("a retry timer ran during the link hold");
+    write_register(channel_address(2, REG_TIMEOUT), 500);
     for (int l = 0; l < 4; l++) read_range(channel_address(0, REG_LANE_ERRORS + 8'(l)), l == 2, l == 2, '1);
     traffic.enabled = 1'b1;
     wait_cycles(300);
@@ -1530,6 +1609,7 @@ module rhodora_adj_tb;
     transmit_reset(1, 100);
     queue_key(fresh_key(1, 1'b0), 1'b0, 0);
     wait_realign(1, alignments);
+    if (stats[1].alignments == alignments) fail("no marker followed the transmit reset");
     link_up();
     traffic.enabled = 1'b1;
     wait_cycles(200);
@@ -1665,6 +1745,7 @@ module rhodora_adj_tb;
       "core_reset": test_core_reset();
       "link_resets": test_link_resets();
       "transmit_reset_traffic": test_transmit_reset_traffic();
+      "entries": test_entries();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test == "config") scan_shift();
