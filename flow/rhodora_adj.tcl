@@ -41,16 +41,17 @@ set pin_edges {
 }
 
 # Power grid: rails and M5/M6 as in the partitions, M7 onto the partition pins, M8/M9 mesh with pins
-# on M9. M8 and M9 carry power alone, so they take straps of the widest rule (2 um) at half the pitch
-# of run R6, where 1.6 um straps every 10.8 um left 1.84% of static drop over the partitions, which
-# draw some 2.5 times the current per area of the top's own cells. Every R6 VDD strap keeps its centre.
+# on M9. M8 and M9 carry power alone, so they take 1.7 um straps at half the pitch of run R6, where
+# 1.6 um straps every 10.8 um left 1.84% of static drop over the partitions, which draw some 2.5 times
+# the current per area of the top's own cells. Straps over 1 um wide need 1 um between them, which
+# 2 um straps at this pitch broke (run R8). Every R6 VDD strap keeps its centre.
 set grid_pin_layer M9
 set grid_straps {
   M5 0.12 5.4 0.3
   M6 0.288 5.4 0.513
   M7 0.544 10.8 2.0
-  M8 2.0 5.4 4.8
-  M9 2.0 5.4 4.8
+  M8 1.7 5.4 4.95
+  M9 1.7 5.4 4.95
 }
 set grid_cut_pitch {M6-M7 0.078 M8-M9 0.114}
 

@@ -880,10 +880,12 @@ module rhodora_adj_tb;
     end
   endtask
 
+  // After a transmit or core reset the transmit side sends 512 idle block times (about 1,700 core
+  // cycles) before its first marker, so the wait allows 3,000 cycles.
   task automatic wait_realign(int c, int alignments);
     longint start;
     start = cycle;
-    while (stats[c].alignments == alignments && cycle - start < 1500) @(posedge core_clk);
+    while (stats[c].alignments == alignments && cycle - start < 3000) @(posedge core_clk);
   endtask
 
   // runs
@@ -1554,11 +1556,12 @@ module rhodora_adj_tb;
     #(random.range(0, 700) * 1ps);
     traffic.enabled = 1'b0;
 
-    // Lane 2 of channel 0 sends invalid sync headers for about 30 blocks first. That lane loses
-    // block lock exactly once, and its link comes back by itself.
+    // Lane 2 of channel 0 sends invalid sync headers for about 60 blocks first. That lane loses
+    // block lock exactly once, and its link comes back by itself. A burst of 30 blocks could fall
+    // 15 and 15 into two of the receiver's 64-block windows and never reach the 16 that lose lock.
     knobs[0].strict = 1'b0;
     knobs[0].bad_sync_lanes[2] = 1'b1;
-    wait_cycles(100);
+    wait_cycles(200);
     knobs[0].bad_sync_lanes[2] = 1'b0;
     lane_reset(2, 1, 300);
     queue_key(fresh_key(2, 1'b0), 1'b0, 0);
