@@ -77,6 +77,11 @@ reason = "lane lock state and the lock-lost toggle, single bits that the core on
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["tx_started_q"]
+reason = "transmit-started flag, a single bit that rises once after a transmit reset, read by the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_channel_regs.g_lane*.u_lane_control.request_q", "u_channel_regs.g_lane*.u_lane_control.acknowledge_q"]
 reason = "request and acknowledge toggles of the lane register handshake"
 
