@@ -253,3 +253,42 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
      - Floorplan check (12 um) and run R6: no gcell over capacity, no router
        violation, electrical passes at the top. Passing in the flow; the
        sign-off figure is in the run record of R6.
+   * - 20
+     - After a transmit or core reset the first marker leaves in the first
+       block time. A far end that locks as the interface says needs 64 valid
+       blocks first, misses it and aligns only at the next marker some 13,575
+       core cycles later, while the link hold has already ended. Fetches in
+       flight and those issued in the next 7,500 cycles or so fail (found in
+       the review of the transmit path change, present before it too).
+     - high
+     - The transmit side sends 512 idle block times before its first marker
+       after a reset, and ``tx_running`` rises only once that marker and an
+       idle have left, through a two-flop synchronizer into the core clock
+       (specification, Transmit start after a reset).
+     - Bench test ``transmit_reset_traffic`` with the far end locking strictly:
+       fails before the change (a confirmed packet lost its result), passes
+       after it. ``link_resets`` checks that a marker follows the reset.
+       Passing.
+   * - 21
+     - The integration notes described unscrambled idles and then a marker
+       after a reset, and did not tell the far end that requests may arrive
+       alone on lanes 0 and 1 or 2 and 3 and out of issue order.
+     - low
+     - The interface and the integration notes give the new start sequence,
+       when ``LINK_STATUS`` bit 5 rises, and the request order on the link.
+     - Documents only. No test reads them.
+   * - 22
+     - The transmit path change lets requests reach the far end out of issue
+       order. The far end must accept requests in any order and on either
+       lane pair, which the requirements do not ask of it.
+     - medium
+     - Open. The far end of the testbench accepts any order. A far end that
+       answers strictly in arrival order has not been run.
+     - None yet.
+   * - 23
+     - The response interval rests on few seeds with a thin margin.
+     - medium
+     - Open. Over seeds 1 to 10 two seeds give 3.027 and 3.036 against 3.0
+       with 112 entries, and each channel alone gives at most 2.652. The
+       row for the goal stays in ``signoff/pending``.
+     - Run record of the response interval over ten seeds.

@@ -4,13 +4,13 @@ set delay_limit 500.0
 set spread_limit 100.0
 
 # Gray buses of one partition instance, named by their synchronizer, and their widths. Each of the
-# four elastic buffers and four transmit FIFOs passes a write and a read pointer across.
+# four elastic buffers (16 words) and four transmit FIFOs (4 blocks) passes a write and a read pointer across.
 set expected_buses {}
 foreach lane {0 1 2 3} {
   dict set expected_buses "u_rx_deskew.g_lane\[$lane\].u_sync_write_pointer" 5
   dict set expected_buses "g_lane\[$lane\].u_rx_lane.u_sync_read_pointer" 5
-  dict set expected_buses "g_tx_lane\[$lane\].u_tx_lane_fifo.u_sync_write_pointer" 4
-  dict set expected_buses "g_tx_lane\[$lane\].u_tx_lane_fifo.u_sync_read_pointer" 4
+  dict set expected_buses "g_tx_lane\[$lane\].u_tx_lane_fifo.u_sync_write_pointer" 3
+  dict set expected_buses "g_tx_lane\[$lane\].u_tx_lane_fifo.u_sync_read_pointer" 3
 }
 
 set corner [target_corner]
