@@ -30,20 +30,22 @@ limits of both levels hold it as a die-area goal.
    * - Level
      - Fixed outline, for the release
      - Die-area goal
-     - R6 outline
-     - R6 utilization
+     - R8 outline
+     - R8 utilization
    * - ``rhodora_adj``
      - 719.3 x 336.0 um (2.14:1)
      - 240,800 to 242,000 um2
-     - 713.232 x 322.920 um (230,317 um2)
-     - 65.8%
+     - 719.3 x 336.0 um (241,685 um2)
+     - 63.7%
    * - ``adj_channel``
      - 168.4 x 168.4 um
      - 28,200 to 28,400 um2
-     - 166.752 x 166.860 um (27,824 um2)
-     - 69.3%
+     - 168.4 x 168.4 um (28,359 um2)
+     - 67.0%
 
-The R6 outlines are therefore below both die-area goals. The core is inset
+Run R8 is built on the fixed outline at both levels, and the partitions
+start on the 0.432 um column grid, so that their pins stay on the top's
+tracks. The core is inset
 1.08 um from the die on every side at both levels. The abstract has no
 SYMMETRY statement, and the block was built and analysed in orientation R0
 only.
@@ -615,6 +617,6 @@ partition is concerned, because R6 rebuilt the partition unchanged.
      - SIGNOFF OPEN on the three partition items above
      - R6 partition sign-off
 
-The die-area goals were added to the limits after R6's sign-off runs, so they
-are not in that list. The R6 outlines (230,317 um2 and 27,824 um2) are below
-the goals of both levels, and the next run builds the fixed outline.
+The die-area goals were added to the limits after R6's sign-off runs. Run R8
+is built on the fixed outline, and the partition's sign-off run of R8 passes
+its die-area goal.

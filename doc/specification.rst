@@ -578,7 +578,8 @@ The top's core width is set by the row of partitions (two insets of 4.32 um,
 four partitions of 168.4 um and three channels of 11.66 um), and its height by
 the area. R5 itself was built on the outline sized at the tree
 (166.8 x 166.9 um and 713.2 x 322.9 um), where the partition reached 69.3% and
-the top 65.9%.
+the top 65.9%. Runs R7 and R8 are built on the fixed outline, where the
+partition reaches 67.0% and the top 63.7% (R8, ``make targets``).
 
 Clock tree targets
 ------------------

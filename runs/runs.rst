@@ -156,6 +156,61 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
      - 0
      - 151,001 placed and routed
      - 713.2 x 322.9 um, 65.8%
+   * - R7
+     - 4a1a859
+     - adj_channel
+     - GDS
+     - +3.0
+     - 0
+     - +11.6 SS, +2.2 FF
+     - 0
+     - 0
+     - 110,247 placed and routed
+     - 168.4 x 168.4 um
+   * - R7
+     - 4a1a859
+     - rhodora_adj
+     - GDS, sign-off of slack, ir and electrical
+     - -82.0
+     - -6641.5
+     - +30.2 SS, +5.4 FF
+     - 0
+     - 384 (M8 spacing between 2 um straps)
+     - 133,758 placed and routed
+     - 719.3 x 336.0 um
+   * - R8 trials
+     - eaa1b55 at 0.67 density, with 15%, 12% and 10% of tracks kept
+     - adj_channel
+     - global route, failed
+     - not reached
+     - not reached
+     - not reached
+     - 1 gcell
+     - not reached
+     - not recorded
+     - 168.4 x 168.4 um
+   * - R8
+     - eaa1b55
+     - adj_channel
+     - GDS, sign-off run
+     - -5.7
+     - -7.2
+     - +15.1 SS, +2.3 FF
+     - 0
+     - 0
+     - 106,552 placed and routed
+     - 168.4 x 168.4 um, 67.0%
+   * - R8
+     - eaa1b55, M8/M9 of 1b32aaa
+     - rhodora_adj
+     - GDS, sign-off of all but the constraint audit
+     - +6.0
+     - 0
+     - +22.5 SS, +5.7 FF
+     - 0
+     - 0
+     - 148,630 placed and routed
+     - 719.3 x 336.0 um, 63.7%
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read

@@ -1,20 +1,20 @@
 name,figure,value
-adj_channel,bench_cycles,11593
-adj_channel,bench_response_interval_cycles,3.158
+adj_channel,bench_cycles,20075
+adj_channel,bench_response_interval_cycles,3.027
 adj_channel,bench_result_interval_cycles,1
-adj_channel,cell_area_um2,18683.7
-adj_channel,core_area_um2,27108.3
-adj_channel,die_area_um2,27824.2
-adj_channel,excepted_endpoints,1608
-adj_channel,exceptions,28
-adj_channel,hold_slack_ns,-0.08813
+adj_channel,cell_area_um2,18345.3
+adj_channel,core_area_um2,27500.9
+adj_channel,die_area_um2,28358.6
+adj_channel,excepted_endpoints,2058
+adj_channel,exceptions,30
+adj_channel,hold_slack_ns,-0.027166
 adj_channel,max_delays_ns,0.5
 adj_channel,period_ns,0.709
-adj_channel,power_mw,39.0855
-adj_channel,setup_slack_ns,0.000381
-adj_channel,synth_cells,97246
-adj_channel,timed_endpoints,105450
-adj_channel,wire_length_um,699196
+adj_channel,power_mw,35.8317
+adj_channel,setup_slack_ns,0.000612
+adj_channel,synth_cells,92856
+adj_channel,timed_endpoints,103306
+adj_channel,wire_length_um,694092
 rhodora_adj,bench_cycles,11593
 rhodora_adj,bench_response_interval_cycles,3.158
 rhodora_adj,bench_result_interval_cycles,1
