@@ -347,7 +347,11 @@ over 3,100 cycles (two and ten hold times). The figure is the worst channel's.
      - 2.841
      - 2.647
 
-The worst figure, 2.936 at seed 2, is 2.1% inside the requirement of 3.0.
+With the RTL of that table the worst figure, 2.936 at seed 2, is 2.1% inside
+the requirement of 3.0. With the transmit start of the next section, two of
+ten seeds miss it (3.027 at seed 1 and 3.036 at seed 8) and eight meet it
+(run record of the response interval over ten seeds), so the requirement is
+not met with a margin, and the goal stays open.
 With 40 entries a channel gives about one response per 7.5 cycles.
 
 This is a change of the RTL after the RTL freeze (commit a9ad509), made
