@@ -135,14 +135,7 @@ proc pin_arrival {iterm} {
   if {$pin eq ""} {
     error "no timing pin for $name"
   }
-  set arrival ""
-  foreach edge {rise fall} {
-    set value [get_property $pin arrival_max_$edge]
-    if {$value ne "" && ($arrival eq "" || $value < $arrival)} {
-      set arrival $value
-    }
-  }
-  return $arrival
+  return [late_clock_arrival $pin]
 }
 
 # mean clock arrival of each branch's sinks in the session's mode; a partition adds the shift-mode

@@ -880,6 +880,16 @@ module rhodora_adj_tb;
     end
   endtask
 
+  // mixed keys for one channel alone, with reuse and cancels but no repeats or late decisions
+  task automatic one_channel_traffic(int channel);
+    mixed_traffic();
+    for (int c = 0; c < 4; c++) traffic.weight[c] = c == channel;
+    traffic.repeat_permille = 0;
+    traffic.reuse_permille = 100;
+    traffic.cancel_permille = 50;
+    traffic.late_permille = 0;
+  endtask
+
   // After a transmit or core reset the transmit side sends 512 idle block times (about 1,700 core
   // cycles) before its first marker, so the wait allows 3,000 cycles.
   task automatic wait_realign(int c, int alignments);
@@ -982,12 +992,7 @@ module rhodora_adj_tb;
     // channel 3's 512 staging credits used up from idle while its results are held, then let go
     quiesce();
     wait_far_idle();
-    mixed_traffic();
-    for (int c = 0; c < 4; c++) traffic.weight[c] = c == 3;
-    traffic.repeat_permille = 0;
-    traffic.reuse_permille = 100;
-    traffic.cancel_permille = 50;
-    traffic.late_permille = 0;
+    one_channel_traffic(3);
     ready_mode = READY_LOW;
     fetches_before = stats[3].requests - stats[3].reissues;
     traffic.enabled = 1'b1;
@@ -1629,12 +1634,7 @@ module rhodora_adj_tb;
     longint aligned_cycle;
 
     knobs[1].strict_lock = 1'b1;
-    mixed_traffic();
-    for (int c = 0; c < 4; c++) traffic.weight[c] = c == 1;
-    traffic.repeat_permille = 0;
-    traffic.reuse_permille = 100;
-    traffic.cancel_permille = 50;
-    traffic.late_permille = 0;
+    one_channel_traffic(1);
     traffic.enabled = 1'b1;
     wait_cycles(1000);
 

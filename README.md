@@ -13,42 +13,41 @@ and 16 SRAMs.
 
 ![adj_channel, routed](runs/pictures/adj_channel_routed.png)
 
-The top (713.2 x 322.9 um) holds the four partitions in a row 12 um above the
+The top (719.3 x 336.0 um) holds the four partitions in a row 12 um above the
 south edge, each channel's staging and waiter SRAMs above its partition, and
 the order-buffer banks at the middle of the north edge. The partition is
-166.8 x 166.9 um. The pictures are the routed layouts of run R6 (commit
-b646547) for the top and of run R5 (commit 9c4b9e6) for the partition, which
-R6 rebuilds unchanged; `scripts/layout_picture.tcl` drew them, and they are
-scaled down.
+168.4 x 168.4 um, the outline fixed at RTL freeze. The pictures are the routed
+layouts of run R8 (commit eaa1b55); `scripts/layout_picture.tcl` drew them,
+and they are scaled down.
 
 ## Targets and measured results
 
-Figures are from run R6, the flow of commit b646547 on the RTL of commit
-a9ad509 (`runs/runs.rst`, `runs/records/r6_top_ports_power.rst`, and the
-excerpts `runs/excerpts/r6_routed_reports.txt` and `r6_targets.txt`). The
-partition of R6 is the same layout as in R5. Timing is at SS (0.63 V, 100 C)
-with 5% on-chip variation and the constraints' uncertainty on extracted wires
-and built clock trees, and hold also at FF. The SRAM views are typical only
-and are derated by 10%.
+Figures are from run R8, the flow of commit eaa1b55 (M8/M9 straps of commit
+1b32aaa) on the RTL of commit c00eca7 (`runs/runs.rst`,
+`runs/records/r7_r8_fixed_outline.rst`, and the excerpts
+`runs/excerpts/r8_targets.txt` and the sign-off excerpts of R8). Timing is at
+SS (0.63 V, 100 C) with 5% on-chip variation and the constraints' uncertainty
+on extracted wires and built clock trees, and hold also at FF. The SRAM views
+are typical only and are derated by 10%.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, partition alone | 709 ps | setup WNS -0.5 ps (2 endpoints, open), hold +18.7 SS / +2.4 FF | R5 = R6, flow's final report |
-| core clock, top with partition views | 709 ps | setup WNS +2.0 ps, hold +28.7 SS / +9.7 FF | R6, flow's final report |
-| flat timing, top with four routed partitions | 0 ps | SS setup -27.1 ps (core reset into a partition, open), core_clk -16.1 ps at 112 endpoints (open); FF hold +15.1 ps | R6, `make targets` |
-| core_clk insertion, pin to every flop and macro | at most 640 ps | 634.9 ps SS, 434.3 ps FF (both at the staging SRAM u_staging0_0) | R6, `make handoff_reports` |
-| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 124.3 (open) / 29.0 ps SS, 99.8 / 19.5 ps FF | R6, `make handoff_reports` |
-| lane and transmit insertion / skew | at most 380 / 60 ps | 261.7 / 15.9 ps SS, 167.6 / 12.5 ps FF | R6, `make handoff_reports` |
-| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 167.7 / 56.8 ps SS, 78.2 / 25.2 ps FF, worst on `u_rx_deskew.g_lane[3].u_sync_write_pointer` (bit `write_gray[3]`) in every instance | R6, `make handoff_reports` |
-| SLVT share | at most 25% of cells | 8.7% top, 11.3% partition, 10.6% whole | R6, `make targets` |
-| receive latency | at most 24 core cycles | 23.20 (channel 3) | R6, `make targets` |
-| utilization | 68% partition, 62% top | 69.3%, 65.8% | R6, `make targets` |
-| response interval, worst channel | at most 3.0 core cycles | 3.263 two channels sharing the port (open); 2.936 the same channel alone | bench workload, 3,100-cycle window, seed 1 |
-| result interval | at most 1.0 core cycle | 1.000 | bench workload, commit 33a95a8 |
-| deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew, commit 33a95a8 |
-| global-route overflow, router violations | none | 0, 0 at both levels | R6 |
-| static IR drop at the top | at most 1.5% | 1.84% VDD, 1.77% VSS (open) | R6, sign-off run |
-| sign-off | SIGNOFF PASS at both levels | not yet: SIGNOFF OPEN for the partition, SIGNOFF FAIL for the top on two items since listed or removed in `signoff/pending` (see Status) | R6 sign-off runs |
+| core clock, partition alone | 709 ps | setup WNS -5.7 ps at 2 endpoints in the flow's report (open), +0.6 ps in sign-off; hold +15.1 SS / +2.3 FF | R8 |
+| core clock, top with partition views | 709 ps | setup WNS +6.0 ps, hold +22.5 SS / +5.7 FF in the flow's report | R8 |
+| flat timing, top with four routed partitions | 0 ps | SS setup -15.7 ps at 78 confirm-port endpoints (open), core reset into the partitions +147.4 ps; FF hold +12.0 ps | R8, `make targets` |
+| core_clk insertion, pin to every flop and macro | at most 640 ps | 551.2 ps SS, 364.3 ps FF | R8, `make handoff_reports` |
+| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 78.5 / 38.0 ps SS, 48.8 / 27.5 ps FF | R8, `make handoff_reports` |
+| lane and transmit insertion / skew | at most 380 / 60 ps | 337.3 / 12.6 ps SS, 217.7 ps FF | R8, `make handoff_reports` |
+| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 160.1 / 49.4 ps SS, 74.9 ps FF | R8, `make handoff_reports` |
+| SLVT share | at most 25% of cells | 8.8% top, 11.0% partition, 10.5% whole | R8, `make targets` |
+| receive latency | at most 24 core cycles | 23.23 | R8, `make targets` |
+| utilization | 68% partition, 62% top | 67.0%, 63.7% | R8, `make targets` |
+| response interval, worst channel | at most 3.0 core cycles | 3.027 at seed 1 (open); 2.889 to 3.036 over seeds 1 to 10, two above 3.0; 2.609 to 2.652 for a channel alone | bench workload, 3,100-cycle window, commit c00eca7 |
+| result interval | at most 1.0 core cycle | 1.000 | bench workload |
+| deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew |
+| global-route overflow, router violations | none | 0, 0 at both levels | R8 |
+| static IR drop | at most 1.5% at the top, 1.0% in the partition | partition 0.43% VDD, 0.52% VSS; top: TOP_IR | R8 sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | not yet (see Status) | R8 sign-off runs |
 
 ## Documents
 
@@ -112,58 +111,49 @@ the partition's. `build/` holds every result and is not committed.
 
 ## Status
 
-RTL freeze is declared at commit a9ad509. Later RTL changes need a reason from
-a report, a review or a failing test. The outline recomputed from the routed
-partition and the top's placed area is 168.4 x 168.4 um for the partition
-(68%) and 719.3 x 336.0 um for the top (62%, 2.14:1); the specification
-(Floorplan) gives the derivation. R5 and R6 were built on the outline sized
-after the clock tree (166.8 x 166.9 um and 713.2 x 322.9 um), and the
-recomputed outline has not been built yet.
+RTL freeze was declared at commit a9ad509. Two RTL changes followed it, each
+for a reason that a run or a review gave: the transmit path without standing
+idles and 112 pending entries (commit 15a98f8 and those after it), because the
+response-interval goal failed at 3.263, and the transmit start after a reset
+(commit c00eca7), because an independent review of the first change found
+that fetches fail after a transmit or core reset (review table, row 20). The
+specification gives both, with their figures. Both levels are built on the
+outline fixed at RTL freeze from run R7 on.
 
-Closed: the specification, interface and review table; both protocol models;
-the whole RTL at full size with `PENDING_ENTRIES` = 104; the testbench, with
-27 of 30 mutants caught (16 of 20 in control logic) and 99.8% of lines and
-99.4% of branches covered in the top's sign-off run of R6; both levels
-through clock trees, routing, fill and GDS with no overflow and no router violation (R6);
-the routed netlists proved equal to their RTL (R6); scan shift through all 16
-chains of the partition and 80 of the top, and the reset simulation of every
-reset alone, on the routed netlists of R6; the target scripts, each seen to
-fail on a bad input; a buffer at every port of the top, so that electrical
-passes there; the top's functional setup and hold at SS, TT and FF in
-sign-off.
+Closed: the specification, interface, integration notes and review table;
+both protocol models (rerun on commit ac32b49: six runs pass, seven fault
+variants caught); the RTL at full size; the testbench with the sustained
+workload, a far end that locks strictly, 33 bench items passing, and the
+partition's mutant bar passing in its sign-off run of R8; both levels through
+clock trees, routing, fill and GDS on the fixed outline with no overflow and
+no router violation (R8); scan shift through all 16 chains of the partition
+and 80 of the top, and the reset simulation of every reset alone, on the R8
+netlists; the clock targets (core_clk insertion 551.2 ps, skew 78.5 ps across
+the hierarchy), which the SRAMs now reach through the tree itself; shift-mode
+hold at the top and the slew of `scan_en` in the partition, which the scan
+clock branches and the repaired test-signal trees cleared; the core reset's
+flat path into the partitions; the partition's static drop (0.43% and 0.52%).
 
 Open, each in `signoff/pending` with its figures:
 
-- The response interval with two channels sharing the in-order lookup port,
-  3.263 core cycles against 3.0 over a window of ten hold times. The same
-  channel alone gives 2.936. The specification (Sizes and margins, Pending
-  entries) gives the cause, and the run record of the sustained window the
-  measurement.
-- Shift-mode hold: in the partition on paths that cross clock domains in
-  functional mode, which scan_clk times as one clock (-88 ps at SS), and at
-  the top from the confirm and result-ready inputs (-43 ps at SS). A repair in
-  the shift session alone cost far more functional setup than it saved (run
-  record R5).
-- The slew of `scan_en` into the pending table's clock gates in the partition
-  (359 ps against 320 ps at 52 pins).
-- Static IR drop at the top: 1.84% on VDD and 1.77% on VSS against 1.5%, over
-  the partitions and the waiter SRAMs (R6 sign-off; R5 read 3.75% and 2.86%).
-- Flat setup at SS: the core reset's path into the partitions' reset
-  synchronizers (-27.1 ps) and 112 core_clk endpoints (-16.1 ps at worst).
-- core_clk skew across the hierarchy, 124.3 ps against 120: the staging SRAM
-  `u_staging0_0` hangs on a register-tree leaf 116 um away (634.9 ps), and
-  the earliest top register is clocked at 510.6 ps.
-- The partition's SS setup of -0.5 ps at two endpoints in the flow's final
-  report (sign-off reads +0.4 ps).
+- The response interval: two of ten seeds give 3.027 and 3.036 against 3.0
+  with two channels sharing the in-order lookup port; a channel alone gives
+  at most 2.652.
+- Shift-mode hold in the partition, on the Gray write pointers into their
+  synchronizers: -14 ps at TT and -27 ps at FF (SS met), down from -88 ps.
+- Flat setup at SS, -15.7 ps at 78 confirm-port endpoints, whose input delay
+  counts from the mean arrival of the whole hierarchy.
+- The partition's SS setup of -5.7 ps at two endpoints in the flow's final
+  report (+0.6 ps in sign-off).
+TOP_OPEN
 - The top's constraint audit behind sdc, exceptions, constrained and clocks
-  does not finish: it runs one timing search from each of the top's 1,491
-  port bits, twice in each mode, at some 5 s a search on the routed top (own
-  probe on the R5 layout), and stopped at its 120-minute time-out in R5 and
-  R6. The rows start with `tool:`. Standing in for them: the early runs of
-  the sign-off command in CI, which judge sdc, exceptions and constrained on
-  the placed top and pass, and the gate on the routed top, which fails on an
-  unconstrained endpoint or a constraint that matches nothing (26 passed in
-  R6); the clock trees' figures come from the target scripts.
+  does not finish in the run's time-out (rows starting with `tool:`); it was
+  not run on R8. Standing in: the early runs of the sign-off command in CI,
+  which judge sdc, exceptions and constrained on the placed top, and the gate
+  on the routed top, which fails on an unconstrained endpoint or a constraint
+  that matches nothing; the clock trees' figures come from the hand-off
+  reports.
+
 Mutants that survive the testbench and the reason that no test at the ports
 can see them (runs of the sign-off command's mutant check, record
 `runs/records/mutant_tests.rst`):
@@ -180,22 +170,13 @@ can see them (runs of the sign-off command's mutant check, record
 | top | bit 12 of a lane error counter stuck at 0 | needs 4,096 losses of lock on one lane |
 | top | lane register copy written under the inverted condition | the copy is written one cycle later, before the next register access can read it |
 
-Sign-off runs of R6 (`signoff run signoff/<level>.toml --record`, excerpts in
-`runs/excerpts/`, rows in `runs/signoff.csv`):
+Sign-off runs of R8 (excerpts in `runs/excerpts/`, rows in `runs/signoff.csv`):
 
-- `adj_channel`: SIGNOFF OPEN. Lock, placement, size, structure, design,
-  bench, grid, equiv, crossings, coverage, parasitics, corners, lvs, rtl, drc,
-  gatesim, routing, power, ir, exceptions, constrained, clocks and sdc pass;
-  functional setup and hold are met at SS, TT and FF. Open: shift-mode hold,
-  the slew of `scan_en` and the mutant bar, as listed above.
-- `rhodora_adj`: SIGNOFF FAIL. Lock, size, structure, design, bench,
-  placement, grid, crossings, equiv, coverage, rtl, electrical, parasitics,
-  corners, lvs, gatesim, macros, power, routing, mutants and drc pass;
-  functional setup (+6.3 ps at SS) and hold pass at SS, TT and FF. It failed
-  on ir (1.84% and 1.77%, not yet listed when the run started) and on slack,
-  whose pending row for R5's functional setup miss no longer had a miss under
-  it; the ir row has been added and the setup row removed since, and a run
-  of slack and ir alone then read both as open. Open as
-  listed: shift-mode hold, the constraint audit (time-out), levels (the
-  partition is OPEN) and the response-interval goal. Run record R6 gives the
-  details.
+- `adj_channel`, `signoff run signoff/adj_channel.toml --record`: SIGNOFF
+  FAIL, 25 passed (among them bench, equiv, crossings, coverage, mutants, drc,
+  lvs, gatesim, routing, power, ir, sdc, constrained, exceptions, clocks and
+  goals); functional setup +0.6 ps and hold met at SS, TT and FF. It failed on
+  electrical only because its pending row for the `scan_en` slew had no miss
+  left under it; the row is removed, and electrical alone then passed
+  (`--only electrical`, own `--out`). Slack is open on shift-mode hold as listed.
+TOP_SIGNOFF
