@@ -44,7 +44,7 @@ set pin_edges {
 # on M9. M8 and M9 carry power alone, so they take 1.7 um straps at half the pitch of run R6, where
 # 1.6 um straps every 10.8 um left 1.84% of static drop over the partitions, which draw some 2.5 times
 # the current per area of the top's own cells. Straps over 1 um wide need 1 um between them, which
-# 2 um straps at this pitch broke (run R8). Every R6 VDD strap keeps its centre.
+# 2 um straps at this pitch broke (run R7).
 set grid_pin_layer M9
 set grid_straps {
   M5 0.12 5.4 0.3
@@ -102,7 +102,7 @@ set layer_adjustment 0.05
 set bump_rows 9
 set bump_row_first 28.0
 set bump_row_pitch 35.0
-set bump_first 33.08
+set bump_first 35.73
 set bump_pitch 32.4
 set bump_net_offset {VDD 0.0 VSS 2.7}
 set bumps_per_row 21

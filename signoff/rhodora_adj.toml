@@ -66,197 +66,197 @@ macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram7_256x32 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 sources.VDD = [
-  ["M9", 33.08, 20.00], ["M9", 33.08, 24.00], ["M9", 33.08, 28.00], ["M9", 33.08, 32.00], ["M9", 33.08, 36.00],
-  ["M9", 97.88, 20.00], ["M9", 97.88, 24.00], ["M9", 97.88, 28.00], ["M9", 97.88, 32.00], ["M9", 97.88, 36.00],
-  ["M9", 162.68, 20.00], ["M9", 162.68, 24.00], ["M9", 162.68, 28.00], ["M9", 162.68, 32.00], ["M9", 162.68, 36.00],
-  ["M9", 227.48, 20.00], ["M9", 227.48, 24.00], ["M9", 227.48, 28.00], ["M9", 227.48, 32.00], ["M9", 227.48, 36.00],
-  ["M9", 292.28, 20.00], ["M9", 292.28, 24.00], ["M9", 292.28, 28.00], ["M9", 292.28, 32.00], ["M9", 292.28, 36.00],
-  ["M9", 357.08, 20.00], ["M9", 357.08, 24.00], ["M9", 357.08, 28.00], ["M9", 357.08, 32.00], ["M9", 357.08, 36.00],
-  ["M9", 421.88, 20.00], ["M9", 421.88, 24.00], ["M9", 421.88, 28.00], ["M9", 421.88, 32.00], ["M9", 421.88, 36.00],
-  ["M9", 486.68, 20.00], ["M9", 486.68, 24.00], ["M9", 486.68, 28.00], ["M9", 486.68, 32.00], ["M9", 486.68, 36.00],
-  ["M9", 551.48, 20.00], ["M9", 551.48, 24.00], ["M9", 551.48, 28.00], ["M9", 551.48, 32.00], ["M9", 551.48, 36.00],
-  ["M9", 616.28, 20.00], ["M9", 616.28, 24.00], ["M9", 616.28, 28.00], ["M9", 616.28, 32.00], ["M9", 616.28, 36.00],
-  ["M9", 681.08, 20.00], ["M9", 681.08, 24.00], ["M9", 681.08, 28.00], ["M9", 681.08, 32.00], ["M9", 681.08, 36.00],
-  ["M9", 65.48, 55.00], ["M9", 65.48, 59.00], ["M9", 65.48, 63.00], ["M9", 65.48, 67.00], ["M9", 65.48, 71.00],
-  ["M9", 130.28, 55.00], ["M9", 130.28, 59.00], ["M9", 130.28, 63.00], ["M9", 130.28, 67.00], ["M9", 130.28, 71.00],
-  ["M9", 195.08, 55.00], ["M9", 195.08, 59.00], ["M9", 195.08, 63.00], ["M9", 195.08, 67.00], ["M9", 195.08, 71.00],
-  ["M9", 259.88, 55.00], ["M9", 259.88, 59.00], ["M9", 259.88, 63.00], ["M9", 259.88, 67.00], ["M9", 259.88, 71.00],
-  ["M9", 324.68, 55.00], ["M9", 324.68, 59.00], ["M9", 324.68, 63.00], ["M9", 324.68, 67.00], ["M9", 324.68, 71.00],
-  ["M9", 389.48, 55.00], ["M9", 389.48, 59.00], ["M9", 389.48, 63.00], ["M9", 389.48, 67.00], ["M9", 389.48, 71.00],
-  ["M9", 454.28, 55.00], ["M9", 454.28, 59.00], ["M9", 454.28, 63.00], ["M9", 454.28, 67.00], ["M9", 454.28, 71.00],
-  ["M9", 519.08, 55.00], ["M9", 519.08, 59.00], ["M9", 519.08, 63.00], ["M9", 519.08, 67.00], ["M9", 519.08, 71.00],
-  ["M9", 583.88, 55.00], ["M9", 583.88, 59.00], ["M9", 583.88, 63.00], ["M9", 583.88, 67.00], ["M9", 583.88, 71.00],
-  ["M9", 648.68, 55.00], ["M9", 648.68, 59.00], ["M9", 648.68, 63.00], ["M9", 648.68, 67.00], ["M9", 648.68, 71.00],
-  ["M9", 33.08, 90.00], ["M9", 33.08, 94.00], ["M9", 33.08, 98.00], ["M9", 33.08, 102.00], ["M9", 33.08, 106.00],
-  ["M9", 97.88, 90.00], ["M9", 97.88, 94.00], ["M9", 97.88, 98.00], ["M9", 97.88, 102.00], ["M9", 97.88, 106.00],
-  ["M9", 162.68, 90.00], ["M9", 162.68, 94.00], ["M9", 162.68, 98.00], ["M9", 162.68, 102.00], ["M9", 162.68, 106.00],
-  ["M9", 227.48, 90.00], ["M9", 227.48, 94.00], ["M9", 227.48, 98.00], ["M9", 227.48, 102.00], ["M9", 227.48, 106.00],
-  ["M9", 292.28, 90.00], ["M9", 292.28, 94.00], ["M9", 292.28, 98.00], ["M9", 292.28, 102.00], ["M9", 292.28, 106.00],
-  ["M9", 357.08, 90.00], ["M9", 357.08, 94.00], ["M9", 357.08, 98.00], ["M9", 357.08, 102.00], ["M9", 357.08, 106.00],
-  ["M9", 421.88, 90.00], ["M9", 421.88, 94.00], ["M9", 421.88, 98.00], ["M9", 421.88, 102.00], ["M9", 421.88, 106.00],
-  ["M9", 486.68, 90.00], ["M9", 486.68, 94.00], ["M9", 486.68, 98.00], ["M9", 486.68, 102.00], ["M9", 486.68, 106.00],
-  ["M9", 551.48, 90.00], ["M9", 551.48, 94.00], ["M9", 551.48, 98.00], ["M9", 551.48, 102.00], ["M9", 551.48, 106.00],
-  ["M9", 616.28, 90.00], ["M9", 616.28, 94.00], ["M9", 616.28, 98.00], ["M9", 616.28, 102.00], ["M9", 616.28, 106.00],
-  ["M9", 681.08, 90.00], ["M9", 681.08, 94.00], ["M9", 681.08, 98.00], ["M9", 681.08, 102.00], ["M9", 681.08, 106.00],
-  ["M9", 65.48, 125.00], ["M9", 65.48, 129.00], ["M9", 65.48, 133.00], ["M9", 65.48, 137.00], ["M9", 65.48, 141.00],
-  ["M9", 130.28, 125.00], ["M9", 130.28, 129.00], ["M9", 130.28, 133.00], ["M9", 130.28, 137.00], ["M9", 130.28, 141.00],
-  ["M9", 195.08, 125.00], ["M9", 195.08, 129.00], ["M9", 195.08, 133.00], ["M9", 195.08, 137.00], ["M9", 195.08, 141.00],
-  ["M9", 259.88, 125.00], ["M9", 259.88, 129.00], ["M9", 259.88, 133.00], ["M9", 259.88, 137.00], ["M9", 259.88, 141.00],
-  ["M9", 324.68, 125.00], ["M9", 324.68, 129.00], ["M9", 324.68, 133.00], ["M9", 324.68, 137.00], ["M9", 324.68, 141.00],
-  ["M9", 389.48, 125.00], ["M9", 389.48, 129.00], ["M9", 389.48, 133.00], ["M9", 389.48, 137.00], ["M9", 389.48, 141.00],
-  ["M9", 454.28, 125.00], ["M9", 454.28, 129.00], ["M9", 454.28, 133.00], ["M9", 454.28, 137.00], ["M9", 454.28, 141.00],
-  ["M9", 519.08, 125.00], ["M9", 519.08, 129.00], ["M9", 519.08, 133.00], ["M9", 519.08, 137.00], ["M9", 519.08, 141.00],
-  ["M9", 583.88, 125.00], ["M9", 583.88, 129.00], ["M9", 583.88, 133.00], ["M9", 583.88, 137.00], ["M9", 583.88, 141.00],
-  ["M9", 648.68, 125.00], ["M9", 648.68, 129.00], ["M9", 648.68, 133.00], ["M9", 648.68, 137.00], ["M9", 648.68, 141.00],
-  ["M9", 33.08, 160.00], ["M9", 33.08, 164.00], ["M9", 33.08, 168.00], ["M9", 33.08, 172.00], ["M9", 33.08, 176.00],
-  ["M9", 97.88, 160.00], ["M9", 97.88, 164.00], ["M9", 97.88, 168.00], ["M9", 97.88, 172.00], ["M9", 97.88, 176.00],
-  ["M9", 162.68, 160.00], ["M9", 162.68, 164.00], ["M9", 162.68, 168.00], ["M9", 162.68, 172.00], ["M9", 162.68, 176.00],
-  ["M9", 227.48, 160.00], ["M9", 227.48, 164.00], ["M9", 227.48, 168.00], ["M9", 227.48, 172.00], ["M9", 227.48, 176.00],
-  ["M9", 292.28, 160.00], ["M9", 292.28, 164.00], ["M9", 292.28, 168.00], ["M9", 292.28, 172.00], ["M9", 292.28, 176.00],
-  ["M9", 357.08, 160.00], ["M9", 357.08, 164.00], ["M9", 357.08, 168.00], ["M9", 357.08, 172.00], ["M9", 357.08, 176.00],
-  ["M9", 421.88, 160.00], ["M9", 421.88, 164.00], ["M9", 421.88, 168.00], ["M9", 421.88, 172.00], ["M9", 421.88, 176.00],
-  ["M9", 486.68, 160.00], ["M9", 486.68, 164.00], ["M9", 486.68, 168.00], ["M9", 486.68, 172.00], ["M9", 486.68, 176.00],
-  ["M9", 551.48, 160.00], ["M9", 551.48, 164.00], ["M9", 551.48, 168.00], ["M9", 551.48, 172.00], ["M9", 551.48, 176.00],
-  ["M9", 616.28, 160.00], ["M9", 616.28, 164.00], ["M9", 616.28, 168.00], ["M9", 616.28, 172.00], ["M9", 616.28, 176.00],
-  ["M9", 681.08, 160.00], ["M9", 681.08, 164.00], ["M9", 681.08, 168.00], ["M9", 681.08, 172.00], ["M9", 681.08, 176.00],
-  ["M9", 65.48, 195.00], ["M9", 65.48, 199.00], ["M9", 65.48, 203.00], ["M9", 65.48, 207.00], ["M9", 65.48, 211.00],
-  ["M9", 130.28, 195.00], ["M9", 130.28, 199.00], ["M9", 130.28, 203.00], ["M9", 130.28, 207.00], ["M9", 130.28, 211.00],
-  ["M9", 195.08, 195.00], ["M9", 195.08, 199.00], ["M9", 195.08, 203.00], ["M9", 195.08, 207.00], ["M9", 195.08, 211.00],
-  ["M9", 259.88, 195.00], ["M9", 259.88, 199.00], ["M9", 259.88, 203.00], ["M9", 259.88, 207.00], ["M9", 259.88, 211.00],
-  ["M9", 324.68, 195.00], ["M9", 324.68, 199.00], ["M9", 324.68, 203.00], ["M9", 324.68, 207.00], ["M9", 324.68, 211.00],
-  ["M9", 389.48, 195.00], ["M9", 389.48, 199.00], ["M9", 389.48, 203.00], ["M9", 389.48, 207.00], ["M9", 389.48, 211.00],
-  ["M9", 454.28, 195.00], ["M9", 454.28, 199.00], ["M9", 454.28, 203.00], ["M9", 454.28, 207.00], ["M9", 454.28, 211.00],
-  ["M9", 519.08, 195.00], ["M9", 519.08, 199.00], ["M9", 519.08, 203.00], ["M9", 519.08, 207.00], ["M9", 519.08, 211.00],
-  ["M9", 583.88, 195.00], ["M9", 583.88, 199.00], ["M9", 583.88, 203.00], ["M9", 583.88, 207.00], ["M9", 583.88, 211.00],
-  ["M9", 648.68, 195.00], ["M9", 648.68, 199.00], ["M9", 648.68, 203.00], ["M9", 648.68, 207.00], ["M9", 648.68, 211.00],
-  ["M9", 33.08, 230.00], ["M9", 33.08, 234.00], ["M9", 33.08, 238.00], ["M9", 33.08, 242.00], ["M9", 33.08, 246.00],
-  ["M9", 97.88, 230.00], ["M9", 97.88, 234.00], ["M9", 97.88, 238.00], ["M9", 97.88, 242.00], ["M9", 97.88, 246.00],
-  ["M9", 162.68, 230.00], ["M9", 162.68, 234.00], ["M9", 162.68, 238.00], ["M9", 162.68, 242.00], ["M9", 162.68, 246.00],
-  ["M9", 227.48, 230.00], ["M9", 227.48, 234.00], ["M9", 227.48, 238.00], ["M9", 227.48, 242.00], ["M9", 227.48, 246.00],
-  ["M9", 292.28, 230.00], ["M9", 292.28, 234.00], ["M9", 292.28, 238.00], ["M9", 292.28, 242.00], ["M9", 292.28, 246.00],
-  ["M9", 357.08, 230.00], ["M9", 357.08, 234.00], ["M9", 357.08, 238.00], ["M9", 357.08, 242.00], ["M9", 357.08, 246.00],
-  ["M9", 421.88, 230.00], ["M9", 421.88, 234.00], ["M9", 421.88, 238.00], ["M9", 421.88, 242.00], ["M9", 421.88, 246.00],
-  ["M9", 486.68, 230.00], ["M9", 486.68, 234.00], ["M9", 486.68, 238.00], ["M9", 486.68, 242.00], ["M9", 486.68, 246.00],
-  ["M9", 551.48, 230.00], ["M9", 551.48, 234.00], ["M9", 551.48, 238.00], ["M9", 551.48, 242.00], ["M9", 551.48, 246.00],
-  ["M9", 616.28, 230.00], ["M9", 616.28, 234.00], ["M9", 616.28, 238.00], ["M9", 616.28, 242.00], ["M9", 616.28, 246.00],
-  ["M9", 681.08, 230.00], ["M9", 681.08, 234.00], ["M9", 681.08, 238.00], ["M9", 681.08, 242.00], ["M9", 681.08, 246.00],
-  ["M9", 65.48, 265.00], ["M9", 65.48, 269.00], ["M9", 65.48, 273.00], ["M9", 65.48, 277.00], ["M9", 65.48, 281.00],
-  ["M9", 130.28, 265.00], ["M9", 130.28, 269.00], ["M9", 130.28, 273.00], ["M9", 130.28, 277.00], ["M9", 130.28, 281.00],
-  ["M9", 195.08, 265.00], ["M9", 195.08, 269.00], ["M9", 195.08, 273.00], ["M9", 195.08, 277.00], ["M9", 195.08, 281.00],
-  ["M9", 259.88, 265.00], ["M9", 259.88, 269.00], ["M9", 259.88, 273.00], ["M9", 259.88, 277.00], ["M9", 259.88, 281.00],
-  ["M9", 324.68, 265.00], ["M9", 324.68, 269.00], ["M9", 324.68, 273.00], ["M9", 324.68, 277.00], ["M9", 324.68, 281.00],
-  ["M9", 389.48, 265.00], ["M9", 389.48, 269.00], ["M9", 389.48, 273.00], ["M9", 389.48, 277.00], ["M9", 389.48, 281.00],
-  ["M9", 454.28, 265.00], ["M9", 454.28, 269.00], ["M9", 454.28, 273.00], ["M9", 454.28, 277.00], ["M9", 454.28, 281.00],
-  ["M9", 519.08, 265.00], ["M9", 519.08, 269.00], ["M9", 519.08, 273.00], ["M9", 519.08, 277.00], ["M9", 519.08, 281.00],
-  ["M9", 583.88, 265.00], ["M9", 583.88, 269.00], ["M9", 583.88, 273.00], ["M9", 583.88, 277.00], ["M9", 583.88, 281.00],
-  ["M9", 648.68, 265.00], ["M9", 648.68, 269.00], ["M9", 648.68, 273.00], ["M9", 648.68, 277.00], ["M9", 648.68, 281.00],
-  ["M9", 33.08, 300.00], ["M9", 33.08, 304.00], ["M9", 33.08, 308.00], ["M9", 33.08, 312.00], ["M9", 33.08, 316.00],
-  ["M9", 97.88, 300.00], ["M9", 97.88, 304.00], ["M9", 97.88, 308.00], ["M9", 97.88, 312.00], ["M9", 97.88, 316.00],
-  ["M9", 162.68, 300.00], ["M9", 162.68, 304.00], ["M9", 162.68, 308.00], ["M9", 162.68, 312.00], ["M9", 162.68, 316.00],
-  ["M9", 227.48, 300.00], ["M9", 227.48, 304.00], ["M9", 227.48, 308.00], ["M9", 227.48, 312.00], ["M9", 227.48, 316.00],
-  ["M9", 292.28, 300.00], ["M9", 292.28, 304.00], ["M9", 292.28, 308.00], ["M9", 292.28, 312.00], ["M9", 292.28, 316.00],
-  ["M9", 357.08, 300.00], ["M9", 357.08, 304.00], ["M9", 357.08, 308.00], ["M9", 357.08, 312.00], ["M9", 357.08, 316.00],
-  ["M9", 421.88, 300.00], ["M9", 421.88, 304.00], ["M9", 421.88, 308.00], ["M9", 421.88, 312.00], ["M9", 421.88, 316.00],
-  ["M9", 486.68, 300.00], ["M9", 486.68, 304.00], ["M9", 486.68, 308.00], ["M9", 486.68, 312.00], ["M9", 486.68, 316.00],
-  ["M9", 551.48, 300.00], ["M9", 551.48, 304.00], ["M9", 551.48, 308.00], ["M9", 551.48, 312.00], ["M9", 551.48, 316.00],
-  ["M9", 616.28, 300.00], ["M9", 616.28, 304.00], ["M9", 616.28, 308.00], ["M9", 616.28, 312.00], ["M9", 616.28, 316.00],
-  ["M9", 681.08, 300.00], ["M9", 681.08, 304.00], ["M9", 681.08, 308.00], ["M9", 681.08, 312.00], ["M9", 681.08, 316.00],
+  ["M9", 35.73, 20.00], ["M9", 35.73, 24.00], ["M9", 35.73, 28.00], ["M9", 35.73, 32.00], ["M9", 35.73, 36.00],
+  ["M9", 100.53, 20.00], ["M9", 100.53, 24.00], ["M9", 100.53, 28.00], ["M9", 100.53, 32.00], ["M9", 100.53, 36.00],
+  ["M9", 165.33, 20.00], ["M9", 165.33, 24.00], ["M9", 165.33, 28.00], ["M9", 165.33, 32.00], ["M9", 165.33, 36.00],
+  ["M9", 230.13, 20.00], ["M9", 230.13, 24.00], ["M9", 230.13, 28.00], ["M9", 230.13, 32.00], ["M9", 230.13, 36.00],
+  ["M9", 294.93, 20.00], ["M9", 294.93, 24.00], ["M9", 294.93, 28.00], ["M9", 294.93, 32.00], ["M9", 294.93, 36.00],
+  ["M9", 359.73, 20.00], ["M9", 359.73, 24.00], ["M9", 359.73, 28.00], ["M9", 359.73, 32.00], ["M9", 359.73, 36.00],
+  ["M9", 424.53, 20.00], ["M9", 424.53, 24.00], ["M9", 424.53, 28.00], ["M9", 424.53, 32.00], ["M9", 424.53, 36.00],
+  ["M9", 489.33, 20.00], ["M9", 489.33, 24.00], ["M9", 489.33, 28.00], ["M9", 489.33, 32.00], ["M9", 489.33, 36.00],
+  ["M9", 554.13, 20.00], ["M9", 554.13, 24.00], ["M9", 554.13, 28.00], ["M9", 554.13, 32.00], ["M9", 554.13, 36.00],
+  ["M9", 618.93, 20.00], ["M9", 618.93, 24.00], ["M9", 618.93, 28.00], ["M9", 618.93, 32.00], ["M9", 618.93, 36.00],
+  ["M9", 683.73, 20.00], ["M9", 683.73, 24.00], ["M9", 683.73, 28.00], ["M9", 683.73, 32.00], ["M9", 683.73, 36.00],
+  ["M9", 68.13, 55.00], ["M9", 68.13, 59.00], ["M9", 68.13, 63.00], ["M9", 68.13, 67.00], ["M9", 68.13, 71.00],
+  ["M9", 132.93, 55.00], ["M9", 132.93, 59.00], ["M9", 132.93, 63.00], ["M9", 132.93, 67.00], ["M9", 132.93, 71.00],
+  ["M9", 197.73, 55.00], ["M9", 197.73, 59.00], ["M9", 197.73, 63.00], ["M9", 197.73, 67.00], ["M9", 197.73, 71.00],
+  ["M9", 262.53, 55.00], ["M9", 262.53, 59.00], ["M9", 262.53, 63.00], ["M9", 262.53, 67.00], ["M9", 262.53, 71.00],
+  ["M9", 327.33, 55.00], ["M9", 327.33, 59.00], ["M9", 327.33, 63.00], ["M9", 327.33, 67.00], ["M9", 327.33, 71.00],
+  ["M9", 392.13, 55.00], ["M9", 392.13, 59.00], ["M9", 392.13, 63.00], ["M9", 392.13, 67.00], ["M9", 392.13, 71.00],
+  ["M9", 456.93, 55.00], ["M9", 456.93, 59.00], ["M9", 456.93, 63.00], ["M9", 456.93, 67.00], ["M9", 456.93, 71.00],
+  ["M9", 521.73, 55.00], ["M9", 521.73, 59.00], ["M9", 521.73, 63.00], ["M9", 521.73, 67.00], ["M9", 521.73, 71.00],
+  ["M9", 586.53, 55.00], ["M9", 586.53, 59.00], ["M9", 586.53, 63.00], ["M9", 586.53, 67.00], ["M9", 586.53, 71.00],
+  ["M9", 651.33, 55.00], ["M9", 651.33, 59.00], ["M9", 651.33, 63.00], ["M9", 651.33, 67.00], ["M9", 651.33, 71.00],
+  ["M9", 35.73, 90.00], ["M9", 35.73, 94.00], ["M9", 35.73, 98.00], ["M9", 35.73, 102.00], ["M9", 35.73, 106.00],
+  ["M9", 100.53, 90.00], ["M9", 100.53, 94.00], ["M9", 100.53, 98.00], ["M9", 100.53, 102.00], ["M9", 100.53, 106.00],
+  ["M9", 165.33, 90.00], ["M9", 165.33, 94.00], ["M9", 165.33, 98.00], ["M9", 165.33, 102.00], ["M9", 165.33, 106.00],
+  ["M9", 230.13, 90.00], ["M9", 230.13, 94.00], ["M9", 230.13, 98.00], ["M9", 230.13, 102.00], ["M9", 230.13, 106.00],
+  ["M9", 294.93, 90.00], ["M9", 294.93, 94.00], ["M9", 294.93, 98.00], ["M9", 294.93, 102.00], ["M9", 294.93, 106.00],
+  ["M9", 359.73, 90.00], ["M9", 359.73, 94.00], ["M9", 359.73, 98.00], ["M9", 359.73, 102.00], ["M9", 359.73, 106.00],
+  ["M9", 424.53, 90.00], ["M9", 424.53, 94.00], ["M9", 424.53, 98.00], ["M9", 424.53, 102.00], ["M9", 424.53, 106.00],
+  ["M9", 489.33, 90.00], ["M9", 489.33, 94.00], ["M9", 489.33, 98.00], ["M9", 489.33, 102.00], ["M9", 489.33, 106.00],
+  ["M9", 554.13, 90.00], ["M9", 554.13, 94.00], ["M9", 554.13, 98.00], ["M9", 554.13, 102.00], ["M9", 554.13, 106.00],
+  ["M9", 618.93, 90.00], ["M9", 618.93, 94.00], ["M9", 618.93, 98.00], ["M9", 618.93, 102.00], ["M9", 618.93, 106.00],
+  ["M9", 683.73, 90.00], ["M9", 683.73, 94.00], ["M9", 683.73, 98.00], ["M9", 683.73, 102.00], ["M9", 683.73, 106.00],
+  ["M9", 68.13, 125.00], ["M9", 68.13, 129.00], ["M9", 68.13, 133.00], ["M9", 68.13, 137.00], ["M9", 68.13, 141.00],
+  ["M9", 132.93, 125.00], ["M9", 132.93, 129.00], ["M9", 132.93, 133.00], ["M9", 132.93, 137.00], ["M9", 132.93, 141.00],
+  ["M9", 197.73, 125.00], ["M9", 197.73, 129.00], ["M9", 197.73, 133.00], ["M9", 197.73, 137.00], ["M9", 197.73, 141.00],
+  ["M9", 262.53, 125.00], ["M9", 262.53, 129.00], ["M9", 262.53, 133.00], ["M9", 262.53, 137.00], ["M9", 262.53, 141.00],
+  ["M9", 327.33, 125.00], ["M9", 327.33, 129.00], ["M9", 327.33, 133.00], ["M9", 327.33, 137.00], ["M9", 327.33, 141.00],
+  ["M9", 392.13, 125.00], ["M9", 392.13, 129.00], ["M9", 392.13, 133.00], ["M9", 392.13, 137.00], ["M9", 392.13, 141.00],
+  ["M9", 456.93, 125.00], ["M9", 456.93, 129.00], ["M9", 456.93, 133.00], ["M9", 456.93, 137.00], ["M9", 456.93, 141.00],
+  ["M9", 521.73, 125.00], ["M9", 521.73, 129.00], ["M9", 521.73, 133.00], ["M9", 521.73, 137.00], ["M9", 521.73, 141.00],
+  ["M9", 586.53, 125.00], ["M9", 586.53, 129.00], ["M9", 586.53, 133.00], ["M9", 586.53, 137.00], ["M9", 586.53, 141.00],
+  ["M9", 651.33, 125.00], ["M9", 651.33, 129.00], ["M9", 651.33, 133.00], ["M9", 651.33, 137.00], ["M9", 651.33, 141.00],
+  ["M9", 35.73, 160.00], ["M9", 35.73, 164.00], ["M9", 35.73, 168.00], ["M9", 35.73, 172.00], ["M9", 35.73, 176.00],
+  ["M9", 100.53, 160.00], ["M9", 100.53, 164.00], ["M9", 100.53, 168.00], ["M9", 100.53, 172.00], ["M9", 100.53, 176.00],
+  ["M9", 165.33, 160.00], ["M9", 165.33, 164.00], ["M9", 165.33, 168.00], ["M9", 165.33, 172.00], ["M9", 165.33, 176.00],
+  ["M9", 230.13, 160.00], ["M9", 230.13, 164.00], ["M9", 230.13, 168.00], ["M9", 230.13, 172.00], ["M9", 230.13, 176.00],
+  ["M9", 294.93, 160.00], ["M9", 294.93, 164.00], ["M9", 294.93, 168.00], ["M9", 294.93, 172.00], ["M9", 294.93, 176.00],
+  ["M9", 359.73, 160.00], ["M9", 359.73, 164.00], ["M9", 359.73, 168.00], ["M9", 359.73, 172.00], ["M9", 359.73, 176.00],
+  ["M9", 424.53, 160.00], ["M9", 424.53, 164.00], ["M9", 424.53, 168.00], ["M9", 424.53, 172.00], ["M9", 424.53, 176.00],
+  ["M9", 489.33, 160.00], ["M9", 489.33, 164.00], ["M9", 489.33, 168.00], ["M9", 489.33, 172.00], ["M9", 489.33, 176.00],
+  ["M9", 554.13, 160.00], ["M9", 554.13, 164.00], ["M9", 554.13, 168.00], ["M9", 554.13, 172.00], ["M9", 554.13, 176.00],
+  ["M9", 618.93, 160.00], ["M9", 618.93, 164.00], ["M9", 618.93, 168.00], ["M9", 618.93, 172.00], ["M9", 618.93, 176.00],
+  ["M9", 683.73, 160.00], ["M9", 683.73, 164.00], ["M9", 683.73, 168.00], ["M9", 683.73, 172.00], ["M9", 683.73, 176.00],
+  ["M9", 68.13, 195.00], ["M9", 68.13, 199.00], ["M9", 68.13, 203.00], ["M9", 68.13, 207.00], ["M9", 68.13, 211.00],
+  ["M9", 132.93, 195.00], ["M9", 132.93, 199.00], ["M9", 132.93, 203.00], ["M9", 132.93, 207.00], ["M9", 132.93, 211.00],
+  ["M9", 197.73, 195.00], ["M9", 197.73, 199.00], ["M9", 197.73, 203.00], ["M9", 197.73, 207.00], ["M9", 197.73, 211.00],
+  ["M9", 262.53, 195.00], ["M9", 262.53, 199.00], ["M9", 262.53, 203.00], ["M9", 262.53, 207.00], ["M9", 262.53, 211.00],
+  ["M9", 327.33, 195.00], ["M9", 327.33, 199.00], ["M9", 327.33, 203.00], ["M9", 327.33, 207.00], ["M9", 327.33, 211.00],
+  ["M9", 392.13, 195.00], ["M9", 392.13, 199.00], ["M9", 392.13, 203.00], ["M9", 392.13, 207.00], ["M9", 392.13, 211.00],
+  ["M9", 456.93, 195.00], ["M9", 456.93, 199.00], ["M9", 456.93, 203.00], ["M9", 456.93, 207.00], ["M9", 456.93, 211.00],
+  ["M9", 521.73, 195.00], ["M9", 521.73, 199.00], ["M9", 521.73, 203.00], ["M9", 521.73, 207.00], ["M9", 521.73, 211.00],
+  ["M9", 586.53, 195.00], ["M9", 586.53, 199.00], ["M9", 586.53, 203.00], ["M9", 586.53, 207.00], ["M9", 586.53, 211.00],
+  ["M9", 651.33, 195.00], ["M9", 651.33, 199.00], ["M9", 651.33, 203.00], ["M9", 651.33, 207.00], ["M9", 651.33, 211.00],
+  ["M9", 35.73, 230.00], ["M9", 35.73, 234.00], ["M9", 35.73, 238.00], ["M9", 35.73, 242.00], ["M9", 35.73, 246.00],
+  ["M9", 100.53, 230.00], ["M9", 100.53, 234.00], ["M9", 100.53, 238.00], ["M9", 100.53, 242.00], ["M9", 100.53, 246.00],
+  ["M9", 165.33, 230.00], ["M9", 165.33, 234.00], ["M9", 165.33, 238.00], ["M9", 165.33, 242.00], ["M9", 165.33, 246.00],
+  ["M9", 230.13, 230.00], ["M9", 230.13, 234.00], ["M9", 230.13, 238.00], ["M9", 230.13, 242.00], ["M9", 230.13, 246.00],
+  ["M9", 294.93, 230.00], ["M9", 294.93, 234.00], ["M9", 294.93, 238.00], ["M9", 294.93, 242.00], ["M9", 294.93, 246.00],
+  ["M9", 359.73, 230.00], ["M9", 359.73, 234.00], ["M9", 359.73, 238.00], ["M9", 359.73, 242.00], ["M9", 359.73, 246.00],
+  ["M9", 424.53, 230.00], ["M9", 424.53, 234.00], ["M9", 424.53, 238.00], ["M9", 424.53, 242.00], ["M9", 424.53, 246.00],
+  ["M9", 489.33, 230.00], ["M9", 489.33, 234.00], ["M9", 489.33, 238.00], ["M9", 489.33, 242.00], ["M9", 489.33, 246.00],
+  ["M9", 554.13, 230.00], ["M9", 554.13, 234.00], ["M9", 554.13, 238.00], ["M9", 554.13, 242.00], ["M9", 554.13, 246.00],
+  ["M9", 618.93, 230.00], ["M9", 618.93, 234.00], ["M9", 618.93, 238.00], ["M9", 618.93, 242.00], ["M9", 618.93, 246.00],
+  ["M9", 683.73, 230.00], ["M9", 683.73, 234.00], ["M9", 683.73, 238.00], ["M9", 683.73, 242.00], ["M9", 683.73, 246.00],
+  ["M9", 68.13, 265.00], ["M9", 68.13, 269.00], ["M9", 68.13, 273.00], ["M9", 68.13, 277.00], ["M9", 68.13, 281.00],
+  ["M9", 132.93, 265.00], ["M9", 132.93, 269.00], ["M9", 132.93, 273.00], ["M9", 132.93, 277.00], ["M9", 132.93, 281.00],
+  ["M9", 197.73, 265.00], ["M9", 197.73, 269.00], ["M9", 197.73, 273.00], ["M9", 197.73, 277.00], ["M9", 197.73, 281.00],
+  ["M9", 262.53, 265.00], ["M9", 262.53, 269.00], ["M9", 262.53, 273.00], ["M9", 262.53, 277.00], ["M9", 262.53, 281.00],
+  ["M9", 327.33, 265.00], ["M9", 327.33, 269.00], ["M9", 327.33, 273.00], ["M9", 327.33, 277.00], ["M9", 327.33, 281.00],
+  ["M9", 392.13, 265.00], ["M9", 392.13, 269.00], ["M9", 392.13, 273.00], ["M9", 392.13, 277.00], ["M9", 392.13, 281.00],
+  ["M9", 456.93, 265.00], ["M9", 456.93, 269.00], ["M9", 456.93, 273.00], ["M9", 456.93, 277.00], ["M9", 456.93, 281.00],
+  ["M9", 521.73, 265.00], ["M9", 521.73, 269.00], ["M9", 521.73, 273.00], ["M9", 521.73, 277.00], ["M9", 521.73, 281.00],
+  ["M9", 586.53, 265.00], ["M9", 586.53, 269.00], ["M9", 586.53, 273.00], ["M9", 586.53, 277.00], ["M9", 586.53, 281.00],
+  ["M9", 651.33, 265.00], ["M9", 651.33, 269.00], ["M9", 651.33, 273.00], ["M9", 651.33, 277.00], ["M9", 651.33, 281.00],
+  ["M9", 35.73, 300.00], ["M9", 35.73, 304.00], ["M9", 35.73, 308.00], ["M9", 35.73, 312.00], ["M9", 35.73, 316.00],
+  ["M9", 100.53, 300.00], ["M9", 100.53, 304.00], ["M9", 100.53, 308.00], ["M9", 100.53, 312.00], ["M9", 100.53, 316.00],
+  ["M9", 165.33, 300.00], ["M9", 165.33, 304.00], ["M9", 165.33, 308.00], ["M9", 165.33, 312.00], ["M9", 165.33, 316.00],
+  ["M9", 230.13, 300.00], ["M9", 230.13, 304.00], ["M9", 230.13, 308.00], ["M9", 230.13, 312.00], ["M9", 230.13, 316.00],
+  ["M9", 294.93, 300.00], ["M9", 294.93, 304.00], ["M9", 294.93, 308.00], ["M9", 294.93, 312.00], ["M9", 294.93, 316.00],
+  ["M9", 359.73, 300.00], ["M9", 359.73, 304.00], ["M9", 359.73, 308.00], ["M9", 359.73, 312.00], ["M9", 359.73, 316.00],
+  ["M9", 424.53, 300.00], ["M9", 424.53, 304.00], ["M9", 424.53, 308.00], ["M9", 424.53, 312.00], ["M9", 424.53, 316.00],
+  ["M9", 489.33, 300.00], ["M9", 489.33, 304.00], ["M9", 489.33, 308.00], ["M9", 489.33, 312.00], ["M9", 489.33, 316.00],
+  ["M9", 554.13, 300.00], ["M9", 554.13, 304.00], ["M9", 554.13, 308.00], ["M9", 554.13, 312.00], ["M9", 554.13, 316.00],
+  ["M9", 618.93, 300.00], ["M9", 618.93, 304.00], ["M9", 618.93, 308.00], ["M9", 618.93, 312.00], ["M9", 618.93, 316.00],
+  ["M9", 683.73, 300.00], ["M9", 683.73, 304.00], ["M9", 683.73, 308.00], ["M9", 683.73, 312.00], ["M9", 683.73, 316.00],
 ]
 sources.VSS = [
-  ["M9", 68.18, 20.00], ["M9", 68.18, 24.00], ["M9", 68.18, 28.00], ["M9", 68.18, 32.00], ["M9", 68.18, 36.00],
-  ["M9", 132.98, 20.00], ["M9", 132.98, 24.00], ["M9", 132.98, 28.00], ["M9", 132.98, 32.00], ["M9", 132.98, 36.00],
-  ["M9", 197.78, 20.00], ["M9", 197.78, 24.00], ["M9", 197.78, 28.00], ["M9", 197.78, 32.00], ["M9", 197.78, 36.00],
-  ["M9", 262.58, 20.00], ["M9", 262.58, 24.00], ["M9", 262.58, 28.00], ["M9", 262.58, 32.00], ["M9", 262.58, 36.00],
-  ["M9", 327.38, 20.00], ["M9", 327.38, 24.00], ["M9", 327.38, 28.00], ["M9", 327.38, 32.00], ["M9", 327.38, 36.00],
-  ["M9", 392.18, 20.00], ["M9", 392.18, 24.00], ["M9", 392.18, 28.00], ["M9", 392.18, 32.00], ["M9", 392.18, 36.00],
-  ["M9", 456.98, 20.00], ["M9", 456.98, 24.00], ["M9", 456.98, 28.00], ["M9", 456.98, 32.00], ["M9", 456.98, 36.00],
-  ["M9", 521.78, 20.00], ["M9", 521.78, 24.00], ["M9", 521.78, 28.00], ["M9", 521.78, 32.00], ["M9", 521.78, 36.00],
-  ["M9", 586.58, 20.00], ["M9", 586.58, 24.00], ["M9", 586.58, 28.00], ["M9", 586.58, 32.00], ["M9", 586.58, 36.00],
-  ["M9", 651.38, 20.00], ["M9", 651.38, 24.00], ["M9", 651.38, 28.00], ["M9", 651.38, 32.00], ["M9", 651.38, 36.00],
-  ["M9", 35.78, 55.00], ["M9", 35.78, 59.00], ["M9", 35.78, 63.00], ["M9", 35.78, 67.00], ["M9", 35.78, 71.00],
-  ["M9", 100.58, 55.00], ["M9", 100.58, 59.00], ["M9", 100.58, 63.00], ["M9", 100.58, 67.00], ["M9", 100.58, 71.00],
-  ["M9", 165.38, 55.00], ["M9", 165.38, 59.00], ["M9", 165.38, 63.00], ["M9", 165.38, 67.00], ["M9", 165.38, 71.00],
-  ["M9", 230.18, 55.00], ["M9", 230.18, 59.00], ["M9", 230.18, 63.00], ["M9", 230.18, 67.00], ["M9", 230.18, 71.00],
-  ["M9", 294.98, 55.00], ["M9", 294.98, 59.00], ["M9", 294.98, 63.00], ["M9", 294.98, 67.00], ["M9", 294.98, 71.00],
-  ["M9", 359.78, 55.00], ["M9", 359.78, 59.00], ["M9", 359.78, 63.00], ["M9", 359.78, 67.00], ["M9", 359.78, 71.00],
-  ["M9", 424.58, 55.00], ["M9", 424.58, 59.00], ["M9", 424.58, 63.00], ["M9", 424.58, 67.00], ["M9", 424.58, 71.00],
-  ["M9", 489.38, 55.00], ["M9", 489.38, 59.00], ["M9", 489.38, 63.00], ["M9", 489.38, 67.00], ["M9", 489.38, 71.00],
-  ["M9", 554.18, 55.00], ["M9", 554.18, 59.00], ["M9", 554.18, 63.00], ["M9", 554.18, 67.00], ["M9", 554.18, 71.00],
-  ["M9", 618.98, 55.00], ["M9", 618.98, 59.00], ["M9", 618.98, 63.00], ["M9", 618.98, 67.00], ["M9", 618.98, 71.00],
-  ["M9", 683.78, 55.00], ["M9", 683.78, 59.00], ["M9", 683.78, 63.00], ["M9", 683.78, 67.00], ["M9", 683.78, 71.00],
-  ["M9", 68.18, 90.00], ["M9", 68.18, 94.00], ["M9", 68.18, 98.00], ["M9", 68.18, 102.00], ["M9", 68.18, 106.00],
-  ["M9", 132.98, 90.00], ["M9", 132.98, 94.00], ["M9", 132.98, 98.00], ["M9", 132.98, 102.00], ["M9", 132.98, 106.00],
-  ["M9", 197.78, 90.00], ["M9", 197.78, 94.00], ["M9", 197.78, 98.00], ["M9", 197.78, 102.00], ["M9", 197.78, 106.00],
-  ["M9", 262.58, 90.00], ["M9", 262.58, 94.00], ["M9", 262.58, 98.00], ["M9", 262.58, 102.00], ["M9", 262.58, 106.00],
-  ["M9", 327.38, 90.00], ["M9", 327.38, 94.00], ["M9", 327.38, 98.00], ["M9", 327.38, 102.00], ["M9", 327.38, 106.00],
-  ["M9", 392.18, 90.00], ["M9", 392.18, 94.00], ["M9", 392.18, 98.00], ["M9", 392.18, 102.00], ["M9", 392.18, 106.00],
-  ["M9", 456.98, 90.00], ["M9", 456.98, 94.00], ["M9", 456.98, 98.00], ["M9", 456.98, 102.00], ["M9", 456.98, 106.00],
-  ["M9", 521.78, 90.00], ["M9", 521.78, 94.00], ["M9", 521.78, 98.00], ["M9", 521.78, 102.00], ["M9", 521.78, 106.00],
-  ["M9", 586.58, 90.00], ["M9", 586.58, 94.00], ["M9", 586.58, 98.00], ["M9", 586.58, 102.00], ["M9", 586.58, 106.00],
-  ["M9", 651.38, 90.00], ["M9", 651.38, 94.00], ["M9", 651.38, 98.00], ["M9", 651.38, 102.00], ["M9", 651.38, 106.00],
-  ["M9", 35.78, 125.00], ["M9", 35.78, 129.00], ["M9", 35.78, 133.00], ["M9", 35.78, 137.00], ["M9", 35.78, 141.00],
-  ["M9", 100.58, 125.00], ["M9", 100.58, 129.00], ["M9", 100.58, 133.00], ["M9", 100.58, 137.00], ["M9", 100.58, 141.00],
-  ["M9", 165.38, 125.00], ["M9", 165.38, 129.00], ["M9", 165.38, 133.00], ["M9", 165.38, 137.00], ["M9", 165.38, 141.00],
-  ["M9", 230.18, 125.00], ["M9", 230.18, 129.00], ["M9", 230.18, 133.00], ["M9", 230.18, 137.00], ["M9", 230.18, 141.00],
-  ["M9", 294.98, 125.00], ["M9", 294.98, 129.00], ["M9", 294.98, 133.00], ["M9", 294.98, 137.00], ["M9", 294.98, 141.00],
-  ["M9", 359.78, 125.00], ["M9", 359.78, 129.00], ["M9", 359.78, 133.00], ["M9", 359.78, 137.00], ["M9", 359.78, 141.00],
-  ["M9", 424.58, 125.00], ["M9", 424.58, 129.00], ["M9", 424.58, 133.00], ["M9", 424.58, 137.00], ["M9", 424.58, 141.00],
-  ["M9", 489.38, 125.00], ["M9", 489.38, 129.00], ["M9", 489.38, 133.00], ["M9", 489.38, 137.00], ["M9", 489.38, 141.00],
-  ["M9", 554.18, 125.00], ["M9", 554.18, 129.00], ["M9", 554.18, 133.00], ["M9", 554.18, 137.00], ["M9", 554.18, 141.00],
-  ["M9", 618.98, 125.00], ["M9", 618.98, 129.00], ["M9", 618.98, 133.00], ["M9", 618.98, 137.00], ["M9", 618.98, 141.00],
-  ["M9", 683.78, 125.00], ["M9", 683.78, 129.00], ["M9", 683.78, 133.00], ["M9", 683.78, 137.00], ["M9", 683.78, 141.00],
-  ["M9", 68.18, 160.00], ["M9", 68.18, 164.00], ["M9", 68.18, 168.00], ["M9", 68.18, 172.00], ["M9", 68.18, 176.00],
-  ["M9", 132.98, 160.00], ["M9", 132.98, 164.00], ["M9", 132.98, 168.00], ["M9", 132.98, 172.00], ["M9", 132.98, 176.00],
-  ["M9", 197.78, 160.00], ["M9", 197.78, 164.00], ["M9", 197.78, 168.00], ["M9", 197.78, 172.00], ["M9", 197.78, 176.00],
-  ["M9", 262.58, 160.00], ["M9", 262.58, 164.00], ["M9", 262.58, 168.00], ["M9", 262.58, 172.00], ["M9", 262.58, 176.00],
-  ["M9", 327.38, 160.00], ["M9", 327.38, 164.00], ["M9", 327.38, 168.00], ["M9", 327.38, 172.00], ["M9", 327.38, 176.00],
-  ["M9", 392.18, 160.00], ["M9", 392.18, 164.00], ["M9", 392.18, 168.00], ["M9", 392.18, 172.00], ["M9", 392.18, 176.00],
-  ["M9", 456.98, 160.00], ["M9", 456.98, 164.00], ["M9", 456.98, 168.00], ["M9", 456.98, 172.00], ["M9", 456.98, 176.00],
-  ["M9", 521.78, 160.00], ["M9", 521.78, 164.00], ["M9", 521.78, 168.00], ["M9", 521.78, 172.00], ["M9", 521.78, 176.00],
-  ["M9", 586.58, 160.00], ["M9", 586.58, 164.00], ["M9", 586.58, 168.00], ["M9", 586.58, 172.00], ["M9", 586.58, 176.00],
-  ["M9", 651.38, 160.00], ["M9", 651.38, 164.00], ["M9", 651.38, 168.00], ["M9", 651.38, 172.00], ["M9", 651.38, 176.00],
-  ["M9", 35.78, 195.00], ["M9", 35.78, 199.00], ["M9", 35.78, 203.00], ["M9", 35.78, 207.00], ["M9", 35.78, 211.00],
-  ["M9", 100.58, 195.00], ["M9", 100.58, 199.00], ["M9", 100.58, 203.00], ["M9", 100.58, 207.00], ["M9", 100.58, 211.00],
-  ["M9", 165.38, 195.00], ["M9", 165.38, 199.00], ["M9", 165.38, 203.00], ["M9", 165.38, 207.00], ["M9", 165.38, 211.00],
-  ["M9", 230.18, 195.00], ["M9", 230.18, 199.00], ["M9", 230.18, 203.00], ["M9", 230.18, 207.00], ["M9", 230.18, 211.00],
-  ["M9", 294.98, 195.00], ["M9", 294.98, 199.00], ["M9", 294.98, 203.00], ["M9", 294.98, 207.00], ["M9", 294.98, 211.00],
-  ["M9", 359.78, 195.00], ["M9", 359.78, 199.00], ["M9", 359.78, 203.00], ["M9", 359.78, 207.00], ["M9", 359.78, 211.00],
-  ["M9", 424.58, 195.00], ["M9", 424.58, 199.00], ["M9", 424.58, 203.00], ["M9", 424.58, 207.00], ["M9", 424.58, 211.00],
-  ["M9", 489.38, 195.00], ["M9", 489.38, 199.00], ["M9", 489.38, 203.00], ["M9", 489.38, 207.00], ["M9", 489.38, 211.00],
-  ["M9", 554.18, 195.00], ["M9", 554.18, 199.00], ["M9", 554.18, 203.00], ["M9", 554.18, 207.00], ["M9", 554.18, 211.00],
-  ["M9", 618.98, 195.00], ["M9", 618.98, 199.00], ["M9", 618.98, 203.00], ["M9", 618.98, 207.00], ["M9", 618.98, 211.00],
-  ["M9", 683.78, 195.00], ["M9", 683.78, 199.00], ["M9", 683.78, 203.00], ["M9", 683.78, 207.00], ["M9", 683.78, 211.00],
-  ["M9", 68.18, 230.00], ["M9", 68.18, 234.00], ["M9", 68.18, 238.00], ["M9", 68.18, 242.00], ["M9", 68.18, 246.00],
-  ["M9", 132.98, 230.00], ["M9", 132.98, 234.00], ["M9", 132.98, 238.00], ["M9", 132.98, 242.00], ["M9", 132.98, 246.00],
-  ["M9", 197.78, 230.00], ["M9", 197.78, 234.00], ["M9", 197.78, 238.00], ["M9", 197.78, 242.00], ["M9", 197.78, 246.00],
-  ["M9", 262.58, 230.00], ["M9", 262.58, 234.00], ["M9", 262.58, 238.00], ["M9", 262.58, 242.00], ["M9", 262.58, 246.00],
-  ["M9", 327.38, 230.00], ["M9", 327.38, 234.00], ["M9", 327.38, 238.00], ["M9", 327.38, 242.00], ["M9", 327.38, 246.00],
-  ["M9", 392.18, 230.00], ["M9", 392.18, 234.00], ["M9", 392.18, 238.00], ["M9", 392.18, 242.00], ["M9", 392.18, 246.00],
-  ["M9", 456.98, 230.00], ["M9", 456.98, 234.00], ["M9", 456.98, 238.00], ["M9", 456.98, 242.00], ["M9", 456.98, 246.00],
-  ["M9", 521.78, 230.00], ["M9", 521.78, 234.00], ["M9", 521.78, 238.00], ["M9", 521.78, 242.00], ["M9", 521.78, 246.00],
-  ["M9", 586.58, 230.00], ["M9", 586.58, 234.00], ["M9", 586.58, 238.00], ["M9", 586.58, 242.00], ["M9", 586.58, 246.00],
-  ["M9", 651.38, 230.00], ["M9", 651.38, 234.00], ["M9", 651.38, 238.00], ["M9", 651.38, 242.00], ["M9", 651.38, 246.00],
-  ["M9", 35.78, 265.00], ["M9", 35.78, 269.00], ["M9", 35.78, 273.00], ["M9", 35.78, 277.00], ["M9", 35.78, 281.00],
-  ["M9", 100.58, 265.00], ["M9", 100.58, 269.00], ["M9", 100.58, 273.00], ["M9", 100.58, 277.00], ["M9", 100.58, 281.00],
-  ["M9", 165.38, 265.00], ["M9", 165.38, 269.00], ["M9", 165.38, 273.00], ["M9", 165.38, 277.00], ["M9", 165.38, 281.00],
-  ["M9", 230.18, 265.00], ["M9", 230.18, 269.00], ["M9", 230.18, 273.00], ["M9", 230.18, 277.00], ["M9", 230.18, 281.00],
-  ["M9", 294.98, 265.00], ["M9", 294.98, 269.00], ["M9", 294.98, 273.00], ["M9", 294.98, 277.00], ["M9", 294.98, 281.00],
-  ["M9", 359.78, 265.00], ["M9", 359.78, 269.00], ["M9", 359.78, 273.00], ["M9", 359.78, 277.00], ["M9", 359.78, 281.00],
-  ["M9", 424.58, 265.00], ["M9", 424.58, 269.00], ["M9", 424.58, 273.00], ["M9", 424.58, 277.00], ["M9", 424.58, 281.00],
-  ["M9", 489.38, 265.00], ["M9", 489.38, 269.00], ["M9", 489.38, 273.00], ["M9", 489.38, 277.00], ["M9", 489.38, 281.00],
-  ["M9", 554.18, 265.00], ["M9", 554.18, 269.00], ["M9", 554.18, 273.00], ["M9", 554.18, 277.00], ["M9", 554.18, 281.00],
-  ["M9", 618.98, 265.00], ["M9", 618.98, 269.00], ["M9", 618.98, 273.00], ["M9", 618.98, 277.00], ["M9", 618.98, 281.00],
-  ["M9", 683.78, 265.00], ["M9", 683.78, 269.00], ["M9", 683.78, 273.00], ["M9", 683.78, 277.00], ["M9", 683.78, 281.00],
-  ["M9", 68.18, 300.00], ["M9", 68.18, 304.00], ["M9", 68.18, 308.00], ["M9", 68.18, 312.00], ["M9", 68.18, 316.00],
-  ["M9", 132.98, 300.00], ["M9", 132.98, 304.00], ["M9", 132.98, 308.00], ["M9", 132.98, 312.00], ["M9", 132.98, 316.00],
-  ["M9", 197.78, 300.00], ["M9", 197.78, 304.00], ["M9", 197.78, 308.00], ["M9", 197.78, 312.00], ["M9", 197.78, 316.00],
-  ["M9", 262.58, 300.00], ["M9", 262.58, 304.00], ["M9", 262.58, 308.00], ["M9", 262.58, 312.00], ["M9", 262.58, 316.00],
-  ["M9", 327.38, 300.00], ["M9", 327.38, 304.00], ["M9", 327.38, 308.00], ["M9", 327.38, 312.00], ["M9", 327.38, 316.00],
-  ["M9", 392.18, 300.00], ["M9", 392.18, 304.00], ["M9", 392.18, 308.00], ["M9", 392.18, 312.00], ["M9", 392.18, 316.00],
-  ["M9", 456.98, 300.00], ["M9", 456.98, 304.00], ["M9", 456.98, 308.00], ["M9", 456.98, 312.00], ["M9", 456.98, 316.00],
-  ["M9", 521.78, 300.00], ["M9", 521.78, 304.00], ["M9", 521.78, 308.00], ["M9", 521.78, 312.00], ["M9", 521.78, 316.00],
-  ["M9", 586.58, 300.00], ["M9", 586.58, 304.00], ["M9", 586.58, 308.00], ["M9", 586.58, 312.00], ["M9", 586.58, 316.00],
-  ["M9", 651.38, 300.00], ["M9", 651.38, 304.00], ["M9", 651.38, 308.00], ["M9", 651.38, 312.00], ["M9", 651.38, 316.00],
+  ["M9", 70.83, 20.00], ["M9", 70.83, 24.00], ["M9", 70.83, 28.00], ["M9", 70.83, 32.00], ["M9", 70.83, 36.00],
+  ["M9", 135.63, 20.00], ["M9", 135.63, 24.00], ["M9", 135.63, 28.00], ["M9", 135.63, 32.00], ["M9", 135.63, 36.00],
+  ["M9", 200.43, 20.00], ["M9", 200.43, 24.00], ["M9", 200.43, 28.00], ["M9", 200.43, 32.00], ["M9", 200.43, 36.00],
+  ["M9", 265.23, 20.00], ["M9", 265.23, 24.00], ["M9", 265.23, 28.00], ["M9", 265.23, 32.00], ["M9", 265.23, 36.00],
+  ["M9", 330.03, 20.00], ["M9", 330.03, 24.00], ["M9", 330.03, 28.00], ["M9", 330.03, 32.00], ["M9", 330.03, 36.00],
+  ["M9", 394.83, 20.00], ["M9", 394.83, 24.00], ["M9", 394.83, 28.00], ["M9", 394.83, 32.00], ["M9", 394.83, 36.00],
+  ["M9", 459.63, 20.00], ["M9", 459.63, 24.00], ["M9", 459.63, 28.00], ["M9", 459.63, 32.00], ["M9", 459.63, 36.00],
+  ["M9", 524.43, 20.00], ["M9", 524.43, 24.00], ["M9", 524.43, 28.00], ["M9", 524.43, 32.00], ["M9", 524.43, 36.00],
+  ["M9", 589.23, 20.00], ["M9", 589.23, 24.00], ["M9", 589.23, 28.00], ["M9", 589.23, 32.00], ["M9", 589.23, 36.00],
+  ["M9", 654.03, 20.00], ["M9", 654.03, 24.00], ["M9", 654.03, 28.00], ["M9", 654.03, 32.00], ["M9", 654.03, 36.00],
+  ["M9", 38.43, 55.00], ["M9", 38.43, 59.00], ["M9", 38.43, 63.00], ["M9", 38.43, 67.00], ["M9", 38.43, 71.00],
+  ["M9", 103.23, 55.00], ["M9", 103.23, 59.00], ["M9", 103.23, 63.00], ["M9", 103.23, 67.00], ["M9", 103.23, 71.00],
+  ["M9", 168.03, 55.00], ["M9", 168.03, 59.00], ["M9", 168.03, 63.00], ["M9", 168.03, 67.00], ["M9", 168.03, 71.00],
+  ["M9", 232.83, 55.00], ["M9", 232.83, 59.00], ["M9", 232.83, 63.00], ["M9", 232.83, 67.00], ["M9", 232.83, 71.00],
+  ["M9", 297.63, 55.00], ["M9", 297.63, 59.00], ["M9", 297.63, 63.00], ["M9", 297.63, 67.00], ["M9", 297.63, 71.00],
+  ["M9", 362.43, 55.00], ["M9", 362.43, 59.00], ["M9", 362.43, 63.00], ["M9", 362.43, 67.00], ["M9", 362.43, 71.00],
+  ["M9", 427.23, 55.00], ["M9", 427.23, 59.00], ["M9", 427.23, 63.00], ["M9", 427.23, 67.00], ["M9", 427.23, 71.00],
+  ["M9", 492.03, 55.00], ["M9", 492.03, 59.00], ["M9", 492.03, 63.00], ["M9", 492.03, 67.00], ["M9", 492.03, 71.00],
+  ["M9", 556.83, 55.00], ["M9", 556.83, 59.00], ["M9", 556.83, 63.00], ["M9", 556.83, 67.00], ["M9", 556.83, 71.00],
+  ["M9", 621.63, 55.00], ["M9", 621.63, 59.00], ["M9", 621.63, 63.00], ["M9", 621.63, 67.00], ["M9", 621.63, 71.00],
+  ["M9", 686.43, 55.00], ["M9", 686.43, 59.00], ["M9", 686.43, 63.00], ["M9", 686.43, 67.00], ["M9", 686.43, 71.00],
+  ["M9", 70.83, 90.00], ["M9", 70.83, 94.00], ["M9", 70.83, 98.00], ["M9", 70.83, 102.00], ["M9", 70.83, 106.00],
+  ["M9", 135.63, 90.00], ["M9", 135.63, 94.00], ["M9", 135.63, 98.00], ["M9", 135.63, 102.00], ["M9", 135.63, 106.00],
+  ["M9", 200.43, 90.00], ["M9", 200.43, 94.00], ["M9", 200.43, 98.00], ["M9", 200.43, 102.00], ["M9", 200.43, 106.00],
+  ["M9", 265.23, 90.00], ["M9", 265.23, 94.00], ["M9", 265.23, 98.00], ["M9", 265.23, 102.00], ["M9", 265.23, 106.00],
+  ["M9", 330.03, 90.00], ["M9", 330.03, 94.00], ["M9", 330.03, 98.00], ["M9", 330.03, 102.00], ["M9", 330.03, 106.00],
+  ["M9", 394.83, 90.00], ["M9", 394.83, 94.00], ["M9", 394.83, 98.00], ["M9", 394.83, 102.00], ["M9", 394.83, 106.00],
+  ["M9", 459.63, 90.00], ["M9", 459.63, 94.00], ["M9", 459.63, 98.00], ["M9", 459.63, 102.00], ["M9", 459.63, 106.00],
+  ["M9", 524.43, 90.00], ["M9", 524.43, 94.00], ["M9", 524.43, 98.00], ["M9", 524.43, 102.00], ["M9", 524.43, 106.00],
+  ["M9", 589.23, 90.00], ["M9", 589.23, 94.00], ["M9", 589.23, 98.00], ["M9", 589.23, 102.00], ["M9", 589.23, 106.00],
+  ["M9", 654.03, 90.00], ["M9", 654.03, 94.00], ["M9", 654.03, 98.00], ["M9", 654.03, 102.00], ["M9", 654.03, 106.00],
+  ["M9", 38.43, 125.00], ["M9", 38.43, 129.00], ["M9", 38.43, 133.00], ["M9", 38.43, 137.00], ["M9", 38.43, 141.00],
+  ["M9", 103.23, 125.00], ["M9", 103.23, 129.00], ["M9", 103.23, 133.00], ["M9", 103.23, 137.00], ["M9", 103.23, 141.00],
+  ["M9", 168.03, 125.00], ["M9", 168.03, 129.00], ["M9", 168.03, 133.00], ["M9", 168.03, 137.00], ["M9", 168.03, 141.00],
+  ["M9", 232.83, 125.00], ["M9", 232.83, 129.00], ["M9", 232.83, 133.00], ["M9", 232.83, 137.00], ["M9", 232.83, 141.00],
+  ["M9", 297.63, 125.00], ["M9", 297.63, 129.00], ["M9", 297.63, 133.00], ["M9", 297.63, 137.00], ["M9", 297.63, 141.00],
+  ["M9", 362.43, 125.00], ["M9", 362.43, 129.00], ["M9", 362.43, 133.00], ["M9", 362.43, 137.00], ["M9", 362.43, 141.00],
+  ["M9", 427.23, 125.00], ["M9", 427.23, 129.00], ["M9", 427.23, 133.00], ["M9", 427.23, 137.00], ["M9", 427.23, 141.00],
+  ["M9", 492.03, 125.00], ["M9", 492.03, 129.00], ["M9", 492.03, 133.00], ["M9", 492.03, 137.00], ["M9", 492.03, 141.00],
+  ["M9", 556.83, 125.00], ["M9", 556.83, 129.00], ["M9", 556.83, 133.00], ["M9", 556.83, 137.00], ["M9", 556.83, 141.00],
+  ["M9", 621.63, 125.00], ["M9", 621.63, 129.00], ["M9", 621.63, 133.00], ["M9", 621.63, 137.00], ["M9", 621.63, 141.00],
+  ["M9", 686.43, 125.00], ["M9", 686.43, 129.00], ["M9", 686.43, 133.00], ["M9", 686.43, 137.00], ["M9", 686.43, 141.00],
+  ["M9", 70.83, 160.00], ["M9", 70.83, 164.00], ["M9", 70.83, 168.00], ["M9", 70.83, 172.00], ["M9", 70.83, 176.00],
+  ["M9", 135.63, 160.00], ["M9", 135.63, 164.00], ["M9", 135.63, 168.00], ["M9", 135.63, 172.00], ["M9", 135.63, 176.00],
+  ["M9", 200.43, 160.00], ["M9", 200.43, 164.00], ["M9", 200.43, 168.00], ["M9", 200.43, 172.00], ["M9", 200.43, 176.00],
+  ["M9", 265.23, 160.00], ["M9", 265.23, 164.00], ["M9", 265.23, 168.00], ["M9", 265.23, 172.00], ["M9", 265.23, 176.00],
+  ["M9", 330.03, 160.00], ["M9", 330.03, 164.00], ["M9", 330.03, 168.00], ["M9", 330.03, 172.00], ["M9", 330.03, 176.00],
+  ["M9", 394.83, 160.00], ["M9", 394.83, 164.00], ["M9", 394.83, 168.00], ["M9", 394.83, 172.00], ["M9", 394.83, 176.00],
+  ["M9", 459.63, 160.00], ["M9", 459.63, 164.00], ["M9", 459.63, 168.00], ["M9", 459.63, 172.00], ["M9", 459.63, 176.00],
+  ["M9", 524.43, 160.00], ["M9", 524.43, 164.00], ["M9", 524.43, 168.00], ["M9", 524.43, 172.00], ["M9", 524.43, 176.00],
+  ["M9", 589.23, 160.00], ["M9", 589.23, 164.00], ["M9", 589.23, 168.00], ["M9", 589.23, 172.00], ["M9", 589.23, 176.00],
+  ["M9", 654.03, 160.00], ["M9", 654.03, 164.00], ["M9", 654.03, 168.00], ["M9", 654.03, 172.00], ["M9", 654.03, 176.00],
+  ["M9", 38.43, 195.00], ["M9", 38.43, 199.00], ["M9", 38.43, 203.00], ["M9", 38.43, 207.00], ["M9", 38.43, 211.00],
+  ["M9", 103.23, 195.00], ["M9", 103.23, 199.00], ["M9", 103.23, 203.00], ["M9", 103.23, 207.00], ["M9", 103.23, 211.00],
+  ["M9", 168.03, 195.00], ["M9", 168.03, 199.00], ["M9", 168.03, 203.00], ["M9", 168.03, 207.00], ["M9", 168.03, 211.00],
+  ["M9", 232.83, 195.00], ["M9", 232.83, 199.00], ["M9", 232.83, 203.00], ["M9", 232.83, 207.00], ["M9", 232.83, 211.00],
+  ["M9", 297.63, 195.00], ["M9", 297.63, 199.00], ["M9", 297.63, 203.00], ["M9", 297.63, 207.00], ["M9", 297.63, 211.00],
+  ["M9", 362.43, 195.00], ["M9", 362.43, 199.00], ["M9", 362.43, 203.00], ["M9", 362.43, 207.00], ["M9", 362.43, 211.00],
+  ["M9", 427.23, 195.00], ["M9", 427.23, 199.00], ["M9", 427.23, 203.00], ["M9", 427.23, 207.00], ["M9", 427.23, 211.00],
+  ["M9", 492.03, 195.00], ["M9", 492.03, 199.00], ["M9", 492.03, 203.00], ["M9", 492.03, 207.00], ["M9", 492.03, 211.00],
+  ["M9", 556.83, 195.00], ["M9", 556.83, 199.00], ["M9", 556.83, 203.00], ["M9", 556.83, 207.00], ["M9", 556.83, 211.00],
+  ["M9", 621.63, 195.00], ["M9", 621.63, 199.00], ["M9", 621.63, 203.00], ["M9", 621.63, 207.00], ["M9", 621.63, 211.00],
+  ["M9", 686.43, 195.00], ["M9", 686.43, 199.00], ["M9", 686.43, 203.00], ["M9", 686.43, 207.00], ["M9", 686.43, 211.00],
+  ["M9", 70.83, 230.00], ["M9", 70.83, 234.00], ["M9", 70.83, 238.00], ["M9", 70.83, 242.00], ["M9", 70.83, 246.00],
+  ["M9", 135.63, 230.00], ["M9", 135.63, 234.00], ["M9", 135.63, 238.00], ["M9", 135.63, 242.00], ["M9", 135.63, 246.00],
+  ["M9", 200.43, 230.00], ["M9", 200.43, 234.00], ["M9", 200.43, 238.00], ["M9", 200.43, 242.00], ["M9", 200.43, 246.00],
+  ["M9", 265.23, 230.00], ["M9", 265.23, 234.00], ["M9", 265.23, 238.00], ["M9", 265.23, 242.00], ["M9", 265.23, 246.00],
+  ["M9", 330.03, 230.00], ["M9", 330.03, 234.00], ["M9", 330.03, 238.00], ["M9", 330.03, 242.00], ["M9", 330.03, 246.00],
+  ["M9", 394.83, 230.00], ["M9", 394.83, 234.00], ["M9", 394.83, 238.00], ["M9", 394.83, 242.00], ["M9", 394.83, 246.00],
+  ["M9", 459.63, 230.00], ["M9", 459.63, 234.00], ["M9", 459.63, 238.00], ["M9", 459.63, 242.00], ["M9", 459.63, 246.00],
+  ["M9", 524.43, 230.00], ["M9", 524.43, 234.00], ["M9", 524.43, 238.00], ["M9", 524.43, 242.00], ["M9", 524.43, 246.00],
+  ["M9", 589.23, 230.00], ["M9", 589.23, 234.00], ["M9", 589.23, 238.00], ["M9", 589.23, 242.00], ["M9", 589.23, 246.00],
+  ["M9", 654.03, 230.00], ["M9", 654.03, 234.00], ["M9", 654.03, 238.00], ["M9", 654.03, 242.00], ["M9", 654.03, 246.00],
+  ["M9", 38.43, 265.00], ["M9", 38.43, 269.00], ["M9", 38.43, 273.00], ["M9", 38.43, 277.00], ["M9", 38.43, 281.00],
+  ["M9", 103.23, 265.00], ["M9", 103.23, 269.00], ["M9", 103.23, 273.00], ["M9", 103.23, 277.00], ["M9", 103.23, 281.00],
+  ["M9", 168.03, 265.00], ["M9", 168.03, 269.00], ["M9", 168.03, 273.00], ["M9", 168.03, 277.00], ["M9", 168.03, 281.00],
+  ["M9", 232.83, 265.00], ["M9", 232.83, 269.00], ["M9", 232.83, 273.00], ["M9", 232.83, 277.00], ["M9", 232.83, 281.00],
+  ["M9", 297.63, 265.00], ["M9", 297.63, 269.00], ["M9", 297.63, 273.00], ["M9", 297.63, 277.00], ["M9", 297.63, 281.00],
+  ["M9", 362.43, 265.00], ["M9", 362.43, 269.00], ["M9", 362.43, 273.00], ["M9", 362.43, 277.00], ["M9", 362.43, 281.00],
+  ["M9", 427.23, 265.00], ["M9", 427.23, 269.00], ["M9", 427.23, 273.00], ["M9", 427.23, 277.00], ["M9", 427.23, 281.00],
+  ["M9", 492.03, 265.00], ["M9", 492.03, 269.00], ["M9", 492.03, 273.00], ["M9", 492.03, 277.00], ["M9", 492.03, 281.00],
+  ["M9", 556.83, 265.00], ["M9", 556.83, 269.00], ["M9", 556.83, 273.00], ["M9", 556.83, 277.00], ["M9", 556.83, 281.00],
+  ["M9", 621.63, 265.00], ["M9", 621.63, 269.00], ["M9", 621.63, 273.00], ["M9", 621.63, 277.00], ["M9", 621.63, 281.00],
+  ["M9", 686.43, 265.00], ["M9", 686.43, 269.00], ["M9", 686.43, 273.00], ["M9", 686.43, 277.00], ["M9", 686.43, 281.00],
+  ["M9", 70.83, 300.00], ["M9", 70.83, 304.00], ["M9", 70.83, 308.00], ["M9", 70.83, 312.00], ["M9", 70.83, 316.00],
+  ["M9", 135.63, 300.00], ["M9", 135.63, 304.00], ["M9", 135.63, 308.00], ["M9", 135.63, 312.00], ["M9", 135.63, 316.00],
+  ["M9", 200.43, 300.00], ["M9", 200.43, 304.00], ["M9", 200.43, 308.00], ["M9", 200.43, 312.00], ["M9", 200.43, 316.00],
+  ["M9", 265.23, 300.00], ["M9", 265.23, 304.00], ["M9", 265.23, 308.00], ["M9", 265.23, 312.00], ["M9", 265.23, 316.00],
+  ["M9", 330.03, 300.00], ["M9", 330.03, 304.00], ["M9", 330.03, 308.00], ["M9", 330.03, 312.00], ["M9", 330.03, 316.00],
+  ["M9", 394.83, 300.00], ["M9", 394.83, 304.00], ["M9", 394.83, 308.00], ["M9", 394.83, 312.00], ["M9", 394.83, 316.00],
+  ["M9", 459.63, 300.00], ["M9", 459.63, 304.00], ["M9", 459.63, 308.00], ["M9", 459.63, 312.00], ["M9", 459.63, 316.00],
+  ["M9", 524.43, 300.00], ["M9", 524.43, 304.00], ["M9", 524.43, 308.00], ["M9", 524.43, 312.00], ["M9", 524.43, 316.00],
+  ["M9", 589.23, 300.00], ["M9", 589.23, 304.00], ["M9", 589.23, 308.00], ["M9", 589.23, 312.00], ["M9", 589.23, 316.00],
+  ["M9", 654.03, 300.00], ["M9", 654.03, 304.00], ["M9", 654.03, 308.00], ["M9", 654.03, 312.00], ["M9", 654.03, 316.00],
 ]
 
 # crossings
