@@ -46,7 +46,7 @@ are typical only and are derated by 10%.
 | result interval | at most 1.0 core cycle | 1.000 | bench workload |
 | deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew |
 | global-route overflow, router violations | none | 0, 0 at both levels | R8 |
-| static IR drop | at most 1.5% at the top, 1.0% in the partition | partition 0.43% VDD, 0.52% VSS; top: TOP_IR | R8 sign-off runs |
+| static IR drop | at most 1.5% at the top, 1.0% in the partition | partition 0.43% VDD, 0.52% VSS; top 1.28% VDD, 1.45% VSS (R6: 1.84%, 1.77%) | R8 sign-off runs |
 | sign-off | SIGNOFF PASS at both levels | not yet (see Status) | R8 sign-off runs |
 
 ## Documents
@@ -85,7 +85,7 @@ input, which it must reject. The command ends with a line `N passed, N failed`.
 On a clean clone of commit 57d3a17 with an empty home folder, `.ci/run`
 took 51 minutes on this machine and ended `19 passed, 0 failed`.
 
-Other targets: `make route` (both levels to GDS), `make views` (the hand-off
+Other targets: `make signoff` (both levels to GDS with their views, the own checks and hand-off reports, then the sign-off command on each level with `--record`, the partition first; some four hours), `make route` (both levels to GDS), `make views` (the hand-off
 views in `build/views`: routed netlists, SPEF, GDS, LEF and SS, TT and FF
 Liberty of both levels, and the constraints of both modes with every delay
 resolved on the routed layout), `make handoff_reports` (the Gray-bus and clock
@@ -145,7 +145,10 @@ Open, each in `signoff/pending` with its figures:
   counts from the mean arrival of the whole hierarchy.
 - The partition's SS setup of -5.7 ps at two endpoints in the flow's final
   report (+0.6 ps in sign-off).
-TOP_OPEN
+- Shift-mode hold at the top: -0.7 ps at FF on one endpoint from
+  confirm_valid (R6: -43 ps at SS on 98).
+- Levels: the partition's recorded run of R8 says FAIL, on its stale slew row
+  alone.
 - The top's constraint audit behind sdc, exceptions, constrained and clocks
   does not finish in the run's time-out (rows starting with `tool:`); it was
   not run on R8. Standing in: the early runs of the sign-off command in CI,
@@ -179,4 +182,21 @@ Sign-off runs of R8 (excerpts in `runs/excerpts/`, rows in `runs/signoff.csv`):
   electrical only because its pending row for the `scan_en` slew had no miss
   left under it; the row is removed, and electrical alone then passed
   (`--only electrical`, own `--out`). Slack is open on shift-mode hold as listed.
-TOP_SIGNOFF
+- `rhodora_adj`, every check but the function checks and the constraint
+  audit (`--only`, own `--out`, `-j 8`, 54 minutes): placement, size,
+  structure, grid, equiv, crossings, gatesim, routing, drc, lvs, power,
+  electrical (a buffer at every port), corners, parasitics, macros and rtl
+  pass; functional setup +11.4 ps at SS and hold met at SS, TT and FF. Open:
+  shift-mode hold -0.7 ps at FF, levels. Goals lacked the bench figures,
+  which that run did not make; the die-area goal passed. Its IR check found
+  no strap under the bump feed points, which were moved onto the R8 straps;
+  `--only ir` then read 1.28% on VDD and 1.45% on VSS, under the 1.5% limit.
+  The function checks run in CI on the same RTL, and the partition's full run
+  judged bench, coverage and mutants. A complete run of the top with
+  `--record` on R8 has not been made.
+
+The closure runs of this layout are R7 and R8 (`runs/records/r7_r8_fixed_outline.rst`).
+Neither level is signed off: the hand-off reports and views are built by
+`make handoff_reports` and `make views` from R8, and the release run
+(`make signoff` from a clean checkout) has not been made, so there is no
+release 1.0 yet.
