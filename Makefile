@@ -84,7 +84,7 @@ $(call layout_stage,$(1),place_detail,6_scan_stitch.odb,7_placed.odb placed.def 
 $(call layout_stage,$(1),report_timing,7_placed.odb,reports/timing_ss.txt,$(SDC_$(1)))
 
 $(call layout_stage,$(1),cts,7_placed.odb,8_cts.odb reports/cts.txt,$(SDC_$(1)) flow/scan_clock.tcl)
-$(call layout_stage,$(1),shift_hold,8_cts.odb,8_shift_hold.odb reports/shift_hold.txt reports/scan_clock.txt,$(SDC_$(1)) $(subst _func,_shift,$(SDC_$(1))) flow/scan_clock.tcl $(call block_scan_clocks,$(1)))
+$(call layout_stage,$(1),shift_hold,8_cts.odb,8_shift_hold.odb reports/shift_hold.txt reports/scan_clock.txt,$(SDC_$(1)) $(subst _func,_shift,$(SDC_$(1))) flow/scan_clock.tcl flow/crossing_hold.tcl $(call block_scan_clocks,$(1)))
 $(call layout_stage,$(1),route_global,8_shift_hold.odb,9_groute.odb reports/route_global.txt,$(SDC_$(1)))
 $(call layout_stage,$(1),route_detail,9_groute.odb,10_routed.odb reports/route_detail.txt,$(SDC_$(1)),$(ROUTE_THREADS_$(1)))
 $(call layout_stage,$(1),finish,10_routed.odb,11_final.odb final.def final.v final.spef,$(SDC_$(1)))

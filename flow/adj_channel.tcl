@@ -88,10 +88,17 @@ set setup_margin 15
 # worse in flat timing than alone.
 set hold_margin 15
 
-# Shift-mode hold is not repaired yet. Its misses are on paths between clock domains, which scan_clk
-# times as one clock. Estimated from placement they read -266 ps at 370 endpoints, where sign-off saw
-# -73 ps at 21, and a repair on the estimate took 9,311 buffers and 892 ps of functional setup.
+# The general shift-mode hold repair stays off. Its misses are on paths between clock domains, which
+# scan_clk times as one clock. Estimated from placement they read -266 ps at 370 endpoints before the
+# scan_clk branches were balanced, where sign-off saw -73 ps at 21, and a repair of every path on the
+# estimate took 9,311 buffers and 892 ps of functional setup (run R5).
 set shift_hold_repair 0
+
+# Paths that cross between clock domains in functional mode are asynchronous there, and in shift mode
+# they meet hold at SS but miss it at FF by up to 33 ps, since the core tree is slower at FF than the
+# balanced branches of scan_clk (run R8). They take delay stages ahead of their first cell until they
+# have this margin at SS and FF, estimated from placement (flow/crossing_hold.tcl).
+set crossing_hold_margin 15
 
 # Global routing keeps 12% of each layer's tracks for the detailed router. With a quarter or a fifth kept,
 # one to three gcells in the middle of the pending table stayed one track over capacity, at 35% average use,

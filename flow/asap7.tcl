@@ -86,6 +86,10 @@ set scan_clock_root BUFx16f_ASAP7_75t_SL
 set scan_clock_branch BUFx12f_ASAP7_75t_SL
 set scan_clock_span 120
 set scan_clock_delay BUFx2_ASAP7_75t_R
+# delay stage on a path between clock domains that misses hold in shift mode, and its delay at FF
+# as a first guess (ps); later rounds measure
+set crossing_delay_cell BUFx2_ASAP7_75t_R
+set crossing_stage_delay 10.0
 
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on M5 at 19, so estimates
 # take the layer's own values.

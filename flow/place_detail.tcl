@@ -13,15 +13,17 @@ buffer_ports
 # The wire between a port and its buffer stays as it is. A later hold repair put its buffers there, on the
 # confirm port, which delayed all 80 registers behind it and left two ports without a buffer of their own
 # (run R7).
-set clock_ports [list scan_clk]
+# scan_en and test_mode are left out too: they are under case analysis, so buffer_ports gives them no
+# buffer, and held they kept test_mode's 51 fF of wire unbuffered at 450 ps of slew (run R9b).
+set free_ports [list scan_clk scan_en test_mode]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
+    lappend free_ports [get_full_name $source]
   }
 }
 foreach port [concat [all_inputs] [all_outputs]] {
   set net [[ord::get_db_block] findNet [get_full_name $port]]
-  if {$net ne "NULL" && [get_full_name $port] ni $clock_ports} {
+  if {$net ne "NULL" && [get_full_name $port] ni $free_ports} {
     $net setDoNotTouch 1
   }
 }

@@ -89,6 +89,11 @@ set hold_margin 10
 # cost 357 ps of functional setup.
 set shift_hold_repair 0
 
+# Every register of the top is in core_clk's domain in functional mode, and the domains of the
+# partitions cross inside them, so the top has no crossing to repair in shift mode: a path from a
+# partition's scan_clk branch is one clock in functional mode.
+set crossing_hold_margin 0
+
 # Global routing keeps 5% of each layer's tracks for the detailed router, at some 10% average use.
 # With a quarter, 15% or a tenth kept, one to four gcells stayed one track over capacity, each run
 # in another place (under a partition's lane pins, above its core-side pins, at SRAM pin edges).

@@ -70,6 +70,13 @@ puts $report [format "stage delay %.1f" $stage_delay]
 puts $report [format "insertion %.1f" [expr {$total / $sinks}]]
 close $report
 
+# Paths between domains that still miss hold take delay stages ahead of their first cell.
+if {$crossing_hold_margin > 0} {
+  source $flow_dir/crossing_hold.tcl
+  set added [repair_crossing_hold $crossing_hold_margin $crossing_stage_delay]
+  puts "crossing hold: $added delay stages in all"
+}
+
 # Port paths are left to the port budgets, which count from the tree and which this session does not
 # apply, so that it sees every input from 0 ps. Only paths between registers are repaired here.
 if {$shift_hold_repair} {
