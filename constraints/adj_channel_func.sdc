@@ -57,17 +57,56 @@ set_output_delay -clock tx_clk -max 400 [get_ports tx_data*]
 set_output_delay -clock tx_clk -min 0 [get_ports tx_data*]
 
 # core-side ports
-# The boundary with the top is registered. Each level gets 40% of the core cycle (284 ps) for its side of
-# a boundary path, and the remaining 20% (142 ps) cover the wire between the levels, the core_clk skew
-# between them and the setup uncertainty. The partition therefore sees 60% of the cycle outside on every
-# core-side port.
-set outside [expr {ceil(0.6 * $core_period)}]
-set core_inputs [get_ports {req_valid req_key* req_slot* free_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
-set core_outputs [get_ports {req_ready join_* fill_* cfg_done cfg_rdata*}]
-set_input_delay {*}$arrival(core_clk) -max $outside $core_inputs
-set_input_delay {*}$arrival(core_clk) -min 0 $core_inputs
-set_output_delay {*}$arrival(core_clk) -max $outside $core_outputs
-set_output_delay {*}$arrival(core_clk) -min 0 $core_outputs
+# The boundary with the top is registered. Each port's external delay is its budget for the top's side of
+# the path, counted from the partition's mean core_clk arrival: port, direction, budget (ps). Each budget
+# is the top's side measured across the hierarchy on the routed layouts of trial R9a at SS (the
+# partition_budgets target, worst bit of the four instances, with the whole wire between the levels
+# counted as the top's) plus 25 ps for the top's later builds, rounded up to 5 ps. cfg_rdata keeps only
+# 5 ps over its measured 535.4 ps: with 25 ps its registers, clocked some 25 ps after the partition's
+# reference, missed by 18.5 ps (trial R9b). The target fails when a measured side exceeds its budget. A fixed 60% of the cycle (426 ps) on every port gave the inputs
+# 80 to 280 ps more than the top uses and the outputs req_ready, cfg_done and cfg_rdata up to 110 ps less.
+set core_side_budgets {
+    req_valid       in  350
+    req_key[*]      in  375
+    req_slot[*]     in  350
+    free_valid      in  190
+    free_node[*]    in  215
+    free_place      in  175
+    cfg_valid       in  330
+    cfg_write       in  340
+    cfg_addr[*]     in  350
+    cfg_wdata[*]    in  370
+    req_ready       out 545
+    join_hit        out 450
+    join_valid      out 320
+    join_node[*]    out 355
+    join_first[*]   out 350
+    join_length[*]  out 335
+    join_next[*]    out 370
+    join_next_valid out 335
+    fill_valid      out 340
+    fill_failed     out 390
+    fill_first[*]   out 350
+    fill_length[*]  out 390
+    fill_head[*]    out 355
+    fill_head_valid out 330
+    fill_data[*]    out 425
+    cfg_done        out 485
+    cfg_rdata[*]    out 540
+}
+
+# The loop's variables carry a prefix of their own, because the flow reads this file inside its own
+# scripts, whose variables it would otherwise overwrite.
+foreach {budget_port budget_direction budget_ps} $core_side_budgets {
+    set budget_ports [get_ports $budget_port]
+    if {$budget_direction eq "in"} {
+        set_input_delay {*}$arrival(core_clk) -max $budget_ps $budget_ports
+        set_input_delay {*}$arrival(core_clk) -min 0 $budget_ports
+    } else {
+        set_output_delay {*}$arrival(core_clk) -max $budget_ps $budget_ports
+        set_output_delay {*}$arrival(core_clk) -min 0 $budget_ports
+    }
+}
 
 # scan ports
 # The chains do not shift in this mode, but each end flop runs on its own domain's clock. Chains 0 to 10

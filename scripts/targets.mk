@@ -1,6 +1,6 @@
 include tools/targets.mk
 
-.PHONY: targets targets_negative handoff_reports flat_timing_ss flat_timing_ff core_clock_ss core_clock_ff lane_clocks_ss \
+.PHONY: targets targets_negative handoff_reports partition_budgets partition_budgets_negative flat_timing_ss flat_timing_ff core_clock_ss core_clock_ff lane_clocks_ss \
   lane_clocks_ff gray_buses_ss gray_buses_ff gray_buses_no_corner \
   slvt_share utilization_adj_channel utilization_rhodora_adj receive_latency \
   flat_timing_negative core_clock_negative lane_clocks_negative gray_buses_negative slvt_share_negative \
@@ -63,6 +63,10 @@ placed_spefs = $(if $(filter placed,$(TARGET_STAGE)),$(placed_spef_dir)/adj_chan
 flat_timing_ss flat_timing_ff: flat_timing_%: $(call placed_spefs,top)
 	$(call run_target,$@,$(call target_reports,rhodora_adj)/$@.txt,flat_timing.tcl,CORNER=$(call upper,$*))
 
+# the partition's core-side budgets against the top's side of each boundary path, at SS
+partition_budgets: $(call placed_spefs,top)
+	$(call run_target,$@,$(call target_reports,rhodora_adj)/$@.txt,partition_budgets.tcl)
+
 core_clock_ss core_clock_ff: core_clock_%: $(call placed_spefs,top)
 	$(call run_target,$@,$(call target_reports,rhodora_adj)/$@.txt,core_clock.tcl,CORNER=$(call upper,$*))
 
@@ -96,7 +100,7 @@ receive_latency:
 TARGET_LIST = receive_latency \
   $(if $(call level_built,adj_channel),lane_clocks_ss lane_clocks_ff utilization_adj_channel slvt_share) \
   $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_ss flat_timing_ff core_clock_ss \
-    core_clock_ff gray_buses_ss gray_buses_ff utilization_rhodora_adj)
+    core_clock_ff gray_buses_ss gray_buses_ff utilization_rhodora_adj partition_budgets)
 targets:
 	@echo "levels with a $(TARGET_STAGE) layout in $(TARGET_INPUT): $(or $(strip $(foreach level,$(LEVELS),$(if $(call level_built,$(level)),$(level)))),none)"
 	@failed=""; for target in $(TARGET_LIST); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
@@ -116,6 +120,10 @@ handoff_reports:
 flat_timing_negative: $(call placed_spefs,top)
 	$(call run_negative,flat_timing_ss,$(call target_reports,rhodora_adj)/$@.log,^TARGET FAIL flat_timing_ss: .*setup WNS,\
 	  SDC_FILE=$(TARGET_CASES)/rhodora_adj_func_overclocked.sdc CORNER=SS $(TARGET_SESSION) scripts/targets/flat_timing.tcl)
+
+partition_budgets_negative: $(call placed_spefs,top)
+	$(call run_negative,partition_budgets,$(call target_reports,rhodora_adj)/$@.log,^FAIL  req_valid .in.: top.s side,\
+	  BUDGET_SDC=$(TARGET_CASES)/partition_budgets_tight.sdc $(TARGET_SESSION) scripts/targets/partition_budgets.tcl)
 
 core_clock_negative: $(call placed_spefs,top)
 	$(call run_negative,core_clock_ss,$(call target_reports,rhodora_adj)/$@.log,^FAIL  skew inside u_channel2,\
@@ -147,7 +155,7 @@ receive_latency_negative:
 
 NEGATIVE_LIST = receive_latency_negative slvt_share_negative utilization_negative \
   $(if $(call level_built,adj_channel),lane_clocks_negative) \
-  $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_negative core_clock_negative \
+  $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_negative core_clock_negative partition_budgets_negative \
     gray_buses_negative gray_buses_no_corner handoff_sdc_negative handoff_sdc_unresolved)
 targets_negative:
 	@failed=""; for target in $(NEGATIVE_LIST); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
