@@ -378,9 +378,12 @@ routed views. Otherwise the clocks stay ideal and the budgets count from the
 ideal edge.
 
 Inside the block, the boundary between the top and each partition is
-registered on both sides. Each partition sees 60% of the core cycle (426 ps)
-outside on every core-side port, counted from its own mean ``core_clk``
-arrival.
+registered on both sides. Each core-side port of the partition has its own
+budget for the top's side of the path, from 175 to 375 ps on the inputs and
+320 to 545 ps on the outputs, counted from the partition's own mean
+``core_clk`` arrival; the specification (Partition port budgets) lists them
+with their derivation. Up to run R8 every port had 60% of the core cycle
+(426 ps).
 
 Resets
 ------

@@ -528,6 +528,22 @@ the elastic buffers and transmit FIFOs cross with every bit at most 500 ps from
 its launch register to the first synchronizer flop, with a bit-to-bit spread
 of at most 100 ps, so a pointer is never seen more than one step wrong.
 
+In shift mode every register runs on scan_clk, so a path that crosses between
+domains in functional mode is timed as one clock there, and the difference
+between the trees becomes its hold. The scan_clk branches are balanced at SS,
+but the core tree has more wire than the lane and transmit trees, so at FF the
+core registers are clocked some 60 ps after the others (66 ps between a core
+synchronizer and a transmit FIFO pointer in the shift-mode session of run R8).
+Each crossing that
+misses hold in shift mode therefore takes delay stages between its launch flop
+and the first cell on the path, the same number for every bit of one
+synchronizer, until SS and FF keep 15 ps on the placement estimate
+(``flow/crossing_hold.tcl``). Functional mode checks no hold on these paths
+and bounds them at 500 ps, which the stages stay within: in run R9 the
+partition took 408 stages, the worst Gray bit reached 342.9 ps at SS and the
+worst spread 98.3 ps (``gray_buses_ss`` of run R9), against 160.1 and 49.4 ps in
+R8. The spread is the figure closest to its limit.
+
 Floorplan
 ---------
 
@@ -600,6 +616,45 @@ Clock tree targets
    * - lane and transmit clocks, from the partition pin
      - at most 380 ps
      - at most 60 ps
+
+Partition port budgets
+----------------------
+
+The boundary between the top and each partition is registered on both
+sides. Each core-side port of the partition has an external delay, its budget
+for the top's side of the path, counted from the partition's mean
+``core_clk`` arrival (``core_side_budgets`` in the partition's constraints).
+Up to run R8 every port had 60% of the cycle (426 ps). The budgets are now
+the top's side as measured across the hierarchy on the routed layouts of trial
+R9a at SS (``make partition_budgets``: for an input, the latest arrival at the
+partition's first cell less the instance's mean ``core_clk`` arrival; for an
+output, that mean plus the period less the setup uncertainty less the
+required time at the partition's last cell; the worst bit of the four
+instances, with the whole wire between the levels counted as the top's), plus
+25 ps, rounded up to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+   * - inputs ``free_place``, ``free_valid``, ``free_node``
+     - 175, 190, 215
+   * - inputs ``cfg_valid``, ``cfg_write``, ``req_valid``, ``req_slot``, ``cfg_addr``, ``cfg_wdata``, ``req_key``
+     - 330, 340, 350, 350, 350, 370, 375
+   * - outputs ``join_valid``, ``fill_head_valid``, ``join_length``, ``join_next_valid``, ``fill_valid``, ``join_first``, ``fill_first``, ``join_node``, ``fill_head``, ``join_next``
+     - 320, 330, 335, 335, 340, 350, 350, 355, 355, 370
+   * - outputs ``fill_failed``, ``fill_length``, ``fill_data``, ``join_hit``, ``cfg_done``, ``cfg_rdata``, ``req_ready``
+     - 390, 390, 425, 450, 485, 540, 545
+
+The inputs had 78 to 276 ps more under 60% than the top uses, and the outputs
+``req_ready``, ``cfg_done`` and ``cfg_rdata`` up to 110 ps less. ``cfg_rdata``
+keeps 5 ps over its measured 535.4 ps, because with 25 ps its registers,
+clocked some 25 ps after the partition's reference, missed by 18.5 ps. The
+top's flow is not held to these sides: it meets each whole path against the
+partition's timing view, and in run R9 its side exceeds seven of the budgets,
+by up to 71.5 ps (``free_valid``), while flat timing meets every path across
+the boundary. That is listed as open.
 
 Test
 ----

@@ -30,11 +30,110 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 # Port budgets of the partition. The core-side ports face the top across a registered boundary, and
 # 60% of the core cycle is outside the partition, as the functional SDC derives.
+# Core-side port budgets of the partition, as core_side_budgets in constraints/adj_channel_func.sdc sets
+# them from the top's measured side of each boundary path (specification, Partition port budgets). A
+# pattern that covers two groups of the table (join_next* the bus and join_next_valid, fill_head* the bus
+# and fill_head_valid) takes the smaller budget.
 [[timing.port]]
-name = ["req_*", "join_*", "fill_*", "free_*", "cfg_*"]
+name = ["req_valid", "req_slot*", "cfg_addr*"]
 modes = ["func"]
-input_pct = [0, 60]
-output_pct = [0, 60]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["req_key*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["free_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.19]
+
+[[timing.port]]
+name = ["free_node*"]
+modes = ["func"]
+input_ns = [0.0, 0.215]
+
+[[timing.port]]
+name = ["free_place"]
+modes = ["func"]
+input_ns = [0.0, 0.175]
+
+[[timing.port]]
+name = ["cfg_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["cfg_write"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = ["cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = ["req_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = ["join_hit"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["join_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["join_node*"]
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["fill_head*"]
+modes = ["func"]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["join_first*", "fill_first*"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["join_length*", "join_next*"]
+modes = ["func"]
+output_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = ["fill_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = ["fill_failed", "fill_length*"]
+modes = ["func"]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = ["fill_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["cfg_done"]
+modes = ["func"]
+output_ns = [0.0, 0.485]
+
+[[timing.port]]
+name = ["cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.54]
+
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
