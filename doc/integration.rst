@@ -563,8 +563,8 @@ Open items
 ----------
 
 Each item stands in ``signoff/pending`` with its figure, and the block is not
-signed off until every one is closed. Figures of R5 hold for R6 where the
-partition is concerned, because R6 rebuilt the partition unchanged.
+signed off until every one is closed. The partition is signed off: its full
+sign-off run of R9 with ``--record`` says SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -573,52 +573,31 @@ partition is concerned, because R6 rebuilt the partition unchanged.
      - Figure
      - Source
    * - response interval with two channels sharing the lookup port
-     - 3.158 core cycles per response against 3.0. A channel alone gives
-       2.970
-     - testbench workload, commit 33a95a8
+     - 3.027 core cycles per response at seed 1 against 3.0; over seeds 1 to
+       10, 2.889 to 3.036, two above 3.0. A channel alone gives at most 2.652
+     - testbench workload, commit c00eca7
    * - flat setup at SS, top with four routed partitions
-     - -27.1 ps on the core reset's path from the pin into the partitions'
-       reset synchronizers (10 endpoints), and -16.1 ps on ``core_clk`` (112
-       endpoints)
-     - R6 target scripts
-   * - ``core_clk`` skew across the hierarchy
-     - 124.3 ps against 120 ps, from the earliest top register (510.6 ps) to
-       ``u_staging0_0`` (634.9 ps), whose clock pin hangs on a leaf 116 um
-       away
-     - R6 target scripts
-   * - partition setup at SS
-     - -0.5 ps at 2 endpoints in the flow's final report (sign-off reads
-       +0.4 ps)
-     - R6 (partition of R5)
+     - -5.3 ps at 5 endpoints, all from the top's own input ports
+       ``confirm_data`` and ``result_ready``, whose budget counts from the
+       mean clock arrival of the whole hierarchy, later than the top's own.
+       Every path across the partition boundary meets setup
+     - R9 target scripts
+   * - partition port budgets against the top's side
+     - the top's side exceeds 7 of 27 budgets, by up to 71.5 ps
+       (``free_valid``); flat timing meets those paths
+     - R9 target scripts
    * - shift-mode hold, top
-     - -43 ps at SS on 98 endpoints (-27 ps at TT on 123, -19 ps at FF on
-       120), from ``confirm_valid``, ``confirm_data`` and ``result_ready``.
-       Until it is repaired, shift holds there only if the driver keeps its
-       data at least 43 ps after ``scan_clk`` at the reference register
-     - R6 top sign-off
-   * - shift-mode hold, partition
-     - -88 ps at SS on 38 endpoints (-75 ps at FF on 126), on paths that
-       cross clock domains in functional mode, which ``scan_clk`` times as one
-       clock
-     - R6 partition sign-off
-   * - slew of ``scan_en`` in the partition
-     - 359 ps against 320 ps at 52 clock-gate test enables of the pending
-       table
-     - R6 partition sign-off
-   * - static drop, top
-     - 1.84% on VDD and 1.77% on VSS against 1.5%
-     - R6 top sign-off
+     - passes in the R9 top sign-off (R8: -0.7 ps at FF on one endpoint)
+     - R9 top sign-off
    * - constraint audit of the top (sdc, exceptions, constrained, clocks)
-     - no verdict. The audit stopped at its 120-minute time-out, at about
-       5 s for each of 1,491 port bits, twice in each mode. The early
-       sign-off runs on the placed top pass these checks
-     - R6 top sign-off
-   * - partition mutants
-     - 24 of 30 caught (80%) against 85%
-     - R6 partition sign-off
-   * - sign-off of the partition level
-     - SIGNOFF OPEN on the three partition items above
-     - R6 partition sign-off
+     - no verdict. Alone on the R8 top with patience 4 it ran 2 h 39 min
+       without one and was stopped; some 5 s for each of 1,491 port bits,
+       twice in each mode. The early sign-off runs on the placed top pass
+       these checks
+     - R8 audit run, R9 top sign-off
+   * - sign-off of the top level
+     - 22 checks pass; FAIL only on two pending rows under which nothing failed (removed since); the audit was not run
+     - R9 top sign-off
 
 The die-area goals were added to the limits after R6's sign-off runs. Run R8
 is built on the fixed outline, and the partition's sign-off run of R8 passes

@@ -211,6 +211,39 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
      - 0
      - 148,630 placed and routed
      - 719.3 x 336.0 um, 63.7%
+   * - R9a to R9c
+     - 9bcae4f and trials of the budgets
+     - both
+     - GDS; trials (run record R9)
+     - -18.5 at R9b
+     - -336.1 at R9b
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - 168.4 x 168.4 um
+   * - R9
+     - 9bcae4f, constraints of c842c4d
+     - adj_channel
+     - GDS, sign-off run
+     - +17.2
+     - 0
+     - +36.1 SS, +15.1 FF
+     - 0
+     - 0
+     - 108,256 placed and routed
+     - 168.4 x 168.4 um, 67.7%
+   * - R9
+     - 9bcae4f, constraints of c842c4d
+     - rhodora_adj
+     - GDS, sign-off run
+     - +7.8
+     - 0
+     - +14.4 SS, +9.0 FF
+     - 0
+     - 0
+     - 147,963 placed and routed
+     - 719.3 x 336.0 um, 63.7%
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read

@@ -17,37 +17,38 @@ The top (719.3 x 336.0 um) holds the four partitions in a row 12 um above the
 south edge, each channel's staging and waiter SRAMs above its partition, and
 the order-buffer banks at the middle of the north edge. The partition is
 168.4 x 168.4 um, the outline fixed at RTL freeze. The pictures are the routed
-layouts of run R8 (commit eaa1b55); `scripts/layout_picture.tcl` drew them,
-and they are scaled down.
+layouts of run R9 (flow of commit 9bcae4f); `scripts/layout_picture.tcl` drew
+them, and they are scaled down.
 
 ## Targets and measured results
 
-Figures are from run R8, the flow of commit eaa1b55 (M8/M9 straps of commit
-1b32aaa) on the RTL of commit c00eca7 (`runs/runs.rst`,
-`runs/records/r7_r8_fixed_outline.rst`, and the excerpts
-`runs/excerpts/r8_targets.txt` and the sign-off excerpts of R8). Timing is at
+Figures are from run R9, the flow of commit 9bcae4f with the constraints of
+commit c842c4d on the RTL of commit c00eca7 (`runs/runs.rst`,
+`runs/records/r9_crossing_hold_budgets.rst`, and the excerpts
+`runs/excerpts/r9_targets.txt` and the sign-off excerpts of R9). Timing is at
 SS (0.63 V, 100 C) with 5% on-chip variation and the constraints' uncertainty
 on extracted wires and built clock trees, and hold also at FF. The SRAM views
 are typical only and are derated by 10%.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, partition alone | 709 ps | setup WNS -5.7 ps at 2 endpoints in the flow's report (open), +0.6 ps in sign-off; hold +15.1 SS / +2.3 FF | R8 |
-| core clock, top with partition views | 709 ps | setup WNS +6.0 ps, hold +22.5 SS / +5.7 FF in the flow's report | R8 |
-| flat timing, top with four routed partitions | 0 ps | SS setup -15.7 ps at 78 confirm-port endpoints (open), core reset into the partitions +147.4 ps; FF hold +12.0 ps | R8, `make targets` |
-| core_clk insertion, pin to every flop and macro | at most 640 ps | 551.2 ps SS, 364.3 ps FF | R8, `make handoff_reports` |
-| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 78.5 / 38.0 ps SS, 48.8 / 27.5 ps FF | R8, `make handoff_reports` |
-| lane and transmit insertion / skew | at most 380 / 60 ps | 337.3 / 12.6 ps SS, 217.7 ps FF | R8, `make handoff_reports` |
-| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 160.1 / 49.4 ps SS, 74.9 ps FF | R8, `make handoff_reports` |
-| SLVT share | at most 25% of cells | 8.8% top, 11.0% partition, 10.5% whole | R8, `make targets` |
-| receive latency | at most 24 core cycles | 23.23 | R8, `make targets` |
-| utilization | 68% partition, 62% top | 67.0%, 63.7% | R8, `make targets` |
+| core clock, partition alone | 709 ps | setup WNS +17.2 ps, hold +36.1 SS / +15.1 FF in the flow's report; sign-off setup +27.3 ps, hold +8.3 ps over all modes and corners | R9 |
+| core clock, top with partition views | 709 ps | setup WNS +7.8 ps, hold +14.4 SS / +9.0 FF in the flow's report; sign-off setup +14.0 ps, hold +3.7 ps over all modes and corners | R9 |
+| flat timing, top with four routed partitions | 0 ps | SS setup -5.3 ps at 5 endpoints from the top's input ports confirm_data and result_ready (open), every path across the partition boundary met; FF hold +14.4 ps | R9, `make targets` |
+| partition port budgets against the top's side | top's side within each budget | 7 of 27 port groups exceeded, by up to 71.5 ps (open) | R9, `make partition_budgets` |
+| core_clk insertion, pin to every flop and macro | at most 640 ps | 538.0 ps SS, 359.5 ps FF | R9, `make handoff_reports` |
+| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 74.0 / 42.9 ps SS, 46.0 / 29.7 ps FF | R9, `make handoff_reports` |
+| lane and transmit insertion / skew | at most 380 / 60 ps | 316.5 / 21.1 ps SS, 220.9 ps FF | R9, `make handoff_reports` |
+| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 342.9 / 98.3 ps SS, 157.9 / 37.5 ps FF (the shift-mode delay stages, see Status) | R9, `make handoff_reports` |
+| SLVT share | at most 25% of cells | 7.9% top, 14.4% partition, 12.7% whole | R9, `make targets` |
+| receive latency | at most 24 core cycles | 23.23 | R9, `make targets` |
+| utilization | 68% partition, 62% top | 67.7%, 63.7% | R9, `make targets` |
 | response interval, worst channel | at most 3.0 core cycles | 3.027 at seed 1 (open); 2.889 to 3.036 over seeds 1 to 10, two above 3.0; 2.609 to 2.652 for a channel alone | bench workload, 3,100-cycle window, commit c00eca7 |
 | result interval | at most 1.0 core cycle | 1.000 | bench workload |
 | deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew |
-| global-route overflow, router violations | none | 0, 0 at both levels | R8 |
-| static IR drop | at most 1.5% at the top, 1.0% in the partition | partition 0.43% VDD, 0.52% VSS; top 1.28% VDD, 1.45% VSS (R6: 1.84%, 1.77%) | R8 sign-off runs |
-| sign-off | SIGNOFF PASS at both levels | not yet (see Status) | R8 sign-off runs |
+| global-route overflow, router violations | none | 0, 0 at both levels | R9 |
+| static IR drop | at most 1.5% at the top, 1.0% in the partition | partition 0.50% VDD, 0.51% VSS; top passes (R9 sign-off; R8: 1.28% VDD, 1.45% VSS) | R9 sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL on two stale pending rows only (removed), audit not run | R9 sign-off runs |
 
 ## Documents
 
@@ -103,11 +104,12 @@ The flow needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Verilator, and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. The full sign-off run of a level is
-`signoff run signoff/<level>.toml --record`. In R6 it took 48 minutes for the
-partition and 144 minutes for the top with `-j 8` (up to 41 GB; on all 15
-cores the top's run ran out of the machine's 47 GB), so it stays outside CI
-and runs one level at a time, the partition first, since the top's run reads
-the partition's. `build/` holds every result and is not committed.
+`signoff run signoff/<level>.toml --record`. In R9 it took 53 minutes for the
+partition with `-j 8`; the top took 144 minutes in R6 with `-j 8` (up to
+41 GB; on all 15 cores the top's run ran out of the machine's 47 GB), most of
+it in the constraint audit, which does not finish (see Status). It stays
+outside CI and runs one level at a time, the partition first, since the top's
+run reads the partition's. `build/` holds every result and is not committed.
 
 ## Status
 
@@ -120,42 +122,57 @@ that fetches fail after a transmit or core reset (review table, row 20). The
 specification gives both, with their figures. Both levels are built on the
 outline fixed at RTL freeze from run R7 on.
 
-Closed: the specification, interface, integration notes and review table;
-both protocol models (rerun on commit ac32b49: six runs pass, seven fault
-variants caught); the RTL at full size; the testbench with the sustained
-workload, a far end that locks strictly, 33 bench items passing, and the
-partition's mutant bar passing in its sign-off run of R8; both levels through
-clock trees, routing, fill and GDS on the fixed outline with no overflow and
-no router violation (R8); scan shift through all 16 chains of the partition
-and 80 of the top, and the reset simulation of every reset alone, on the R8
-netlists; the clock targets (core_clk insertion 551.2 ps, skew 78.5 ps across
-the hierarchy), which the SRAMs now reach through the tree itself; shift-mode
-hold at the top and the slew of `scan_en` in the partition, which the scan
-clock branches and the repaired test-signal trees cleared; the core reset's
-flat path into the partitions; the partition's static drop (0.43% and 0.52%).
+The partition `adj_channel` is signed off: its full sign-off run of R9 with
+`--record` says SIGNOFF PASS (27 checks passed, among them bench, coverage,
+mutants, gatesim, equiv, rtl, crossings, drc, lvs, routing, power, ir,
+electrical, slack at every mode and corner, clocks, sdc, constrained,
+exceptions and goals; excerpt `runs/excerpts/adj_channel_signoff_r9.txt`).
+Run R9 closed its two open items of R8: shift-mode hold on the paths that
+cross between clock domains (delay stages ahead of each such path's first
+cell, sized on the shift-mode session at SS and FF; specification,
+Synchronizers) and its SS setup, now +17.2 ps in the flow's report, with port
+budgets measured from the top's side of each boundary path (specification,
+Partition port budgets).
+
+The top `rhodora_adj` is not signed off. Its sign-off run of R9 (every check but the constraint audit's four, `--only ... --record -j 8`) passed 22 checks, among them bench (33 of 33), coverage, mutants, gatesim, equiv, rtl, crossings, drc, lvs, routing, power, ir, electrical and macros, with functional setup +14.0 ps and hold +3.7 ps over all modes and corners. It said FAIL only on two pending rows under which nothing failed any more: shift-mode hold at the top (R8: -0.7 ps at FF) now passes, and levels now reads the partition's PASS; both rows are removed, and no rerun of those two checks has been made since. Goals stay open on the response interval.
+
+Closed as well: the specification, interface, integration notes and review
+table; both protocol models (rerun on commit ac32b49: six runs pass, seven
+fault variants caught); the testbench with the sustained workload, a far end
+that locks strictly and 33 bench items passing; scan shift through all 16
+chains of the partition and 80 of the top, and the reset simulation of each of
+the 6 and 21 resets alone, on the R9 netlists; the equivalence of both routed
+netlists with their RTL (EQUIVALENT); the clock targets (`core_clk` insertion
+538.0 ps, skew 74.0 ps across the hierarchy at SS); the static drop of both
+levels; the hand-off constraints, which give the committed ones' slacks in
+both modes at both levels (`make handoff_sdc_check` on R9).
 
 Open, each in `signoff/pending` with its figures:
 
 - The response interval: two of ten seeds give 3.027 and 3.036 against 3.0
   with two channels sharing the in-order lookup port; a channel alone gives
-  at most 2.652.
-- Shift-mode hold in the partition, on the Gray write pointers into their
-  synchronizers: -14 ps at TT and -27 ps at FF (SS met), down from -88 ps.
-- Flat setup at SS, -15.7 ps at 78 confirm-port endpoints, whose input delay
-  counts from the mean arrival of the whole hierarchy.
-- The partition's SS setup of -5.7 ps at two endpoints in the flow's final
-  report (+0.6 ps in sign-off).
-- Shift-mode hold at the top: -0.7 ps at FF on one endpoint from
-  confirm_valid (R6: -43 ps at SS on 98).
-- Levels: the partition's recorded run of R8 says FAIL, on its stale slew row
-  alone.
+  at most 2.652. Three changes were measured against it (the sustained
+  window, the transmit path without standing idles with 112 entries, and the
+  transmit start after a reset); what limits it is the in-order lookup port,
+  where a key for a full channel holds back the other channel's keys.
+- Flat setup at SS: -5.3 ps at 5 endpoints, all from the top's own input
+  ports `confirm_data` and `result_ready`, whose budget counts from the mean
+  clock arrival of the whole hierarchy; the partitions' registers are clocked
+  some 20 ps later than the top's (482 to 538 ps against 464 to 513 ps).
+- Partition budgets: the top's side exceeds 7 of the 27 budgets in R9, by up
+  to 71.5 ps, because the top's flow is not held to them; flat timing meets
+  every path across the boundary.
 - The top's constraint audit behind sdc, exceptions, constrained and clocks
-  does not finish in the run's time-out (rows starting with `tool:`); it was
-  not run on R8. Standing in: the early runs of the sign-off command in CI,
-  which judge sdc, exceptions and constrained on the placed top, and the gate
-  on the routed top, which fails on an unconstrained endpoint or a constraint
-  that matches nothing; the clock trees' figures come from the hand-off
-  reports.
+  gives no verdict (rows starting with `tool:`): alone on the R8 top with
+  patience 4 it ran 2 hours 39 minutes without one and was stopped. Standing
+  in: the early runs of the sign-off command in CI, which judge sdc,
+  exceptions and constrained on the placed top, and the gate on the routed
+  top, which fails on an unconstrained endpoint or a constraint that matches
+  nothing; the clock trees' figures come from the hand-off reports.
+- Listed weaknesses: the Gray-bus spread is 98.3 ps against 100 ps at SS since
+  the shift-mode delay stages (R8: 49.4 ps); the link carries requests out of
+  issue order, which the requirements do not ask of the far end (review row
+  22, no test yet).
 
 Mutants that survive the testbench and the reason that no test at the ports
 can see them (runs of the sign-off command's mutant check, record
@@ -173,30 +190,10 @@ can see them (runs of the sign-off command's mutant check, record
 | top | bit 12 of a lane error counter stuck at 0 | needs 4,096 losses of lock on one lane |
 | top | lane register copy written under the inverted condition | the copy is written one cycle later, before the next register access can read it |
 
-Sign-off runs of R8 (excerpts in `runs/excerpts/`, rows in `runs/signoff.csv`):
+Sign-off runs of R9: excerpts in `runs/excerpts/`, rows in `runs/signoff.csv`, record `runs/records/r9_crossing_hold_budgets.rst`.
 
-- `adj_channel`, `signoff run signoff/adj_channel.toml --record`: SIGNOFF
-  FAIL, 25 passed (among them bench, equiv, crossings, coverage, mutants, drc,
-  lvs, gatesim, routing, power, ir, sdc, constrained, exceptions, clocks and
-  goals); functional setup +0.6 ps and hold met at SS, TT and FF. It failed on
-  electrical only because its pending row for the `scan_en` slew had no miss
-  left under it; the row is removed, and electrical alone then passed
-  (`--only electrical`, own `--out`). Slack is open on shift-mode hold as listed.
-- `rhodora_adj`, every check but the function checks and the constraint
-  audit (`--only`, own `--out`, `-j 8`, 54 minutes): placement, size,
-  structure, grid, equiv, crossings, gatesim, routing, drc, lvs, power,
-  electrical (a buffer at every port), corners, parasitics, macros and rtl
-  pass; functional setup +11.4 ps at SS and hold met at SS, TT and FF. Open:
-  shift-mode hold -0.7 ps at FF, levels. Goals lacked the bench figures,
-  which that run did not make; the die-area goal passed. Its IR check found
-  no strap under the bump feed points, which were moved onto the R8 straps;
-  `--only ir` then read 1.28% on VDD and 1.45% on VSS, under the 1.5% limit.
-  The function checks run in CI on the same RTL, and the partition's full run
-  judged bench, coverage and mutants. A complete run of the top with
-  `--record` on R8 has not been made.
-
-The closure runs of this layout are R7 and R8 (`runs/records/r7_r8_fixed_outline.rst`).
-Neither level is signed off: the hand-off reports and views are built by
-`make handoff_reports` and `make views` from R8, and the release run
+The closure runs of this layout are R7 to R9 (`runs/records/r7_r8_fixed_outline.rst`,
+`runs/records/r9_crossing_hold_budgets.rst`). The hand-off reports and views
+are built by `make handoff_reports` and `make views` from R9. The release run
 (`make signoff` from a clean checkout) has not been made, so there is no
 release 1.0 yet.
