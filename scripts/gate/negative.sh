@@ -70,7 +70,8 @@ cat "$sdc" $cases/missing_port.sdc > "$OUT/missing_port.sdc"
 run_case missing_port "func_sdc=$OUT/missing_port.sdc pending=/dev/null" \
   "FAIL  functional constraints: 1 objects not found" "      port req_spare"
 
-sed '/^set core_outputs /s/ cfg_done / /' "$sdc" > "$OUT/unconstrained.sdc"
+# cfg_done's row of the port budget table is its only output delay
+sed '/^ *cfg_done  *out /d' "$sdc" > "$OUT/unconstrained.sdc"
 if ! cmp -s "$sdc" "$OUT/unconstrained.sdc"; then
   run_case unconstrained_output "func_sdc=$OUT/unconstrained.sdc pending=/dev/null" \
     "FAIL  unconstrained endpoints, functional mode:" "      cfg_done"
