@@ -1,6 +1,6 @@
 include tools/targets.mk
 
-.PHONY: targets targets_negative handoff_reports partition_budgets partition_budgets_negative flat_timing_ss flat_timing_ff core_clock_ss core_clock_ff lane_clocks_ss \
+.PHONY: targets targets_negative handoff_reports partition_budgets partition_budgets_negative port_registers port_registers_negative flat_timing_ss flat_timing_ff core_clock_ss core_clock_ff lane_clocks_ss \
   lane_clocks_ff gray_buses_ss gray_buses_ff gray_buses_no_corner \
   slvt_share utilization_adj_channel utilization_rhodora_adj receive_latency \
   flat_timing_negative core_clock_negative lane_clocks_negative gray_buses_negative slvt_share_negative \
@@ -76,7 +76,15 @@ lane_clocks_ss lane_clocks_ff: lane_clocks_%: $(call placed_spefs)
 gray_buses_ss gray_buses_ff: gray_buses_%: $(call placed_spefs,top)
 	$(call run_target,$@,$(call target_reports,rhodora_adj)/$@.txt,gray_buses.tcl,CORNER=$(call upper,$*))
 
-upper = $(subst s,S,$(subst f,F,$(1)))
+# registers on port paths against the mean clock arrival, in each mode at each corner, and clock-pin slew
+# at TT: what the sign-off command's clocks check judges, which its audit leaves without a verdict at the top
+PORT_REGISTER_TARGETS := $(foreach mode,func shift,$(foreach corner,ss tt ff,port_registers_$(mode)_$(corner)))
+$(PORT_REGISTER_TARGETS): port_registers_%:
+	$(call run_target,$@,$(call target_reports,rhodora_adj)/$@.txt,port_registers.tcl,MODE=$(word 1,$(subst _, ,$*)) \
+	  CORNER=$(call upper,$(word 2,$(subst _, ,$*))))
+port_registers: $(PORT_REGISTER_TARGETS)
+
+upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 # SLVT share of every level built, and of the whole design once the top is built
 slvt_levels = $(foreach level,$(LEVELS),$(if $(call level_built,$(level)),$(level) $(call stage_def,$(level))))
@@ -100,7 +108,7 @@ receive_latency:
 TARGET_LIST = receive_latency \
   $(if $(call level_built,adj_channel),lane_clocks_ss lane_clocks_ff utilization_adj_channel slvt_share) \
   $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_ss flat_timing_ff core_clock_ss \
-    core_clock_ff gray_buses_ss gray_buses_ff utilization_rhodora_adj partition_budgets)
+    core_clock_ff gray_buses_ss gray_buses_ff utilization_rhodora_adj partition_budgets $(PORT_REGISTER_TARGETS))
 targets:
 	@echo "levels with a $(TARGET_STAGE) layout in $(TARGET_INPUT): $(or $(strip $(foreach level,$(LEVELS),$(if $(call level_built,$(level)),$(level)))),none)"
 	@failed=""; for target in $(TARGET_LIST); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
@@ -124,6 +132,10 @@ flat_timing_negative: $(call placed_spefs,top)
 partition_budgets_negative: $(call placed_spefs,top)
 	$(call run_negative,partition_budgets,$(call target_reports,rhodora_adj)/$@.log,^FAIL  req_valid .in.: top.s side,\
 	  BUDGET_SDC=$(TARGET_CASES)/partition_budgets_tight.sdc $(TARGET_SESSION) scripts/targets/partition_budgets.tcl)
+
+port_registers_negative:
+	$(call run_negative,port_registers_func_ss,$(call target_reports,rhodora_adj)/$@.log,^FAIL  core_clk confirm_. registers,\
+	  TARGET_EDIT=$(TARGET_CASES)/port_register_late.tcl MODE=func CORNER=SS $(TARGET_SESSION) scripts/targets/port_registers.tcl)
 
 core_clock_negative: $(call placed_spefs,top)
 	$(call run_negative,core_clock_ss,$(call target_reports,rhodora_adj)/$@.log,^FAIL  skew inside u_channel2,\
@@ -156,7 +168,7 @@ receive_latency_negative:
 NEGATIVE_LIST = receive_latency_negative slvt_share_negative utilization_negative \
   $(if $(call level_built,adj_channel),lane_clocks_negative) \
   $(if $(and $(call level_built,adj_channel),$(call level_built,rhodora_adj)),flat_timing_negative core_clock_negative partition_budgets_negative \
-    gray_buses_negative gray_buses_no_corner handoff_sdc_negative handoff_sdc_unresolved)
+    gray_buses_negative gray_buses_no_corner port_registers_negative handoff_sdc_negative handoff_sdc_unresolved)
 targets_negative:
 	@failed=""; for target in $(NEGATIVE_LIST); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	  echo "bad-input runs: $(NEGATIVE_LIST)"; \
