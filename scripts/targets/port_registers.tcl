@@ -44,7 +44,8 @@ report_line "constraints: $mode_sdc"
 report_line ""
 apply_edits
 
-# ports and their registers, as clock pins: an input's endpoints, an output's startpoints
+# ports and their registers, as clock pins: the endpoints of an input's timed paths, the startpoints
+# of an output's
 proc clock_pin_of {pin} {
   if {[get_property $pin is_register_clock]} {
     return $pin
@@ -58,12 +59,15 @@ proc clock_pin_of {pin} {
 
 proc port_clock_pins {port} {
   if {[get_property $port direction] eq "input"} {
-    set found [get_fanout -from $port -endpoints_only]
+    set side endpoint
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
   } else {
-    set found [get_fanin -to $port -startpoints_only]
+    set side startpoint
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
   }
   set pins {}
-  foreach pin $found {
+  foreach end $ends {
+    set pin [get_property $end $side]
     if {[get_property $pin is_port]} {
       continue
     }
