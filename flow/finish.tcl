@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_checkpoint 10_routed.odb
+open_checkpoint [expr {[info exists ::env(ROUTED_CHECKPOINT)] ? $::env(ROUTED_CHECKPOINT) : "10_routed.odb"}]
 
 # fillers and decaps in every gap, all on the supply nets
 filler_placement $fill_cells

@@ -84,6 +84,14 @@ set setup_margin 15
 
 set hold_margin 10
 
+# Flat timing of the hierarchy counts the input ports' budgets from the mean clock arrival of every
+# register, the partitions' too, which lies 13.1 ps after the top's own (run R10). Those paths carry
+# hold buffers from the tree stage's repair on placement estimates, which left 37 ps of hold slack at
+# FF on confirm_data. After routing, hold buffers come off these paths where a path keeps less than
+# this setup slack at SS and hold keeps its margin in both modes (flow/trim_hold.tcl).
+set trim_hold_ports {lookup_valid lookup_cfg lookup_data* confirm_* result_ready}
+set trim_setup_target 30
+
 # Shift-mode hold is not repaired at the top. Its misses there are at the functional input ports, which
 # the shift constraints time from 0 ps, and a repair in the shift session alone took 1,384 buffers and
 # cost 357 ps of functional setup.
