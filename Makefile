@@ -86,7 +86,7 @@ $(call layout_stage,$(1),report_timing,7_placed.odb,reports/timing_ss.txt,$(SDC_
 $(call layout_stage,$(1),cts,7_placed.odb,8_cts.odb reports/cts.txt,$(SDC_$(1)) flow/scan_clock.tcl)
 $(call layout_stage,$(1),shift_hold,8_cts.odb,8_shift_hold.odb reports/shift_hold.txt reports/scan_clock.txt,$(SDC_$(1)) $(subst _func,_shift,$(SDC_$(1))) flow/scan_clock.tcl flow/crossing_hold.tcl $(call block_scan_clocks,$(1)))
 $(call layout_stage,$(1),route_global,8_shift_hold.odb,9_groute.odb reports/route_global.txt,$(SDC_$(1)))
-$(call layout_stage,$(1),route_detail,9_groute.odb,10_routed.odb reports/route_detail.txt,$(SDC_$(1)),$(ROUTE_THREADS_$(1)))
+$(call layout_stage,$(1),route_detail,9_groute.odb,10_routed.odb reports/route_detail.txt,$(SDC_$(1)) flow/routed.tcl,$(ROUTE_THREADS_$(1)))
 $(call layout_stage,$(1),finish,$(ROUTED_$(1)),11_final.odb final.def final.v final.spef,$(SDC_$(1)),,,$(if $(filter-out 10_routed.odb,$(ROUTED_$(1))),ROUTED_CHECKPOINT=$(ROUTED_$(1))))
 $(call layout_stage,$(1),report_final,11_final.odb,reports/final_ss.txt,$(SDC_$(1)) $(BUILD)/$(1)/final.spef,,report_final_SS,CORNER=SS)
 $(call layout_stage,$(1),report_final,11_final.odb,reports/final_ff.txt,$(SDC_$(1)) $(BUILD)/$(1)/final.spef,,report_final_FF,CORNER=FF)
@@ -137,9 +137,9 @@ ROUTED_rhodora_adj := 10_trimmed.odb
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(eval $(call layout_stage,rhodora_adj,hold_slack_shift,10_routed.odb,reports/hold_slack_shift.txt,$(SDC_rhodora_adj) \
-  $(subst _func,_shift,$(SDC_rhodora_adj)) flow/routed_parasitics.tcl))
+  $(subst _func,_shift,$(SDC_rhodora_adj)) flow/routed.tcl))
 $(eval $(call layout_stage,rhodora_adj,trim_hold,10_routed.odb,10_trimmed.odb reports/trim_hold.txt reports/trim_hold_buffers.txt,\
-  $(SDC_rhodora_adj) flow/routed_parasitics.tcl $(BUILD)/rhodora_adj/reports/hold_slack_shift.txt,$(ROUTE_THREADS_rhodora_adj)))
+  $(SDC_rhodora_adj) flow/routed.tcl $(BUILD)/rhodora_adj/reports/hold_slack_shift.txt,$(ROUTE_THREADS_rhodora_adj)))
 
 # Views of a level: its LEF, and a timing view for each corner in a session of its own. The routed
 # views read the extracted parasitics and the built tree; the partition's placed ones (file names

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/routed_parasitics.tcl
+source $flow_dir/routed.tcl
 
 # Shift-mode hold slack through every hold buffer of the routed layout, for the hold trim, which
 # times the functional mode only.

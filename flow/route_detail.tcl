@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/routed.tcl
 
 open_checkpoint 9_groute.odb {SS FF}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -10,14 +11,7 @@ refresh_timing [list extract_parasitics -ext_model_file $rcx_rules]
 report_stage route_detail_first "detailed route, before repair, SS and FF, extracted wires"
 tool_step after_detailed_route
 
-# the router's own count of what is left
-detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
-set violations 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-  set source [open $build_dir/reports/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $source]]
-  close $source
-}
+set violations [router_violations]
 save_checkpoint 10_routed.odb
 
 # timing on extracted wires; extraction comes after the save, because it drops the router's patches

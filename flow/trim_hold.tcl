@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/routed_parasitics.tcl
+source $flow_dir/routed.tcl
 
 open_checkpoint 10_routed.odb {SS FF}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -88,13 +88,7 @@ if {[dict size $removed]} {
     -top_routing_layer $max_routing_layer -verbose 1 {*}[tool_options detailed_route]
 }
 
-detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
-set violations 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-  set source [open $build_dir/reports/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $source]]
-  close $source
-}
+set violations [router_violations]
 save_checkpoint 10_trimmed.odb
 
 refresh_timing {routed_parasitics trim_hold}
