@@ -10,12 +10,10 @@ above them, and the packet-order logic. The lookup, confirm and result
 interfaces face the slice pipeline on the north edge, and each partition's
 four receive lanes and transmit lanes face its PHY on the south edge.
 
-Every figure below names its source. A figure from run R6 or from the
-sign-off runs of R6 describes the layout of R6 and will be replaced by the
-figure of the release run. A figure from the constraints or the
-specification holds for the release as well. R6 was built on the outline
-sized after the clock tree. The outline fixed at RTL freeze has not been
-built yet. Neither level is signed off (Open items).
+Figures come from the release run R10, built from commit 08b4a7b, unless
+another run is named. R10 built both levels on the outline fixed at RTL
+freeze. A figure from the constraints or the specification holds for the
+release as it stands. The top level is not signed off (Open items).
 
 Outline
 -------
@@ -30,8 +28,8 @@ limits of both levels hold it as a die-area goal.
    * - Level
      - Fixed outline, for the release
      - Die-area goal
-     - R8 outline
-     - R8 utilization
+     - R10 outline
+     - R10 utilization
    * - ``rhodora_adj``
      - 719.3 x 336.0 um (2.14:1)
      - 240,800 to 242,000 um2
@@ -41,30 +39,29 @@ limits of both levels hold it as a die-area goal.
      - 168.4 x 168.4 um
      - 28,200 to 28,400 um2
      - 168.4 x 168.4 um (28,359 um2)
-     - 67.0%
+     - 67.7%
 
-Run R8 is built on the fixed outline at both levels, and the partitions
-start on the 0.432 um column grid, so that their pins stay on the top's
-tracks. The core is inset
-1.08 um from the die on every side at both levels. The abstract has no
-SYMMETRY statement, and the block was built and analysed in orientation R0
-only.
+The partitions start on the 0.432 um column grid, so that their pins stay on
+the top's tracks. The core starts 1.08 um inside the west and south edges at
+both levels and holds whole rows and sites, so it ends 1.10 um (top) and
+1.43 um (partition) inside the east edge and 1.20 um and 1.54 um inside the
+north edge. The abstract has no SYMMETRY statement, and the block was built
+and analysed in orientation R0 only.
 
-In R6 the partitions stand at x = 4.32 + 178.416 C um, y = 12.15 um, in R0,
-with 11.66 um channels between them. The band below them holds the buffers of
-the lane ports. Each channel's two staging SRAMs and its waiter SRAM stand
-above its partition at y = 191.2 um, and the four order-buffer banks stand at
-the middle of the north edge.
+The partitions stand at x = 4.32 + 179.712 C um, y = 12.15 um, in R0, with
+11.31 um channels between them. The band below them holds the buffers of the
+lane ports. Each channel's two staging SRAMs and its waiter SRAM stand above
+its partition at y = 192.8 um, and the four order-buffer banks stand at the
+middle of the north edge.
 
 Pins
 ----
 
-In R6 every signal port connects to one buffer inside the block, except
-``core_clk``, which enters the root of the top's clock tree, and the lane and
-transmit clocks, which run from the port straight to the partition pin (about
-12 um of wire, no buffer).
-Pin shapes are 0.024 x 0.084 um at the die edge. The order along each edge is
-set in the layout settings of the top. The coordinates are those of R6.
+Every signal port connects to one buffer inside the block, except the lane
+and transmit clocks, which run from the port straight to the partition pin
+(12.2 um of wire, no buffer). The buffers of ``core_clk`` and ``scan_clk``
+are the roots of their clock trees. Pin shapes are 0.024 x 0.084 um at the
+die edge. The order along each edge is set in the layout settings of the top.
 
 .. list-table::
    :header-rows: 1
@@ -72,29 +69,29 @@ set in the layout settings of the top. The coordinates are those of R6.
    * - Edge and layer
      - Pins, in order
      - Bits
-     - R6 position
+     - R10 position
    * - north, M5, 0.384 um apart
      - ``lookup_valid``, ``lookup_cfg``, ``lookup_data[63:0]``,
-       ``lookup_ready``, ``core_clk``, ``core_rst_n``, ``result_valid``,
-       ``result_data[127:0]``, ``result_seq[15:0]``, ``result_ready``,
-       ``confirm_valid``, ``confirm_data[47:0]``
-     - 264
-     - x = 306.1 to 407.1 um (``core_clk`` at 331.8 um)
+       ``lookup_ready``, ``core_clk``, ``scan_clk``, ``core_rst_n``,
+       ``result_valid``, ``result_data[127:0]``, ``result_seq[15:0]``,
+       ``result_ready``, ``confirm_valid``, ``confirm_data[47:0]``
+     - 265
+     - x = 308.9 to 410.3 um (``core_clk`` at 334.7 um)
    * - west, M4, 0.96 um apart
-     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``
-     - 19
-     - y = 152.8 to 170.1 um
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+     - 18
+     - y = 159.9 to 176.2 um
    * - east, M4, 0.96 um apart
      - ``scan_out[15:0]``
      - 16
-     - y = 154.3 to 168.7 um
+     - y = 160.8 to 175.2 um
    * - south, M5, 0.24 um apart, one group per channel C
      - ``scan_in`` and ``scan_out`` of chains 16 + 16C to 31 + 16C, then for
        each lane L ``ch<C>_rx_clk<L>``, ``ch<C>_rx_rst_n<L>``,
        ``ch<C>_rx_data<L>[31:0]``, then ``ch<C>_tx_clk``, ``ch<C>_tx_rst_n``
        and ``ch<C>_tx_data0`` to ``ch<C>_tx_data3``
      - 4 x 298
-     - x = 52.0 + 178.4 C to 123.3 + 178.4 C um, directly below the
+     - x = 52.9 + 179.7 C to 124.1 + 179.7 C um, directly below the
        partition's own pins
 
 The block has 1,491 signal pins. The supply pins are on M9 (Power).
@@ -127,18 +124,18 @@ Layers
 
 The top's abstract obstructs M1 to M9 over its whole outline, so no layer is
 left free over the block and chip wiring must go around it. The partition's
-abstract obstructs M1 to M6 and leaves M7 and above to the top. In R6 the
-top's signal wiring used M2 to M7 (29,486 um on M7) and none on M8 or M9. The
+abstract obstructs M1 to M6 and leaves M7 and above to the top. The top's
+signal wiring uses M2 to M7 (30,806 um on M7) and none on M8 or M9. The
 PDK has no antenna rules, and the abstracts carry no antenna data.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. The top's M8 and M9 mesh has
-straps of 1.6 um every 10.8 um for each net, with VDD and VSS straps 5.4 um
+straps of 1.7 um every 5.4 um for each net, with VDD and VSS straps 2.7 um
 apart. Each partition's grid ends in M6 straps, which the top joins through
-M7. The M9 straps are the supply pins of the abstract (65 VDD and 66 VSS,
-full height in R6).
+M7. The M9 straps are the supply pins of the abstract, 132 VDD and 132 VSS,
+each running over the full height of the core (y = 1.07 to 334.81 um).
 
 The static drop was analysed with ideal supplies at the bumps of the block's
 own array, which the chip's package must provide:
@@ -149,20 +146,21 @@ own array, which the chip's package must provide:
    * - Bump array
      - Value
    * - rows
-     - 9, 35 um apart, the first at y = 21.5 um (centred on the R6 die)
+     - 9, 35 um apart, the first at y = 28.0 um (centred on the die)
    * - bumps in a row
      - 21, 32.4 um apart, on M9, pads of 16 um
    * - nets
      - checkerboard, 95 VDD and 94 VSS. A row alternates VDD and VSS, and the
        next row starts with the other net. Bump i of a row stands on the VDD
-       strap at x = 33.08 + 32.4 i um, or for a VSS bump on the VSS strap
-       5.4 um to the right of it
+       strap at x = 35.73 + 32.4 i um, or for a VSS bump on the VSS strap
+       2.7 um to the right of it
    * - feed points in the analysis
      - five along each bump's strap over its pad, 475 on VDD and 470 on VSS
 
 The power is that of the testbench's sustained workload in functional mode
-(8,219 ns of activity, simulated without cell delays, so glitch power is left
-out), at TT and 0.70 V.
+(14,233 ns of activity, simulated without cell delays, so glitch power is
+left out), at TT and 0.70 V. The top's sign-off counts each partition with
+the power of the partition's own sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -171,37 +169,36 @@ out), at TT and 0.70 V.
      - Value
      - Source
    * - total power, functional mode
-     - 323.2 mW
-     - R6 top sign-off
+     - 314.2 mW
+     - R10 top sign-off
    * - supply current, functional mode
-     - 461.7 mA (4.9 mA per bump on average)
+     - 448.8 mA (4.7 mA per VDD bump on average)
      - derived from the line above
    * - four partitions
-     - 4 x 39.09 mW
-     - R6 partition sign-off
+     - 4 x 36.32 mW
+     - R10 partition sign-off
    * - top standard cells
-     - 39.9 mW
-     - R6 top sign-off
+     - 41.9 mW (12.8 mW of it in the clock tree)
+     - R10 top sign-off
    * - 16 SRAMs
-     - 127.0 mW, the sum of 63.0 mW from their Liberty and 64.0 mW from
-       the specification's 5 mW per 256x128 and 3 mW per other macro, as
-       sign-off adds them
-     - R6 top sign-off
+     - 127.0 mW, from their Liberty and the specification's 5 mW per
+       256x128 and 3 mW per other macro, as sign-off adds them
+     - R10 top sign-off
    * - supply current, shift mode
      - not analysed
      - none
    * - static drop, top
-     - 1.84% on VDD (12.9 mV, over ``u_channel2`` at 444.5, 94.7 um) and
-       1.77% on VSS (12.4 mV, at ``u_waiter2`` at 450.3, 212.0 um), against
-       1.5% (open)
-     - R6 top sign-off
+     - 1.30% on VDD (9.09 mV, over ``u_channel0`` at 88.3, 97.4 um) and
+       1.46% on VSS (10.2 mV, at ``u_waiter3`` at 634.2, 213.6 um), against
+       1.5%
+     - R10 top sign-off
    * - static drop, partition
-     - 0.58% on VDD (4.03 mV) and 0.39% on VSS (2.73 mV), against 1.0%
-     - R6 partition sign-off
+     - 0.50% on VDD (3.49 mV) and 0.51% on VSS (3.59 mV), against 1.0%
+     - R10 partition sign-off
 
 The 2.5% of the specification is shared as 1.5% at the top and 1.0% in a
-partition, because the drops of the two levels add. In R6 the worst sum is
-2.42% on VDD. The chip's own drop to the bumps is not part of these figures.
+partition, because the drops of the two levels add. In R10 the worst sum is
+1.97% on VSS. The chip's own drop to the bumps is not part of these figures.
 All power and drop figures are estimates, because the SRAM power rests on
 typical-only views and the specification's allowance.
 
@@ -222,44 +219,45 @@ SS, late, on the routed layouts with extracted wires.
      - Source
    * - ``core_clk``
      - 709 ps
-     - 510.6 to 634.9 ps from the block's pin to every flop and macro,
-       partitions included (limit 640 ps). The latest is the clock pin of the
-       staging SRAM ``u_staging0_0``. Partition registers 537.6 to 578.3 ps
-     - 124.3 ps across the hierarchy (limit 120 ps, open), 29.0 ps inside
-       each partition (limit 60 ps)
-     - R6 target scripts, flat
+     - 464.0 to 538.0 ps from the block's pin to every flop and macro,
+       partitions included (limit 640 ps). The latest is a register of
+       ``u_channel1``. Partition registers 482.2 to 538.0 ps, SRAM clock pins
+       468.4 to 504.6 ps
+     - 74.0 ps across the hierarchy (limit 120 ps), 42.9 ps inside each
+       partition (limit 60 ps)
+     - R10 target scripts, flat
    * - ``ch<C>_rx_clk0``
      - 1137.5 ps
-     - 261.7 ps from the partition pin (limit 380 ps)
-     - 15.9 ps (limit 60 ps)
-     - R6 (partition of R5)
+     - 316.5 ps from the partition pin (limit 380 ps)
+     - 21.1 ps (limit 60 ps)
+     - R10 target scripts, partition
    * - ``ch<C>_rx_clk1``
      - 1137.5 ps
-     - 208.0 ps
-     - 7.5 ps
-     - R6 (partition of R5)
+     - 269.2 ps
+     - 11.7 ps
+     - R10 target scripts, partition
    * - ``ch<C>_rx_clk2``
      - 1137.5 ps
-     - 219.4 ps
-     - 14.7 ps
-     - R6 (partition of R5)
+     - 298.9 ps
+     - 15.8 ps
+     - R10 target scripts, partition
    * - ``ch<C>_rx_clk3``
      - 1137.5 ps
-     - 206.0 ps
-     - 9.6 ps
-     - R6 (partition of R5)
+     - 250.4 ps
+     - 12.3 ps
+     - R10 target scripts, partition
    * - ``ch<C>_tx_clk``
      - 1137.5 ps
-     - 188.4 ps
-     - 4.9 ps
-     - R6 (partition of R5)
+     - 185.5 ps
+     - 4.5 ps
+     - R10 target scripts, partition
    * - ``scan_clk``
      - 5000 ps
-     - not a target. At SS the reference register of the shift budgets is
-       clocked at 1,071.8 ps (early), and the worst confirm-port register at
-       1,224 ps
+     - not a target. The mean arrival at the top's registers, midway between
+       early and late, is 669.8 ps at SS and 382.5 ps at FF, and every
+       register on a port path lies within 15.3 ps of it
      - not measured
-     - R6 top sign-off, shift mode
+     - R10 layout, ``port_registers`` targets, shift mode
 
 The lane and transmit periods are cut from 1137.8 ps to 1137.5 ps to cover
 +200 ppm. The setup uncertainty is 20 ps on ``core_clk`` and ``scan_clk`` and
@@ -268,14 +266,16 @@ clock. These figures and a derate of 5% (10% on SRAM cells) are in the
 constraints and need not be added again.
 
 The ``core_clk`` budgets of the ports count from the clock at the block's own
-register nearest the mean arrival of its registers. In the R6 sign-off at SS
-this is ``u_order_buffer.staging_q[27]``, clocked at 535.4 ps. The budgets
-therefore assume that the neighbours' registers on the other end of each port
-are clocked at the same time, which holds when the neighbours are built to the
-same 640 ps insertion, as the specification requires. A neighbour whose
-registers are clocked earlier or later than that mean moves the budget by the
-difference. The lane and transmit budgets count from the clock at the block's
-pin, so they need nothing from the PHY's clock tree.
+register nearest the mean arrival of its registers. In the hand-off
+constraints of R10, resolved at SS, this is
+``u_waiter_walk1.gen_place[44].item_q[27]``, clocked at 408.8 ps early and
+490.3 ps late. The budgets therefore assume that the neighbours' registers on
+the other end of each port are clocked at the same time, which holds when the
+neighbours are built to the same 640 ps insertion, as the specification
+requires. A neighbour whose registers are clocked earlier or later than that
+mean moves the budget by the difference. The lane and transmit budgets count
+from the clock at the block's pin, so they need nothing from the PHY's clock
+tree.
 
 Port budgets
 ------------
@@ -392,9 +392,12 @@ Every clock domain has its own reset, asserted low. A reset is asserted
 asynchronously and released through a reset synchronizer in its domain, so
 its clock must run for the release to take effect. No port accepts a transfer
 while the logic behind it is in reset. The behaviour below is specified in
-the Rhodora-ADJ interface (Resets) and was tested by the testbench in the R6
-sign-off run, which also simulated every one of the 21 resets alone on the
-routed netlist with no unknown output.
+the Rhodora-ADJ interface (Resets) and was tested by the testbench in the
+sign-off runs of R10. The reset simulation of the R10 netlists applied the core reset
+and then each of the other 20 resets alone. From the core reset on,
+``lookup_ready``, ``result_valid`` and the transmit words were never unknown,
+and ``result_data`` and ``result_seq`` were unknown only while
+``result_valid`` was 0.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +439,9 @@ that follow the release, so that it aligns at the first marker.
 and the link hold keeps the retry timers frozen until then. Requests go alone
 on lanes 0 and 1 or on lanes 2 and 3, the pairs in turn, and can reach the far
 end out of issue order. The far end must answer each request by its tag
-(Rhodora-ADJ interface, Link formats). This transmit start after a reset dates
-from after the R6 run and was simulated on the RTL only.
+(Rhodora-ADJ interface, Link formats). The R10 netlists contain this transmit
+start, but its sequence was checked on the RTL only, since the reset
+simulation of the netlists does not check the content of the transmit words.
 
 Register accesses to a lane in reset are answered from a copy in the core and
 never wait. A decision word sent while its packet is not in the window (for
@@ -455,8 +459,7 @@ is constrained, so capture was not timed in any run.
 
 Chains stay within one functional clock domain, hold at most 2,000 flops, and
 do not invert from ``scan_in`` to ``scan_out``. Synchronizer and
-reset-synchronizer flops are in no chain. The chain lengths are those of the
-scan stitching of R6.
+reset-synchronizer flops are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -464,23 +467,23 @@ scan stitching of R6.
    * - Chains
      - Ports
      - Functional clock
-     - Flops each (R6)
+     - Flops each (R10)
    * - 0 to 14
      - ``scan_in`` west, ``scan_out`` east
      - ``core_clk``, top
-     - 1,907
+     - 1,989
    * - 15
      - ``scan_in`` west, ``scan_out`` east
      - ``core_clk``, top
-     - 1,900
+     - 1,982
    * - 16 + 16C to 25 + 16C
      - south, below ``u_channel<C>``
      - ``core_clk``, partition
-     - 1,815
+     - 1,743
    * - 26 + 16C
      - south, below ``u_channel<C>``
      - ``core_clk``, partition
-     - 1,814
+     - 1,735
    * - 27 + 16C to 30 + 16C
      - south, below ``u_channel<C>``
      - ``ch<C>_rx_clk0`` to ``ch<C>_rx_clk3``
@@ -488,20 +491,21 @@ scan stitching of R6.
    * - 31 + 16C
      - south, below ``u_channel<C>``
      - ``ch<C>_tx_clk``
-     - 456
+     - 693
 
-The block has 80 chains and 133,753 scan flops (30,505 in the top and 25,812
-in each partition). The longest chain takes 1,907 shift cycles, 9.5 us at
-200 MHz. In R6 the scan-shift simulation of the routed netlist, four-state
-and without timing, passed through all 80 chains. The resets were left
-floating in it, so shifting does not depend on them. Shift-mode hold is open
-at both levels (Open items).
+The block has 80 chains and 132,817 scan flops (31,817 in the top and 25,250
+in each partition). The longest chain takes 1,989 shift cycles, 9.9 us at
+200 MHz. The scan-shift simulation of the R10 netlists, four-state and
+without timing, passed through all 80 chains. The resets were left floating
+in it, so shifting does not depend on them. Shift-mode hold passes in the
+partition's sign-off run of R10 (+8.3 ps at FF) and in the top's (+3.7 ps at
+SS).
 
 Views
 -----
 
 ``make views`` writes the hand-off views of both levels into ``build/views``
-with a SHA-256 manifest. The views of R6 are listed below. The top's netlist
+with a SHA-256 manifest. The views of R10 are listed below. The top's netlist
 and SPEF hold ``adj_channel`` as a block, so gate-level timing or simulation
 of the top also needs the partition's netlist, SPEF or Liberty.
 
@@ -537,11 +541,11 @@ layout for them. The chip's merge must supply it. DRC and LVS took the SRAMs
 as their LEF pins, and LVS traced metal to the cell pins without extracting
 devices, because the PDK has no LVS deck.
 
-In R6 the top met functional setup and hold with the partition's views at
-every corner: +2.0 ps setup and +28.7 ps hold at SS and +9.7 ps hold at FF in
-the flow's final report, and +6.3 ps setup at SS in sign-off. Flat timing with
-the four routed partitions is open at SS (Open items) and holds at FF
-(+15.1 ps hold).
+With the partition's views the top meets functional setup and hold in the
+flow's final report, +7.8 ps setup and +14.4 ps hold at SS and +9.0 ps hold at
+FF. The top's sign-off run of R10 gives +14.0 ps setup and +3.7 ps hold over
+both modes and all three corners. Flat timing with the four routed partitions
+is open at SS (Open items) and holds at FF (+14.4 ps hold).
 
 Typical-only SRAM views
 -----------------------
@@ -552,9 +556,10 @@ rests on them is an estimate:
 
 - setup and hold of every path into or out of the 16 SRAMs, at SS, TT and FF,
   and the arcs of the top's SS and FF Liberty views that pass through them
-- the ``core_clk`` arrival at the SRAM clock pins, which sets the latest
-  insertion (634.9 ps at ``u_staging0_0``) and the skew across the hierarchy,
-  computed with the typical view's pin loads
+- the ``core_clk`` arrival at the SRAM clock pins (468.4 to 504.6 ps at SS),
+  computed with the typical view's pin loads. It lies inside the range of the
+  registers, so it sets neither the insertion nor the skew across the
+  hierarchy
 - the power and static drop of the top, with the SRAM power taken from the
   typical view plus the specification's allowance
 - DRC and LVS around the SRAMs, which had no layout
@@ -564,7 +569,7 @@ Open items
 
 Each item stands in ``signoff/pending`` with its figure, and the block is not
 signed off until every one is closed. The partition is signed off: its full
-sign-off run of R9 with ``--record`` says SIGNOFF PASS.
+sign-off run of R10 with ``--record`` says SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -581,24 +586,25 @@ sign-off run of R9 with ``--record`` says SIGNOFF PASS.
        ``confirm_data`` and ``result_ready``, whose budget counts from the
        mean clock arrival of the whole hierarchy, later than the top's own.
        Every path across the partition boundary meets setup
-     - R9 target scripts
+     - R10 target scripts. After the release, the top's hold trim gives
+       -0.3 ps at one endpoint (trial R11)
    * - partition port budgets against the top's side
      - the top's side exceeds 7 of 27 budgets, by up to 71.5 ps
        (``free_valid``); flat timing meets those paths
-     - R9 target scripts
-   * - shift-mode hold, top
-     - passes in the R9 top sign-off (R8: -0.7 ps at FF on one endpoint)
-     - R9 top sign-off
+     - R10 target scripts
    * - constraint audit of the top (sdc, exceptions, constrained, clocks)
-     - no verdict. Alone on the R8 top with patience 4 it ran 2 h 39 min
-       without one and was stopped; some 5 s for each of 1,491 port bits,
-       twice in each mode. The early sign-off runs on the placed top pass
-       these checks
-     - R8 audit run, R9 top sign-off
+     - no verdict. In the top's sign-off run of R10 both audit sessions were
+       stopped at the 120-minute time-out, the functional one after 835 and
+       the shift one after 244 of the 1,491 port bits of the first of two
+       passes. The early sign-off runs on the placed top pass sdc, exceptions
+       and constrained, and the ``port_registers`` targets measure what the
+       clocks check judges (15.3 ps worst against 35.5 ps)
+     - R10 top sign-off
    * - sign-off of the top level
-     - 22 checks pass; FAIL only on two pending rows under which nothing failed (removed since); the audit was not run
-     - R9 top sign-off
+     - SIGNOFF OPEN: 24 checks pass, and only the audit's four and the
+       response interval are open
+     - R10 top sign-off
 
-The die-area goals were added to the limits after R6's sign-off runs. Run R8
-is built on the fixed outline, and the partition's sign-off run of R8 passes
-its die-area goal.
+The die-area goals were added to the limits after R6's sign-off runs. The die
+areas of R10, 241,685 um2 and 28,359 um2, lie within them. The partition's
+sign-off runs of R10 pass them.
