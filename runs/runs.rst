@@ -244,6 +244,50 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
      - 0
      - 147,963 placed and routed
      - 719.3 x 336.0 um, 63.7%
+   * - R10
+     - 08b4a7b, release 1.0
+     - adj_channel
+     - GDS, sign-off run (release run)
+     - +17.2
+     - 0
+     - +36.1 SS, +15.1 FF
+     - 0
+     - 0
+     - 108,256 placed and routed
+     - 168.4 x 168.4 um, 67.7%
+   * - R10
+     - 08b4a7b, release 1.0
+     - rhodora_adj
+     - GDS, sign-off run (release run)
+     - +7.8
+     - 0
+     - +14.4 SS, +9.0 FF
+     - 0
+     - 0
+     - 147,963 placed and routed
+     - 719.3 x 336.0 um, 63.7%
+   * - R11
+     - 1402f20 (hold trim, run record R11)
+     - rhodora_adj
+     - GDS
+     - +14.8
+     - 0
+     - +16.9 SS, +9.0 FF
+     - 0
+     - 0
+     - 147,920 placed and routed
+     - 719.3 x 336.0 um, 63.7%
+   * - R11b
+     - 1402f20 with a setup margin of 25 ps
+     - rhodora_adj
+     - GDS; trial, not kept
+     - -0.5
+     - -0.5
+     - +23.1 SS, +9.1 FF
+     - not recorded
+     - not recorded
+     - 149,490 placed and routed
+     - 719.3 x 336.0 um
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read

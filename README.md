@@ -17,38 +17,74 @@ The top (719.3 x 336.0 um) holds the four partitions in a row 12 um above the
 south edge, each channel's staging and waiter SRAMs above its partition, and
 the order-buffer banks at the middle of the north edge. The partition is
 168.4 x 168.4 um, the outline fixed at RTL freeze. The pictures are the routed
-layouts of run R9 (flow of commit 9bcae4f); `scripts/layout_picture.tcl` drew
-them, and they are scaled down.
+layouts of run R9 (flow of commit 9bcae4f), which the release run R10 built
+again with the same figures in every report; `scripts/layout_picture.tcl`
+drew them, and they are scaled down.
+
+## Release 1.0
+
+Release 1.0 is commit 08b4a7b. Its release run, R10, is `make signoff` on a
+clean checkout of that commit: both levels built to GDS with their views, the
+project's own checks and hand-off reports, and the sign-off command on each
+level with `--record`, which took 230 minutes on this machine.
+
+| Level | Verdict | Checks |
+|---|---|---|
+| `adj_channel` | SIGNOFF PASS | 27 passed (`runs/excerpts/adj_channel_signoff_r10.txt`) |
+| `rhodora_adj` | SIGNOFF OPEN, not signed off | 24 passed; open only on items of `signoff/pending`: the constraint audit's four checks (sdc, exceptions, constrained, clocks), whose sessions were stopped at the 120-minute time-out, and the response-interval goal (`runs/excerpts/rhodora_adj_signoff_r10.txt`) |
+
+1.0 contains the RTL of commit c00eca7, the partition and the top routed to
+GDS on the outline fixed at RTL freeze, the hand-off views of both levels
+(`make views`: GDS, LEF, routed netlists, SPEF, Liberty at SS, TT and FF,
+and the constraints of both modes with every delay resolved), the Gray-bus
+and clock insertion reports (`make handoff_reports`,
+`runs/excerpts/r10_handoff_reports.txt`), the integration notes
+(`doc/integration.rst`) and the specification, interface and review
+documents. What stays open in 1.0 is listed under Status.
+
+Main has moved on since 1.0, and none of this is released:
+
+- `make port_registers` measures the registers on the top's port paths
+  against the mean clock arrival, in both modes at SS, TT and FF, and the
+  clock-pin slew at TT, to the bars of the sign-off command's clocks check,
+  which the audit leaves without a verdict. On the R10 layout the worst
+  register lies 15.3 ps from the mean (limit 35.5 ps) and the worst clock-pin
+  slew is 44.4 ps (limit 60 ps).
+- A hold trim after routing at the top (`flow/trim_hold.tcl`) takes surplus
+  hold buffers off the input ports' paths. Trial R11 on the 1.0 RTL and
+  constraints (`runs/records/r11_hold_trim.rst`): top SS setup +14.8 ps in
+  the flow's final report (R10: +7.8 ps), flat SS setup -0.3 ps at one
+  endpoint (R10: -5.3 ps at five).
 
 ## Targets and measured results
 
-Figures are from run R9, the flow of commit 9bcae4f with the constraints of
-commit c842c4d on the RTL of commit c00eca7 (`runs/runs.rst`,
-`runs/records/r9_crossing_hold_budgets.rst`, and the excerpts
-`runs/excerpts/r9_targets.txt` and the sign-off excerpts of R9). Timing is at
+Figures are from the release run R10 of commit 08b4a7b (`runs/runs.rst`,
+`runs/records/r10_release.rst`, and the excerpts `runs/excerpts/r10_*.txt`
+and the sign-off excerpts of R10). Timing is at
 SS (0.63 V, 100 C) with 5% on-chip variation and the constraints' uncertainty
 on extracted wires and built clock trees, and hold also at FF. The SRAM views
 are typical only and are derated by 10%.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, partition alone | 709 ps | setup WNS +17.2 ps, hold +36.1 SS / +15.1 FF in the flow's report; sign-off setup +27.3 ps, hold +8.3 ps over all modes and corners | R9 |
-| core clock, top with partition views | 709 ps | setup WNS +7.8 ps, hold +14.4 SS / +9.0 FF in the flow's report; sign-off setup +14.0 ps, hold +3.7 ps over all modes and corners | R9 |
-| flat timing, top with four routed partitions | 0 ps | SS setup -5.3 ps at 5 endpoints from the top's input ports confirm_data and result_ready (open), every path across the partition boundary met; FF hold +14.4 ps | R9, `make targets` |
-| partition port budgets against the top's side | top's side within each budget | 7 of 27 port groups exceeded, by up to 71.5 ps (open) | R9, `make partition_budgets` |
-| core_clk insertion, pin to every flop and macro | at most 640 ps | 538.0 ps SS, 359.5 ps FF | R9, `make handoff_reports` |
-| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 74.0 / 42.9 ps SS, 46.0 / 29.7 ps FF | R9, `make handoff_reports` |
-| lane and transmit insertion / skew | at most 380 / 60 ps | 316.5 / 21.1 ps SS, 220.9 ps FF | R9, `make handoff_reports` |
-| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 342.9 / 98.3 ps SS, 157.9 / 37.5 ps FF (the shift-mode delay stages, see Status) | R9, `make handoff_reports` |
-| SLVT share | at most 25% of cells | 7.9% top, 14.4% partition, 12.7% whole | R9, `make targets` |
-| receive latency | at most 24 core cycles | 23.23 | R9, `make targets` |
-| utilization | 68% partition, 62% top | 67.7%, 63.7% | R9, `make targets` |
+| core clock, partition alone | 709 ps | setup WNS +17.2 ps, hold +36.1 SS / +15.1 FF in the flow's report; sign-off setup +27.3 ps, hold +8.3 ps over all modes and corners | R10 |
+| core clock, top with partition views | 709 ps | setup WNS +7.8 ps, hold +14.4 SS / +9.0 FF in the flow's report; sign-off setup +14.0 ps, hold +3.7 ps over all modes and corners | R10 |
+| flat timing, top with four routed partitions | 0 ps | SS setup -5.3 ps at 5 endpoints from the top's input ports confirm_data and result_ready (open; -0.3 ps at one endpoint in trial R11 after 1.0), every path across the partition boundary met; FF hold +14.4 ps | R10, `make targets` |
+| partition port budgets against the top's side | top's side within each budget | 7 of 27 port groups exceeded, by up to 71.5 ps (open) | R10, `make partition_budgets` |
+| core_clk insertion, pin to every flop and macro | at most 640 ps | 538.0 ps SS, 359.5 ps FF | R10, `make handoff_reports` |
+| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 74.0 / 42.9 ps SS, 46.0 / 29.7 ps FF | R10, `make handoff_reports` |
+| lane and transmit insertion / skew | at most 380 / 60 ps | 316.5 / 21.1 ps SS, 220.9 ps FF | R10, `make handoff_reports` |
+| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 342.9 / 98.3 ps SS, 157.9 / 37.5 ps FF (the shift-mode delay stages, see Status) | R10, `make handoff_reports` |
+| registers on the top's port paths, offset from the mean clock arrival; clock-pin slew at TT | 35.5 ps (5% of the period); 60 ps | 15.3 ps worst, both modes, SS, TT and FF; 44.4 ps | R10 layout, `make port_registers` (after 1.0) |
+| SLVT share | at most 25% of cells | 7.9% top, 14.4% partition, 12.7% whole | R10, `make targets` |
+| receive latency | at most 24 core cycles | 23.23 | R10, `make targets` |
+| utilization | 68% partition, 62% top | 67.7%, 63.7% | R10, `make targets` |
 | response interval, worst channel | at most 3.0 core cycles | 3.027 at seed 1 (open); 2.889 to 3.036 over seeds 1 to 10, two above 3.0; 2.609 to 2.652 for a channel alone | bench workload, 3,100-cycle window, commit c00eca7 |
 | result interval | at most 1.0 core cycle | 1.000 | bench workload |
 | deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew |
-| global-route overflow, router violations | none | 0, 0 at both levels | R9 |
-| static IR drop | at most 1.5% at the top, 1.0% in the partition | partition 0.50% VDD, 0.51% VSS; top passes (R9 sign-off; R8: 1.28% VDD, 1.45% VSS) | R9 sign-off runs |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF FAIL on two stale pending rows only (removed), audit not run | R9 sign-off runs |
+| global-route overflow, router violations | none | 0, 0 at both levels | R10 |
+| static IR drop | at most 1.5% at the top, 1.0% in the partition | top 1.30% VDD, 1.46% VSS; partition 0.50% VDD, 0.51% VSS | R10 sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (24 passed; the audit's four checks have no verdict, and the response interval is open) | R10 sign-off runs |
 
 ## Documents
 
@@ -83,8 +119,9 @@ simulations, the target scripts and flat timing, the equivalence of each
 routed netlist with its RTL, and the sign-off command's early checks on each
 placed layout. Each check of the project's own is run once more on a bad
 input, which it must reject. The command ends with a line `N passed, N failed`.
-On a clean clone of commit 57d3a17 with an empty home folder, `.ci/run`
-took 51 minutes on this machine and ended `19 passed, 0 failed`.
+On a clean clone of commit 08b4a7b (release 1.0) with an empty home folder,
+`.ci/run` took 61 minutes on this machine, beside the release run, and ended
+`19 passed, 0 failed`.
 
 Other targets: `make signoff` (both levels to GDS with their views, the own checks and hand-off reports, then the sign-off command on each level with `--record`, the partition first; some four hours), `make route` (both levels to GDS), `make views` (the hand-off
 views in `build/views`: routed netlists, SPEF, GDS, LEF and SS, TT and FF
@@ -104,10 +141,11 @@ The flow needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Verilator, and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. The full sign-off run of a level is
-`signoff run signoff/<level>.toml --record`. In R9 it took 53 minutes for the
-partition with `-j 8`; the top took 144 minutes in R6 with `-j 8` (up to
-41 GB; on all 15 cores the top's run ran out of the machine's 47 GB), most of
-it in the constraint audit, which does not finish (see Status). It stays
+`signoff run signoff/<level>.toml --record`. In the release run R10 it took
+56 minutes for the partition and 148 minutes for the top with `-j 8`, most of
+the top's in the constraint audit, which was stopped at its time-out (see
+Status); in R6 the top's run took up to 41 GB, and on all 15 cores it ran out
+of the machine's 47 GB. It stays
 outside CI and runs one level at a time, the partition first, since the top's
 run reads the partition's. `build/` holds every result and is not committed.
 
@@ -122,30 +160,32 @@ that fetches fail after a transmit or core reset (review table, row 20). The
 specification gives both, with their figures. Both levels are built on the
 outline fixed at RTL freeze from run R7 on.
 
-The partition `adj_channel` is signed off: its full sign-off run of R9 with
-`--record` says SIGNOFF PASS (27 checks passed, among them bench, coverage,
+The partition `adj_channel` is signed off: its sign-off run in the release
+run R10 says SIGNOFF PASS (27 checks passed, among them bench, coverage,
 mutants, gatesim, equiv, rtl, crossings, drc, lvs, routing, power, ir,
 electrical, slack at every mode and corner, clocks, sdc, constrained,
-exceptions and goals; excerpt `runs/excerpts/adj_channel_signoff_r9.txt`).
-Run R9 closed its two open items of R8: shift-mode hold on the paths that
-cross between clock domains (delay stages ahead of each such path's first
-cell, sized on the shift-mode session at SS and FF; specification,
-Synchronizers) and its SS setup, now +17.2 ps in the flow's report, with port
-budgets measured from the top's side of each boundary path (specification,
-Partition port budgets).
+exceptions and goals). Run R9 closed its last open items: shift-mode hold on
+the paths that cross between clock domains (specification, Synchronizers) and
+its SS setup, with port budgets measured from the top's side of each boundary
+path (specification, Partition port budgets).
 
-The top `rhodora_adj` is not signed off. Its sign-off run of R9 (every check but the constraint audit's four, `--only ... --record -j 8`) passed 22 checks, among them bench (33 of 33), coverage, mutants, gatesim, equiv, rtl, crossings, drc, lvs, routing, power, ir, electrical and macros, with functional setup +14.0 ps and hold +3.7 ps over all modes and corners. It said FAIL only on two pending rows under which nothing failed any more: shift-mode hold at the top (R8: -0.7 ps at FF) now passes, and levels now reads the partition's PASS; both rows are removed, and no rerun of those two checks has been made since. Goals stay open on the response interval.
+The top `rhodora_adj` is not signed off. Its sign-off run in R10 says SIGNOFF
+OPEN: 24 checks pass, among them bench (33 of 33), coverage, mutants,
+gatesim, equiv, rtl, crossings, drc, lvs, routing, power, ir, electrical,
+macros and levels, with setup +14.0 ps and hold +3.7 ps over both modes and
+all three corners, and a static drop of 1.30% on VDD and 1.46% on VSS. What is
+open is all in `signoff/pending`.
 
 Closed as well: the specification, interface, integration notes and review
 table; both protocol models (rerun on commit ac32b49: six runs pass, seven
 fault variants caught); the testbench with the sustained workload, a far end
 that locks strictly and 33 bench items passing; scan shift through all 16
 chains of the partition and 80 of the top, and the reset simulation of each of
-the 6 and 21 resets alone, on the R9 netlists; the equivalence of both routed
+the 6 and 21 resets alone, on the R10 netlists; the equivalence of both routed
 netlists with their RTL (EQUIVALENT); the clock targets (`core_clk` insertion
 538.0 ps, skew 74.0 ps across the hierarchy at SS); the static drop of both
 levels; the hand-off constraints, which give the committed ones' slacks in
-both modes at both levels (`make handoff_sdc_check` on R9).
+both modes at both levels (`make handoff_sdc_check` in R10).
 
 Open, each in `signoff/pending` with its figures:
 
@@ -155,20 +195,25 @@ Open, each in `signoff/pending` with its figures:
   window, the transmit path without standing idles with 112 entries, and the
   transmit start after a reset); what limits it is the in-order lookup port,
   where a key for a full channel holds back the other channel's keys.
-- Flat setup at SS: -5.3 ps at 5 endpoints, all from the top's own input
-  ports `confirm_data` and `result_ready`, whose budget counts from the mean
-  clock arrival of the whole hierarchy; the partitions' registers are clocked
-  some 20 ps later than the top's (482 to 538 ps against 464 to 513 ps).
-- Partition budgets: the top's side exceeds 7 of the 27 budgets in R9, by up
+- Flat setup at SS: -5.3 ps at 5 endpoints in R10, all from the top's own
+  input ports `confirm_data` and `result_ready`, whose budget counts from the
+  mean clock arrival of the whole hierarchy, 13.1 ps after the top's own
+  reference. After 1.0 the hold trim (trial R11) leaves -0.3 ps at one
+  endpoint, `result_ready` into `u_result_output.out_read[0]`, whose hold
+  buffers also serve a short path from another register.
+- Partition budgets: the top's side exceeds 7 of the 27 budgets in R10, by up
   to 71.5 ps, because the top's flow is not held to them; flat timing meets
   every path across the boundary.
 - The top's constraint audit behind sdc, exceptions, constrained and clocks
-  gives no verdict (rows starting with `tool:`): alone on the R8 top with
-  patience 4 it ran 2 hours 39 minutes without one and was stopped. Standing
-  in: the early runs of the sign-off command in CI, which judge sdc,
-  exceptions and constrained on the placed top, and the gate on the routed
-  top, which fails on an unconstrained endpoint or a constraint that matches
-  nothing; the clock trees' figures come from the hand-off reports.
+  gives no verdict (rows starting with `tool:`). In the release run both of
+  its sessions were stopped at the 120-minute time-out, the functional one
+  after 835 and the shift one after 244 of the 1,491 port bits of the first
+  of two passes, so a verdict would take some 7 hours in functional mode and
+  a day in shift mode. Standing in: the early runs of the sign-off command in
+  CI, which judge sdc, exceptions and constrained on the placed top; the gate
+  on the routed top, which fails on an unconstrained endpoint or a constraint
+  that matches nothing; for clocks, `make port_registers` (after 1.0) and the
+  hand-off reports.
 - Listed weaknesses: the Gray-bus spread is 98.3 ps against 100 ps at SS since
   the shift-mode delay stages (R8: 49.4 ps); the link carries requests out of
   issue order, which the requirements do not ask of the far end (review row
@@ -189,11 +234,11 @@ can see them (runs of the sign-off command's mutant check, record
 | top | reset of the retry timer's reissue counts lost | every allocation clears the count before it is read |
 | top | bit 12 of a lane error counter stuck at 0 | needs 4,096 losses of lock on one lane |
 | top | lane register copy written under the inverted condition | the copy is written one cycle later, before the next register access can read it |
+| top | retry timer's scan select of entry 87 stuck at 0 | no test yet, a listed miss: entry 87 of one channel never times out, which only a lost response on that entry would show |
 
-Sign-off runs of R9: excerpts in `runs/excerpts/`, rows in `runs/signoff.csv`, record `runs/records/r9_crossing_hold_budgets.rst`.
-
-The closure runs of this layout are R7 to R9 (`runs/records/r7_r8_fixed_outline.rst`,
-`runs/records/r9_crossing_hold_budgets.rst`). The hand-off reports and views
-are built by `make handoff_reports` and `make views` from R9. The release run
-(`make signoff` from a clean checkout) has not been made, so there is no
-release 1.0 yet.
+Release run R10: sign-off excerpts and the target and hand-off report
+excerpts in `runs/excerpts/`, rows in `runs/signoff.csv`, record
+`runs/records/r10_release.rst`. The closure runs of this layout are R7 to R9
+(`runs/records/r7_r8_fixed_outline.rst`,
+`runs/records/r9_crossing_hold_budgets.rst`), and R11 is the first trial
+after 1.0 (`runs/records/r11_hold_trim.rst`).
