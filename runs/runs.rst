@@ -269,7 +269,7 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
    * - R11
      - 1402f20 (hold trim, run record R11)
      - rhodora_adj
-     - GDS
+     - GDS, sign-off slack check
      - +14.8
      - 0
      - +16.9 SS, +9.0 FF

@@ -76,4 +76,5 @@ Not done
 --------
 
 - No verdict of the top's constraint audit, as above.
-- The sign-off of the trial after the release (R11) has not been run.
+- Of the sign-off command only the slack check has been run on the trial
+  after the release (R11).

@@ -5,7 +5,8 @@ R11 is the flow of commit 1402f20 on the RTL and constraints of release 1.0
 (run R10), and commit 8b7a84f rebuilds the same layout byte for byte. The
 partition is unchanged from R10. The top is built again from its floorplan,
 because its settings changed, and its routed database before the new stage
-is byte for byte that of R10. R11 is a trial after the release.
+is byte for byte that of R10. R11 is a trial after the release. Of the
+sign-off command only its slack check has been run on it.
 
 Cause
 -----
@@ -77,6 +78,12 @@ extraction alone does not reach the timer.
      - 7 of 27 exceeded, by up to 71.5 ps
      - the same
      - ``partition_budgets``
+
+The sign-off command's slack check on the R11 top (``--only slack``,
+``runs/excerpts/rhodora_adj_signoff_r11_slack.txt``) passes 42 of 42 items:
+setup +17.2 ps at SS (R10: +14.0 ps), at ``out_read[0]`` from
+``result_ready``, and hold +3.7 ps as in R10, in shift mode at SS, so the
+trim took nothing from the worst hold.
 
 Every other target, the gate of both levels, the floorplan check, the
 scan-shift simulation (16 and 80 chains), the reset simulation (6 and 21

@@ -54,7 +54,9 @@ Main has moved on since 1.0, and none of this is released:
   hold buffers off the input ports' paths. Trial R11 on the 1.0 RTL and
   constraints (`runs/records/r11_hold_trim.rst`): top SS setup +14.8 ps in
   the flow's final report (R10: +7.8 ps), flat SS setup -0.3 ps at one
-  endpoint (R10: -5.3 ps at five).
+  endpoint (R10: -5.3 ps at five). The sign-off command's slack check alone
+  passes on it, with setup +17.2 ps (R10: +14.0 ps) and hold +3.7 ps; no
+  full sign-off run has been made on it.
 
 ## Targets and measured results
 
