@@ -123,7 +123,8 @@ placed layout. Each check of the project's own is run once more on a bad
 input, which it must reject. The command ends with a line `N passed, N failed`.
 On a clean clone of commit 08b4a7b (release 1.0) with an empty home folder,
 `.ci/run` took 61 minutes on this machine, beside the release run, and ended
-`19 passed, 0 failed`.
+`19 passed, 0 failed`; on commit 004046c, with the hold trim and the
+`port_registers` targets, it took 51 minutes and ended the same.
 
 Other targets: `make signoff` (both levels to GDS with their views, the own checks and hand-off reports, then the sign-off command on each level with `--record`, the partition first; some four hours), `make route` (both levels to GDS), `make views` (the hand-off
 views in `build/views`: routed netlists, SPEF, GDS, LEF and SS, TT and FF
