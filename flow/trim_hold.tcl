@@ -88,6 +88,79 @@ if {[dict size $removed]} {
     -top_routing_layer $max_routing_layer -verbose 1 {*}[tool_options detailed_route]
 }
 
+# Hold buffers that stay on a path under the setup target, because the hold slack through them is too
+# small to lose the whole buffer, change to the fastest threshold flavour of the same cell, which has the
+# same outline, pins and wires. One at a time, from the worst endpoint on: a swap stays where, for it and
+# for every swap kept before it, the functional hold slack at the buffer's output, and the shift-mode
+# slack less the larger of the functional loss there and the fast share of the buffer's SS gain, keep the
+# hold margin and the reserve; otherwise it is swapped back.
+if {[dict size $removed]} {
+  refresh_timing {routed_parasitics trim_hold_removed}
+}
+set fast_flavour _ASAP7_75t_SL
+set swaps {}
+set swap_ends [find_timing_paths -corner ss -from [get_ports $trim_hold_ports] -path_delay max \
+  -slack_max $trim_setup_target -group_path_count 100000 -endpoint_path_count 1]
+set db [ord::get_db]
+proc buffer_delay {name} {
+  expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}
+}
+foreach end $swap_ends {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    set inst [get_property $pin instance]
+    if {$inst eq "" || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {![string match hold* $name] || [dict exists $swaps $name] || ![dict exists $shift_hold $name]
+        || [dict get $shift_hold $name] eq "none"} {
+      continue
+    }
+    set master [[[$block findInst $name] getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master $fast_flavour fast] || [$db findMaster $fast] eq "NULL"} {
+      continue
+    }
+    dict set swaps $name [dict create master $master fast $fast slack [get_property $end slack] \
+      hold [get_property [get_pins $name/Y] slack_min] delay [buffer_delay $name]]
+  }
+}
+proc swap_holds {name} {
+  upvar swaps swaps shift_hold shift_hold
+  set swap [dict get $swaps $name]
+  set hold [get_property [get_pins $name/Y] slack_min]
+  set loss [expr {max([dict get $swap hold] - $hold, $::fast_share * [dict get $swap gain])}]
+  return [list $hold [expr {[dict get $shift_hold $name] - $loss}]]
+}
+set kept {}
+set report [open $build_dir/reports/trim_hold_buffers.txt a]
+puts $report ""
+puts $report "hold buffers on paths still under $trim_setup_target ps of SS setup slack, swapped to $fast_flavour"
+puts $report [format "%8s %-16s %-22s %8s %8s %8s %8s  %s" slack buffer master "SS gain" "hold" "shift" "est." result]
+dict for {name swap} $swaps {
+  [$block findInst $name] swapMaster [$db findMaster [dict get $swap fast]]
+  dict set swaps $name gain [expr {[dict get $swap delay] - [buffer_delay $name]}]
+  set fits 1
+  foreach other [concat $kept [list $name]] {
+    lassign [swap_holds $other] hold shift
+    if {min($hold, $shift) < $hold_margin + $hold_reserve} {
+      set fits 0
+    }
+  }
+  lassign [swap_holds $name] hold shift
+  if {$fits} {
+    lappend kept $name
+  } else {
+    [$block findInst $name] swapMaster [$db findMaster [dict get $swap master]]
+  }
+  puts $report [format "%8.1f %-16s %-22s %8.1f %8.1f %8.1f %8.1f  %s" [dict get $swap slack] $name \
+    [dict get $swap master] [dict get $swaps $name gain] $hold [dict get $shift_hold $name] $shift \
+    [expr {$fits ? "swapped" : "kept"}]]
+}
+puts $report "[llength $swap_ends] endpoints under the target, [llength $kept] of [dict size $swaps] hold buffers swapped"
+close $report
+puts "hold trim: [llength $kept] of [dict size $swaps] hold buffers swapped to $fast_flavour"
+
 set violations [router_violations]
 save_checkpoint 10_trimmed.odb
 
