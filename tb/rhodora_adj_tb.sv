@@ -1463,17 +1463,65 @@ module rhodora_adj_tb;
   task automatic test_entries();
     logic [63:0] first;
     logic [63:0] second;
-    int fetches_before;
+    int fetches_before [4];
+    int reissues_before [4];
+    longint start;
+    bit done;
 
-    // every entry of channel 0 times out once and is reissued
-    fetches_before = stats[0].requests - stats[0].reissues;
-    knobs[0].drop_permille = 1000;
-    for (int i = 0; i < adj_pkg::PENDING_ENTRIES; i++) queue_key(fresh_key(0, 1'b0), 1'b0, random.range(0, 40));
+    // every entry of every channel times out once and is reissued
+    // Every first response is dropped, so no entry is freed before its timeout. The long timeout
+    // therefore holds all entries of a channel in flight together until its last key has issued.
+    write_all_channels(REG_TIMEOUT, 8000);
+    fence();
+    for (int c = 0; c < 4; c++) begin
+      fetches_before[c] = stats[c].requests - stats[c].reissues;
+      reissues_before[c] = stats[c].reissues;
+      knobs[c].drop_permille = 1000;
+    end
+    for (int i = 0; i < adj_pkg::PENDING_ENTRIES; i++) begin
+      for (int c = 0; c < 4; c++) queue_key(fresh_key(c, 1'b0), 1'b0, random.range(0, 40));
+    end
     wait_directed();
-    while (stats[0].requests - stats[0].reissues - fetches_before < adj_pkg::PENDING_ENTRIES) @(posedge core_clk);
-    knobs[0].drop_permille = 0;
+
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      done = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        if (stats[c].requests - stats[c].reissues - fetches_before[c] < adj_pkg::PENDING_ENTRIES) done = 1'b0;
+      end
+      if (cycle - start > 2000) begin
+        fail("entry fetches never all issued");
+        $finish;
+      end
+    end while (!done);
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].drop_permille = 0;
+      if (stats[c].reissues != reissues_before[c]) fail($sformatf("channel %0d reissued before all its entries were in flight", c));
+    end
+
+    // The stamps were taken in the long timeout's units, so the entries come due together about
+    // 1,100 cycles after the write (17 units of 64 cycles). A missing reissue fails after 3,000.
+    write_all_channels(REG_TIMEOUT, 1024);
+    wait_directed();
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      done = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        if (stats[c].reissues - reissues_before[c] < adj_pkg::PENDING_ENTRIES) done = 1'b0;
+      end
+      if (cycle - start > 3000) begin
+        for (int c = 0; c < 4; c++) begin
+          if (stats[c].reissues - reissues_before[c] < adj_pkg::PENDING_ENTRIES)
+            fail($sformatf("channel %0d: %0d of %0d entries timed out", c, stats[c].reissues - reissues_before[c], adj_pkg::PENDING_ENTRIES));
+        end
+        $finish;
+      end
+    end while (!done);
+    $display("cycle %0d: every entry reissued %0d cycles after the timeout was set back", cycle, cycle - start);
     checkpoint(1'b1);
-    $display("channel 0: %0d responses dropped, %0d reissues", stats[0].dropped, stats[0].reissues);
+    for (int c = 0; c < 4; c++) $display("channel %0d: %0d responses dropped, %0d reissues", c, stats[c].dropped, stats[c].reissues);
 
     // Two keys alternate three times on every entry of channel 1, once from an even and once
     // from an odd slot. The slow link keeps every entry in flight until the last key is in.

@@ -68,3 +68,83 @@ Coverage at the last commit (``--only lock,design,bench,coverage``) is
 ed47572 had replaced a 300-cycle lane reset, which alone reached the deskew's
 realignment on a wrong marker, and the lines fell to 99.757%, so that reset
 is back. Not rerun at the last commit: the mutant check of either level.
+
+Scan select of entry 87
+-----------------------
+
+The top's control mutant that holds bit 87 of the retry timer's ``scan_select``
+at 0 keeps the scan from reading entry 87, so that entry never times out. The
+mutant check placed it in ``u_channel1``. The first part of run ``entries``
+dropped the first response of every fetch on channel 0 only, and its 112 keys
+went in back to back, so every entry of channel 0 did time out. Channel 1 ran
+with a timeout of 8,000 cycles and a slow link, and none of its entries timed
+out. With the mutant in every channel the old test fails too, but only on the
+40,000-cycle watchdog.
+
+The first part now covers all four channels. ``TIMEOUT`` is written to 8,000
+before 112 keys per channel are queued with every first response dropped, so no
+entry can be freed before the last key of its channel has issued. A reissue
+before that point fails the test. ``TIMEOUT`` then goes back to 1,024, and each
+channel must reissue 112 fetches within 3,000 cycles of the write. In the clean
+runs they all arrive 1,215 cycles after it.
+
+These runs were made by hand in the simulator on this commit. For the mutant,
+the bench was built against a scratch copy of the RTL with ``scan_select[87]``
+forced to 0 after the decode, in every instance or in ``u_channel1`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - RTL
+     - Run
+     - Result
+     - Cycles
+   * - before
+     - as committed
+     - ``entries``, seeds 1, 2, 3
+     - PASS
+     - 12,137, 12,143, 12,141
+   * - before
+     - mutant in ``u_channel1``
+     - ``entries``, seed 1
+     - PASS
+     - 12,137
+   * - before
+     - mutant in every channel
+     - ``entries``, seed 1
+     - FAIL, watchdog
+     - 43,449
+   * - after
+     - as committed
+     - ``entries``, seeds 1, 2, 3
+     - PASS
+     - 12,723, 12,719, 12,731
+   * - after
+     - as committed
+     - ``workload``, seed 1
+     - PASS
+     - 20,057 (20,057 before)
+   * - after
+     - mutant in ``u_channel1``
+     - ``entries``, seed 1
+     - FAIL
+     - 5,293
+   * - after
+     - mutant in every channel
+     - ``entries``, seed 1
+     - FAIL
+     - 5,293
+
+The mutant runs end on the new check::
+
+  BENCH FAIL channel 1: 111 of 112 entries timed out (cycle 5293)
+
+The run with the mutant in every channel prints the same line for channels 0
+to 3. Verilator, which the sign-off command uses, gave the same results for the
+new bench at seed 1 (PASS in 12,719 cycles as committed, FAIL at cycle 5,293
+with the mutant in ``u_channel1``). The check that every entry is in flight
+was seen to fail once, in a scratch copy of the bench that writes a
+``TIMEOUT`` of 64 instead of 8,000 (``channel 0 reissued before all its
+entries were in flight``, cycle 2,265). The ``entries`` run grows by 4.8% in
+cycles. The mutant check itself and the coverage run were not repeated.

@@ -237,7 +237,7 @@ can see them (runs of the sign-off command's mutant check, record
 | top | reset of the retry timer's reissue counts lost | every allocation clears the count before it is read |
 | top | bit 12 of a lane error counter stuck at 0 | needs 4,096 losses of lock on one lane |
 | top | lane register copy written under the inverted condition | the copy is written one cycle later, before the next register access can read it |
-| top | retry timer's scan select of entry 87 stuck at 0 | no test yet, a listed miss: entry 87 of one channel never times out, which only a lost response on that entry would show |
+| top | retry timer's scan select of entry 87 stuck at 0 | killed by `entries` in runs by hand, not yet in the mutant check: every entry of every channel is in flight at once and must time out within 3,000 cycles (the survivor sat in channel 1, whose entries no test let time out) |
 
 Release run R10: sign-off excerpts and the target and hand-off report
 excerpts in `runs/excerpts/`, rows in `runs/signoff.csv`, record
