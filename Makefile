@@ -130,16 +130,20 @@ CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7s
 PYTHON_EXE ?= python3
 GDS_MERGE = $(PYTHON_EXE) scripts/gds_merge.py
 
-# The top takes surplus hold buffers off its input ports' paths after routing (flow/trim_hold.tcl), and
-# its finish reads the trimmed layout.
+# After routing, the top takes surplus hold buffers off its input ports' paths (flow/trim_hold.tcl) and
+# speeds up its side of the partition's boundary paths to their budgets (flow/budget_swap.tcl), and its
+# finish reads that layout.
 ROUTED_adj_channel := 10_routed.odb
-ROUTED_rhodora_adj := 10_trimmed.odb
+ROUTED_rhodora_adj := 10_budgeted.odb
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(eval $(call layout_stage,rhodora_adj,hold_slack_shift,10_routed.odb,reports/hold_slack_shift.txt,$(SDC_rhodora_adj) \
   $(subst _func,_shift,$(SDC_rhodora_adj)) flow/routed.tcl))
 $(eval $(call layout_stage,rhodora_adj,trim_hold,10_routed.odb,10_trimmed.odb reports/trim_hold.txt reports/trim_hold_buffers.txt,\
   $(SDC_rhodora_adj) flow/routed.tcl $(BUILD)/rhodora_adj/reports/hold_slack_shift.txt,$(ROUTE_THREADS_rhodora_adj)))
+$(eval $(call layout_stage,rhodora_adj,budget_swap,10_trimmed.odb,10_budgeted.odb reports/budget_swap.txt reports/budget_swap_timing.txt,\
+  $(SDC_rhodora_adj) $(SDC_adj_channel) flow/routed.tcl $(BUILD)/rhodora_adj/reports/hold_slack_shift.txt,$(ROUTE_THREADS_rhodora_adj),,\
+  PARTITION_SDC=$(SDC_adj_channel)))
 
 # Views of a level: its LEF, and a timing view for each corner in a session of its own. The routed
 # views read the extracted parasitics and the built tree; the partition's placed ones (file names

@@ -92,6 +92,17 @@ set hold_margin 10
 set trim_hold_ports {lookup_valid lookup_cfg lookup_data* confirm_* result_ready}
 set trim_setup_target 30
 
+# The partition's budgets bound the top's side of each boundary path, which the top's own timing does
+# not see, because the partition registers its core-side ports. After the hold trim, cells on those
+# paths change to the SL flavour until each side keeps this margin under its budget (flow/budget_swap.tcl).
+# The sides count from the mean clock arrival at the partition's registers, which is the arrival at its
+# clock pin plus the partition's mean insertion at SS: 318.6 to 320.0 ps over the four instances in the
+# flat timing of trial R12a, on the partition of release run R10. It must be measured again when the
+# partition changes.
+set partition_master adj_channel
+set partition_clock_insertion 319.0
+set budget_margin 10
+
 # Shift-mode hold is not repaired at the top. Its misses there are at the functional input ports, which
 # the shift constraints time from 0 ps, and a repair in the shift session alone took 1,384 buffers and
 # cost 357 ps of functional setup.
