@@ -75,28 +75,109 @@ proc hold_fits {name output input hold_before delay_before} {
   expr {min($hold, [dict get $shift_hold $name] - $loss) >= $hold_margin + $hold_reserve}
 }
 
+# the cells on a bit's worst path that could change, each with its output, the input its delay counts
+# from, its master and that delay
+proc path_cells {pin direction} {
+  global block
+  if {$direction eq "in"} {
+    set path [find_timing_paths -corner ss -to $pin -path_delay max -group_path_count 1]
+  } else {
+    set path [find_timing_paths -corner ss -through $pin -path_delay max -group_path_count 1]
+  }
+  set cells {}
+  set previous ""
+  set start [get_full_name [get_property $path startpoint]]
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {$previous eq "" && [get_full_name $point_pin] ne $start} {
+      continue
+    }
+    set input $previous
+    set previous [get_full_name $point_pin]
+    set inst [get_property $point_pin instance]
+    if {$inst eq "" || [get_property $point_pin direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name $inst]
+    set db_inst [$block findInst $name]
+    if {$db_inst eq "NULL" || [[$db_inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    # the launch register's delay counts from its clock pin
+    if {$input eq ""} {
+      set clock_pin [get_pins -quiet $name/CLK]
+      if {$clock_pin eq ""} {
+        continue
+      }
+      set input [get_full_name $clock_pin]
+    }
+    set output [get_full_name $point_pin]
+    lappend cells [list $name $output $input [[$db_inst getMaster] getName] \
+      [expr {[pin_arrival $output] - [pin_arrival $input]}]]
+  }
+  return [lsort -real -decreasing -index 4 $cells]
+}
+
+# faster masters of a cell, in the order they are tried: the SLVT and then the LVT flavour of the same
+# size, or the next drive strengths of the same function and flavour
+proc faster_masters {master step} {
+  global db dont_use_cells
+  if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function drive suffix flavour]} {
+    return {}
+  }
+  set found {}
+  if {$step eq "flavour"} {
+    foreach faster [dict get {R {SL L} L {SL} SL {}} $flavour] {
+      lappend found ${function}x$drive${suffix}_ASAP7_75t_$faster
+    }
+  } else {
+    foreach size {2 3 4 5 6 8 10 12 16} {
+      if {$size <= $drive} {
+        continue
+      }
+      foreach variant [list "" f] {
+        lappend found ${function}x$size${variant}_ASAP7_75t_$flavour
+      }
+    }
+  }
+  set usable {}
+  foreach name $found {
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [$db findMaster $name] ne "NULL"} {
+      lappend usable $name
+    }
+  }
+  return [lrange $usable 0 [expr {$step eq "flavour" ? 1 : 0}]]
+}
+
 # Cells on the worst path of each boundary bit whose top's side is within the margin of its budget, or
-# over it, change to the fastest threshold flavour of the same cell, which has the same outline, pins and
-# wires, largest delay first, until the side keeps the margin; an RVT cell whose SLVT twin breaks hold
-# tries the LVT one. A swap stays only where hold at the cell's
-# output keeps its margin in the functional mode, and in shift mode less the larger of the functional
-# loss and the fast share of the cell's SS gain.
+# over it, become faster, largest delay first, until the side keeps the margin: first by the SLVT or LVT
+# flavour of the same cell, which has the same outline, pins and wires, then by the next drive strength,
+# which the detailed placement and an incremental route then fit in. A change stays only where it shortens
+# the side and hold at the cell's output keeps its margin in the functional mode, and in shift mode less
+# the larger of the functional loss and the fast share of the cell's SS gain.
 set fast_share 0.5
 set hold_reserve 3.0
-set fast_flavour _ASAP7_75t_SL
 set block [ord::get_db_block]
 set db [ord::get_db]
-set swapped {}
+set changed {}
+set resized 0
 set partition_instances {}
 foreach cell [get_cells -filter "ref_name == $partition_master" *] {
   lappend partition_instances [get_full_name $cell]
 }
 set partition_instances [lsort $partition_instances]
+global_route -start_incremental
 set report [open $build_dir/reports/budget_swap.txt w]
-puts $report "$level, threshold swaps on the top's side of the partition's boundary paths, SS, margin $budget_margin ps"
+puts $report "$level, faster cells on the top's side of the partition's boundary paths, SS, margin $budget_margin ps"
 puts $report "partition's mean core_clk insertion $partition_clock_insertion ps, period $period ps, setup uncertainty $uncertainty ps"
 puts $report ""
-puts $report [format "%-16s %-4s %7s %10s %10s %6s  %s" port dir budget before after swaps "worst at"]
+puts $report [format "%-16s %-4s %7s %10s %10s %6s  %s" port dir budget before after changes "worst at"]
 foreach {port direction budget} $budgets {
   set before ""
   set after ""
@@ -112,63 +193,29 @@ foreach {port direction budget} $budgets {
       if {$before eq "" || $side > $before} {
         set before $side
       }
-      if {$side > $budget - $budget_margin} {
-        if {$direction eq "in"} {
-          set path [find_timing_paths -corner ss -to $pin -path_delay max -group_path_count 1]
-        } else {
-          set path [find_timing_paths -corner ss -through $pin -path_delay max -group_path_count 1]
+      foreach step {flavour size} {
+        if {$side <= $budget - $budget_margin} {
+          break
         }
-        set candidates {}
-        set previous ""
-        set start [get_full_name [get_property $path startpoint]]
-        foreach point [get_property $path points] {
-          set point_pin [get_property $point pin]
-          if {$previous eq "" && [get_full_name $point_pin] ne $start} {
-            continue
-          }
-          set input $previous
-          set previous [get_full_name $point_pin]
-          set inst [get_property $point_pin instance]
-          if {$inst eq "" || [get_property $point_pin direction] ne "output"} {
-            continue
-          }
-          set name [get_full_name $inst]
-          # the launch register's delay counts from its clock pin
-          if {$input eq ""} {
-            set clock_pin [get_pins -quiet $name/CLK]
-            if {$clock_pin eq ""} {
-              continue
-            }
-            set input [get_full_name $clock_pin]
-          }
-          set db_inst [$block findInst $name]
-          if {$db_inst eq "NULL" || [dict exists $swapped $name]} {
-            continue
-          }
-          set master [[$db_inst getMaster] getName]
-          if {![regsub {_ASAP7_75t_(R|L)$} $master $fast_flavour fast] || [$db findMaster $fast] eq "NULL"} {
-            continue
-          }
-          set output [get_full_name $point_pin]
-          lappend candidates [list $name $output $input $master $fast \
-            [expr {[pin_arrival $output] - [pin_arrival $input]}]]
-        }
-        foreach candidate [lsort -real -decreasing -index 5 $candidates] {
+        foreach cell [path_cells $pin $direction] {
           if {$side <= $budget - $budget_margin} {
             break
           }
-          lassign $candidate name output input master fast delay
-          set hold_before [get_property [get_pins $output] slack_min]
-          set flavours [list $fast]
-          if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L low] && [$db findMaster $low] ne "NULL"} {
-            lappend flavours $low
+          lassign $cell name output input master delay
+          if {[dict exists $changed $name]} {
+            continue
           }
-          foreach flavour $flavours {
-            [$block findInst $name] swapMaster [$db findMaster $flavour]
-            if {[hold_fits $name $output $input $hold_before $delay]} {
-              dict set swapped $name $master
+          set hold_before [get_property [get_pins $output] slack_min]
+          foreach faster [faster_masters $master $step] {
+            [$block findInst $name] swapMaster [$db findMaster $faster]
+            set new_side [top_side $pin $direction $mean]
+            if {$new_side < $side - 0.5 && [hold_fits $name $output $input $hold_before $delay]} {
+              dict set changed $name $master
               incr count
-              set side [top_side $pin $direction $mean]
+              if {$step eq "size"} {
+                incr resized
+              }
+              set side $new_side
               break
             }
             [$block findInst $name] swapMaster [$db findMaster $master]
@@ -177,7 +224,7 @@ foreach {port direction budget} $budgets {
       }
     }
   }
-  # the sides again, after every swap of the group
+  # the sides again, after every change of the group
   foreach instance $partition_instances {
     set mean [expr {[get_property [get_pins $instance/core_clk] arrival_max_rise] + $partition_clock_insertion}]
     foreach pin [get_pins $instance/$port] {
@@ -191,13 +238,49 @@ foreach {port direction budget} $budgets {
   puts $report [format "%-16s %-4s %7s %10.1f %10.1f %6d  %s" $port $direction $budget $before $after $count $where]
 }
 puts $report ""
-set flavour_counts {}
-dict for {name master} $swapped {
-  dict incr flavour_counts [regsub {^.*_ASAP7_75t_} [[[$block findInst $name] getMaster] getName] {}]
+set master_counts {}
+dict for {name master} $changed {
+  dict incr master_counts [regsub {^.*_ASAP7_75t_} [[[$block findInst $name] getMaster] getName] {}]
 }
-puts $report "[dict size $swapped] cells swapped to a faster flavour: $flavour_counts"
+puts $report "[dict size $changed] cells changed, $resized of them to a larger drive; flavours now: $master_counts"
 close $report
-puts "budget swaps: [dict size $swapped] cells swapped: $flavour_counts"
+puts "budget swaps: [dict size $changed] cells changed, $resized resized"
+
+# resized cells are fitted in, and their nets and those of any cell moved are routed again
+if {$resized} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict get $places $name] ne [$inst getLocation]
+        || ([dict exists $changed $name] && [dict get $changed $name] ne [[$inst getMaster] getName]
+            && ![string equal [regsub {_ASAP7_75t_.*$} [dict get $changed $name] {}] \
+                 [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]])} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "budget swaps: [dict size $touched] nets routed again"
+}
+global_route -end_incremental
+if {$resized} {
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1 {*}[tool_options detailed_route]
+}
 
 set violations [router_violations]
 save_checkpoint 10_budgeted.odb
