@@ -288,6 +288,72 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
      - not recorded
      - 149,490 placed and routed
      - 719.3 x 336.0 um
+   * - R12a
+     - 0c44e78 (hold trim with flavour swaps, run record R12a, R13 and R15)
+     - rhodora_adj
+     - GDS, targets
+     - +17.7
+     - 0
+     - +16.9 SS, +9.0 FF
+     - 0
+     - 0
+     - 147,920 placed and routed
+     - 719.3 x 336.0 um, 63.7%
+   * - R13
+     - 0c44e78 with the partition's budgets derived again
+     - adj_channel
+     - GDS; trial, not kept
+     - +12.9
+     - 0
+     - +32.2 SS, +15.1 FF
+     - not recorded
+     - 0
+     - 109,808 placed and routed
+     - 168.4 x 168.4 um
+   * - R13
+     - 0c44e78 with the partition's budgets derived again
+     - rhodora_adj
+     - GDS; trial, not kept
+     - -12.7
+     - -39.7
+     - +35.5 SS, +9.8 FF
+     - not recorded
+     - 0
+     - 151,428 placed and routed
+     - 719.3 x 336.0 um
+   * - R14
+     - 44d8e75, release attempt
+     - adj_channel
+     - GDS, own checks; sign-off stopped
+     - +17.2
+     - 0
+     - +36.1 SS, +15.1 FF
+     - 0
+     - 0
+     - 108,256 placed and routed
+     - 168.4 x 168.4 um, 67.7%
+   * - R14
+     - 44d8e75, release attempt
+     - rhodora_adj
+     - GDS, own checks
+     - +17.7
+     - 0
+     - +16.9 SS, +9.0 FF
+     - 0
+     - 0
+     - 147,920 placed and routed
+     - 719.3 x 336.0 um, 63.7%
+   * - R15
+     - 4a24dfb (budget stage, run record R12a, R13 and R15)
+     - rhodora_adj
+     - GDS, targets, sign-off slack check
+     - +18.4
+     - 0
+     - +17.6 SS, +9.0 FF
+     - 0
+     - 0
+     - 147,920 placed and routed
+     - 719.3 x 336.0 um, 63.7%
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read

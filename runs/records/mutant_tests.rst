@@ -147,4 +147,12 @@ with the mutant in ``u_channel1``). The check that every entry is in flight
 was seen to fail once, in a scratch copy of the bench that writes a
 ``TIMEOUT`` of 64 instead of 8,000 (``channel 0 reissued before all its
 entries were in flight``, cycle 2,265). The ``entries`` run grows by 4.8% in
-cycles. The mutant check itself and the coverage run were not repeated.
+cycles.
+
+The function checks of a local run of ``.ci/run`` on commit 4a24dfb then ran
+the sign-off command's mutant check and coverage with the new bench. The
+mutant (number 90 of that draw, in ``u_channel1``) is caught by run
+``entries`` at seed 1. The top catches 27 of 30 mutants (90%, bar 85%) and 16
+of 20 in control logic (80%, bar 70%); the four control survivors are those
+listed in the README. Coverage is unchanged from the release run R10: 99.754%
+of lines and 99.419% of branches.

@@ -50,13 +50,27 @@ Main has moved on since 1.0, and none of this is released:
   which the audit leaves without a verdict. On the R10 layout the worst
   register lies 15.3 ps from the mean (limit 35.5 ps) and the worst clock-pin
   slew is 44.4 ps (limit 60 ps).
-- A hold trim after routing at the top (`flow/trim_hold.tcl`) takes surplus
-  hold buffers off the input ports' paths. Trial R11 on the 1.0 RTL and
-  constraints (`runs/records/r11_hold_trim.rst`): top SS setup +14.8 ps in
-  the flow's final report (R10: +7.8 ps), flat SS setup -0.3 ps at one
-  endpoint (R10: -5.3 ps at five). The sign-off command's slack check alone
-  passes on it, with setup +17.2 ps (R10: +14.0 ps) and hold +3.7 ps; no
-  full sign-off run has been made on it.
+- Two stages after routing at the top. The hold trim (`flow/trim_hold.tcl`)
+  takes surplus hold buffers off the input ports' paths and changes those it
+  must keep to the SLVT flavour where hold allows. The budget stage
+  (`flow/budget_swap.tcl`) makes the top's side of every boundary path fit
+  the partition's budget, by faster flavours and then the next drive strength
+  on each failing bit's worst path. Trial R15 on the 1.0 RTL and constraints
+  (`runs/records/r12_r15_swaps_budgets.rst`): flat SS setup +2.7 ps (R10:
+  -5.3 ps at five endpoints), every partition budget met with +1.0 ps to
+  spare (R10: 7 of 27 exceeded, by up to 71.5 ps), top SS setup +18.4 ps in
+  the flow's final report (R10: +7.8 ps). On the top of R15 only the sign-off
+  command's slack check has been run.
+- The testbench's `entries` run holds every entry of all four channels in
+  flight and requires each to time out. The sign-off command's mutant check,
+  in a local run of `.ci/run` on commit 4a24dfb, now catches the retry
+  timer's scan-select mutant of entry 87 with it; the top's mutants there:
+  27 of 30 caught, 16 of 20 in control logic (`runs/records/mutant_tests.rst`).
+- A release attempt, R14 (`make signoff` on a clean checkout of 44d8e75,
+  with the hold trim but not the budget stage), rebuilt the layouts of the
+  trial with the same figures and passed the project's own checks, but the
+  partition's sign-off run was ended when the machine ran out of memory
+  (`runs/records/r14_release_attempt.rst`). It gives no verdict.
 
 ## Targets and measured results
 
@@ -70,9 +84,9 @@ are typical only and are derated by 10%.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock, partition alone | 709 ps | setup WNS +17.2 ps, hold +36.1 SS / +15.1 FF in the flow's report; sign-off setup +27.3 ps, hold +8.3 ps over all modes and corners | R10 |
-| core clock, top with partition views | 709 ps | setup WNS +7.8 ps, hold +14.4 SS / +9.0 FF in the flow's report; sign-off setup +14.0 ps, hold +3.7 ps over all modes and corners | R10 |
-| flat timing, top with four routed partitions | 0 ps | SS setup -5.3 ps at 5 endpoints from the top's input ports confirm_data and result_ready (open; -0.3 ps at one endpoint in trial R11 after 1.0), every path across the partition boundary met; FF hold +14.4 ps | R10, `make targets` |
-| partition port budgets against the top's side | top's side within each budget | 7 of 27 port groups exceeded, by up to 71.5 ps (open) | R10, `make partition_budgets` |
+| core clock, top with partition views | 709 ps | setup WNS +7.8 ps, hold +14.4 SS / +9.0 FF in the flow's report; sign-off setup +14.0 ps, hold +3.7 ps over all modes and corners; main after 1.0: +18.4 ps, hold +17.6 SS / +9.0 FF in the flow's report | R10; trial R15 |
+| flat timing, top with four routed partitions | 0 ps | SS setup -5.3 ps at 5 endpoints from the top's input ports confirm_data and result_ready, FF hold +14.4 ps; main after 1.0: SS setup +2.7 ps, FF hold +14.8 ps | R10, `make targets`; trial R15 |
+| partition port budgets against the top's side | top's side within each budget | 7 of 27 port groups exceeded, by up to 71.5 ps; main after 1.0: all 27 met, worst margin +1.0 ps (`req_ready`) | R10, `make partition_budgets`; trial R15 |
 | core_clk insertion, pin to every flop and macro | at most 640 ps | 538.0 ps SS, 359.5 ps FF | R10, `make handoff_reports` |
 | core_clk skew, hierarchy / partition | at most 120 / 60 ps | 74.0 / 42.9 ps SS, 46.0 / 29.7 ps FF | R10, `make handoff_reports` |
 | lane and transmit insertion / skew | at most 380 / 60 ps | 316.5 / 21.1 ps SS, 220.9 ps FF | R10, `make handoff_reports` |
@@ -190,6 +204,11 @@ netlists with their RTL (EQUIVALENT); the clock targets (`core_clk` insertion
 levels; the hand-off constraints, which give the committed ones' slacks in
 both modes at both levels (`make handoff_sdc_check` in R10).
 
+Flat setup at SS and the partition budgets were open in 1.0 (-5.3 ps at five
+endpoints, and 7 of 27 budgets exceeded by up to 71.5 ps). Both are met on
+main after 1.0 (trial R15, above) and are off the pending list, but no
+release run has judged them yet.
+
 Open, each in `signoff/pending` with its figures:
 
 - The response interval: two of ten seeds give 3.027 and 3.036 against 3.0
@@ -198,15 +217,6 @@ Open, each in `signoff/pending` with its figures:
   window, the transmit path without standing idles with 112 entries, and the
   transmit start after a reset); what limits it is the in-order lookup port,
   where a key for a full channel holds back the other channel's keys.
-- Flat setup at SS: -5.3 ps at 5 endpoints in R10, all from the top's own
-  input ports `confirm_data` and `result_ready`, whose budget counts from the
-  mean clock arrival of the whole hierarchy, 13.1 ps after the top's own
-  reference. After 1.0 the hold trim (trial R11) leaves -0.3 ps at one
-  endpoint, `result_ready` into `u_result_output.out_read[0]`, whose hold
-  buffers also serve a short path from another register.
-- Partition budgets: the top's side exceeds 7 of the 27 budgets in R10, by up
-  to 71.5 ps, because the top's flow is not held to them; flat timing meets
-  every path across the boundary.
 - The top's constraint audit behind sdc, exceptions, constrained and clocks
   gives no verdict (rows starting with `tool:`). In the release run both of
   its sessions were stopped at the 120-minute time-out, the functional one
@@ -220,7 +230,11 @@ Open, each in `signoff/pending` with its figures:
 - Listed weaknesses: the Gray-bus spread is 98.3 ps against 100 ps at SS since
   the shift-mode delay stages (R8: 49.4 ps); the link carries requests out of
   issue order, which the requirements do not ask of the far end (review row
-  22, no test yet).
+  22, no test yet); on main, the budget stage met `req_ready` and
+  `fill_valid` by 1.0 and 1.8 ps only, flat SS setup keeps 2.7 ps, and the
+  stage counts from a partition clock insertion measured on the R10
+  partition (319.0 ps), which must be measured again whenever the partition
+  changes.
 
 Mutants that survive the testbench and the reason that no test at the ports
 can see them (runs of the sign-off command's mutant check, record
@@ -237,7 +251,6 @@ can see them (runs of the sign-off command's mutant check, record
 | top | reset of the retry timer's reissue counts lost | every allocation clears the count before it is read |
 | top | bit 12 of a lane error counter stuck at 0 | needs 4,096 losses of lock on one lane |
 | top | lane register copy written under the inverted condition | the copy is written one cycle later, before the next register access can read it |
-| top | retry timer's scan select of entry 87 stuck at 0 | killed by `entries` in runs by hand, not yet in the mutant check: every entry of every channel is in flight at once and must time out within 3,000 cycles (the survivor sat in channel 1, whose entries no test let time out) |
 
 Release run R10: sign-off excerpts and the target and hand-off report
 excerpts in `runs/excerpts/`, rows in `runs/signoff.csv`, record
