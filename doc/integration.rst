@@ -587,11 +587,13 @@ sign-off run of R10 with ``--record`` says SIGNOFF PASS.
        mean clock arrival of the whole hierarchy, later than the top's own.
        Every path across the partition boundary meets setup
      - R10 target scripts. After the release, the top's hold trim gives
-       -0.3 ps at one endpoint (trial R11)
+       -0.3 ps at one endpoint (trial R11), and with its flavour swaps
+       +2.7 ps (trials R12a and R15)
    * - partition port budgets against the top's side
      - the top's side exceeds 7 of 27 budgets, by up to 71.5 ps
        (``free_valid``); flat timing meets those paths
-     - R10 target scripts
+     - R10 target scripts. After the release, the top's budget stage meets
+       all 27, worst margin +1.0 ps (trial R15)
    * - constraint audit of the top (sdc, exceptions, constrained, clocks)
      - no verdict. In the top's sign-off run of R10 both audit sessions were
        stopped at the 120-minute time-out, the functional one after 835 and

@@ -650,11 +650,22 @@ instances, with the whole wire between the levels counted as the top's), plus
 The inputs had 78 to 276 ps more under 60% than the top uses, and the outputs
 ``req_ready``, ``cfg_done`` and ``cfg_rdata`` up to 110 ps less. ``cfg_rdata``
 keeps 5 ps over its measured 535.4 ps, because with 25 ps its registers,
-clocked some 25 ps after the partition's reference, missed by 18.5 ps. The
-top's flow is not held to these sides: it meets each whole path against the
-partition's timing view, and in run R9 its side exceeds seven of the budgets,
-by up to 71.5 ps (``free_valid``), while flat timing meets every path across
-the boundary. That is listed as open.
+clocked some 25 ps after the partition's reference, missed by 18.5 ps.
+
+The top's own timing cannot see these sides. It meets each whole path against
+the partition's timing view, in which a registered port leaves the top most
+of the cycle, and in run R10 its side exceeded seven of the budgets, by up to
+71.5 ps (``free_valid``), while flat timing met every path across the
+boundary. The top is therefore held to the budgets after routing
+(``flow/budget_swap.tcl``). Its side of each bit is counted as the target
+counts it, from the instance's clock pin plus the partition's mean insertion
+(319.0 ps at SS on the partition of R10, to be measured again when the
+partition changes). Where a side comes within 10 ps of its budget, the cells
+on that bit's worst path take the SLVT or LVT flavour, and then the next
+drive strength, while hold keeps its margin in both modes. On trial R15 every
+budget is met, with 1.0 ps to spare at ``req_ready``. Deriving the budgets
+again from the top's sides instead (trial R13) rebuilt the partition and with
+it the top, whose closure then moved by some 20 ps elsewhere.
 
 Test
 ----
