@@ -5,7 +5,8 @@ The three trials start from the layouts of R11 (the release run R10 with the
 hold trim). The partition of R12a and R15 is that of R10, and the top's
 routed database ahead of the post-route stages is byte for byte that of R10.
 R13 built both levels again in a separate checkout and was not kept. Of the
-sign-off command only its slack check has been run on R15.
+sign-off command only its slack check and the constraint audit's four checks
+have been run on R15.
 
 R12a: flavour swaps in the hold trim
 ------------------------------------
@@ -156,3 +157,13 @@ Results
 
 The flat SS worst path of R12a and R15 is ``confirm_data[31]`` into
 ``u_confirm_port.data_q[31]``. Flat timing of R13 was not run.
+
+The sign-off command's slack check on the R15 top (``--only slack``,
+``runs/excerpts/rhodora_adj_signoff_r15_slack.txt``) passes 42 of 42 items:
+setup +21.7 ps at SS, at ``confirm_data[31]`` (R11: +17.2 ps, R10: +14.0 ps),
+and hold +3.7 ps in shift mode at SS, as in R10 and R11. The gate on the
+routed R15 top reads 26 passed, 0 failed, and its routed netlist is
+EQUIVALENT to the RTL. The scan-shift and reset simulations, the hand-off
+views and the other sign-off checks were not run on it here; the local run
+of ``.ci/run`` on commit 4a24dfb builds the same layout and runs the
+simulations and the gate.
