@@ -84,7 +84,7 @@ are typical only and are derated by 10%.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | core clock, partition alone | 709 ps | setup WNS +17.2 ps, hold +36.1 SS / +15.1 FF in the flow's report; sign-off setup +27.3 ps, hold +8.3 ps over all modes and corners | R10 |
-| core clock, top with partition views | 709 ps | setup WNS +7.8 ps, hold +14.4 SS / +9.0 FF in the flow's report; sign-off setup +14.0 ps, hold +3.7 ps over all modes and corners; main after 1.0: +18.4 ps, hold +17.6 SS / +9.0 FF in the flow's report | R10; trial R15 |
+| core clock, top with partition views | 709 ps | setup WNS +7.8 ps, hold +14.4 SS / +9.0 FF in the flow's report; sign-off setup +14.0 ps, hold +3.7 ps over all modes and corners; main after 1.0: +18.4 ps, hold +17.6 SS / +9.0 FF in the flow's report, sign-off slack check setup +21.7 ps, hold +3.7 ps | R10; trial R15 |
 | flat timing, top with four routed partitions | 0 ps | SS setup -5.3 ps at 5 endpoints from the top's input ports confirm_data and result_ready, FF hold +14.4 ps; main after 1.0: SS setup +2.7 ps, FF hold +14.8 ps | R10, `make targets`; trial R15 |
 | partition port budgets against the top's side | top's side within each budget | 7 of 27 port groups exceeded, by up to 71.5 ps; main after 1.0: all 27 met, worst margin +1.0 ps (`req_ready`) | R10, `make partition_budgets`; trial R15 |
 | core_clk insertion, pin to every flop and macro | at most 640 ps | 538.0 ps SS, 359.5 ps FF | R10, `make handoff_reports` |
@@ -138,7 +138,9 @@ input, which it must reject. The command ends with a line `N passed, N failed`.
 On a clean clone of commit 08b4a7b (release 1.0) with an empty home folder,
 `.ci/run` took 61 minutes on this machine, beside the release run, and ended
 `19 passed, 0 failed`; on commit 004046c, with the hold trim and the
-`port_registers` targets, it took 51 minutes and ended the same.
+`port_registers` targets, it took 51 minutes and ended the same; on commit
+4a24dfb, with the budget stage, it took 44 minutes and ended the same, and
+built the layouts of trial R15 with the same figures.
 
 Other targets: `make signoff` (both levels to GDS with their views, the own checks and hand-off reports, then the sign-off command on each level with `--record`, the partition first; some four hours), `make route` (both levels to GDS), `make views` (the hand-off
 views in `build/views`: routed netlists, SPEF, GDS, LEF and SS, TT and FF
