@@ -140,9 +140,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(eval $(call layout_stage,rhodora_adj,hold_slack_shift,10_routed.odb,reports/hold_slack_shift.txt,$(SDC_rhodora_adj) \
   $(subst _func,_shift,$(SDC_rhodora_adj)) flow/routed.tcl))
 $(eval $(call layout_stage,rhodora_adj,trim_hold,10_routed.odb,10_trimmed.odb reports/trim_hold.txt reports/trim_hold_buffers.txt,\
-  $(SDC_rhodora_adj) flow/routed.tcl $(BUILD)/rhodora_adj/reports/hold_slack_shift.txt,$(ROUTE_THREADS_rhodora_adj)))
+  $(SDC_rhodora_adj) flow/routed.tcl flow/hold_table.tcl $(BUILD)/rhodora_adj/reports/hold_slack_shift.txt,$(ROUTE_THREADS_rhodora_adj)))
 $(eval $(call layout_stage,rhodora_adj,budget_swap,10_trimmed.odb,10_budgeted.odb reports/budget_swap.txt reports/budget_swap_timing.txt,\
-  $(SDC_rhodora_adj) $(SDC_adj_channel) flow/routed.tcl $(BUILD)/rhodora_adj/reports/hold_slack_shift.txt,$(ROUTE_THREADS_rhodora_adj),,\
+  $(SDC_rhodora_adj) $(SDC_adj_channel) flow/routed.tcl flow/hold_table.tcl $(BUILD)/rhodora_adj/reports/hold_slack_shift.txt,$(ROUTE_THREADS_rhodora_adj),,\
   PARTITION_SDC=$(SDC_adj_channel)))
 
 # Views of a level: its LEF, and a timing view for each corner in a session of its own. The routed

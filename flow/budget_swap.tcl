@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/routed.tcl
+source $flow_dir/hold_table.tcl
 
 open_checkpoint 10_trimmed.odb {SS FF}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -16,14 +17,7 @@ if {![regexp -line {^set core_period ([0-9.]+)} $text -> period]
   error "no core period, setup uncertainty or core_side_budgets table in $::env(PARTITION_SDC)"
 }
 
-set shift_hold {}
-set source [open $build_dir/reports/hold_slack_shift.txt]
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^(\S+) (\S+)$} $line -> name slack]} {
-    dict set shift_hold $name $slack
-  }
-}
-close $source
+set shift_hold [read_shift_hold $build_dir]
 
 # The top's side of a boundary path, counted as the partition_budgets target counts it across the
 # hierarchy: from the mean clock arrival at the instance's registers, which is the arrival at its clock

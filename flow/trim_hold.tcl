@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/routed.tcl
+source $flow_dir/hold_table.tcl
 
 open_checkpoint 10_routed.odb {SS FF}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -9,14 +10,7 @@ report_stage trim_hold_first "detailed route, before the hold trim, SS and FF, e
 # Hold buffers on the listed input ports' paths, where such a path keeps less than the setup target at
 # SS. A buffer goes where the worst hold slack through it in either mode, less its delay at FF taken as
 # half its delay at SS, still keeps the hold margin and a few ps more.
-set shift_hold {}
-set source [open $build_dir/reports/hold_slack_shift.txt]
-foreach line [split [read $source] "\n"] {
-  if {[regexp {^(\S+) (\S+)$} $line -> name slack]} {
-    dict set shift_hold $name $slack
-  }
-}
-close $source
+set shift_hold [read_shift_hold $build_dir]
 set fast_share 0.5
 set hold_reserve 3.0
 set block [ord::get_db_block]
