@@ -270,8 +270,10 @@ if {$resized} {
   }
   puts "budget swaps: [dict size $touched] nets routed again"
 }
+# The incremental session also takes the wires off the nets of a cell that only changed flavour, so
+# every change is routed again.
 global_route -end_incremental
-if {$resized} {
+if {[dict size $changed]} {
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1 {*}[tool_options detailed_route]
 }
