@@ -80,11 +80,11 @@ foreach channel {0 1 2 3} {
 }
 
 # scan ports
-# The chains do not shift in this mode, but each end flop runs on its own domain's clock. Chains 0 to 15
-# are the top's own, on core_clk, and chain 16 + 16C + k is chain k of channel C (0 to 10 on core_clk,
+# The chains do not shift in this mode, but each end flop runs on its own domain's clock. Chains 0 to 17
+# are the top's own, on core_clk, and chain 18 + 16C + k is chain k of channel C (0 to 10 on core_clk,
 # 11 to 14 on the lane clocks, 15 on the transmit clock). Both ends of a chain are timed to its clock with
 # a fifth of its period outside, so that no chain end is left unconstrained.
-set chain_clocks [lrepeat 16 core_clk]
+set chain_clocks [lrepeat 18 core_clk]
 foreach channel {0 1 2 3} {
     lappend chain_clocks {*}[lrepeat 11 core_clk]
     foreach lane {0 1 2 3} {
@@ -92,7 +92,7 @@ foreach channel {0 1 2 3} {
     }
     lappend chain_clocks ch${channel}_tx_clk
 }
-for {set chain 0} {$chain < 80} {incr chain} {
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set clock [lindex $chain_clocks $chain]
     if {$clock eq "core_clk"} {
         set at $core

@@ -288,7 +288,55 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
    * - 23
      - The response interval rests on few seeds with a thin margin.
      - medium
-     - Open. Over seeds 1 to 10 two seeds give 3.027 and 3.036 against 3.0
-       with 112 entries, and each channel alone gives at most 2.652. The
-       row for the goal stays in ``signoff/pending``.
-     - Run record of the response interval over ten seeds.
+     - Over seeds 1 to 10 two seeds give 3.027 and 3.036 against 3.0 with
+       112 entries. ``PENDING_ENTRIES`` is now 128 (specification, Pending
+       entries at 128), which gives 2.598 to 2.746 over the same seeds.
+     - Run record of the response interval over ten seeds, and the table of
+       the specification. The sign-off command's goals check on the RTL at
+       128 entries read 2.668 at seed 1 (trial R17, function checks only).
+       Passing in that run. No full sign-off run has judged it yet.
+   * - 24
+     - With 128 entries each of the top's four ordered queues gains 16
+       places, some 2,600 flops in all, and the top's ``core_clk`` flops no
+       longer fit 16 chains of 2,000, so the scan stitch stops the top's flow
+       (found in the review of the change to 128 entries).
+     - high
+     - The top has 18 chains of its own and 82 scan ports (specification,
+       Test). The functional constraints count the chain clocks from the
+       list of chains.
+     - Trial R17: 18 chains of at most 1,914 flops, top routed to GDS with
+       no router violation. The scan-shift simulation of its netlists is
+       listed in the run record of R17.
+   * - 25
+     - Nothing checks that ``PENDING_ENTRIES`` fits the 7-bit entry field of
+       the tag. At 128 the field is full, and a larger value would let two
+       entries share a tag.
+     - low
+     - Open. The range of the plan ends at 128, and no check at elaboration
+       stops a larger value.
+     - None yet.
+   * - 26
+     - No test resets a clock domain while every entry of a channel is
+       busy. A variant of the testbench that does, run in the review at
+       seeds 1 to 3, passed, and is not kept in the repository.
+     - medium
+     - Open.
+     - None yet.
+   * - 27
+     - A stale response to an entry that is still in flight delays that
+       entry's timeout by up to one scan of the table (128 cycles), because
+       the retry timer drops its scan stage for any response to the entry.
+       The interface states no tolerance on the time of a reissue.
+     - low
+     - Open. The delay stays within one scan, and a reissue is never lost.
+     - None yet.
+   * - 28
+     - At 128 entries every tag names an entry, so the logic that judged
+       responses for entries beyond the table is constant, and mutants there
+       cannot be caught.
+     - low
+     - None needed. The far end of the testbench now sends its stray
+       responses with a wrong generation instead (``errors`` with
+       ``+check_fault``).
+     - The testbench's fault run still fails on the timeout race check as it
+       must (trial R17).

@@ -78,15 +78,17 @@ die edge. The order along each edge is set in the layout settings of the top.
      - 265
      - x = 308.9 to 410.3 um (``core_clk`` at 334.7 um)
    * - west, M4, 0.96 um apart
-     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
-     - 18
-     - y = 159.9 to 176.2 um
+     - ``scan_en``, ``test_mode``, ``scan_in[17:0]``
+     - 20
+     - y = 158.9 to 177.1 um in trial R17 (R10, with 18 pins: 159.9 to
+       176.2 um)
    * - east, M4, 0.96 um apart
-     - ``scan_out[15:0]``
-     - 16
-     - y = 160.8 to 175.2 um
+     - ``scan_out[17:0]``
+     - 18
+     - y = 159.9 to 176.2 um in trial R17 (R10, with 16 pins: 160.8 to
+       175.2 um)
    * - south, M5, 0.24 um apart, one group per channel C
-     - ``scan_in`` and ``scan_out`` of chains 16 + 16C to 31 + 16C, then for
+     - ``scan_in`` and ``scan_out`` of chains 18 + 16C to 33 + 16C, then for
        each lane L ``ch<C>_rx_clk<L>``, ``ch<C>_rx_rst_n<L>``,
        ``ch<C>_rx_data<L>[31:0]``, then ``ch<C>_tx_clk``, ``ch<C>_tx_rst_n``
        and ``ch<C>_tx_data0`` to ``ch<C>_tx_data3``
@@ -94,7 +96,8 @@ die edge. The order along each edge is set in the layout settings of the top.
      - x = 52.9 + 179.7 C to 124.1 + 179.7 C um, directly below the
        partition's own pins
 
-The block has 1,491 signal pins. The supply pins are on M9 (Power).
+The block has 1,495 signal pins (1,491 in release 1.0, which has two chains
+fewer). The supply pins are on M9 (Power).
 
 Layers
 ------
@@ -467,36 +470,37 @@ reset-synchronizer flops are in no chain.
    * - Chains
      - Ports
      - Functional clock
-     - Flops each (R10)
-   * - 0 to 14
+     - Flops each (trial R17)
+   * - 0 to 16
      - ``scan_in`` west, ``scan_out`` east
      - ``core_clk``, top
-     - 1,989
-   * - 15
+     - 1,914
+   * - 17
      - ``scan_in`` west, ``scan_out`` east
      - ``core_clk``, top
-     - 1,982
-   * - 16 + 16C to 25 + 16C
+     - 1,911
+   * - 18 + 16C to 27 + 16C
      - south, below ``u_channel<C>``
      - ``core_clk``, partition
-     - 1,743
-   * - 26 + 16C
+     - 1,930
+   * - 28 + 16C
      - south, below ``u_channel<C>``
      - ``core_clk``, partition
-     - 1,735
-   * - 27 + 16C to 30 + 16C
+     - 1,929
+   * - 29 + 16C to 32 + 16C
      - south, below ``u_channel<C>``
      - ``ch<C>_rx_clk0`` to ``ch<C>_rx_clk3``
      - 1,348
-   * - 31 + 16C
+   * - 33 + 16C
      - south, below ``u_channel<C>``
      - ``ch<C>_tx_clk``
      - 693
 
-The block has 80 chains and 132,817 scan flops (31,817 in the top and 25,250
-in each partition). The longest chain takes 1,989 shift cycles, 9.9 us at
-200 MHz. The scan-shift simulation of the R10 netlists, four-state and
-without timing, passed through all 80 chains. The resets were left floating
+The block has 82 chains and 143,705 scan flops (34,449 in the top and 27,314
+in each partition) in trial R17, against 80 chains and 132,817 flops in
+release 1.0, whose top has 16 chains of its own. The longest chain takes 1,930
+shift cycles, 9.7 us at 200 MHz. The scan-shift simulation of the R10
+netlists, four-state and without timing, passed through all 80 chains. The resets were left floating
 in it, so shifting does not depend on them. Shift-mode hold passes in the
 partition's sign-off run of R10 (+8.3 ps at FF) and in the top's (+3.7 ps at
 SS).

@@ -130,9 +130,9 @@ Top-level ports
      - shift enable, also the test enable of the clock gates
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 80
+     - 82
      - scan
-     - chains 0 to 15 are the top's own, chain 16 + 16C + k is chain k of
+     - chains 0 to 17 are the top's own, chain 18 + 16C + k is chain k of
        channel C
 
 Every valid/ready transfer happens in a cycle in which both are 1. A valid, once

@@ -320,9 +320,10 @@ two-channel workload, because a key for a full channel holds back the keys for
 the other one. In a scratch copy of the testbench with a window of 4,000
 cycles, the new transmit path at 104 entries left 11.2 entries of channel 0
 idle on average (92.8 busy) and gave 3.07 to 3.24 cycles per response for the
-worst channel at seeds 1 to 3. That asks for 100 + 11 = 111 entries, and
-``PENDING_ENTRIES`` is 112. At 112 entries channel 0 holds 105.2 busy entries
-on average in the sign-off workload (seed 1).
+worst channel at seeds 1 to 3. That asked for 100 + 11 = 111 entries, and
+``PENDING_ENTRIES`` was set to 112. At 112 entries channel 0 holds 105.2 busy
+entries on average in the sign-off workload (seed 1). The count is now 128
+(Pending entries at 128, below).
 
 The sign-off workload warms up for 700 cycles and measures each channel pair
 over 3,100 cycles (two and ten hold times). The figure is the worst channel's.
@@ -351,7 +352,7 @@ With the RTL of that table the worst figure, 2.936 at seed 2, is 2.1% inside
 the requirement of 3.0. With the transmit start of the next section, two of
 ten seeds miss it (3.027 at seed 1 and 3.036 at seed 8) and eight meet it
 (run record of the response interval over ten seeds), so the requirement is
-not met with a margin, and the goal stays open.
+not met with a margin at 112 entries.
 With 40 entries a channel gives about one response per 7.5 cycles.
 
 This is a change of the RTL after the RTL freeze (commit a9ad509), made
@@ -467,6 +468,98 @@ testbench, is given below.
 At seed 1 the figure is above the requirement of 3.0. The mean over the five
 seeds moves from 2.898 to 2.956. The margin of ``PENDING_ENTRIES`` is
 therefore smaller than the three seeds of the table above suggest.
+
+Pending entries at 128
+~~~~~~~~~~~~~~~~~~~~~~
+
+This is a second change of the RTL after the RTL freeze, made because the
+response-interval goal failed at 112 entries (3.027 at seed 1 and 3.036 at
+seed 8). At 3.036 cycles per response the worst channel holds 301 / 3.036 =
+99.1 entries busy on average, so 12.9 of its 112 stay idle behind the in-order
+lookup port. An interval of 2.85 cycles, 5% inside the requirement, then needs
+301 / 2.85 + 12.9 = 118.5 entries, and the spread between seeds (0.15 cycles at
+112 entries) asks for more. ``PENDING_ENTRIES`` is therefore 128, the top of
+the range and the full 7-bit entry field of the tag, so that every tag names an
+entry and a stray response can only miss by its generation.
+
+The table gives the worst channel with its pair and the same channel alone in
+the workload test of the sign-off testbench, at 112 entries (the RTL of
+release 1.0, run record of the response interval over ten seeds), at 120
+entries for comparison, and at 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - 112, with its pair
+     - 120, with its pair
+     - 128, with its pair
+     - 128, alone
+   * - 1
+     - 3.027
+     - 2.826
+     - 2.668
+     - 2.486
+   * - 2
+     - 2.889
+     - 2.818
+     - 2.598
+     - 2.486
+   * - 3
+     - 2.955
+     - 2.860
+     - 2.603
+     - 2.486
+   * - 4
+     - 2.969
+     - 2.760
+     - 2.620
+     - 2.486
+   * - 5
+     - 2.938
+     - 2.731
+     - 2.746
+     - 2.486
+   * - 6
+     - 2.900
+     - 2.753
+     - 2.724
+     - 2.488
+   * - 7
+     - 2.903
+     - 2.724
+     - 2.659
+     - 2.486
+   * - 8
+     - 3.036
+     - 2.751
+     - 2.638
+     - 2.488
+   * - 9
+     - 2.936
+     - 2.731
+     - 2.616
+     - 2.486
+   * - 10
+     - 2.952
+     - 2.729
+     - 2.677
+     - 2.486
+
+At 128 entries the worst figure is 2.746 at seed 5, 8.5% inside the
+requirement, and a channel alone gives 2.486 to 2.488. At 120 entries the worst
+is 2.860 at seed 3 (4.7% inside), which leaves less than the spread between
+seeds.
+
+Synthesis of the partition gives 101,073 cells and 16,428.1 um2 at 128 entries,
+against 92,738 cells and 15,192.7 um2 at 112, so the partition stays below the
+110,000 cells that sign-off fits on one level. On the outline fixed at RTL
+freeze its placed utilization rises from 66.9% to 73.0%, above the 68% from
+which the outline was derived. Trial R17 routed it with no router violation and
+SS setup of +14.0 ps in the flow's detailed-route report. Each of the top's four
+ordered queues gains 16 places, which takes its ``core_clk`` scan flops from
+31,824 to 34,449, more than 16 chains of 2,000. The top therefore has 18 chains
+of its own (Test, below).
 
 Receive latency
 ~~~~~~~~~~~~~~~
@@ -673,6 +766,6 @@ Test
 Scan chains stay within one clock domain and hold at most 2,000 flops each.
 Synchronizer and reset-synchronizer flops stay out of the chains. The
 partition has 16 chains (0 to 10 on ``core_clk``, 11 to 14 on the lane clocks,
-15 on ``tx_clk``). The top has 16 chains of its own and passes each
+15 on ``tx_clk``). The top has 18 chains of its own and passes each
 partition's chains to its own ports. Clock gates are ASAP7 ICG cells behind a
 wrapper, with their test enable driven by ``scan_en``.

@@ -55,12 +55,12 @@ set grid_straps {
 }
 set grid_cut_pitch {M6-M7 0.078 M8-M9 0.114}
 
-# scan chains: the top's own on core_clk, then 16 of each partition passed through
+# scan chains: 18 of the top's own on core_clk, then 16 of each partition passed through
 set clock_ports {core_clk}
 set scan_chains {
-  core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+  core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17}
 }
-set scan_pass_through {16 16}
+set scan_pass_through {18 16}
 set scan_exclude {*u_sync_* *u_rst_sync_*}
 set max_chain_length 2000
 

@@ -14,7 +14,7 @@ last_netlist = $(TARGET_INPUT)/$(1)/$(if $(shell test $(TARGET_INPUT)/$(1)/final
 level_netlists = $(foreach block,$(BLOCKS_$(1)),$(call last_netlist,$(block))) $(call last_netlist,$(1))
 level_define_rhodora_adj := TOP_LEVEL
 CHAINS_adj_channel := 16
-CHAINS_rhodora_adj := 80
+CHAINS_rhodora_adj := 82
 
 # the core reset, then each lane and transmit reset of every channel alone
 RESETS_adj_channel := 6

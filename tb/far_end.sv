@@ -777,12 +777,17 @@ module far_end
       normal_queue.push_back(response);
     end
 
-    // a response whose entry no fetch can use
-    if (adj_pkg::PENDING_ENTRIES < ENTRIES && random.chance(knobs.bogus_permille)) begin
+    // a response that no fetch can use: an entry beyond the pending table where the tag has one,
+    // else this request's entry with its generation half the count away, which it cannot reach
+    // within the round trip
+    if (knobs.bogus_permille > 0 && random.chance(knobs.bogus_permille)) begin
       response.kind = RESPONSE_BOGUS;
       response.waiting = 1'b0;
       response.due_ps = stamp_ps + knobs.round_trip_ps / 2;
-      tag = {9'(random.range(0, 511)), 7'(random.range(adj_pkg::PENDING_ENTRIES, ENTRIES - 1))};
+      if (adj_pkg::PENDING_ENTRIES < ENTRIES)
+        tag = {9'(random.range(0, 511)), 7'(random.range(adj_pkg::PENDING_ENTRIES, ENTRIES - 1))};
+      else
+        tag = {tag[15:7] ^ 9'h100, tag[6:0]};
       response.frame = response_frame(tag, secded_encode(~adjacency(key)));
       held_queue.push_back(response);
     end

@@ -1,7 +1,7 @@
 package adj_pkg;
 
   // channel sizing
-  localparam int PENDING_ENTRIES = 112;
+  localparam int PENDING_ENTRIES = 128;
   localparam int ENTRY_BITS = 7;
   localparam int GEN_BITS = 9;
   localparam int TAG_BITS = 16;
@@ -30,7 +30,7 @@ package adj_pkg;
 
   // scan
   localparam int CHANNEL_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 18;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * CHANNEL_SCAN_CHAINS;
 
 endpackage

@@ -4,7 +4,7 @@ module reset_tb;
 
 `ifdef TOP_LEVEL
   localparam int CHANNELS = 4;
-  localparam int CHAINS = 80;
+  localparam int CHAINS = 82;
 `else
   localparam int CHANNELS = 1;
   localparam int CHAINS = 16;

@@ -3,7 +3,7 @@
 module scan_shift_tb;
 
 `ifdef TOP_LEVEL
-  localparam int CHAINS = 80;
+  localparam int CHAINS = 82;
 `else
   localparam int CHAINS = 16;
 `endif
