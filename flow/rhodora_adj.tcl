@@ -96,11 +96,12 @@ set trim_setup_target 30
 # not see, because the partition registers its core-side ports. After the hold trim, cells on those
 # paths change to the SL flavour until each side keeps this margin under its budget (flow/budget_swap.tcl).
 # The sides count from the mean clock arrival at the partition's registers, which is the arrival at its
-# clock pin plus the partition's mean insertion at SS: 318.6 to 320.0 ps over the four instances in the
-# flat timing of trial R12a, on the partition of release run R10. It must be measured again when the
-# partition changes.
+# clock pin plus the partition's mean insertion at SS, which make partition_budgets reports: 333.4 to
+# 335.5 ps over the four instances in the flat timing of trial R17, on the partition with 128 entries
+# (318.6 to 320.0 ps on the partition of release run R10). It must be measured again when the partition
+# changes.
 set partition_master adj_channel
-set partition_clock_insertion 319.0
+set partition_clock_insertion 334.9
 set budget_margin 10
 
 # Shift-mode hold is not repaired at the top. Its misses there are at the functional input ports, which

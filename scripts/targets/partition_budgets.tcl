@@ -54,7 +54,14 @@ foreach channel $channels {
     target_fail "no core_clk register in u_channel$channel"
   }
   set mean($channel) [expr {$total / $count}]
-  report_line [format "u_channel%d: mean core_clk arrival %.1f ps at %d registers" $channel $mean($channel) $count]
+
+  # the insertion below the clock pin, which the top's budget stage takes as its partition_clock_insertion
+  set pin_arrival [late_clock_arrival [get_pins u_channel$channel/core_clk]]
+  if {$pin_arrival eq ""} {
+    target_fail "no clock arrival at u_channel$channel/core_clk"
+  }
+  report_line [format "u_channel%d: mean core_clk arrival %.1f ps at %d registers, %.1f ps at the clock pin, insertion %.1f ps" \
+    $channel $mean($channel) $count $pin_arrival [expr {$mean($channel) - $pin_arrival}]]
 }
 report_line ""
 
