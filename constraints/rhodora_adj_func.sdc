@@ -47,22 +47,28 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
+# The top's mean clock arrival leaves out the partitions' registers, whose mean lies later, so timing of
+# the whole block gives the input budgets less room than this view does. The layout's repair stages add
+# that offset to the input budgets (repair_input_offset), and every report and sign-off reads them as
+# they stand here.
+set input_offset [expr {[info exists ::repair_input_offset] ? $::repair_input_offset : 0}]
+
 # lookup
 set lookup_inputs [get_ports {lookup_valid lookup_cfg lookup_data*}]
-set_input_delay {*}$core -max 285 $lookup_inputs
+set_input_delay {*}$core -max [expr {285 + $input_offset}] $lookup_inputs
 set_input_delay {*}$core -min 0 $lookup_inputs
 set_output_delay {*}$core -max 320 [get_ports lookup_ready]
 set_output_delay {*}$core -min 0 [get_ports lookup_ready]
 
 # confirm
-set_input_delay {*}$core -max 355 [get_ports confirm_*]
+set_input_delay {*}$core -max [expr {355 + $input_offset}] [get_ports confirm_*]
 set_input_delay {*}$core -min 0 [get_ports confirm_*]
 
 # result
 set result_outputs [get_ports {result_valid result_data* result_seq*}]
 set_output_delay {*}$core -max 320 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
-set_input_delay {*}$core -max 355 [get_ports result_ready]
+set_input_delay {*}$core -max [expr {355 + $input_offset}] [get_ports result_ready]
 set_input_delay {*}$core -min 0 [get_ports result_ready]
 
 # receive and transmit lanes

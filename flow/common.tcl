@@ -144,6 +144,14 @@ proc tool_step {name args} {
   return {}
 }
 
+# Stages that repair setup time the top's input ports against the whole block's mean clock arrival, by
+# the level's flat_input_offset, and the other stages read the budgets unchanged.
+proc use_repair_offsets {} {
+  if {[info exists ::flat_input_offset]} {
+    set ::repair_input_offset $::flat_input_offset
+  }
+}
+
 # constraints once the clock tree stands, with its wires priced as routed on the clock layer
 proc read_tree_constraints {} {
   global clock_wire_layer

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_checkpoint 7_placed.odb {SS FF}
+use_repair_offsets
 read_constraints
 read_placement_budgets
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

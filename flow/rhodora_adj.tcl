@@ -90,7 +90,13 @@ set hold_margin 10
 # FF on confirm_data. After routing, hold buffers come off these paths where a path keeps less than
 # this setup slack at SS and hold keeps its margin in both modes (flow/trim_hold.tcl).
 set trim_hold_ports {lookup_valid lookup_cfg lookup_data* confirm_* result_ready}
-set trim_setup_target 30
+
+# With 128 entries the partitions' registers lie later still, and flat timing read -12.2 ps on
+# confirm_data where this view read +12.8 ps (trial R17), so the setup repairs of placement, the tree
+# and global routing add 25 ps to the input budgets of these ports, and the hold trim works under the
+# same 30 ps in the flat view.
+set flat_input_offset 25
+set trim_setup_target [expr {30 + $flat_input_offset}]
 
 # The partition's budgets bound the top's side of each boundary path, which the top's own timing does
 # not see, because the partition registers its core-side ports. After the hold trim, cells on those

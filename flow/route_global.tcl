@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_checkpoint 8_shift_hold.odb {SS FF}
+use_repair_offsets
 refresh_timing {estimate_parasitics -placement}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
