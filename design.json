@@ -279,7 +279,8 @@
       "+test=core_reset +seed=1",
       "+test=link_resets +seed=1",
       "+test=transmit_reset_traffic +seed=1",
-      "+test=entries +seed=1"
+      "+test=entries +seed=1",
+      "+test=timeout_edge +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1403,6 +1403,62 @@ module rhodora_adj_tb;
     end
   endtask
 
+  // The timeout of 256 cycles runs out some 30 cycles before each response returns, and no
+  // reissue is allowed, so a fetch either takes its response or fails at the timer's next visit to
+  // its entry, never both. The keys go round the four channels one a cycle, so each channel issues
+  // every four cycles while its timer visits one entry a cycle. From one entry to the next the
+  // response slips three cycles against the visits, and about one response per pass of the timer
+  // reaches the block in the cycle that the timer reads its entry.
+  task automatic test_timeout_edge();
+    logic [31:0] failed;
+    logic [31:0] stale;
+    logic [31:0] timeouts;
+    int requests_before [4];
+    int reissues_before [4];
+    int fetches;
+
+    write_all_channels(REG_MAX_REISSUES, 0);
+    write_all_channels(REG_TIMEOUT, 256);
+    write_all_channels(REG_FAILED_FETCHES, 0);
+    write_all_channels(REG_STALE_RESPONSES, 0);
+    write_all_channels(REG_TIMEOUTS, 0);
+    fence();
+
+    // a steady round trip, without idle gaps and with few markers
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].gap_permille = 0;
+      knobs[c].marker_interval = 4096;
+      requests_before[c] = stats[c].requests;
+      reissues_before[c] = stats[c].reissues;
+    end
+    traffic.either_mask = '1;
+    fetches = 4 * adj_pkg::PENDING_ENTRIES;
+    for (int i = 0; i < fetches; i++) begin
+      for (int c = 0; c < 4; c++) queue_key(fresh_key(c, 1'b0), 1'b0, random.range(0, 40));
+    end
+    wait_directed();
+    checkpoint(1'b0);
+    wait_far_idle();
+
+    // a failed fetch leaves its response to arrive stale, a completed one leaves nothing
+    for (int c = 0; c < 4; c++) begin
+      read_value(channel_address(c, REG_FAILED_FETCHES), failed);
+      read_value(channel_address(c, REG_STALE_RESPONSES), stale);
+      read_value(channel_address(c, REG_TIMEOUTS), timeouts);
+      $display("channel %0d: %0d of %0d fetches failed by timeout, %0d stale responses, %0d timer reissues", c, failed,
+               fetches, stale, timeouts);
+      if (stats[c].requests - requests_before[c] != fetches || stats[c].reissues != reissues_before[c]) begin
+        fail($sformatf("channel %0d: %0d requests and %0d reissues for %0d fetches", c, stats[c].requests - requests_before[c],
+                       stats[c].reissues - reissues_before[c], fetches));
+      end
+      if (timeouts != 0) fail($sformatf("channel %0d: %0d timer reissues with no reissue allowed", c, timeouts));
+      if (failed != stale) fail($sformatf("channel %0d: %0d failed fetches against %0d stale responses", c, failed, stale));
+      if (failed == 0 || failed == fetches) begin
+        fail($sformatf("channel %0d: %0d of %0d fetches failed, the timeout missed the round trip", c, failed, fetches));
+      end
+    end
+  endtask
+
   // per-lane skew, lane clocks at +200 and -200 ppm, skips, idle gaps and a random data delay
   task automatic deskew_knobs();
     knobs[0].skew_words = {32'd12, 32'd7, 32'd0, 32'd12};
@@ -1797,6 +1853,7 @@ module rhodora_adj_tb;
       "link_resets": test_link_resets();
       "transmit_reset_traffic": test_transmit_reset_traffic();
       "entries": test_entries();
+      "timeout_edge": test_timeout_edge();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test == "config") scan_shift();

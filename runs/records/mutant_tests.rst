@@ -156,3 +156,59 @@ mutant (number 90 of that draw, in ``u_channel1``) is caught by run
 of 20 in control logic (80%, bar 70%); the four control survivors are those
 listed in the README. Coverage is unchanged from the release run R10: 99.754%
 of lines and 99.419% of branches.
+
+Retry timer's scan stage at 128 entries
+---------------------------------------
+
+With ``PENDING_ENTRIES`` at 128 (trial R17) the mutant check draws another
+set. Its first run on the RTL of commit 5ac44c6 caught 26 of 30 (86.7%) and
+16 of 20 in control logic. The new survivor is
+``resp_entry == index`` stuck at 0 in ``touched(scan)`` of the retry timer in
+``u_channel2``: a response that frees an entry in the cycle that the scan
+stage reads it no longer drops that stage, so the timer can act on the freed
+entry two cycles later. With no reissue left, the fetch then fails a second
+time, and ``FAILED_FETCHES`` ends one above ``STALE_RESPONSES``. This needs a
+response that arrives after the entry's timeout has run out but before the
+timer's visit that finds it due. Run ``errors`` meets that race twice at seed
+1, both times in channel 0.
+
+The bench run ``timeout_edge`` makes the race on purpose. Every channel gets
+``MAX_REISSUES`` 0 and a ``TIMEOUT`` of 256 cycles, which runs out some 30
+cycles before each response returns, and the far end keeps a steady round
+trip. Four times ``PENDING_ENTRIES`` fresh keys go round the four channels,
+one a cycle, so each response slips three cycles against the timer's visits
+from one entry to the next. Each channel must then read no timer reissue,
+``FAILED_FETCHES`` equal to ``STALE_RESPONSES``, and some fetches failed and
+some completed. The run takes about 5,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Run
+     - Result
+   * - as committed
+     - ``timeout_edge``, seeds 1 to 8
+     - PASS
+   * - mutant in ``u_channel2``
+     - ``timeout_edge``, seed 1
+     - FAIL, assertion in ``u_channel2.u_pending_cam``
+   * - mutant in ``u_channel2``, assertions off
+     - ``timeout_edge``, seed 1
+     - FAIL, ``channel 2: 84 failed fetches against 80 stale responses``
+   * - mutant in every channel
+     - ``timeout_edge``, seed 1
+     - FAIL, assertion in ``u_channel1``
+
+These runs were made with Verilator on scratch copies of the RTL in which
+only the scan stage's ``touched`` term changes. The other nine bench runs
+pass on the mutant in ``u_channel2``, as the sign-off command found. The run
+also passes with 112 entries. At seeds 1 to 3 it never meets the race in
+channel 0, so the same mutant in ``u_channel0`` may survive it; why channel 0
+differs was not looked into.
+
+With ``timeout_edge`` in the bench lists of both levels, the sign-off
+command's function checks on the top (``--only
+design,bench,mutants,coverage,goals``) pass 34 of 34 bench items, catch 27 of
+30 mutants (90%) and 16 of 20 in control logic (80%), and read 99.877% of
+lines and 99.564% of branches. The survivors are those of the README.
