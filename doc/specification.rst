@@ -554,9 +554,10 @@ seeds.
 Synthesis of the partition gives 101,073 cells and 16,428.1 um2 at 128 entries,
 against 92,738 cells and 15,192.7 um2 at 112, so the partition stays below the
 110,000 cells that sign-off fits on one level. On the outline fixed at RTL
-freeze its placed utilization rises from 66.9% to 73.0%, above the 68% from
-which the outline was derived. Trial R17 routed it with no router violation and
-SS setup of +14.0 ps in the flow's detailed-route report. Each of the top's four
+freeze its utilization rises from 67.7% (release run R10) to 74.2% (trial R17,
+``make targets``), above the 68% from which the outline was derived. Trial R17
+routed it with no router violation, and the flow's final report reads SS setup
++20.5 ps and hold +30.6 ps at SS and +15.3 ps at FF. Each of the top's four
 ordered queues gains 16 places, which takes its ``core_clk`` scan flops from
 31,824 to 34,449, more than 16 chains of 2,000. The top therefore has 18 chains
 of its own (Test, below).
