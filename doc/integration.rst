@@ -10,9 +10,13 @@ above them, and the packet-order logic. The lookup, confirm and result
 interfaces face the slice pipeline on the north edge, and each partition's
 four receive lanes and transmit lanes face its PHY on the south edge.
 
-Figures come from the release run R10, built from commit 08b4a7b, unless
-another run is named. R10 built both levels on the outline fixed at RTL
-freeze. A figure from the constraints or the specification holds for the
+Figures come from the release run R10 of release 1.0, built from commit
+08b4a7b, unless another run is named. R10 built both levels on the outline
+fixed at RTL freeze. The release run R16 of release 1.1 (commit a975497)
+built the same partition and the same top up to routing, and its figures
+equal those of R10 except where the top's stages after routing changed them,
+which are named. Main has 128 pending entries and 18 scan chains of its own
+at the top, with figures from trial R17 where named. A figure from the constraints or the specification holds for the
 release as it stands. The top level is not signed off (Open items).
 
 Outline
@@ -545,11 +549,12 @@ layout for them. The chip's merge must supply it. DRC and LVS took the SRAMs
 as their LEF pins, and LVS traced metal to the cell pins without extracting
 devices, because the PDK has no LVS deck.
 
-With the partition's views the top meets functional setup and hold in the
-flow's final report, +7.8 ps setup and +14.4 ps hold at SS and +9.0 ps hold at
-FF. The top's sign-off run of R10 gives +14.0 ps setup and +3.7 ps hold over
-both modes and all three corners. Flat timing with the four routed partitions
-is open at SS (Open items) and holds at FF (+14.4 ps hold).
+With the partition's views the top of release 1.1 meets functional setup and
+hold in the flow's final report, +18.4 ps setup and +17.6 ps hold at SS and
++9.0 ps hold at FF. The top's sign-off run of R16 gives +21.7 ps setup and
++3.7 ps hold over both modes and all three corners. Flat timing with the four
+routed partitions gives +2.7 ps setup at SS and +14.8 ps hold at FF. On main,
+with 128 entries, flat setup at SS is open (Open items).
 
 Typical-only SRAM views
 -----------------------
@@ -573,7 +578,7 @@ Open items
 
 Each item stands in ``signoff/pending`` with its figure, and the block is not
 signed off until every one is closed. The partition is signed off: its full
-sign-off run of R10 with ``--record`` says SIGNOFF PASS.
+sign-off run of R16 with ``--record`` says SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -582,35 +587,29 @@ sign-off run of R10 with ``--record`` says SIGNOFF PASS.
      - Figure
      - Source
    * - response interval with two channels sharing the lookup port
-     - 3.027 core cycles per response at seed 1 against 3.0; over seeds 1 to
-       10, 2.889 to 3.036, two above 3.0. A channel alone gives at most 2.652
-     - testbench workload, commit c00eca7
-   * - flat setup at SS, top with four routed partitions
-     - -5.3 ps at 5 endpoints, all from the top's own input ports
-       ``confirm_data`` and ``result_ready``, whose budget counts from the
-       mean clock arrival of the whole hierarchy, later than the top's own.
-       Every path across the partition boundary meets setup
-     - R10 target scripts. After the release, the top's hold trim gives
-       -0.3 ps at one endpoint (trial R11), and with its flavour swaps
-       +2.7 ps (trials R12a and R15)
-   * - partition port budgets against the top's side
-     - the top's side exceeds 7 of 27 budgets, by up to 71.5 ps
-       (``free_valid``); flat timing meets those paths
-     - R10 target scripts. After the release, the top's budget stage meets
-       all 27, worst margin +1.0 ps (trial R15)
+     - 3.027 core cycles per response at seed 1 against 3.0 in release 1.1.
+       On main, with 128 entries, 2.668 at seed 1 and 2.598 to 2.746 over
+       seeds 1 to 10
+     - R16 top sign-off; testbench workload on main
+   * - flat setup at SS, top with four routed partitions, on main
+     - -9.3 ps at 15 endpoints from ``confirm_data`` and ``result_ready``,
+       whose budget counts from the mean clock arrival of the whole block,
+       some 25 ps after the top's own with 128 entries. Release 1.1 meets
+       it (+2.7 ps)
+     - trial R17 target scripts
    * - constraint audit of the top (sdc, exceptions, constrained, clocks)
-     - no verdict. In the top's sign-off run of R10 both audit sessions were
-       stopped at the 120-minute time-out, the functional one after 835 and
-       the shift one after 244 of the 1,491 port bits of the first of two
-       passes. The early sign-off runs on the placed top pass sdc, exceptions
-       and constrained, and the ``port_registers`` targets measure what the
-       clocks check judges (15.3 ps worst against 35.5 ps)
-     - R10 top sign-off
+     - no verdict. In the top's sign-off run of R16 both audit sessions were
+       stopped at the 120-minute time-out, the functional one after 1,432
+       and the shift one after 294 of the 1,491 port bits of the first of two
+       passes. The early sign-off runs on the placed top pass sdc,
+       exceptions and constrained, and the ``port_registers`` targets measure
+       what the clocks check judges (15.3 ps worst against 35.5 ps)
+     - R16 top sign-off
    * - sign-off of the top level
-     - SIGNOFF OPEN: 24 checks pass, and only the audit's four and the
+     - SIGNOFF OPEN: 23 checks pass, and only the audit's four and the
        response interval are open
-     - R10 top sign-off
+     - R16 top sign-off
 
 The die-area goals were added to the limits after R6's sign-off runs. The die
-areas of R10, 241,685 um2 and 28,359 um2, lie within them. The partition's
-sign-off runs of R10 pass them.
+areas of R10 and R16, 241,685 um2 and 28,359 um2, lie within them, and the
+sign-off runs of R10 and R16 pass them.

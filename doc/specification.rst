@@ -753,11 +753,21 @@ of the cycle, and in run R10 its side exceeded seven of the budgets, by up to
 boundary. The top is therefore held to the budgets after routing
 (``flow/budget_swap.tcl``). Its side of each bit is counted as the target
 counts it, from the instance's clock pin plus the partition's mean insertion
-(319.0 ps at SS on the partition of R10, to be measured again when the
-partition changes). Where a side comes within 10 ps of its budget, the cells
-on that bit's worst path take the SLVT or LVT flavour, and then the next
-drive strength, while hold keeps its margin in both modes. On trial R15 every
-budget is met, with 1.0 ps to spare at ``req_ready``. Deriving the budgets
+(334.9 ps at SS on the partition with 128 entries of trial R17, and 319.0 ps
+on the partition of R10; ``make partition_budgets`` reports it, and it must
+be measured again when the partition changes). Where a side comes within
+10 ps of its budget, the cells on that bit's worst path take the SLVT or LVT
+flavour, and then the next drive strength, while hold keeps its margin in
+both modes. On trial R15 every budget is met, with 1.0 ps to spare at
+``req_ready``, and on trial R17 with 9.8 ps.
+
+Flat timing counts the top's input budgets from the mean clock arrival over
+every register of the block. With 128 entries the partitions' registers put
+that mean some 25 ps after the top's own, which the top's view uses. The
+top's setup repairs therefore count the input budgets of the lookup, confirm
+and ``result_ready`` ports 25 ps later. On trial R17 flat SS setup is still
+-9.3 ps at 15 endpoints, where hold buffers stay that FF hold in the top's
+view needs. Deriving the budgets
 again from the top's sides instead (trial R13) rebuilt the partition and with
 it the top, whose closure then moved by some 20 ps elsewhere.
 

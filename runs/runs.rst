@@ -354,6 +354,50 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
      - 0
      - 147,920 placed and routed
      - 719.3 x 336.0 um, 63.7%
+   * - R16
+     - a975497, release 1.1 (run record R16)
+     - adj_channel
+     - GDS, own checks, sign-off: SIGNOFF PASS
+     - +17.2
+     - 0
+     - +36.1 SS, +15.1 FF
+     - 0
+     - 0
+     - 108,256 placed and routed
+     - 168.4 x 168.4 um, 67.7%
+   * - R16
+     - a975497, release 1.1 (run record R16)
+     - rhodora_adj
+     - GDS, own checks, sign-off: SIGNOFF OPEN
+     - +18.4
+     - 0
+     - +17.6 SS, +9.0 FF
+     - 0
+     - 0
+     - 147,920 placed and routed
+     - 719.3 x 336.0 um, 63.7%
+   * - R17
+     - 5ac44c6 to 211c752, 128 entries (run record R17)
+     - adj_channel
+     - GDS, own checks, targets, sign-off: 26 checks pass, record fails on the figures recorded for 1.1
+     - +20.5
+     - 0
+     - +30.6 SS, +15.3 FF
+     - 0
+     - 0
+     - 120,660 placed and routed
+     - 168.4 x 168.4 um, 74.2%
+   * - R17
+     - 5ac44c6 to 211c752, 128 entries (run record R17)
+     - rhodora_adj
+     - GDS, own checks, targets, sign-off ir and slack checks pass
+     - +11.4
+     - 0
+     - +28.8 SS, +8.8 FF
+     - 0
+     - 0
+     - 161,210 placed and routed
+     - 719.3 x 336.0 um, 64.5%
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read

@@ -18,12 +18,12 @@ adj_channel,wire_length_um,725019
 rhodora_adj,bench_cycles,20075
 rhodora_adj,bench_response_interval_cycles,3.027
 rhodora_adj,bench_result_interval_cycles,1
-rhodora_adj,cell_area_um2,22869.3
+rhodora_adj,cell_area_um2,22866
 rhodora_adj,core_area_um2,239317
 rhodora_adj,die_area_um2,241685
 rhodora_adj,hold_slack_ns,0.003689
 rhodora_adj,period_ns,0.709
-rhodora_adj,power_mw,314.188
-rhodora_adj,setup_slack_ns,0.014005
+rhodora_adj,power_mw,314.184
+rhodora_adj,setup_slack_ns,0.021659
 rhodora_adj,synth_cells,83231
-rhodora_adj,wire_length_um,1.12598e+06
+rhodora_adj,wire_length_um,1.12594e+06

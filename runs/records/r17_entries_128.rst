@@ -5,9 +5,10 @@ R17 builds both levels with ``PENDING_ENTRIES`` at 128 (commit 5ac44c6 and
 the flow commits after it), because the response-interval goal failed at 112
 entries (specification, Pending entries at 128). It ran in a separate
 checkout beside the release run R16, with the flow at four threads and the
-routing stages at eight. Of the sign-off command only its function checks
-were run on it. The full sign-off of either level has not been run on this
-RTL.
+routing stages at eight. The sign-off command ran its function checks on
+the top, then its ir and slack checks on the top and a full run on the
+partition, without ``--record`` (Sign-off checks, below). The top's full
+sign-off has not been run on this RTL.
 
 Function checks
 ---------------
@@ -132,7 +133,31 @@ How the added cells divide into repair and hold buffers was not counted.
 The gate passed 26 of 26 items at each level, the routed netlists of both
 levels are EQUIVALENT to their RTL, the scan shift passed through all 82
 chains in 2,030 shift cycles, and the reset simulation passed 6 of 6 and 21
-of 21 resets. Not run on R17: the sign-off command's layout checks at either
-level, among them ir (the partitions draw more current, and the top's VSS
-drop was 1.46% against 1.5% in R10), slack, clocks and drc, and the hand-off
-reports.
+of 21 resets.
+
+Sign-off checks
+---------------
+
+On the top the sign-off command ran its ir and slack checks alone
+(``runs/excerpts/rhodora_adj_signoff_r17_ir_slack.txt``). The static drop is
+1.03% on VDD and 1.43% on VSS against 1.5% (R16: 1.30% and 1.46%), and slack
+passes 42 of 42 items with setup +15.1 ps and hold +7.1 ps over both modes
+and all corners (R16: +21.7 and +3.7 ps). The first slack run was ended by
+the out-of-memory killer while the partition's full run shared the machine,
+and that partition run with it. Both were run again, the top's slack check
+beside the partition's run with the slack run marked to go first.
+
+The partition's full sign-off run, without ``--record``
+(``runs/excerpts/adj_channel_signoff_r17.txt``), passes all 26 checks of the
+design, among them bench, mutants, gatesim, equiv, rtl, crossings, drc, lvs,
+routing, ir (0.45% VDD, 0.53% VSS), slack (setup +23.5 ps, hold +11.1 ps),
+clocks, sdc, constrained, exceptions and goals. Its record check fails, 12 of
+18, because six figures differ from those that R16 recorded for 1.1:
+synthesized cells 101,073 against 92,738, cell area 20,308 against
+18,526 um2, power 37.6 against 36.3 mW, timed endpoints, wire length and the
+response interval (2.668 against 3.027). Those are the changes that the
+128 entries make, and a release run with ``--record`` writes them.
+
+Not run on R17: the top's other layout checks (drc, lvs, routing, gatesim,
+mutants at layout, power, electrical and the constraint audit) and the
+hand-off reports.

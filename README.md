@@ -17,90 +17,98 @@ The top (719.3 x 336.0 um) holds the four partitions in a row 12 um above the
 south edge, each channel's staging and waiter SRAMs above its partition, and
 the order-buffer banks at the middle of the north edge. The partition is
 168.4 x 168.4 um, the outline fixed at RTL freeze. The pictures are the routed
-layouts of run R9 (flow of commit 9bcae4f), which the release run R10 built
-again with the same figures in every report; `scripts/layout_picture.tcl`
-drew them, and they are scaled down.
+layouts of the release run R16 of 1.1, drawn by `scripts/layout_picture.tcl`
+and scaled down. The top of main, with 128 pending entries per channel, is in
+`runs/pictures/rhodora_adj_routed_r17.png` (trial R17).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 08b4a7b. Its release run, R10, is `make signoff` on a
+Release 1.1 is commit a975497. Its release run, R16, is `make signoff` on a
 clean checkout of that commit: both levels built to GDS with their views, the
 project's own checks and hand-off reports, and the sign-off command on each
-level with `--record`, which took 230 minutes on this machine.
+level with `--record`, in 3 h 29 min on this machine (`runs/records/r16_release.rst`).
 
 | Level | Verdict | Checks |
 |---|---|---|
-| `adj_channel` | SIGNOFF PASS | 27 passed (`runs/excerpts/adj_channel_signoff_r10.txt`) |
-| `rhodora_adj` | SIGNOFF OPEN, not signed off | 24 passed; open only on items of `signoff/pending`: the constraint audit's four checks (sdc, exceptions, constrained, clocks), whose sessions were stopped at the 120-minute time-out, and the response-interval goal (`runs/excerpts/rhodora_adj_signoff_r10.txt`) |
+| `adj_channel` | SIGNOFF PASS | 26 passed (`runs/excerpts/adj_channel_signoff_r16.txt`) |
+| `rhodora_adj` | SIGNOFF OPEN, not signed off | 23 passed; open only on items of `signoff/pending`: the constraint audit's four checks (sdc, exceptions, constrained, clocks), whose sessions were stopped at the 120-minute time-out, and the response-interval goal, 3.027 against 3.0 (`runs/excerpts/rhodora_adj_signoff_r16.txt`) |
 
-1.0 contains the RTL of commit c00eca7, the partition and the top routed to
-GDS on the outline fixed at RTL freeze, the hand-off views of both levels
-(`make views`: GDS, LEF, routed netlists, SPEF, Liberty at SS, TT and FF,
-and the constraints of both modes with every delay resolved), the Gray-bus
-and clock insertion reports (`make handoff_reports`,
-`runs/excerpts/r10_handoff_reports.txt`), the integration notes
-(`doc/integration.rst`) and the specification, interface and review
-documents. What stays open in 1.0 is listed under Status.
+The lock check was not applicable in the release checkout, which had no
+locked limits beside it. Run alone on the same limits files it passed at both
+levels.
 
-Main has moved on since 1.0, and none of this is released:
+1.1 has the RTL of 1.0 and adds, at the top, the hold trim with its flavour
+swaps and the budget stage after routing, which bring flat SS setup to
++2.7 ps (1.0: -5.3 ps at five endpoints), meet all 27 partition budgets with
++1.0 ps to spare (1.0: 7 exceeded by up to 71.5 ps), and raise the sign-off
+setup slack of the top from +14.0 to +21.7 ps. It also adds
+`make port_registers`, which measures the registers on the top's port paths
+against the mean clock arrival to the bars of the sign-off command's clocks
+check (15.3 ps worst against 35.5 ps, clock-pin slew 44.4 ps against 60 ps),
+and the testbench's `entries` run.
 
-- `make port_registers` measures the registers on the top's port paths
-  against the mean clock arrival, in both modes at SS, TT and FF, and the
-  clock-pin slew at TT, to the bars of the sign-off command's clocks check,
-  which the audit leaves without a verdict. On the R10 layout the worst
-  register lies 15.3 ps from the mean (limit 35.5 ps) and the worst clock-pin
-  slew is 44.4 ps (limit 60 ps).
-- Two stages after routing at the top. The hold trim (`flow/trim_hold.tcl`)
-  takes surplus hold buffers off the input ports' paths and changes those it
-  must keep to the SLVT flavour where hold allows. The budget stage
-  (`flow/budget_swap.tcl`) makes the top's side of every boundary path fit
-  the partition's budget, by faster flavours and then the next drive strength
-  on each failing bit's worst path. Trial R15 on the 1.0 RTL and constraints
-  (`runs/records/r12_r15_swaps_budgets.rst`): flat SS setup +2.7 ps (R10:
-  -5.3 ps at five endpoints), every partition budget met with +1.0 ps to
-  spare (R10: 7 of 27 exceeded, by up to 71.5 ps), top SS setup +18.4 ps in
-  the flow's final report (R10: +7.8 ps). On the top of R15 only the sign-off
-  command's slack check has been run.
-- The testbench's `entries` run holds every entry of all four channels in
-  flight and requires each to time out. The sign-off command's mutant check,
-  in a local run of `.ci/run` on commit 4a24dfb, now catches the retry
-  timer's scan-select mutant of entry 87 with it; the top's mutants there:
-  27 of 30 caught, 16 of 20 in control logic (`runs/records/mutant_tests.rst`).
-- A release attempt, R14 (`make signoff` on a clean checkout of 44d8e75,
-  with the hold trim but not the budget stage), rebuilt the layouts of the
-  trial with the same figures and passed the project's own checks, but the
-  partition's sign-off run was ended when the machine ran out of memory
-  (`runs/records/r14_release_attempt.rst`). It gives no verdict.
+Release 1.0 is commit 08b4a7b, whose release run R10 gave the partition
+SIGNOFF PASS and the top SIGNOFF OPEN on the same five items
+(`runs/records/r10_release.rst`).
+
+## Main after 1.1
+
+None of this is released yet:
+
+- Each channel has 128 pending entries instead of 112, an RTL change after
+  the freeze made because the response-interval goal failed (specification,
+  Pending entries at 128). The bench workload gives 2.598 to 2.746 cycles
+  per response over seeds 1 to 10 (112 entries: 2.889 to 3.036), and the
+  sign-off command's goal check reads 2.668 at seed 1. The top's queues grow
+  with it, so the top has 18 scan chains of its own and 82 scan ports.
+- Trial R17 built both levels on it (`runs/records/r17_entries_128.rst`):
+  no router violation, partition SS setup +20.5 ps and top +11.4 ps in the
+  flow's final reports, every partition budget met (+9.8 ps), and the sign-off
+  command's ir and slack checks on the top pass (1.03% VDD, 1.43% VSS;
+  setup +15.1 ps, hold +7.1 ps). The partition's full sign-off run passes
+  every check of the design, and its record check fails only on the figures
+  recorded for 1.1. Flat SS setup misses by 9.3 ps at 15 endpoints (listed in
+  `signoff/pending`).
+- The top's setup repairs count the input budgets 25 ps later, where flat
+  timing puts the block's mean clock arrival, and the budget stage counts from
+  the new partition's insertion (334.9 ps). The budget stage now routes again
+  after a flavour change alone, which left open nets before.
+- The bench run `timeout_edge` catches the retry timer's scan-stage mutant
+  that survived at 128 entries; the top's function checks catch 27 of 30
+  mutants and 16 of 20 in control logic.
 
 ## Targets and measured results
 
-Figures are from the release run R10 of commit 08b4a7b (`runs/runs.rst`,
-`runs/records/r10_release.rst`, and the excerpts `runs/excerpts/r10_*.txt`
-and the sign-off excerpts of R10). Timing is at
-SS (0.63 V, 100 C) with 5% on-chip variation and the constraints' uncertainty
-on extracted wires and built clock trees, and hold also at FF. The SRAM views
+Figures of release 1.1 are from its release run R16 of commit a975497
+(`runs/runs.rst`, `runs/records/r16_release.rst`, the sign-off excerpts of
+R16, and `runs/excerpts/r15_targets.txt`, whose figures R16 repeated). Figures
+of main are from trial R17 (`runs/records/r17_entries_128.rst`), on which the
+sign-off command ran a full run of the partition without `--record`, and on
+the top its function checks and its ir and slack checks only. Timing is at SS
+(0.63 V, 100 C) with 5% on-chip variation and the constraints' uncertainty on
+extracted wires and built clock trees, and hold also at FF. The SRAM views
 are typical only and are derated by 10%.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.1 (R16) | main (R17) |
 |---|---|---|---|
-| core clock, partition alone | 709 ps | setup WNS +17.2 ps, hold +36.1 SS / +15.1 FF in the flow's report; sign-off setup +27.3 ps, hold +8.3 ps over all modes and corners | R10 |
-| core clock, top with partition views | 709 ps | setup WNS +7.8 ps, hold +14.4 SS / +9.0 FF in the flow's report; sign-off setup +14.0 ps, hold +3.7 ps over all modes and corners; main after 1.0: +18.4 ps, hold +17.6 SS / +9.0 FF in the flow's report, sign-off slack check setup +21.7 ps, hold +3.7 ps | R10; trial R15 |
-| flat timing, top with four routed partitions | 0 ps | SS setup -5.3 ps at 5 endpoints from the top's input ports confirm_data and result_ready, FF hold +14.4 ps; main after 1.0: SS setup +2.7 ps, FF hold +14.8 ps | R10, `make targets`; trial R15 |
-| partition port budgets against the top's side | top's side within each budget | 7 of 27 port groups exceeded, by up to 71.5 ps; main after 1.0: all 27 met, worst margin +1.0 ps (`req_ready`) | R10, `make partition_budgets`; trial R15 |
-| core_clk insertion, pin to every flop and macro | at most 640 ps | 538.0 ps SS, 359.5 ps FF | R10, `make handoff_reports` |
-| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 74.0 / 42.9 ps SS, 46.0 / 29.7 ps FF | R10, `make handoff_reports` |
-| lane and transmit insertion / skew | at most 380 / 60 ps | 316.5 / 21.1 ps SS, 220.9 ps FF | R10, `make handoff_reports` |
-| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 342.9 / 98.3 ps SS, 157.9 / 37.5 ps FF (the shift-mode delay stages, see Status) | R10, `make handoff_reports` |
-| registers on the top's port paths, offset from the mean clock arrival; clock-pin slew at TT | 35.5 ps (5% of the period); 60 ps | 15.3 ps worst, both modes, SS, TT and FF; 44.4 ps | R10 layout, `make port_registers` (after 1.0) |
-| SLVT share | at most 25% of cells | 7.9% top, 14.4% partition, 12.7% whole | R10, `make targets` |
-| receive latency | at most 24 core cycles | 23.23 | R10, `make targets` |
-| utilization | 68% partition, 62% top | 67.7%, 63.7% | R10, `make targets` |
-| response interval, worst channel | at most 3.0 core cycles | 3.027 at seed 1 (open); 2.889 to 3.036 over seeds 1 to 10, two above 3.0; 2.609 to 2.652 for a channel alone | bench workload, 3,100-cycle window, commit c00eca7 |
-| result interval | at most 1.0 core cycle | 1.000 | bench workload |
-| deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | bench deskew |
-| global-route overflow, router violations | none | 0, 0 at both levels | R10 |
-| static IR drop | at most 1.5% at the top, 1.0% in the partition | top 1.30% VDD, 1.46% VSS; partition 0.50% VDD, 0.51% VSS | R10 sign-off runs |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (24 passed; the audit's four checks have no verdict, and the response interval is open) | R10 sign-off runs |
+| core clock, partition alone | 709 ps | setup WNS +17.2 ps, hold +36.1 SS / +15.1 FF in the flow's report; sign-off setup +27.3 ps, hold +8.3 ps over all modes and corners | +20.5 ps, hold +30.6 SS / +15.3 FF in the flow's report; sign-off setup +23.5 ps, hold +11.1 ps (`runs/excerpts/adj_channel_signoff_r17.txt`) |
+| core clock, top with partition views | 709 ps | setup WNS +18.4 ps, hold +17.6 SS / +9.0 FF in the flow's report; sign-off setup +21.7 ps, hold +3.7 ps over all modes and corners | +11.4 ps, hold +28.8 SS / +8.8 FF in the flow's report; sign-off slack check setup +15.1 ps, hold +7.1 ps (`runs/excerpts/rhodora_adj_signoff_r17_ir_slack.txt`) |
+| flat timing, top with four routed partitions | 0 ps | SS setup +2.7 ps, FF hold +14.8 ps | SS setup -9.3 ps at 15 endpoints (open), FF hold +12.1 ps |
+| partition port budgets against the top's side | top's side within each budget | all 27 met, worst margin +1.0 ps | all 27 met, +9.8 ps |
+| core_clk insertion, pin to every flop and macro | at most 640 ps | 538.0 ps SS, 359.5 ps FF | 559.0 ps SS, 371.4 ps FF |
+| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 74.0 / 42.9 ps SS, 46.0 / 29.7 ps FF | 74.1 / 41.6 ps SS, 48.5 / 23.4 ps FF |
+| lane and transmit insertion / skew | at most 380 / 60 ps | 316.5 / 21.1 ps SS, 220.9 ps FF | 301.9 / 17.1 ps SS, 206.6 ps FF |
+| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 342.9 / 98.3 ps SS, 157.9 / 37.5 ps FF (the shift-mode delay stages, see Status) | 318.0 / 83.7 ps SS, 146.8 / 31.4 ps FF |
+| registers on the top's port paths, offset from the mean clock arrival; clock-pin slew at TT | 35.5 ps (5% of the period); 60 ps | 15.3 ps worst, both modes, SS, TT and FF; 44.4 ps | 12.0 ps; 44.8 ps |
+| SLVT share | at most 25% of cells | 7.9% top, 14.4% partition, 12.7% whole | 9.3%, 15.4%, 13.8% |
+| receive latency | at most 24 core cycles | 23.23 | 23.11 |
+| utilization | 68% partition, 62% top | 67.7%, 63.7% | 74.2%, 64.5% |
+| response interval, worst channel | at most 3.0 core cycles | 3.027 at seed 1 (open); 2.889 to 3.036 over seeds 1 to 10; at most 2.652 for a channel alone | 2.668 at seed 1; 2.598 to 2.746 over seeds 1 to 10; at most 2.488 alone |
+| result interval | at most 1.0 core cycle | 1.000 | 1.000 |
+| deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | passes |
+| global-route overflow, router violations | none | 0, 0 at both levels | 0, 0 at both levels |
+| static IR drop | at most 1.5% at the top, 1.0% in the partition | top 1.30% VDD, 1.46% VSS; partition 0.50% VDD, 0.51% VSS | top 1.03% VDD, 1.43% VSS; partition 0.45% VDD, 0.53% VSS |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (23 passed; the audit's four checks have no verdict, and the response interval is open) | no full run |
 
 ## Documents
 
@@ -140,7 +148,12 @@ On a clean clone of commit 08b4a7b (release 1.0) with an empty home folder,
 `19 passed, 0 failed`; on commit 004046c, with the hold trim and the
 `port_registers` targets, it took 51 minutes and ended the same; on commit
 4a24dfb, with the budget stage, it took 44 minutes and ended the same, and
-built the layouts of trial R15 with the same figures.
+built the layouts of trial R15 with the same figures. On a new machine, on
+commit a975497 (release 1.1) beside its release run, it took 58 minutes, and
+on commit 5861a5b (128 pending entries and the changes after it) 47 minutes,
+each ending `19 passed, 0 failed`; the second built the layouts of trial R17
+with the same figures, and its targets step reported the flat SS miss as
+listed in `signoff/pending`.
 
 Other targets: `make signoff` (both levels to GDS with their views, the own checks and hand-off reports, then the sign-off command on each level with `--record`, the partition first; some four hours), `make route` (both levels to GDS), `make views` (the hand-off
 views in `build/views`: routed netlists, SPEF, GDS, LEF and SS, TT and FF
@@ -160,83 +173,86 @@ The flow needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Verilator, and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. The full sign-off run of a level is
-`signoff run signoff/<level>.toml --record`. In the release run R10 it took
-56 minutes for the partition and 148 minutes for the top with `-j 8`, most of
+`signoff run signoff/<level>.toml --record`. In the release run R16 it took
+42 minutes for the partition and 139 minutes for the top with `-j 8`, most of
 the top's in the constraint audit, which was stopped at its time-out (see
 Status); in R6 the top's run took up to 41 GB, and on all 15 cores it ran out
-of the machine's 47 GB. It stays
+of the machine's 47 GB. The partition's run and the top's slack check side by
+side ran out of memory too (trial R17). It stays
 outside CI and runs one level at a time, the partition first, since the top's
 run reads the partition's. `build/` holds every result and is not committed.
 
 ## Status
 
-RTL freeze was declared at commit a9ad509. Two RTL changes followed it, each
-for a reason that a run or a review gave: the transmit path without standing
-idles and 112 pending entries (commit 15a98f8 and those after it), because the
-response-interval goal failed at 3.263, and the transmit start after a reset
-(commit c00eca7), because an independent review of the first change found
-that fetches fail after a transmit or core reset (review table, row 20). The
-specification gives both, with their figures. Both levels are built on the
-outline fixed at RTL freeze from run R7 on.
+RTL freeze was declared at commit a9ad509. Three RTL changes followed it,
+each for a reason that a run or a review gave: the transmit path without
+standing idles and 112 pending entries (commit 15a98f8 and those after it),
+because the response-interval goal failed at 3.263; the transmit start after
+a reset (commit c00eca7), because an independent review of the first change
+found that fetches fail after a transmit or core reset (review table, row
+20); and, on main after 1.1, 128 pending entries (commit 5ac44c6), because
+the goal still failed at two of ten seeds. The third change was reviewed the
+same way (review rows 23 to 28). The specification gives all three, with
+their figures. Both levels are built on the outline fixed at RTL freeze from
+run R7 on.
 
-The partition `adj_channel` is signed off: its sign-off run in the release
-run R10 says SIGNOFF PASS (27 checks passed, among them bench, coverage,
-mutants, gatesim, equiv, rtl, crossings, drc, lvs, routing, power, ir,
-electrical, slack at every mode and corner, clocks, sdc, constrained,
-exceptions and goals). Run R9 closed its last open items: shift-mode hold on
-the paths that cross between clock domains (specification, Synchronizers) and
-its SS setup, with port budgets measured from the top's side of each boundary
-path (specification, Partition port budgets).
+The partition `adj_channel` of release 1.1 is signed off: its sign-off run in
+the release run R16 says SIGNOFF PASS (26 checks passed, among them bench,
+coverage, mutants, gatesim, equiv, rtl, crossings, drc, lvs, routing, power,
+ir, electrical, slack at every mode and corner, clocks, sdc, constrained,
+exceptions and goals; lock, not applicable in that checkout, passed alone).
+The partition of main, with 128 entries, has had one full sign-off run, in trial R17 and without `--record`: all 26 checks of the design pass, and only the record check fails, because it compares the figures with those recorded for 1.1 (101,073 synthesized cells against 92,738, and five more). A release run with `--record` writes the new figures.
 
-The top `rhodora_adj` is not signed off. Its sign-off run in R10 says SIGNOFF
-OPEN: 24 checks pass, among them bench (33 of 33), coverage, mutants,
+The top `rhodora_adj` is not signed off. Its sign-off run in R16 says SIGNOFF
+OPEN: 23 checks pass, among them bench (33 of 33), coverage, mutants,
 gatesim, equiv, rtl, crossings, drc, lvs, routing, power, ir, electrical,
-macros and levels, with setup +14.0 ps and hold +3.7 ps over both modes and
-all three corners, and a static drop of 1.30% on VDD and 1.46% on VSS. What is
-open is all in `signoff/pending`.
+slack, macros and levels, with setup +21.7 ps and hold +3.7 ps over both
+modes and all three corners, and a static drop of 1.30% on VDD and 1.46% on
+VSS. What is open is all in `signoff/pending`.
 
 Closed as well: the specification, interface, integration notes and review
 table; both protocol models (rerun on commit ac32b49: six runs pass, seven
-fault variants caught); the testbench with the sustained workload, a far end
-that locks strictly and 33 bench items passing; scan shift through all 16
-chains of the partition and 80 of the top, and the reset simulation of each of
-the 6 and 21 resets alone, on the R10 netlists; the equivalence of both routed
-netlists with their RTL (EQUIVALENT); the clock targets (`core_clk` insertion
-538.0 ps, skew 74.0 ps across the hierarchy at SS); the static drop of both
-levels; the hand-off constraints, which give the committed ones' slacks in
-both modes at both levels (`make handoff_sdc_check` in R10).
-
-Flat setup at SS and the partition budgets were open in 1.0 (-5.3 ps at five
-endpoints, and 7 of 27 budgets exceeded by up to 71.5 ps). Both are met on
-main after 1.0 (trial R15, above) and are off the pending list, but no
-release run has judged them yet.
+fault variants caught), which model three entries and need no rerun for the
+entry count; the testbench with the sustained workload, a far end that locks
+strictly and 34 bench items passing on main; scan shift through all chains
+(16 of the partition and 80 of the top on the R16 netlists, 16 and 82 on
+R17) and the reset simulation of each of the 6 and 21 resets alone; the
+equivalence of both routed netlists with their RTL (EQUIVALENT, R16 and
+R17); the clock targets; the static drop of both levels; the hand-off
+constraints, which give the committed ones' slacks in both modes at both
+levels (`make handoff_sdc_check` in R16).
 
 Open, each in `signoff/pending` with its figures:
 
-- The response interval: two of ten seeds give 3.027 and 3.036 against 3.0
-  with two channels sharing the in-order lookup port; a channel alone gives
-  at most 2.652. Three changes were measured against it (the sustained
-  window, the transmit path without standing idles with 112 entries, and the
-  transmit start after a reset); what limits it is the in-order lookup port,
-  where a key for a full channel holds back the other channel's keys.
 - The top's constraint audit behind sdc, exceptions, constrained and clocks
-  gives no verdict (rows starting with `tool:`). In the release run both of
-  its sessions were stopped at the 120-minute time-out, the functional one
-  after 835 and the shift one after 244 of the 1,491 port bits of the first
-  of two passes, so a verdict would take some 7 hours in functional mode and
-  a day in shift mode. Standing in: the early runs of the sign-off command in
-  CI, which judge sdc, exceptions and constrained on the placed top; the gate
-  on the routed top, which fails on an unconstrained endpoint or a constraint
-  that matches nothing; for clocks, `make port_registers` (after 1.0) and the
-  hand-off reports.
-- Listed weaknesses: the Gray-bus spread is 98.3 ps against 100 ps at SS since
-  the shift-mode delay stages (R8: 49.4 ps); the link carries requests out of
-  issue order, which the requirements do not ask of the far end (review row
-  22, no test yet); on main, the budget stage met `req_ready` and
-  `fill_valid` by 1.0 and 1.8 ps only, flat SS setup keeps 2.7 ps, and the
-  stage counts from a partition clock insertion measured on the R10
-  partition (319.0 ps), which must be measured again whenever the partition
-  changes.
+  gives no verdict (rows starting with `tool:`). In the release run R16 both
+  of its sessions were stopped at the 120-minute time-out, the functional one
+  after 1,432 and the shift one after 294 of the 1,491 port bits of the first
+  of two passes (R10: 835 and 244), so a verdict would take some 4 hours in
+  functional mode and 20 hours in shift mode. Standing in: the early runs of
+  the sign-off command in CI, which judge sdc, exceptions and constrained on
+  the placed top; the gate on the routed top, which fails on an
+  unconstrained endpoint or a constraint that matches nothing; for clocks,
+  `make port_registers` and the hand-off reports.
+- On main, flat setup at SS: -9.3 ps at 15 endpoints on paths from
+  `confirm_data` and `result_ready` (trial R17). The partitions' registers,
+  more of them and later with 128 entries, put the block's mean clock arrival
+  some 25 ps after the top's own. The top's repair now allows for that, but
+  hold buffers stay on these paths because hold at FF in the top's view,
+  which sign-off judges, keeps only 7 ps through them.
+- The response interval is open in release 1.1 (3.027 at seed 1) and met on
+  main (2.668 at seed 1, 2.746 at the worst of ten seeds), where no release
+  run has judged it yet.
+- Listed weaknesses: the Gray-bus spread is 98.3 ps against 100 ps at SS in
+  1.1 (83.7 ps in R17); the link carries requests out of issue order, which
+  the requirements do not ask of the far end (review row 22, no test yet);
+  nothing checks that `PENDING_ENTRIES` fits the tag's entry field (review
+  row 25); no test resets a domain with every entry busy (review row 26);
+  the partition's utilization on main is 74.2%, above the 68% from which the
+  outline was derived; the top's budget stage counts from a partition clock
+  insertion measured on R17 (334.9 ps), which must be measured again whenever
+  the partition changes; and `timeout_edge` never meets its race in channel 0
+  at seeds 1 to 3.
 
 Mutants that survive the testbench and the reason that no test at the ports
 can see them (runs of the sign-off command's mutant check, record
@@ -254,9 +270,7 @@ can see them (runs of the sign-off command's mutant check, record
 | top | bit 12 of a lane error counter stuck at 0 | needs 4,096 losses of lock on one lane |
 | top | lane register copy written under the inverted condition | the copy is written one cycle later, before the next register access can read it |
 
-Release run R10: sign-off excerpts and the target and hand-off report
-excerpts in `runs/excerpts/`, rows in `runs/signoff.csv`, record
-`runs/records/r10_release.rst`. The closure runs of this layout are R7 to R9
-(`runs/records/r7_r8_fixed_outline.rst`,
-`runs/records/r9_crossing_hold_budgets.rst`), and R11 is the first trial
-after 1.0 (`runs/records/r11_hold_trim.rst`).
+Release run R16: sign-off excerpts in `runs/excerpts/`, rows in
+`runs/signoff.csv`, record `runs/records/r16_release.rst`. Release run R10 of
+1.0 and the closure runs of its layout, R7 to R9, have records of their own
+in `runs/records/`, as do the trials after 1.0 (R11 to R15) and R17 on main.
