@@ -64,6 +64,112 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[tool_options clock_tree_synthesis]
 
+# A clock mux in the OA222 form takes its functional clock on two inputs, which the tree builder
+# may drive from two leaves. Timing then reads the mux output's early edge from the earlier leaf and
+# its late edge from the later one, although the output rises only once both inputs have risen: the
+# top's mux of trial R17 had its inputs on two leaves, 43 ps apart between the early edge and the
+# late one at SS, and every register behind it paid for the spread on both setup and hold. Where the
+# level sets join_clock_mux_inputs, the inputs of a cell that one clock port reaches through tree
+# buffers alone are joined on the leaf that arrives last, and the leaves left without loads are
+# taken out.
+proc tree_leaf_sinks {net buffers} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[lsearch -exact $buffers [$master getName]] >= 0} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend sinks {*}[tree_leaf_sinks [$pin getNet] $buffers]
+        }
+      }
+    } elseif {![$master isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc join_clock_mux_inputs {} {
+  set block [ord::get_db_block]
+  set buffers [concat $::clock_buffers [list $::clock_root_buffer]]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set joined 0
+  set removed 0
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set by_inst {}
+      foreach iterm [tree_leaf_sinks [[$block findBTerm [get_full_name $port]] getNet] $buffers] {
+        dict lappend by_inst [[$iterm getInst] getName] $iterm
+      }
+      dict for {name iterms} $by_inst {
+        if {[llength $iterms] < 2} {
+          continue
+        }
+        set latest ""
+        set latest_arrival ""
+        foreach iterm $iterms {
+          set pin [get_pins $name/[[$iterm getMTerm] getName]]
+          set arrival [get_property $pin arrival_max_rise]
+          if {$arrival eq ""} {
+            continue
+          }
+          if {$latest eq "" || $arrival > $latest_arrival} {
+            set latest $iterm
+            set latest_arrival $arrival
+          }
+        }
+        if {$latest eq ""} {
+          continue
+        }
+        set net [$latest getNet]
+        foreach iterm $iterms {
+          if {$iterm eq $latest || [$iterm getNet] eq $net} {
+            continue
+          }
+          set old [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $net
+          incr joined
+          # take out the buffers that drove only this pin, up the tree
+          while {[llength [$old getITerms]] == 1} {
+            set driver [lindex [$old getITerms] 0]
+            set inst [$driver getInst]
+            if {![$driver isOutputSignal] || [llength [$old getBTerms]]
+                || [lsearch -exact $buffers [[$inst getMaster] getName]] < 0} {
+              break
+            }
+            set above ""
+            foreach pin [$inst getITerms] {
+              if {[$pin isInputSignal]} {
+                set above [$pin getNet]
+              }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $old
+            incr removed
+            if {$above eq "" || $above eq "NULL"} {
+              break
+            }
+            set old $above
+          }
+        }
+        puts "clock mux $name: [llength $iterms] inputs on [get_name $clock] joined on [$net getName]"
+      }
+    }
+  }
+  unset_propagated_clock [all_clocks]
+  puts "$joined clock mux inputs joined, $removed tree buffers taken out"
+}
+
+if {[info exists join_clock_mux_inputs] && $join_clock_mux_inputs} {
+  join_clock_mux_inputs
+}
+
 # Lane and transmit clocks cross the top straight into their partition, whose own tree starts at the
 # pin. A buffer that the tree builder put on such a net only crowds the lane pins, so it is taken out.
 proc pass_through_buffers {net} {

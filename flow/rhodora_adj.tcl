@@ -78,6 +78,10 @@ set partition_pin_budgets {core_rst_n 330}
 # clock tree
 set clock_max_skew 50
 set clock_max_slew 60
+# The top's clock mux takes core_clk on two inputs, which the tree builder drove from two leaves
+# (flow/cts.tcl). The partition's muxes are left as released, because a change there moves the
+# partition's insertion, which the top's tree is balanced to.
+set join_clock_mux_inputs 1
 # Setup is repaired to 15 ps, so that the final report keeps at least 10 ps, because it and sign-off
 # differ by a few ps.
 set setup_margin 15
