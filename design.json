@@ -280,7 +280,9 @@
       "+test=link_resets +seed=1",
       "+test=transmit_reset_traffic +seed=1",
       "+test=entries +seed=1",
-      "+test=timeout_edge +seed=1"
+      "+test=timeout_edge +seed=1",
+      "+test=busy_resets +seed=1",
+      "+test=ordered_far_end +far_in_order +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

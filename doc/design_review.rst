@@ -282,9 +282,12 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
        order. The far end must accept requests in any order and on either
        lane pair, which the requirements do not ask of it.
      - medium
-     - Open. The far end of the testbench accepts any order. A far end that
-       answers strictly in arrival order has not been run.
-     - None yet.
+     - The testbench's far end answers strictly in arrival order with
+       ``+far_in_order``. Against it the block met every check, with 18 to
+       38 requests per far end arriving out of issue order at seeds 1 to 3.
+     - Bench test ``ordered_far_end``, passing at seeds 1 to 3 and in the
+       sign-off command's bench check (36 of 36, after release 1.2). The
+       ``errors`` test fails against this far end, see row 30.
    * - 23
      - The response interval rests on few seeds with a thin margin.
      - medium
@@ -320,8 +323,14 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
        busy. A variant of the testbench that does, run in the review at
        seeds 1 to 3, passed, and is not kept in the repository.
      - medium
-     - Open.
-     - None yet.
+     - A lane reset and a transmit reset each while every entry of one
+       channel is in flight, then a core reset with all 512 entries in
+       flight. The timers stand still under the link hold, every lost
+       request or response is reissued once, and the drain leaves nothing.
+     - Bench test ``busy_resets``, passing at seeds 1 to 3 and in the
+       sign-off command's bench check (after release 1.2). Its lane and
+       transmit resets are on channels 2 and 1, while the partition's
+       mutants are placed in channel 0.
    * - 27
      - A stale response to an entry that is still in flight delays that
        entry's timeout by up to one scan of the table (128 cycles), because
@@ -340,3 +349,25 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
        ``+check_fault``).
      - The testbench's fault run still fails on the timeout race check as it
        must (trial R17).
+   * - 29
+     - The specification does not say where the drain after a core reset
+       judges a frame as received. The block judges it where the frame
+       reaches the pending table, some 25 core cycles after the lane pins
+       (seen in a probe of ``busy_resets``), so a response that leaves the far
+       end shortly before the drain ends is counted stale.
+     - low
+     - Open. The drain is far longer than any response time, so only
+       responses held back until its last cycles can meet it.
+     - ``core_reset`` and ``busy_resets`` send the responses of lost fetches
+       no later than 100 cycles before the drain ends.
+   * - 30
+     - The ``errors`` test fails against a far end that answers in arrival
+       order: its late responses hold back every later one, and on channel
+       3, which allows one reissue, a confirmed packet loses its result
+       (``confirmed seq 28 ... lost its result``). The block fails the fetch
+       as the specification says. The test's model expects the data,
+       because it was written for a far end whose responses overtake.
+     - low
+     - Open. ``errors`` runs with the far end that lets responses
+       overtake.
+     - None yet.

@@ -40,6 +40,7 @@ module far_end
     bit wait_reissue;
     int wait_entry;
     logic [63:0] wait_key;
+    int arrival;
   } response_t;
 
   typedef struct {
@@ -174,8 +175,13 @@ module far_end
   bit aligned;
   int sweep_position;
   int request_position;
+  int request_lane;
   logic [63:0] request_high;
   longint request_ps;
+  int arrivals;
+  int last_pair;
+  int last_arrival_sent;
+  longint latest_due_sent_ps;
 
   initial begin
     random = new(CHANNEL + 1);
@@ -196,8 +202,13 @@ module far_end
     aligned = 1'b0;
     sweep_position = 0;
     request_position = 0;
+    request_lane = 0;
     request_high = '0;
     request_ps = 0;
+    arrivals = 0;
+    last_pair = -1;
+    last_arrival_sent = -1;
+    latest_due_sent_ps = 0;
     for (int l = 0; l < 4; l++) begin
       lane_queue[l] = {};
       deskew_queue[l] = {};
@@ -308,17 +319,30 @@ module far_end
     // a frame reaches the pins about LEAD_BLOCKS block times after it is built
     horizon_ps = now_ps() + LEAD_BLOCKS * block_time_ps();
     found = 1'b0;
-    held = pick_held(horizon_ps);
-    if (normal_queue.size() > 0 && normal_queue[0].due_ps <= horizon_ps &&
-        (held < 0 || normal_queue[0].due_ps <= held_queue[held].due_ps)) begin
-      response = normal_queue.pop_front();
-      found = 1'b1;
-    end else if (held >= 0) begin
-      response = held_queue[held];
-      held_queue.delete(held);
-      found = 1'b1;
+    if (knobs.in_order) begin
+      if (normal_queue.size() > 0 && normal_queue[0].due_ps <= horizon_ps && !normal_queue[0].waiting) begin
+        response = normal_queue.pop_front();
+        found = 1'b1;
+      end
+    end else begin
+      held = pick_held(horizon_ps);
+      if (normal_queue.size() > 0 && normal_queue[0].due_ps <= horizon_ps &&
+          (held < 0 || normal_queue[0].due_ps <= held_queue[held].due_ps)) begin
+        response = normal_queue.pop_front();
+        found = 1'b1;
+      end else if (held >= 0) begin
+        response = held_queue[held];
+        held_queue.delete(held);
+        found = 1'b1;
+      end
     end
     if (!found) return;
+
+    // order of the responses against the arrival of their requests
+    if (response.arrival < last_arrival_sent) stats.order_faults++;
+    if (response.due_ps < latest_due_sent_ps) stats.held_behind++;
+    last_arrival_sent = response.arrival;
+    if (response.due_ps > latest_due_sent_ps) latest_due_sent_ps = response.due_ps;
 
     count_sent(response);
     frame_bits = response.frame;
@@ -442,6 +466,14 @@ module far_end
     if (knobs.epoch == last_epoch) return;
     last_epoch = knobs.epoch;
     for (int e = 0; e < ENTRIES; e++) entries[e] = '{default: 0};
+    if (knobs.in_order) begin
+      foreach (normal_queue[i]) begin
+        normal_queue[i].kind = RESPONSE_OLD;
+        normal_queue[i].waiting = 1'b0;
+        normal_queue[i].due_ps = knobs.old_start_ps + (knobs.old_end_ps - knobs.old_start_ps) * i / normal_queue.size();
+      end
+      return;
+    end
     while (normal_queue.size() > 0) begin
       response = normal_queue.pop_front();
       held_queue.push_back(response);
@@ -494,6 +526,7 @@ module far_end
 
   function automatic void lose_lock(int l);
     locked[l] = 1'b0;
+    last_pair = -1;
     stats.lock_losses++;
     if (aligned) fault($sformatf("transmit lane %0d lost lock", l));
     aligned = 1'b0;
@@ -623,25 +656,26 @@ module far_end
         request_position = 0;
       end else begin
         for (int l = 0; l < 4; l++) begin
-          if (blocks[l].kind == BLOCK_DATA) stream_word(blocks[l].payload, blocks[l].stamp_ps);
+          if (blocks[l].kind == BLOCK_DATA) stream_word(blocks[l].payload, blocks[l].stamp_ps, l);
         end
       end
     end
   endfunction
 
-  function automatic void stream_word(logic [63:0] word, longint stamp_ps);
+  function automatic void stream_word(logic [63:0] word, longint stamp_ps, int l);
     if (request_position == 0) begin
       request_high = word;
+      request_lane = l;
       request_position = 1;
       return;
     end
     request_position = 0;
-    handle_request({request_high, word}, stamp_ps);
+    handle_request({request_high, word}, stamp_ps, request_lane / 2);
   endfunction
 
   // requests and responses
 
-  function automatic void handle_request(logic [127:0] request, longint stamp_ps);
+  function automatic void handle_request(logic [127:0] request, longint stamp_ps, int pair);
     logic [15:0] tag;
     logic [63:0] key;
     int entry;
@@ -665,6 +699,11 @@ module far_end
     stats.requests++;
     if (channel_of(key, knobs.hash_seed) != CHANNEL) fault($sformatf("key %016h hashes to another channel", key));
 
+    // The block puts requests on the two lane pairs in turn, so two requests in a row on one pair
+    // mean that a request reached the far end out of issue order.
+    if (pair == last_pair) stats.pair_repeats++;
+    last_pair = pair;
+
     // The generation advances by one at every issue of an entry and restarts from 0 at a core
     // reset. A request lost during a reset would break the count, so it is not judged then.
     if (!knobs.strict) begin
@@ -685,14 +724,10 @@ module far_end
 
     // a held late response is let go while the next issue of its entry is in
     // flight: the reissue of the same key, or a new fetch of another key
-    foreach (held_queue[i]) begin
-      if (held_queue[i].waiting && held_queue[i].wait_entry == entry &&
-          (held_queue[i].wait_reissue ? reissue && held_queue[i].wait_key == key : !reissue && held_queue[i].wait_key != key)) begin
-        held_queue[i].waiting = 1'b0;
-        if (stamp_ps + knobs.round_trip_ps / 4 < held_queue[i].due_ps) held_queue[i].due_ps = stamp_ps + knobs.round_trip_ps / 4;
-      end
-    end
+    foreach (held_queue[i]) held_queue[i] = release_late(held_queue[i], entry, key, reissue, stamp_ps);
+    foreach (normal_queue[i]) normal_queue[i] = release_late(normal_queue[i], entry, key, reissue, stamp_ps);
 
+    response.arrival = arrivals++;
     response.request_ps = stamp_ps;
     response.due_ps = stamp_ps + knobs.round_trip_ps;
     response.waiting = 1'b0;
@@ -764,18 +799,13 @@ module far_end
       response.frame[31:0] = crc32(response.frame >> 32, 160);
     end
 
-    if (response.kind == RESPONSE_LATE) begin
-      response.due_ps += knobs.late_delay_ps;
-      held_queue.push_back(response);
-    end else if (key == knobs.slow_key0 && knobs.slow_delay0_ps > 0) begin
-      response.due_ps += knobs.slow_delay0_ps;
-      held_queue.push_back(response);
-    end else if (key == knobs.slow_key1 && knobs.slow_delay1_ps > 0) begin
-      response.due_ps += knobs.slow_delay1_ps;
-      held_queue.push_back(response);
-    end else begin
-      normal_queue.push_back(response);
-    end
+    // an in-order far end answers every request in turn, so a slow response holds back the rest
+    if (response.kind == RESPONSE_LATE) response.due_ps += knobs.late_delay_ps;
+    else if (key == knobs.slow_key0 && knobs.slow_delay0_ps > 0) response.due_ps += knobs.slow_delay0_ps;
+    else if (key == knobs.slow_key1 && knobs.slow_delay1_ps > 0) response.due_ps += knobs.slow_delay1_ps;
+    else if (knobs.service_spread_ps > 0) response.due_ps += random.range(0, knobs.service_spread_ps);
+    if (knobs.in_order || response.due_ps == stamp_ps + knobs.round_trip_ps) normal_queue.push_back(response);
+    else held_queue.push_back(response);
 
     // a response that no fetch can use: an entry beyond the pending table where the tag has one,
     // else this request's entry with its generation half the count away, which it cannot reach
@@ -789,9 +819,19 @@ module far_end
       else
         tag = {tag[15:7] ^ 9'h100, tag[6:0]};
       response.frame = response_frame(tag, secded_encode(~adjacency(key)));
-      held_queue.push_back(response);
+      if (knobs.in_order) normal_queue.push_back(response);
+      else held_queue.push_back(response);
     end
     update_pending();
+  endfunction
+
+  function automatic response_t release_late(response_t held, int entry, logic [63:0] key, bit reissue, longint stamp_ps);
+    if (held.waiting && held.wait_entry == entry &&
+        (held.wait_reissue ? reissue && held.wait_key == key : !reissue && held.wait_key != key)) begin
+      held.waiting = 1'b0;
+      if (stamp_ps + knobs.round_trip_ps / 4 < held.due_ps) held.due_ps = stamp_ps + knobs.round_trip_ps / 4;
+    end
+    return held;
   endfunction
 
   // the block launches its transmit words on the rising edge; they are taken

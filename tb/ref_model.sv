@@ -227,6 +227,8 @@ package ref_model;
     longint old_end_ps;
     bit strict;
     bit strict_lock;
+    bit in_order;
+    int service_spread_ps;
   } far_knobs_t;
 
   typedef struct packed {
@@ -253,6 +255,9 @@ package ref_model;
     int underflows;
     int skips_sent;
     int markers_sent;
+    int order_faults;
+    int held_behind;
+    int pair_repeats;
     longint round_trip_min_ps;
     longint round_trip_max_ps;
   } far_stats_t;

@@ -143,6 +143,10 @@ module rhodora_adj_tb;
   int counter_base [4][16];
   longint link_back_cycle;
   longint reissue_cycle;
+  longint first_response_cycle;
+  longint first_reissue_cycle;
+  int words_at_response;
+  int words_at_reissue;
   bit trace;
   bit trace_results;
   int trace_interval;
@@ -213,6 +217,7 @@ module rhodora_adj_tb;
     k.late_delay_ps = 2000000;
     k.max_reissues = 4;
     k.hash_seed = '0;
+    k.in_order = $test$plusargs("far_in_order");
     return k;
   endfunction
 
@@ -763,7 +768,8 @@ module rhodora_adj_tb;
       for (int offset = 0; offset < 16; offset++) counter_base[c][offset] = far_count(c, 8'(offset));
     end
 
-    // responses still in flight reach the block while it drains
+    // Responses still in flight reach the block while it drains. They leave the far end 100 cycles
+    // before the drain ends, because a frame takes some 35 cycles from the far end to the CAM.
     release_ps = longint'($realtime * 1000.0) + (length + 1) * period_ps;
     for (int c = 0; c < 4; c++) begin
       knobs[c].hash_seed = '0;
@@ -771,7 +777,7 @@ module rhodora_adj_tb;
       knobs[c].invert_lanes = '0;
       knobs[c].plain_lanes = '0;
       knobs[c].old_start_ps = release_ps + 400 * period_ps;
-      knobs[c].old_end_ps = release_ps + (DRAIN_CYCLES - 30) * period_ps;
+      knobs[c].old_end_ps = release_ps + (DRAIN_CYCLES - 100) * period_ps;
       knobs[c].epoch++;
     end
 
@@ -1798,6 +1804,331 @@ module rhodora_adj_tb;
     if (model.failed_retired == 0) fail("no confirmed packet failed");
   endtask
 
+  // Every entry of the busy channels is held in flight by a long round trip. The stamps of the retry
+  // timer are coarse, so a reissue is allowed to leave up to TIMER_SLACK cycles early.
+  localparam int BUSY_TIMEOUT = 2000;
+  localparam int BUSY_ROUND_TRIP_PS = 700000;
+  localparam int TIMER_SLACK = 300;
+
+  // The key after the last entry waits in the block until a response frees one, and the reads
+  // behind it stop the lookup port.
+  task automatic fill_entries(int c, output int last_id);
+    for (int i = 0; i < adj_pkg::PENDING_ENTRIES; i++) last_id = push(key_item(fresh_key(c, 1'b0), 1'b0, random.range(0, 40)));
+    queue_key(fresh_key(c, 1'b0), 1'b0, random.range(0, 40));
+    repeat (8) read_expect(ADDR_ID);
+  endtask
+
+  task automatic wait_requests(int c, int count, int limit, string what);
+    longint start;
+    start = cycle;
+    while (stats[c].requests < count) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("channel %0d: %0d requests of %0d %s", c, stats[c].requests, count, what));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic expect_counter(int c, logic [7:0] offset, int expected, string name);
+    logic [31:0] value;
+    read_value(channel_address(c, offset), value);
+    if (value != 32'(expected)) fail($sformatf("channel %0d: %s %0d, expected %0d", c, name, value, expected));
+  endtask
+
+  // each request or response lost to the reset costs one timer reissue and nothing else
+  task automatic expect_link_counters(int c, int lost);
+    expect_counter(c, REG_TIMEOUTS, lost, "TIMEOUTS");
+    expect_counter(c, REG_STALE_RESPONSES, 0, "STALE_RESPONSES");
+    expect_counter(c, REG_FAILED_FETCHES, 0, "FAILED_FETCHES");
+    expect_counter(c, REG_CRC_ERRORS, 0, "CRC_ERRORS");
+    expect_counter(c, REG_CORRECTED, 0, "CORRECTED");
+    expect_counter(c, REG_UNCORRECTABLE, 0, "UNCORRECTABLE");
+  endtask
+
+  task automatic busy_setup(int c, output int requests_before, output int frames_before);
+    write_register(channel_address(c, REG_TIMEOUT), BUSY_TIMEOUT);
+    for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) write_register(channel_address(c, offset), 0);
+    fence();
+    knobs[c].round_trip_ps = BUSY_ROUND_TRIP_PS;
+    requests_before = stats[c].requests;
+    frames_before = stats[c].frames_sent;
+  endtask
+
+  // A lane reset while every entry is in flight. Each response leaves the far end while the lane is in
+  // reset and is lost, so every entry must time out once, and only after the link is back.
+  task automatic busy_lane_reset(int c, int l);
+    int requests_before;
+    int frames_before;
+    int last_id;
+    int words_before;
+    int lost;
+    longint first_request_cycle;
+    longint reset_cycle;
+    longint released;
+    longint earliest;
+
+    busy_setup(c, requests_before, frames_before);
+    fill_entries(c, last_id);
+    wait_requests(c, requests_before + 1, 2000, "for the first fetch");
+    first_request_cycle = cycle;
+    wait_requests(c, requests_before + adj_pkg::PENDING_ENTRIES, 2000, "with every entry in flight");
+    wait_cycles(20);
+    if (stats[c].frames_sent != frames_before) fail($sformatf("channel %0d: a response left before every entry was in flight", c));
+
+    first_reissue_cycle = 0;
+    fork
+      begin
+        while (stats[c].requests <= requests_before + adj_pkg::PENDING_ENTRIES) @(posedge core_clk);
+        first_reissue_cycle = cycle;
+        words_at_reissue = words_taken;
+      end
+    join_none
+    words_before = words_taken;
+    reset_cycle = cycle;
+    lane_reset(c, l, 1600);
+    released = cycle;
+    $display("cycle %0d: lane %0d of channel %0d released, %0d responses lost in its reset", cycle, l, c,
+             stats[c].frames_sent - frames_before);
+    if (stats[c].requests != requests_before + adj_pkg::PENDING_ENTRIES) begin
+      fail($sformatf("channel %0d: %0d requests during its lane reset", c, stats[c].requests - requests_before - adj_pkg::PENDING_ENTRIES));
+    end
+    if (stats[c].frames_sent - frames_before != adj_pkg::PENDING_ENTRIES) begin
+      fail($sformatf("channel %0d: %0d of %0d responses left during the lane reset", c, stats[c].frames_sent - frames_before,
+                     adj_pkg::PENDING_ENTRIES));
+    end
+
+    // the timers stand still from the reset until the link is back
+    earliest = released + BUSY_TIMEOUT - (reset_cycle - first_request_cycle) - TIMER_SLACK;
+    link_up();
+    wait_requests(c, requests_before + 2 * adj_pkg::PENDING_ENTRIES + 1, BUSY_TIMEOUT + 3000, "after the lane reset");
+    $display("channel %0d: first reissue %0d cycles after the lane reset", c, first_reissue_cycle - released);
+    if (first_reissue_cycle < earliest) begin
+      fail($sformatf("channel %0d: reissue %0d cycles after the lane reset, %0d cycles before its timer ran out", c,
+                     first_reissue_cycle - released, earliest - first_reissue_cycle));
+    end
+    if (words_at_reissue != words_before) begin
+      fail($sformatf("channel %0d: %0d words taken while every entry was in flight", c, words_at_reissue - words_before));
+    end
+    knobs[c].round_trip_ps = 180000 - 3000;
+    checkpoint(1'b0);
+    wait_far_idle();
+    lost = stats[c].requests - requests_before - adj_pkg::PENDING_ENTRIES - 1;
+    if (lost != adj_pkg::PENDING_ENTRIES) fail($sformatf("channel %0d: %0d of %0d fetches reissued", c, lost, adj_pkg::PENDING_ENTRIES));
+    expect_link_counters(c, lost);
+    write_register(channel_address(c, REG_TIMEOUT), 1024);
+  endtask
+
+  // A transmit reset just after the last entry is taken, while its requests are still on their way
+  // to the link. Responses to the requests that got out free entries during the link hold.
+  task automatic busy_transmit_reset(int c);
+    int requests_before;
+    int frames_before;
+    int last_id;
+    int words_stopped;
+    int alignments;
+    int requests_at_release;
+    int first_issues;
+    int lost;
+    longint first_request_cycle;
+    longint reset_cycle;
+    longint aligned_cycle;
+    longint earliest;
+    longint start;
+
+    busy_setup(c, requests_before, frames_before);
+    fill_entries(c, last_id);
+    wait_requests(c, requests_before + 1, 2000, "for the first fetch");
+    first_request_cycle = cycle;
+    start = cycle;
+    while (!taken.exists(last_id)) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("channel %0d: the last entry was never taken", c));
+        $finish;
+      end
+    end
+    wait_cycles(4);
+
+    first_response_cycle = 0;
+    fork
+      begin
+        while (stats[c].frames_sent == frames_before) @(posedge core_clk);
+        first_response_cycle = cycle;
+        words_at_response = words_taken;
+      end
+    join_none
+    alignments = stats[c].alignments;
+    reset_cycle = cycle;
+    transmit_reset(c, 100);
+    requests_at_release = stats[c].requests;
+    words_stopped = words_taken;
+    wait_realign(c, alignments);
+    if (stats[c].alignments == alignments) fail("no marker followed the transmit reset");
+    aligned_cycle = cycle;
+    if (first_response_cycle == 0 || words_taken == words_at_response) begin
+      fail($sformatf("channel %0d: no word taken during the link hold, with entries free from cycle %0d", c, first_response_cycle));
+    end
+
+    // Fetches that had not left issue at once, and lost requests only when their timers run out. A
+    // lost request never reached the far end, so the far end sees each of the 129 fetches once.
+    wait_cycles(300);
+    first_issues = stats[c].requests - requests_at_release;
+    first_reissue_cycle = 0;
+    fork
+      begin
+        while (stats[c].requests == requests_at_release + first_issues) @(posedge core_clk);
+        first_reissue_cycle = cycle;
+      end
+    join_none
+    lost = adj_pkg::PENDING_ENTRIES + 1 - (requests_at_release - requests_before) - first_issues;
+    $display("cycle %0d: channel %0d aligned after its transmit reset; %0d requests out before it, %0d after, %0d lost", aligned_cycle,
+             c, requests_at_release - requests_before, first_issues, lost);
+    if (lost <= 0) fail($sformatf("channel %0d: no request was lost in the transmit reset, so no reissue after it is tested", c));
+    link_up();
+    wait_requests(c, requests_before + adj_pkg::PENDING_ENTRIES + 1, BUSY_TIMEOUT + 3000, "after the transmit reset");
+    earliest = aligned_cycle - 50 + BUSY_TIMEOUT - (reset_cycle - first_request_cycle) - TIMER_SLACK;
+    $display("channel %0d: first reissue %0d cycles after the far end aligned", c, first_reissue_cycle - aligned_cycle);
+    if (first_reissue_cycle < earliest) begin
+      fail($sformatf("channel %0d: reissue %0d cycles after the transmit reset, %0d cycles before its timer ran out", c,
+                     first_reissue_cycle - aligned_cycle, earliest - first_reissue_cycle));
+    end
+    if (words_at_response != words_stopped) begin
+      fail($sformatf("channel %0d: %0d words taken while every entry was in flight", c, words_at_response - words_stopped));
+    end
+    knobs[c].round_trip_ps = 180000 - 3000;
+    checkpoint(1'b0);
+    wait_far_idle();
+    if (stats[c].requests - requests_before != adj_pkg::PENDING_ENTRIES + 1) begin
+      fail($sformatf("channel %0d: %0d requests for %0d fetches", c, stats[c].requests - requests_before, adj_pkg::PENDING_ENTRIES + 1));
+    end
+    expect_link_counters(c, lost);
+    write_register(channel_address(c, REG_TIMEOUT), 1024);
+  endtask
+
+  // A core reset with every entry of all four channels in flight. The 512 responses reach the block
+  // while it drains and must leave nothing behind.
+  task automatic busy_core_reset();
+    int requests_before [4];
+    int old_before [4];
+    int frames_before [4];
+    int words_before;
+    longint start;
+
+    write_all_channels(REG_TIMEOUT, 4000);
+    fence();
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].round_trip_ps = 1500000;
+      requests_before[c] = stats[c].requests;
+      old_before[c] = stats[c].old_sent;
+      frames_before[c] = stats[c].frames_sent;
+    end
+    for (int i = 0; i < adj_pkg::PENDING_ENTRIES; i++) begin
+      for (int c = 0; c < 4; c++) queue_key(fresh_key(c, 1'b0), 1'b0, random.range(0, 40));
+    end
+    queue_key(fresh_key(3, 1'b0), 1'b0, 0);
+    repeat (8) read_expect(ADDR_ID);
+    for (int c = 0; c < 4; c++) wait_requests(c, requests_before[c] + adj_pkg::PENDING_ENTRIES, 3000, "with every entry in flight");
+    wait_cycles(20);
+    words_before = words_taken;
+    wait_cycles(200);
+    if (words_taken != words_before) fail($sformatf("%0d words taken while every entry was in flight", words_taken - words_before));
+    for (int c = 0; c < 4; c++) begin
+      if (stats[c].frames_sent != frames_before[c]) fail($sformatf("channel %0d: a response left before the core reset", c));
+    end
+
+    words_before = words_taken;
+    core_reset(30);
+    for (int c = 0; c < 4; c++) knobs[c].round_trip_ps = 180000 - 3000;
+    start = cycle;
+    wait_cycles(DRAIN_CYCLES - 60);
+    for (int c = 0; c < 4; c++) begin
+      if (stats[c].old_sent - old_before[c] != adj_pkg::PENDING_ENTRIES) begin
+        fail($sformatf("far end %0d: %0d of %0d responses of lost fetches sent 60 cycles before the drain ends", c,
+                       stats[c].old_sent - old_before[c], adj_pkg::PENDING_ENTRIES));
+      end
+    end
+    while (words_taken == words_before && cycle - start < DRAIN_CYCLES + 1000) @(posedge core_clk);
+    $display("cycle %0d: first word taken %0d cycles after the core reset", cycle, cycle - start);
+    if (cycle - start > DRAIN_CYCLES + 100) fail($sformatf("lookup_ready still 0 %0d cycles after the core reset", cycle - start));
+
+    link_up();
+    mixed_traffic();
+    traffic.read_permille = 10;
+    run_traffic(800);
+    checkpoint(1'b1);
+  endtask
+
+  task automatic test_busy_resets();
+    busy_lane_reset(2, random.range(0, 3));
+    busy_transmit_reset(1);
+    busy_core_reset();
+  endtask
+
+  // The far end answers in the order of arrival, with random service times, frame errors and drops,
+  // then behind a slow response at the head of each channel's line.
+  task automatic test_ordered_far_end();
+    logic [63:0] slow [4];
+    int held_before [4];
+
+    if (!knobs[0].in_order) begin
+      fail("ordered_far_end runs only with +far_in_order");
+      return;
+    end
+    write_all_channels(REG_TIMEOUT, BUSY_TIMEOUT);
+    fence();
+
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].service_spread_ps = 100000;
+      knobs[c].crc_permille = 15;
+      knobs[c].header_permille = 5;
+      knobs[c].single_permille = 40;
+      knobs[c].double_permille = 20;
+      knobs[c].drop_permille = 15;
+      knobs[c].bogus_permille = 10;
+      knobs[c].poison_enable = 1'b1;
+    end
+    mixed_traffic();
+    traffic.poison_permille = 10;
+    traffic.read_permille = 10;
+    traffic.bad_decision_permille = 10;
+    run_traffic(1600);
+    checkpoint(1'b1);
+
+    // A slow response leads each channel's line. The entries fill behind it, and their 127 responses
+    // follow it back to back.
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].service_spread_ps = 0;
+      knobs[c].crc_permille = 0;
+      knobs[c].header_permille = 0;
+      knobs[c].single_permille = 0;
+      knobs[c].double_permille = 0;
+      knobs[c].drop_permille = 0;
+      knobs[c].bogus_permille = 0;
+      slow[c] = fresh_key(c, 1'b0);
+      knobs[c].slow_key0 = slow[c];
+      knobs[c].slow_delay0_ps = 600000;
+      held_before[c] = stats[c].held_behind;
+    end
+    for (int c = 0; c < 4; c++) queue_key(slow[c], 1'b0, random.range(0, 40));
+    for (int i = 0; i < adj_pkg::PENDING_ENTRIES + 64; i++) begin
+      for (int c = 0; c < 4; c++) queue_key(fresh_key(c, 1'b0), 1'b0, random.range(0, 40));
+    end
+    wait_directed();
+    checkpoint(1'b1);
+
+    for (int c = 0; c < 4; c++) begin
+      knobs[c].slow_key0 = '0;
+      knobs[c].slow_delay0_ps = 0;
+      $display("far end %0d: %0d requests, %0d on the lane pair of the one before, %0d responses held behind a later one", c,
+               stats[c].requests, stats[c].pair_repeats, stats[c].held_behind);
+      if (stats[c].held_behind - held_before[c] < adj_pkg::PENDING_ENTRIES - 1) begin
+        fail($sformatf("far end %0d: %0d responses waited for the slow one", c, stats[c].held_behind - held_before[c]));
+      end
+      if (stats[c].pair_repeats == 0) fail($sformatf("far end %0d: no request arrived out of issue order", c));
+    end
+  endtask
+
   // main
 
   initial begin
@@ -1854,12 +2185,17 @@ module rhodora_adj_tb;
       "transmit_reset_traffic": test_transmit_reset_traffic();
       "entries": test_entries();
       "timeout_edge": test_timeout_edge();
+      "busy_resets": test_busy_resets();
+      "ordered_far_end": test_ordered_far_end();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test == "config") scan_shift();
 
     for (int c = 0; c < 4; c++) begin
       if (stats[c].strict_faults != 0) fail($sformatf("far end %0d saw %0d faults on the transmit lanes", c, stats[c].strict_faults));
+      if (knobs[c].in_order && stats[c].order_faults != 0) begin
+        fail($sformatf("far end %0d sent %0d responses ahead of earlier requests", c, stats[c].order_faults));
+      end
     end
     if (model.errors != 0 && failures == 0) fail(model.message);
     $display("%0d words: %0d results, %0d with data, %0d reads, %0d retired silently, %0d failed",
