@@ -15,8 +15,9 @@ Figures come from the release run R10 of release 1.0, built from commit
 fixed at RTL freeze. The release run R16 of release 1.1 (commit a975497)
 built the same partition and the same top up to routing, and its figures
 equal those of R10 except where the top's stages after routing changed them,
-which are named. Main has 128 pending entries and 18 scan chains of its own
-at the top, with figures from trial R17 where named. A figure from the constraints or the specification holds for the
+which are named. Release 1.2 (commit 6004414, release run R19) has 128
+pending entries, 18 scan chains of its own at the top and the top's clock mux
+on one leaf, with figures from trial R17 or R19 where named. A figure from the constraints or the specification holds for the
 release as it stands. The top level is not signed off (Open items).
 
 Outline
@@ -553,8 +554,10 @@ With the partition's views the top of release 1.1 meets functional setup and
 hold in the flow's final report, +18.4 ps setup and +17.6 ps hold at SS and
 +9.0 ps hold at FF. The top's sign-off run of R16 gives +21.7 ps setup and
 +3.7 ps hold over both modes and all three corners. Flat timing with the four
-routed partitions gives +2.7 ps setup at SS and +14.8 ps hold at FF. On main,
-with 128 entries, flat setup at SS is open (Open items).
+routed partitions gives +2.7 ps setup at SS and +14.8 ps hold at FF. The top
+of release 1.2 gives +21.2 ps setup, +34.3 ps hold at SS and +16.0 ps at FF
+in the flow's final report, and +25.5 ps setup and +7.1 ps hold in its
+sign-off run of R19. Flat setup at SS is open in 1.2 (Open items).
 
 Typical-only SRAM views
 -----------------------
@@ -578,7 +581,7 @@ Open items
 
 Each item stands in ``signoff/pending`` with its figure, and the block is not
 signed off until every one is closed. The partition is signed off: its full
-sign-off run of R16 with ``--record`` says SIGNOFF PASS.
+sign-off run of R19 with ``--record`` says SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -586,30 +589,27 @@ sign-off run of R16 with ``--record`` says SIGNOFF PASS.
    * - Item
      - Figure
      - Source
-   * - response interval with two channels sharing the lookup port
-     - 3.027 core cycles per response at seed 1 against 3.0 in release 1.1.
-       On main, with 128 entries, 2.668 at seed 1 and 2.598 to 2.746 over
-       seeds 1 to 10
-     - R16 top sign-off; testbench workload on main
-   * - flat setup at SS, top with four routed partitions, on main
-     - -9.3 ps at 15 endpoints from ``confirm_data`` and ``result_ready``,
-       whose budget counts from the mean clock arrival of the whole block,
-       some 25 ps after the top's own with 128 entries. Release 1.1 meets
-       it (+2.7 ps)
-     - trial R17 target scripts
+   * - flat setup at SS, top with four routed partitions
+     - -4.3 ps at 6 endpoints from ``result_ready``, ``confirm_valid`` and
+       ``confirm_data``, whose budget counts from the mean clock arrival of
+       the whole block, some 25 ps after the top's own with 128 entries.
+       Hold buffers that shift-mode hold needs stay on these paths. Release
+       1.1 met it (+2.7 ps)
+     - R19 target scripts
    * - constraint audit of the top (sdc, exceptions, constrained, clocks)
-     - no verdict. In the top's sign-off run of R16 both audit sessions were
-       stopped at the 120-minute time-out, the functional one after 1,432
-       and the shift one after 294 of the 1,491 port bits of the first of two
-       passes. The early sign-off runs on the placed top pass sdc,
-       exceptions and constrained, and the ``port_registers`` targets measure
-       what the clocks check judges (15.3 ps worst against 35.5 ps)
-     - R16 top sign-off
+     - no verdict. In the top's sign-off run of R19 both audit sessions were
+       stopped at the 120-minute time-out, the functional one after 1,110
+       and the shift one after 79 of the 1,495 port bits of the first of two
+       passes (R16: 1,446 and 294 of 1,491). The early sign-off runs on the
+       placed top pass sdc, exceptions and constrained, and the
+       ``port_registers`` targets measure what the clocks check judges
+       (12.7 ps worst against 35.5 ps)
+     - R19 top sign-off
    * - sign-off of the top level
-     - SIGNOFF OPEN: 23 checks pass, and only the audit's four and the
-       response interval are open
-     - R16 top sign-off
+     - SIGNOFF OPEN: 24 checks pass, and only the audit's four are open
+     - R19 top sign-off
 
 The die-area goals were added to the limits after R6's sign-off runs. The die
-areas of R10 and R16, 241,685 um2 and 28,359 um2, lie within them, and the
-sign-off runs of R10 and R16 pass them.
+areas of R10, R16 and R19, 241,685 um2 at the top and 28,359 um2 for the
+partition, lie within them, and the sign-off runs of R10, R16 and R19 pass
+them.

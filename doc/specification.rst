@@ -145,7 +145,14 @@ clocks are asynchronous to each other. Each clock root inside a level passes a
 clock mux that selects ``scan_clk`` when ``test_mode`` is 1. The partition
 muxes its own core, lane and transmit clocks, and the top muxes the core clock
 of its own registers and SRAMs. The top passes the raw ``core_clk`` and
-``scan_clk`` to each partition.
+``scan_clk`` to each partition. Synthesis builds each mux as an OA222 cell that
+takes each clock on two inputs. At the top, the layout drives both
+``core_clk`` inputs from one leaf of the tree, the later of the two that the
+tree builder gave them, because timing reads the mux output's early edge from
+one input and its late edge from the other, and every register behind the mux
+paid for the spread between the leaves (trial R18). The partition's muxes
+keep the two leaves that the tree builder gave them, because a change there
+moves the partition's clock insertion, to which the top's tree is balanced.
 
 In mode ``func``, ``test_mode`` and ``scan_en`` are 0 and the functional
 clocks run. In mode ``shift`` both are 1 and only ``scan_clk`` runs. Setup and
@@ -755,19 +762,23 @@ boundary. The top is therefore held to the budgets after routing
 counts it, from the instance's clock pin plus the partition's mean insertion
 (334.9 ps at SS on the partition with 128 entries of trial R17, and 319.0 ps
 on the partition of R10; ``make partition_budgets`` reports it, and it must
-be measured again when the partition changes). Where a side comes within
+be measured again when the partition or the top's tree changes: it reads
+340.6 to 341.5 ps in release run R19, where the top's clock mux takes one
+leaf). Where a side comes within
 10 ps of its budget, the cells on that bit's worst path take the SLVT or LVT
 flavour, and then the next drive strength, while hold keeps its margin in
 both modes. On trial R15 every budget is met, with 1.0 ps to spare at
-``req_ready``, and on trial R17 with 9.8 ps.
+``req_ready``, on trial R17 with 9.8 ps, and in release run R19 with 0.1 ps,
+again at ``req_ready``.
 
 Flat timing counts the top's input budgets from the mean clock arrival over
 every register of the block. With 128 entries the partitions' registers put
 that mean some 25 ps after the top's own, which the top's view uses. The
 top's setup repairs therefore count the input budgets of the lookup, confirm
-and ``result_ready`` ports 25 ps later. On trial R17 flat SS setup is still
--9.3 ps at 15 endpoints, where hold buffers stay that FF hold in the top's
-view needs. Deriving the budgets
+and ``result_ready`` ports 25 ps later. In release run R19 flat SS setup is
+still -4.3 ps at 6 endpoints (trial R17: -9.3 ps at 15), where hold buffers
+stay that shift-mode hold at FF needs, because the functional inputs are timed
+from 0 ps after the scan clock's mean arrival. Deriving the budgets
 again from the top's sides instead (trial R13) rebuilt the partition and with
 it the top, whose closure then moved by some 20 ps elsewhere.
 

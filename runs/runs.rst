@@ -398,6 +398,39 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
      - 0
      - 161,210 placed and routed
      - 719.3 x 336.0 um, 64.5%
+   * - R18
+     - 6004414, top's clock mux on one leaf (run record R18 and R19)
+     - rhodora_adj
+     - GDS, own checks, targets
+     - +21.2
+     - 0
+     - +34.3 SS, +16.0 FF
+     - 0
+     - 0
+     - 151,465 placed and routed
+     - 719.3 x 336.0 um, 64.2%
+   * - R19
+     - 6004414, release 1.2 (run record R18 and R19)
+     - adj_channel
+     - GDS, own checks, sign-off: SIGNOFF PASS
+     - +20.5
+     - 0
+     - +30.6 SS, +15.3 FF
+     - 0
+     - 0
+     - 120,660 placed and routed
+     - 168.4 x 168.4 um, 74.2%
+   * - R19
+     - 6004414, release 1.2 (run record R18 and R19)
+     - rhodora_adj
+     - GDS, own checks, sign-off: SIGNOFF OPEN on the audit's four tool rows
+     - +21.2
+     - 0
+     - +34.3 SS, +16.0 FF
+     - 0
+     - 0
+     - 151,465 placed and routed
+     - 719.3 x 336.0 um, 64.2%
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read

@@ -17,98 +17,90 @@ The top (719.3 x 336.0 um) holds the four partitions in a row 12 um above the
 south edge, each channel's staging and waiter SRAMs above its partition, and
 the order-buffer banks at the middle of the north edge. The partition is
 168.4 x 168.4 um, the outline fixed at RTL freeze. The pictures are the routed
-layouts of the release run R16 of 1.1, drawn by `scripts/layout_picture.tcl`
-and scaled down. The top of main, with 128 pending entries per channel, is in
-`runs/pictures/rhodora_adj_routed_r17.png` (trial R17).
+layouts of the release run R19 of 1.2, drawn by `scripts/layout_picture.tcl`
+and scaled down.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit a975497. Its release run, R16, is `make signoff` on a
-clean checkout of that commit: both levels built to GDS with their views, the
-project's own checks and hand-off reports, and the sign-off command on each
-level with `--record`, in 3 h 29 min on this machine (`runs/records/r16_release.rst`).
+Release 1.2 is commit 6004414. Its release run, R19, is `make signoff` on a
+clean checkout of that commit with an empty home folder: both levels built to
+GDS with their views, the project's own checks and hand-off reports, and the
+sign-off command on each level with `--record`
+(`runs/records/r18_r19_clock_mux_release.rst`).
 
 | Level | Verdict | Checks |
 |---|---|---|
-| `adj_channel` | SIGNOFF PASS | 26 passed (`runs/excerpts/adj_channel_signoff_r16.txt`) |
-| `rhodora_adj` | SIGNOFF OPEN, not signed off | 23 passed; open only on items of `signoff/pending`: the constraint audit's four checks (sdc, exceptions, constrained, clocks), whose sessions were stopped at the 120-minute time-out, and the response-interval goal, 3.027 against 3.0 (`runs/excerpts/rhodora_adj_signoff_r16.txt`) |
+| `adj_channel` | SIGNOFF PASS | 26 passed (`runs/excerpts/adj_channel_signoff_r19.txt`) |
+| `rhodora_adj` | SIGNOFF OPEN, not signed off | 24 passed; open only on the constraint audit's four checks (sdc, exceptions, constrained, clocks), whose sessions were stopped at the 120-minute time-out, all `tool:` rows of `signoff/pending`. The goals, the response interval among them (2.668 against 3.0), pass (`runs/excerpts/rhodora_adj_signoff_r19.txt`) |
 
 The lock check was not applicable in the release checkout, which had no
-locked limits beside it. Run alone on the same limits files it passed at both
+locked limits beside it. Run alone on the same limits files, it passed at both
 levels.
 
-1.1 has the RTL of 1.0 and adds, at the top, the hold trim with its flavour
-swaps and the budget stage after routing, which bring flat SS setup to
-+2.7 ps (1.0: -5.3 ps at five endpoints), meet all 27 partition budgets with
-+1.0 ps to spare (1.0: 7 exceeded by up to 71.5 ps), and raise the sign-off
-setup slack of the top from +14.0 to +21.7 ps. It also adds
-`make port_registers`, which measures the registers on the top's port paths
-against the mean clock arrival to the bars of the sign-off command's clocks
-check (15.3 ps worst against 35.5 ps, clock-pin slew 44.4 ps against 60 ps),
-and the testbench's `entries` run.
-
-Release 1.0 is commit 08b4a7b, whose release run R10 gave the partition
-SIGNOFF PASS and the top SIGNOFF OPEN on the same five items
-(`runs/records/r10_release.rst`).
-
-## Main after 1.1
-
-None of this is released yet:
+1.2 differs from 1.1 in these ways:
 
 - Each channel has 128 pending entries instead of 112, an RTL change after
   the freeze made because the response-interval goal failed (specification,
-  Pending entries at 128). The bench workload gives 2.598 to 2.746 cycles
-  per response over seeds 1 to 10 (112 entries: 2.889 to 3.036), and the
-  sign-off command's goal check reads 2.668 at seed 1. The top's queues grow
-  with it, so the top has 18 scan chains of its own and 82 scan ports.
-- Trial R17 built both levels on it (`runs/records/r17_entries_128.rst`):
-  no router violation, partition SS setup +20.5 ps and top +11.4 ps in the
-  flow's final reports, every partition budget met (+9.8 ps), and the sign-off
-  command's ir and slack checks on the top pass (1.03% VDD, 1.43% VSS;
-  setup +15.1 ps, hold +7.1 ps). The partition's full sign-off run passes
-  every check of the design, and its record check fails only on the figures
-  recorded for 1.1. Flat SS setup misses by 9.3 ps at 15 endpoints (listed in
-  `signoff/pending`).
+  Pending entries at 128). The sign-off command's goal check reads 2.668
+  cycles at seed 1 (1.1: 3.027), and the bench workload gives 2.598 to 2.746
+  over seeds 1 to 10. The top's queues grow with it, so the top has 18 scan
+  chains of its own and 82 scan ports.
 - The top's setup repairs count the input budgets 25 ps later, where flat
   timing puts the block's mean clock arrival, and the budget stage counts from
-  the new partition's insertion (334.9 ps). The budget stage now routes again
-  after a flavour change alone, which left open nets before.
+  the new partition's insertion (334.9 ps) and routes again after every
+  change.
+- After the tree is built, the top's clock mux takes both of its `core_clk`
+  inputs from one leaf (specification, Clocks, modes and resets), which raised the top's final
+  setup margin from +11.4 to +21.2 ps and FF hold from +8.8 to +16.0 ps, and
+  took 9,745 cells out of the top (trial R18).
 - The bench run `timeout_edge` catches the retry timer's scan-stage mutant
-  that survived at 128 entries; the top's function checks catch 27 of 30
-  mutants and 16 of 20 in control logic.
+  that survived at 128 entries.
+
+Release 1.1 is commit a975497, whose release run R16 gave the partition
+SIGNOFF PASS and the top SIGNOFF OPEN on the audit's four checks and the
+response interval (`runs/records/r16_release.rst`). Release 1.0 is commit
+08b4a7b, with release run R10 (`runs/records/r10_release.rst`).
+
+## Main after 1.2
+
+The testbench has two more runs, which the sign-off command's function checks
+on main judge (bench 36 of 36 on the top, 21 of 21 on the partition; mutants
+27 of 30 and 16 of 20 in control logic; coverage 99.877% of lines and 99.564%
+of branches): `busy_resets` resets a lane, a transmit domain and the core
+while every entry is in flight, and `ordered_far_end` runs a far end that
+answers strictly in arrival order (review rows 22 and 26). Neither changes the
+design, and the layouts of 1.2 stand.
 
 ## Targets and measured results
 
-Figures of release 1.1 are from its release run R16 of commit a975497
-(`runs/runs.rst`, `runs/records/r16_release.rst`, the sign-off excerpts of
-R16, and `runs/excerpts/r15_targets.txt`, whose figures R16 repeated). Figures
-of main are from trial R17 (`runs/records/r17_entries_128.rst`), on which the
-sign-off command ran a full run of the partition without `--record`, and on
-the top its function checks and its ir and slack checks only. Timing is at SS
-(0.63 V, 100 C) with 5% on-chip variation and the constraints' uncertainty on
-extracted wires and built clock trees, and hold also at FF. The SRAM views
-are typical only and are derated by 10%.
+Figures of release 1.1 are from its release run R16 of commit a975497, and
+those of release 1.2 from its release run R19 of commit 6004414 (`runs/runs.rst`,
+the run records of R16 and of R18 and R19, the sign-off excerpts of R16 and
+R19, and `runs/excerpts/r15_targets.txt` and `runs/excerpts/r19_targets.txt`).
+Timing is at SS (0.63 V, 100 C) with 5% on-chip variation and the
+constraints' uncertainty on extracted wires and built clock trees, and hold
+also at FF. The SRAM views are typical only and are derated by 10%.
 
-| Target | Limit | 1.1 (R16) | main (R17) |
+| Target | Limit | 1.1 (R16) | 1.2 (R19) |
 |---|---|---|---|
-| core clock, partition alone | 709 ps | setup WNS +17.2 ps, hold +36.1 SS / +15.1 FF in the flow's report; sign-off setup +27.3 ps, hold +8.3 ps over all modes and corners | +20.5 ps, hold +30.6 SS / +15.3 FF in the flow's report; sign-off setup +23.5 ps, hold +11.1 ps (`runs/excerpts/adj_channel_signoff_r17.txt`) |
-| core clock, top with partition views | 709 ps | setup WNS +18.4 ps, hold +17.6 SS / +9.0 FF in the flow's report; sign-off setup +21.7 ps, hold +3.7 ps over all modes and corners | +11.4 ps, hold +28.8 SS / +8.8 FF in the flow's report; sign-off slack check setup +15.1 ps, hold +7.1 ps (`runs/excerpts/rhodora_adj_signoff_r17_ir_slack.txt`) |
-| flat timing, top with four routed partitions | 0 ps | SS setup +2.7 ps, FF hold +14.8 ps | SS setup -9.3 ps at 15 endpoints (open), FF hold +12.1 ps |
-| partition port budgets against the top's side | top's side within each budget | all 27 met, worst margin +1.0 ps | all 27 met, +9.8 ps |
-| core_clk insertion, pin to every flop and macro | at most 640 ps | 538.0 ps SS, 359.5 ps FF | 559.0 ps SS, 371.4 ps FF |
-| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 74.0 / 42.9 ps SS, 46.0 / 29.7 ps FF | 74.1 / 41.6 ps SS, 48.5 / 23.4 ps FF |
+| core clock, partition alone | 709 ps | setup WNS +17.2 ps, hold +36.1 SS / +15.1 FF in the flow's report; sign-off setup +27.3 ps, hold +8.3 ps over all modes and corners | +20.5 ps, hold +30.6 SS / +15.3 FF in the flow's report; sign-off setup +23.5 ps, hold +11.1 ps |
+| core clock, top with partition views | 709 ps | setup WNS +18.4 ps, hold +17.6 SS / +9.0 FF in the flow's report; sign-off setup +21.7 ps, hold +3.7 ps over all modes and corners | +21.2 ps, hold +34.3 SS / +16.0 FF in the flow's report; sign-off setup +25.5 ps, hold +7.1 ps over all modes and corners |
+| flat timing, top with four routed partitions | 0 ps | SS setup +2.7 ps, FF hold +14.8 ps | SS setup -4.3 ps at 6 endpoints (open), FF hold +14.2 ps |
+| partition port budgets against the top's side | top's side within each budget | all 27 met, worst margin +1.0 ps | all 27 met, +0.1 ps |
+| core_clk insertion, pin to every flop and macro | at most 640 ps | 538.0 ps SS, 359.5 ps FF | 555.0 ps SS, 368.5 ps FF |
+| core_clk skew, hierarchy / partition | at most 120 / 60 ps | 74.0 / 42.9 ps SS, 46.0 / 29.7 ps FF | 74.9 / 41.6 ps SS, 50.3 / 23.4 ps FF |
 | lane and transmit insertion / skew | at most 380 / 60 ps | 316.5 / 21.1 ps SS, 220.9 ps FF | 301.9 / 17.1 ps SS, 206.6 ps FF |
-| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 342.9 / 98.3 ps SS, 157.9 / 37.5 ps FF (the shift-mode delay stages, see Status) | 318.0 / 83.7 ps SS, 146.8 / 31.4 ps FF |
-| registers on the top's port paths, offset from the mean clock arrival; clock-pin slew at TT | 35.5 ps (5% of the period); 60 ps | 15.3 ps worst, both modes, SS, TT and FF; 44.4 ps | 12.0 ps; 44.8 ps |
-| SLVT share | at most 25% of cells | 7.9% top, 14.4% partition, 12.7% whole | 9.3%, 15.4%, 13.8% |
+| Gray-bus bit delay / spread, all 64 buses | at most 500 / 100 ps | 342.9 / 98.3 ps SS, 157.9 / 37.5 ps FF | 318.0 / 83.7 ps SS, 146.8 / 31.4 ps FF |
+| registers on the top's port paths, offset from the mean clock arrival; clock-pin slew at TT | 35.5 ps (5% of the period); 60 ps | 15.3 ps worst, both modes, SS, TT and FF; 44.4 ps | 12.7 ps; 45.3 ps |
+| SLVT share | at most 25% of cells | 7.9% top, 14.4% partition, 12.7% whole | 9.6%, 15.4%, 14.0% |
 | receive latency | at most 24 core cycles | 23.23 | 23.11 |
-| utilization | 68% partition, 62% top | 67.7%, 63.7% | 74.2%, 64.5% |
+| utilization | 68% partition, 62% top | 67.7%, 63.7% | 74.2%, 64.2% |
 | response interval, worst channel | at most 3.0 core cycles | 3.027 at seed 1 (open); 2.889 to 3.036 over seeds 1 to 10; at most 2.652 for a channel alone | 2.668 at seed 1; 2.598 to 2.746 over seeds 1 to 10; at most 2.488 alone |
 | result interval | at most 1.0 core cycle | 1.000 | 1.000 |
 | deskew, 0 to 12 words at +/-200 ppm | nothing lost or reordered | passes | passes |
 | global-route overflow, router violations | none | 0, 0 at both levels | 0, 0 at both levels |
-| static IR drop | at most 1.5% at the top, 1.0% in the partition | top 1.30% VDD, 1.46% VSS; partition 0.50% VDD, 0.51% VSS | top 1.03% VDD, 1.43% VSS; partition 0.45% VDD, 0.53% VSS |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (23 passed; the audit's four checks have no verdict, and the response interval is open) | no full run |
+| static IR drop | at most 1.5% at the top, 1.0% in the partition | top 1.30% VDD, 1.46% VSS; partition 0.50% VDD, 0.51% VSS | top 1.34% VDD, 1.46% VSS; partition at most 0.53% |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top SIGNOFF OPEN (23 passed; the audit's four checks have no verdict, and the response interval is open) | partition SIGNOFF PASS; top SIGNOFF OPEN (24 passed; the audit's four checks have no verdict) |
 
 ## Documents
 
@@ -153,7 +145,9 @@ commit a975497 (release 1.1) beside its release run, it took 58 minutes, and
 on commit 5861a5b (128 pending entries and the changes after it) 47 minutes,
 each ending `19 passed, 0 failed`; the second built the layouts of trial R17
 with the same figures, and its targets step reported the flat SS miss as
-listed in `signoff/pending`.
+listed in `signoff/pending`. On commit fd6721c (release 1.2 with the two new
+bench runs), beside the release run R19, it took 59 minutes and ended
+`19 passed, 0 failed`.
 
 Other targets: `make signoff` (both levels to GDS with their views, the own checks and hand-off reports, then the sign-off command on each level with `--record`, the partition first; some four hours), `make route` (both levels to GDS), `make views` (the hand-off
 views in `build/views`: routed netlists, SPEF, GDS, LEF and SS, TT and FF
@@ -173,10 +167,10 @@ The flow needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Verilator, and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. The full sign-off run of a level is
-`signoff run signoff/<level>.toml --record`. In the release run R16 it took
-42 minutes for the partition and 139 minutes for the top with `-j 8`, most of
+`signoff run signoff/<level>.toml --record`. In the release run R19 it took
+55 minutes for the partition and 159 minutes for the top with `-j 8`, most of
 the top's in the constraint audit, which was stopped at its time-out (see
-Status); in R6 the top's run took up to 41 GB, and on all 15 cores it ran out
+Status), and `make signoff` took 3 h 55 min in all; in R6 the top's run took up to 41 GB, and on all 15 cores it ran out
 of the machine's 47 GB. The partition's run and the top's slack check side by
 side ran out of memory too (trial R17). It stays
 outside CI and runs one level at a time, the partition first, since the top's
@@ -190,69 +184,77 @@ standing idles and 112 pending entries (commit 15a98f8 and those after it),
 because the response-interval goal failed at 3.263; the transmit start after
 a reset (commit c00eca7), because an independent review of the first change
 found that fetches fail after a transmit or core reset (review table, row
-20); and, on main after 1.1, 128 pending entries (commit 5ac44c6), because
-the goal still failed at two of ten seeds. The third change was reviewed the
-same way (review rows 23 to 28). The specification gives all three, with
-their figures. Both levels are built on the outline fixed at RTL freeze from
-run R7 on.
+20); and 128 pending entries (commit 5ac44c6), because the goal still failed
+at two of ten seeds. The third change was reviewed the same way (review rows
+23 to 28). The specification gives all three, with their figures. Both levels
+are built on the outline fixed at RTL freeze from run R7 on.
 
-The partition `adj_channel` of release 1.1 is signed off: its sign-off run in
-the release run R16 says SIGNOFF PASS (26 checks passed, among them bench,
+The partition `adj_channel` of release 1.2 is signed off: its sign-off run in
+the release run R19 says SIGNOFF PASS (26 checks passed, among them bench,
 coverage, mutants, gatesim, equiv, rtl, crossings, drc, lvs, routing, power,
 ir, electrical, slack at every mode and corner, clocks, sdc, constrained,
-exceptions and goals; lock, not applicable in that checkout, passed alone).
-The partition of main, with 128 entries, has had one full sign-off run, in trial R17 and without `--record`: all 26 checks of the design pass, and only the record check fails, because it compares the figures with those recorded for 1.1 (101,073 synthesized cells against 92,738, and five more). A release run with `--record` writes the new figures.
+exceptions and goals; lock was not applicable in that checkout).
 
-The top `rhodora_adj` is not signed off. Its sign-off run in R16 says SIGNOFF
-OPEN: 23 checks pass, among them bench (33 of 33), coverage, mutants,
+The top `rhodora_adj` is not signed off. Its sign-off run in R19 says
+SIGNOFF OPEN: 24 checks pass, among them bench (34 of 34), coverage, mutants,
 gatesim, equiv, rtl, crossings, drc, lvs, routing, power, ir, electrical,
-slack, macros and levels, with setup +21.7 ps and hold +3.7 ps over both
-modes and all three corners, and a static drop of 1.30% on VDD and 1.46% on
-VSS. What is open is all in `signoff/pending`.
+slack, macros, levels and goals, with setup +25.5 ps and hold +7.1 ps over
+both modes and all three corners, a static drop of 1.34% on VDD and 1.46% on
+VSS, and the response interval at 2.668 cycles. The only open checks are the
+constraint audit's four, which stand in `signoff/pending` as `tool:` rows.
 
 Closed as well: the specification, interface, integration notes and review
 table; both protocol models (rerun on commit ac32b49: six runs pass, seven
 fault variants caught), which model three entries and need no rerun for the
 entry count; the testbench with the sustained workload, a far end that locks
-strictly and 34 bench items passing on main; scan shift through all chains
-(16 of the partition and 80 of the top on the R16 netlists, 16 and 82 on
-R17) and the reset simulation of each of the 6 and 21 resets alone; the
-equivalence of both routed netlists with their RTL (EQUIVALENT, R16 and
-R17); the clock targets; the static drop of both levels; the hand-off
-constraints, which give the committed ones' slacks in both modes at both
-levels (`make handoff_sdc_check` in R16).
+strictly, a far end that answers in arrival order and 36 bench items passing
+on main; scan shift through all 16 chains of the partition and 82 of the top
+and the reset simulation of each of the 6 and 21 resets alone (R19); the
+equivalence of both routed netlists with their RTL (EQUIVALENT, R19); the
+clock targets; the static drop of both levels.
 
 Open, each in `signoff/pending` with its figures:
 
 - The top's constraint audit behind sdc, exceptions, constrained and clocks
-  gives no verdict (rows starting with `tool:`). In the release run R16 both
-  of its sessions were stopped at the 120-minute time-out, the functional one
-  after 1,432 and the shift one after 294 of the 1,491 port bits of the first
-  of two passes (R10: 835 and 244), so a verdict would take some 4 hours in
-  functional mode and 20 hours in shift mode. Standing in: the early runs of
-  the sign-off command in CI, which judge sdc, exceptions and constrained on
-  the placed top; the gate on the routed top, which fails on an
-  unconstrained endpoint or a constraint that matches nothing; for clocks,
-  `make port_registers` and the hand-off reports.
-- On main, flat setup at SS: -9.3 ps at 15 endpoints on paths from
-  `confirm_data` and `result_ready` (trial R17). The partitions' registers,
-  more of them and later with 128 entries, put the block's mean clock arrival
-  some 25 ps after the top's own. The top's repair now allows for that, but
-  hold buffers stay on these paths because hold at FF in the top's view,
-  which sign-off judges, keeps only 7 ps through them.
-- The response interval is open in release 1.1 (3.027 at seed 1) and met on
-  main (2.668 at seed 1, 2.746 at the worst of ten seeds), where no release
-  run has judged it yet.
-- Listed weaknesses: the Gray-bus spread is 98.3 ps against 100 ps at SS in
-  1.1 (83.7 ps in R17); the link carries requests out of issue order, which
-  the requirements do not ask of the far end (review row 22, no test yet);
-  nothing checks that `PENDING_ENTRIES` fits the tag's entry field (review
-  row 25); no test resets a domain with every entry busy (review row 26);
-  the partition's utilization on main is 74.2%, above the 68% from which the
-  outline was derived; the top's budget stage counts from a partition clock
-  insertion measured on R17 (334.9 ps), which must be measured again whenever
-  the partition changes; and `timeout_edge` never meets its race in channel 0
-  at seeds 1 to 3.
+  gives no verdict (rows starting with `tool:`). In the release run R19 both of its sessions were stopped at the 120-minute time-out, the functional one after 1,110 and the shift one after 79 of the 1,495 port bits of the first of two passes, on a machine shared with a CI run (R16 of 1.1, with the machine light: 1,446 and 294 of 1,491), so a verdict would take some 4 hours in functional mode and 20 hours in shift mode. Standing in:
+  the early runs of the sign-off command in CI, which judge sdc, exceptions
+  and constrained on the placed top; the gate on the routed top, which fails
+  on an unconstrained endpoint or a constraint that matches nothing; for
+  clocks, `make port_registers` (12.7 ps worst against 35.5 ps in R19) and the
+  hand-off reports.
+- Flat setup at SS: -4.3 ps at 6 endpoints on paths from `result_ready`,
+  `confirm_valid` and `confirm_data` (R19). The partitions' registers put the
+  block's mean clock arrival some 25 ps after the top's own, which the top's
+  repair allows for, but hold buffers stay on these paths because shift-mode
+  hold at FF keeps only some 16 ps through them. That hold comes from the
+  functional inputs, timed from 0 ps after the scan clock's mean arrival, and
+  from the 34 ps between the early and late edge of the scan clock at the
+  top's mux (run record of R18 and R19).
+
+Listed weaknesses, not in `signoff/pending`:
+
+- The partition budgets are met with 0.1 ps to spare (`req_ready`), and the
+  budget stage counts from a partition insertion of 334.9 ps, where the target
+  script reads 340.6 to 341.5 ps since the top's tree changed in 1.2. The
+  setting must be measured again whenever the partition or the top's tree
+  changes.
+- The partition's utilization is 74.2%, above the 68% from which the outline
+  was derived.
+- Nothing checks that `PENDING_ENTRIES` fits the tag's entry field (review
+  row 25); a stale response can delay a timeout by one scan of the table
+  (row 27); the specification does not say where the drain after a core reset
+  judges a frame as received (row 29); the `errors` run fails against a far
+  end that answers in arrival order, because its model expects overtaking
+  responses (row 30).
+- `timeout_edge` never meets its race in channel 0 at seeds 1 to 3, and
+  `busy_resets` fills channels 1 and 2 for its lane and transmit resets, while
+  the partition's mutants are placed in channel 0. Two mutants of the
+  partition survive without a reason worked out: the retry timer's
+  `scan_select[119]` stuck at 0 in the reissue selection, and
+  `entry_live[122]` inverted in the match of the pending table (partition
+  sign-off of R17 and R19). Both sit on one entry of 128, which the runs that
+  reach channel 0 may never time out or match at the right moment. The
+  partition's mutant check still passes, with 90% caught.
 
 Mutants that survive the testbench and the reason that no test at the ports
 can see them (runs of the sign-off command's mutant check, record
@@ -270,7 +272,9 @@ can see them (runs of the sign-off command's mutant check, record
 | top | bit 12 of a lane error counter stuck at 0 | needs 4,096 losses of lock on one lane |
 | top | lane register copy written under the inverted condition | the copy is written one cycle later, before the next register access can read it |
 
-Release run R16: sign-off excerpts in `runs/excerpts/`, rows in
-`runs/signoff.csv`, record `runs/records/r16_release.rst`. Release run R10 of
-1.0 and the closure runs of its layout, R7 to R9, have records of their own
-in `runs/records/`, as do the trials after 1.0 (R11 to R15) and R17 on main.
+Release run R19 of 1.2: sign-off excerpts in `runs/excerpts/`, rows in
+`runs/signoff.csv` written by its `--record` runs, record
+`runs/records/r18_r19_clock_mux_release.rst`. The release runs R10 of 1.0 and
+R16 of 1.1, the closure runs of the layout of 1.0 (R7 to R9) and the trials
+after it (R11 to R15, R17 and R18) have records of their own in
+`runs/records/`.
