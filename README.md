@@ -50,9 +50,10 @@ levels.
   the new partition's insertion (334.9 ps) and routes again after every
   change.
 - After the tree is built, the top's clock mux takes both of its `core_clk`
-  inputs from one leaf (specification, Clocks, modes and resets), which raised the top's final
-  setup margin from +11.4 to +21.2 ps and FF hold from +8.8 to +16.0 ps, and
-  took 9,745 cells out of the top (trial R18).
+  inputs from one leaf (specification, Clocks, modes and resets). From trial
+  R17 to trial R18 this raised the top's final setup margin from +11.4 to
+  +21.2 ps and FF hold from +8.8 to +16.0 ps, brought flat SS setup from
+  -9.3 to -4.3 ps, and took 9,745 cells out of the top.
 - The bench run `timeout_edge` catches the retry timer's scan-stage mutant
   that survived at 128 entries.
 
