@@ -82,8 +82,11 @@ own view against its target of 535 ps. The partition's mean insertion, which
 instances (R17: 333.4 to 335.5 ps) on the same partition layout, because the
 top's new tree brings the clock to the partition pins with another slew. The
 budget stage still counts from 334.9 ps, so its view of the boundary paths is
-some 6 ps off that of the target script. The setting was not measured again,
-and the top was not rebuilt with a new one.
+some 6 ps off that of the target script. Trial R20 rebuilt the top with the
+setting at 341.0 ps and nothing else changed (not committed): the budget
+stage then read ``req_ready`` at 567.1 ps before and 549.0 ps after its five
+changes, and the final layout gave the same figures as R19, the budget margin
++0.1 ps and flat SS setup -4.3 ps among them.
 
 Flat SS setup
 -------------

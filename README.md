@@ -238,7 +238,11 @@ Listed weaknesses, not in `signoff/pending`:
   budget stage counts from a partition insertion of 334.9 ps, where the target
   script reads 340.6 to 341.5 ps since the top's tree changed in 1.2. The
   setting must be measured again whenever the partition or the top's tree
-  changes.
+  changes. Set to 341.0 ps in trial R20 (a build of the top with only that
+  setting changed, not committed), the budget stage read `req_ready` at
+  549.0 ps after its changes, and every figure of the final layout and the
+  targets came out as in R19, the margin at +0.1 ps again, so the limit on
+  that path is its own delay and not the setting.
 - The partition's utilization is 74.2%, above the 68% from which the outline
   was derived.
 - Nothing checks that `PENDING_ENTRIES` fits the tag's entry field (review
