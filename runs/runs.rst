@@ -431,6 +431,17 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
      - 0
      - 151,465 placed and routed
      - 719.3 x 336.0 um, 64.2%
+   * - R20
+     - 6004414 with the partition insertion set to 341.0 ps, not committed (run record R18 and R19)
+     - rhodora_adj
+     - GDS, targets: as R19
+     - +21.2
+     - 0
+     - +34.3 SS, +16.0 FF
+     - 0
+     - 0
+     - 151,465 placed and routed
+     - 719.3 x 336.0 um, 64.2%
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read
