@@ -161,17 +161,17 @@ set lane_registers u_channel_regs.g_lane*.u_lane_control
 set_max_delay 500 -ignore_clock_latency -from [get_pins $lane_registers.request_q*/CLK] -to [get_clocks rx_clk*]
 # the lane's synchronizer absorbs any sampling time of the request toggle, so no hold check applies
 set_false_path -hold -from [get_pins $lane_registers.request_q*/CLK] -to [get_clocks rx_clk*]
-set held [get_pins "$lane_registers.held_write_q*/CLK $lane_registers.held_data_q*/CLK"]
+set held [get_pins $lane_registers.held_data_q*/CLK]
 # The held write data stays still from the request toggle until the acknowledge returns, and the lane
 # register loads it only once the request has passed both synchronizer flops in the lane.
 set_max_delay 500 -ignore_clock_latency -from $held -to [get_clocks rx_clk*]
 # the held write data is stable whenever the lane loads it, so it needs no hold check
 set_false_path -hold -from $held -to [get_clocks rx_clk*]
-set lane_side [get_pins "$lane_registers.acknowledge_q*/CLK $lane_registers.lane_control*/CLK"]
-# The acknowledge toggle is a single bit into a two-flop synchronizer in core, and the lane register is read
-# only once that acknowledge has passed both synchronizer flops.
+set lane_side [get_pins $lane_registers.acknowledge_q*/CLK]
+# The acknowledge toggle is a single bit into a two-flop synchronizer in core. Reads are answered from the
+# core's copy, so the lane register itself reaches nothing in core.
 set_max_delay 500 -ignore_clock_latency -from $lane_side -to [get_clocks core_clk]
-# the acknowledge synchronizer absorbs any sampling time, and the lane register is stable when read
+# the acknowledge synchronizer absorbs any sampling time, so no hold check applies
 set_false_path -hold -from $lane_side -to [get_clocks core_clk]
 
 # core into transmit

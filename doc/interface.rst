@@ -349,7 +349,7 @@ Channel registers (address ``0x400 + 0x100 * C + offset``):
 
 ``LANE_CONTROL<L>`` is held in the lane's clock domain and has a copy in the
 core. A write updates the copy and is passed to the lane by a handshake. A read
-returns the lane's value by a handshake, or the copy while the lane is in reset.
+returns the copy.
 When a lane reset or a core reset ends, the lane loads the copy. A core reset
 clears the copy, and it reaches the lane register through the lane's reset
 synchronizer, so the two agree after every reset.
@@ -371,7 +371,9 @@ block. Block lock is reached after 64 consecutive blocks with valid sync bits.
 While the lane hunts, every invalid sync header slips the block boundary by one
 bit. A locked lane counts invalid sync headers in fixed windows of 64 blocks
 and loses lock at 16 in one window. A block with invalid sync bits seen while
-locked is kept as a data block, so the frame grid does not move.
+locked takes the kind that its payload shows, so the frame grid does not move:
+a marker or a skip by its raw payload, an idle by its descrambled payload, and
+a data block otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +632,7 @@ Channel partition ports
      - one cycle: the access completed, with the read data
 
 The partition keeps a count of the places of the top's queue
-(``QUEUE_PLACES``). It takes one place for each fetch it issues for a newly
+(``PENDING_ENTRIES + 8``). It takes one place for each fetch it issues for a newly
 allocated entry, and one for each closed run, and it takes a key only while a
 place, a free waiter node and a free entry are available for it. The top
 returns a place with ``free_place`` when it removes a join record or a fill

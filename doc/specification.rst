@@ -89,7 +89,7 @@ its last reader, by a drop or by a failed fetch's walk returns the credit of the
 packet that issued the fetch. So the number of fetches in flight on a channel
 never exceeds its 512 slots, and a fill always finds a free slot.
 
-The ordered queue of a channel has ``QUEUE_PLACES`` places. The partition
+The ordered queue of a channel has ``PENDING_ENTRIES + 8`` places. The partition
 takes a place when it issues a fetch for a newly allocated entry (for the
 fill that will follow) and when it closes a run. The top returns a place when
 it removes an item from the queue. A fill is therefore never held back.

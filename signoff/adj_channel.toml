@@ -191,8 +191,8 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_channel_regs.g_lane*.u_lane_control.held_write_q", "u_channel_regs.g_lane*.u_lane_control.held_data_q", "u_channel_regs.g_lane*.u_lane_control.lane_control"]
-reason = "lane register data, held still from the request toggle until the acknowledge returns"
+from = ["u_channel_regs.g_lane*.u_lane_control.held_data_q"]
+reason = "lane register write data, held still in core from the request toggle until the acknowledge returns; reads are answered from the core's copy, so the lane register reaches nothing in core"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

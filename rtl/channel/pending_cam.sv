@@ -67,6 +67,8 @@ module pending_cam #(
   localparam int RUN_BITS = adj_pkg::RUN_BITS;
   localparam int NODE_BITS = adj_pkg::NODE_BITS;
   localparam int CREDIT_BITS = adj_pkg::NODE_BITS + 1;
+  // the ordered queue of the channel has PENDING_ENTRIES + 8 places
+  localparam int QUEUE_PLACES = PENDING_ENTRIES + 8;
 
   function automatic logic [PENDING_ENTRIES-1:0] lowest_one(input logic [PENDING_ENTRIES-1:0] bits);
     logic [PENDING_ENTRIES-1:0] below;
@@ -587,7 +589,7 @@ module pending_cam #(
     if (!rst_n) begin
       closed <= 1'b0;
       finished <= 1'b0;
-      places <= CREDIT_BITS'(adj_pkg::QUEUE_PLACES);
+      places <= CREDIT_BITS'(QUEUE_PLACES);
       free_entries <= CREDIT_BITS'(PENDING_ENTRIES);
       free_nodes <= CREDIT_BITS'(adj_pkg::NODES);
       req_ready <= 1'b0;
@@ -614,7 +616,7 @@ module pending_cam #(
   assert property (@(posedge clk) disable iff (!rst_n) (free_entry & entry_live) == '0);
   assert property (@(posedge clk) disable iff (!rst_n) close |-> pool_valid);
   assert property (@(posedge clk) disable iff (!rst_n) (miss | close) |-> places > CREDIT_BITS'(allocated | closed));
-  assert property (@(posedge clk) disable iff (!rst_n) places + CREDIT_BITS'(free_place) <= CREDIT_BITS'(adj_pkg::QUEUE_PLACES) + CREDIT_BITS'(allocated | closed));
+  assert property (@(posedge clk) disable iff (!rst_n) places + CREDIT_BITS'(free_place) <= CREDIT_BITS'(QUEUE_PLACES) + CREDIT_BITS'(allocated | closed));
   assert property (@(posedge clk) disable iff (!rst_n) close |-> free_nodes > CREDIT_BITS'(closed));
   assert property (@(posedge clk) disable iff (!rst_n) free_entries + CREDIT_BITS'(finished) - CREDIT_BITS'(allocated) == CREDIT_BITS'(PENDING_ENTRIES - $countones(entry_live)));
   assert property (@(posedge clk) disable iff (!rst_n) !(resp_valid && timeout_valid && timeout_fail));

@@ -26,7 +26,6 @@ module regs_lane_control (
   logic [1:0] copy_q;
   logic reload_q;
   logic request_q;
-  logic held_write_q;
   logic [1:0] held_data_q;
   logic acknowledge_core;
   logic handshake_idle;
@@ -69,7 +68,6 @@ module regs_lane_control (
       copy_q <= '0;
       reload_q <= 1'b1;
       request_q <= 1'b0;
-      held_write_q <= 1'b0;
       held_data_q <= '0;
       pending_q <= 1'b0;
       pending_write_q <= 1'b0;
@@ -97,26 +95,30 @@ module regs_lane_control (
           if (pending_write_q)
             copy_q <= pending_wdata_q;
         end
+      end else if (pending_q && !pending_write_q && !waiting_q) begin
+        // A read is answered from the copy, which holds the value last written and which the lane
+        // register takes after every write and every reset. The core never samples the lane register,
+        // which a lane reset clears at a lane clock edge unrelated to the core clock.
+        pending_q <= 1'b0;
+        access_done <= 1'b1;
+        access_rdata <= copy_q;
       end else if (handshake_idle) begin
         if (waiting_q) begin
-          // the lane value is stable once the acknowledge is back
+          // a write completes once the lane's acknowledge is back
           waiting_q <= 1'b0;
           pending_q <= 1'b0;
           access_done <= 1'b1;
-          access_rdata <= lane_control;
+          access_rdata <= copy_q;
         end else if (reload_q) begin
           reload_q <= 1'b0;
-          held_write_q <= 1'b1;
           held_data_q <= copy_q;
           request_q <= ~request_q;
         end else if (pending_q) begin
+          // a write: the copy takes it at once, and the lane by the handshake
           waiting_q <= 1'b1;
-          held_write_q <= pending_write_q;
           request_q <= ~request_q;
-          if (pending_write_q) begin
-            copy_q <= pending_wdata_q;
-            held_data_q <= pending_wdata_q;
-          end
+          copy_q <= pending_wdata_q;
+          held_data_q <= pending_wdata_q;
         end
       end
     end
@@ -139,8 +141,7 @@ module regs_lane_control (
       lane_control <= '0;
     end else if (request_lane != acknowledge_q) begin
       acknowledge_q <= request_lane;
-      if (held_write_q)
-        lane_control <= held_data_q;
+      lane_control <= held_data_q;
     end
   end
 

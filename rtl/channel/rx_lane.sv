@@ -23,6 +23,7 @@ module rx_lane #(
   localparam logic [47:0] MARKER_HIGH = 48'hA5C3_0F96_5A3C;
   localparam logic [7:0] MARKER_LOW = 8'h4B;
   localparam logic [63:0] SKIP_PAYLOAD = 64'h3C3C_3C3C_3C3C_3C55;
+  localparam logic [63:0] IDLE_PAYLOAD = 64'h0000_0000_0000_001E;
 
   logic [31:0] capture_q;
   logic [31:0] word_q;
@@ -33,6 +34,8 @@ module rx_lane #(
 
   logic [63:0] raw_payload;
   logic control_block;
+  logic sync_invalid;
+  logic idle_payload;
   logic marker;
   logic skip;
   logic [57:0] descrambler_q;
@@ -84,17 +87,21 @@ module rx_lane #(
   );
 
   // block kind
-  // A block with an invalid sync header is kept as a data block, so that a single bit error does not
-  // move the frame grid. Its frame then fails the CRC.
+  // A block with an invalid sync header takes the kind that its payload shows: a marker or a skip by
+  // its raw payload, an idle by its payload after the descrambler (or its bypass), and data otherwise,
+  // so that a bit error in the header does not move the frame grid.
   assign raw_payload = block[65:2];
   assign control_block = block[1:0] == SYNC_CONTROL;
-  assign marker = control_block && raw_payload[63:16] == MARKER_HIGH && raw_payload[7:0] == MARKER_LOW;
-  assign skip = control_block && raw_payload == SKIP_PAYLOAD;
+  assign sync_invalid = block[0] == block[1];
+  assign marker = (control_block || sync_invalid)
+               && raw_payload[63:16] == MARKER_HIGH && raw_payload[7:0] == MARKER_LOW;
+  assign skip = (control_block || sync_invalid) && raw_payload == SKIP_PAYLOAD;
+  assign idle_payload = payload == IDLE_PAYLOAD;
 
   always_comb begin
     if (marker) begin
       kind = KIND_MARKER;
-    end else if (control_block) begin
+    end else if (control_block || (sync_invalid && idle_payload)) begin
       kind = KIND_IDLE;
     end else begin
       kind = KIND_DATA;

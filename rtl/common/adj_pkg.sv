@@ -17,7 +17,7 @@ package adj_pkg;
   localparam int NODES = 256;
   localparam int NODE_BITS = 8;
 
-  // join and fill queue of a channel, one place reserved per fetch
+  // places of the top's join and fill queue for a channel of PENDING_ENTRIES entries, one reserved per fetch
   localparam int QUEUE_PLACES = PENDING_ENTRIES + 8;
 
   // staging
