@@ -195,10 +195,10 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
        during a transmit reset that never ends has no issue for its timer to
        count from, and stops retirement even with the limit.
      - high
-     - A link hold stops new keys, issues and frame intake and freezes the
-       retry timers and reissue counts, for at most ``REALIGN_LIMIT`` cycles
-       (32,768 by default, above two marker intervals). After that keys are
-       taken again and timers run. A fetch's timer counts from its
+     - A link hold stops issues and frame intake, not keys, and freezes the
+       retry timers and reissue counts for at most ``REALIGN_LIMIT`` cycles
+       (32,768 by default, above two marker intervals). After that the
+       timers run while issues stay stopped. A fetch's timer counts from its
        allocation, so a fetch that never issues still fails.
      - Model runs ``message-hold`` and ``message-failing``, passing.
        Counterexample 9 (``message-fault-7``). Bench test ``link_resets``, passing. A bench case with the transmit side held in reset past the

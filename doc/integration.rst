@@ -398,7 +398,8 @@ Resets
 
 Every clock domain has its own reset, asserted low. A reset is asserted
 asynchronously and released through a reset synchronizer in its domain, so
-its clock must run for the release to take effect. No port accepts a transfer
+its clock must run for the release to take effect. Each reset must be held for
+at least two cycles of every clock that it reaches. No port accepts a transfer
 while the logic behind it is in reset. The behaviour below is specified in
 the Rhodora-ADJ interface (Resets) and was tested by the testbench in the
 sign-off runs of R10. The reset simulation of the R10 netlists applied the core reset

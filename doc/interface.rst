@@ -171,7 +171,8 @@ is sent to channel ``C`` given by the hash below. A configuration word
 of these, with later words held behind it: the window holds 1,024 words; the
 key's channel has no staging credit or does not accept keys (drain, no free
 CAM entry, no queue place, no waiter node); an earlier configuration access
-has not completed. A link hold does not stop keys, only issues.
+has not completed. Up to three words wait inside the block in this way. A
+link hold does not stop keys, only issues.
 
 Channel hash
 ~~~~~~~~~~~~
@@ -280,7 +281,10 @@ Channel registers (address ``0x400 + 0x100 * C + offset``):
      - 1024
      - cycles from an entry's allocation or latest issue to its reissue
        when no response has arrived (bits 15 to 0, at least 64; smaller
-       values are not supported)
+       values are not supported). The retry timer marks the entry for
+       reissue at least ``TIMEOUT`` and at most ``TIMEOUT + TIMEOUT/8 +
+       2 x PENDING_ENTRIES`` cycles after it, link holds not counted, and
+       the request then waits its turn to issue
    * - 0x01
      - ``MAX_REISSUES``
      - RW
@@ -340,7 +344,8 @@ Channel registers (address ``0x400 + 0x100 * C + offset``):
      - RW
      - 0
      - lane L: bit 0 inverts every received bit, bit 1 bypasses the
-       descrambler
+       descrambler. With bit 1 set, block lock after a lane reset or a loss
+       of lock is not assured
    * - 0x14 + L
      - ``LANE_ERRORS<L>``
      - counter
@@ -463,7 +468,8 @@ to 136 hold check bit ``k`` at position ``2^k`` (k = 0 to 7) and the data bits
 in ascending order at the other positions (data bit 0 at position 3). Check bit
 ``k`` makes the XOR of every position with bit ``k`` of its index set even.
 ``w[0]`` makes the XOR of the whole codeword even. A single flipped bit is
-corrected. Two flipped bits are uncorrectable.
+corrected. Two flipped bits are uncorrectable, and so is any error whose
+syndrome names no position of the codeword.
 
 A response is taken only when its CRC is good, its header is 0x51, its entry is
 below ``PENDING_ENTRIES`` and its generation equals the generation of the
@@ -534,11 +540,14 @@ Resets
        timers
 
 A link hold (transmit not running or lanes not deskewed, after the drain time)
-stops new issues and freezes every retry timer and reissue count, for at most
-``REALIGN_LIMIT`` cycles in a row. After that, timers run, and fetches can fail.
+stops new issues and freezes every retry timer and reissue count. The freeze
+lasts at most ``REALIGN_LIMIT`` cycles in a row. After that the timers run and
+fetches can fail, while issues stay stopped and ``LINK_STATUS`` bit 7 stays 1
+until the link is back.
 A lane or transmit reset reaches the core through a reset synchronizer followed
 by two synchronizer flops, so both of its edges are synchronous to
-``core_clk``.
+``core_clk``. Each reset must be held for at least two cycles of every clock
+that it reaches.
 
 Channel partition ports
 -----------------------
@@ -621,7 +630,8 @@ Channel partition ports
    * - ``cfg_valid``
      - in
      - 1
-     - one cycle: a register access starts
+     - one cycle: a register access starts. Accesses are served during the
+       drain too
    * - ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 8, 32

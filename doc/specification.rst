@@ -100,7 +100,22 @@ Errors and recovery
 A frame with a bad CRC or header is dropped and counted, and its fetch is
 recovered by the retry timer. A word with an uncorrectable SEC-DED error
 under a good CRC is reissued at once. A fetch that reaches ``MAX_REISSUES``
-reissues without data completes as failed. A failed fetch is sent to the top as
+reissues without data completes as failed.
+
+The retry timer counts in units of the largest power of two not above
+``TIMEOUT``/16, and at least 4 cycles. It stamps an entry at its allocation and
+at every issue, and visits one entry a cycle. An entry is due once
+``ceil(TIMEOUT/unit) + 1`` units have passed, which is at least ``TIMEOUT`` and
+at most ``TIMEOUT`` + 2 units - 1 cycles after its stamp. The visit adds up to
+``PENDING_ENTRIES`` cycles, and a response to the entry in the cycle of its
+visit adds one more round. With the unit at most ``TIMEOUT``/16, the timer
+marks an entry for reissue at most ``TIMEOUT + TIMEOUT/8 + 2 x
+PENDING_ENTRIES`` cycles after its stamp, link holds not counted. At the
+default ``TIMEOUT`` of 1,024 the unit is 64 cycles, an entry is due 1,025 to
+1,088 cycles after its stamp, and with 40 entries it is marked at most 1,168
+cycles after it.
+
+A failed fetch is sent to the top as
 a fill without data. It uses no staging slot. Its confirmed packets retire
 without a result and are counted in ``FAILED_RESULTS``, so a memory fault
 never stops the order buffer.
@@ -201,10 +216,12 @@ While a link direction realigns, fetches would otherwise use up their
 reissues before any response can arrive, because lane alignment waits for a
 marker, up to one marker interval (9.6 us) on the receive side. A link hold
 (transmit not running, or lanes not deskewed, after the drain) therefore stops
-new issues and freezes every retry timer and reissue count. It lasts at most ``REALIGN_LIMIT``
-cycles in a row (32,768 cycles, 23.2 us, by default, above two marker
-intervals of 27,114 cycles). After that the timers run and fetches can fail as
-usual, so a lane held in reset cannot stop the order buffer.
+new issues and freezes every retry timer and reissue count. The freeze lasts
+at most ``REALIGN_LIMIT`` cycles in a row (32,768 cycles, 23.2 us, by default,
+above two marker intervals of 27,114 cycles). After that the timers run and
+fetches can fail as usual, so a lane held in reset cannot stop the order
+buffer. Issues stay stopped and ``LINK_STATUS`` bit 7 stays 1 until the link
+is back.
 
 No port accepts a transfer while the logic behind it is in reset. The
 partition's ``req_ready`` is 0 while its core logic is in reset or draining,
