@@ -2,7 +2,8 @@
 module far_end
   import ref_model::*;
 #(
-  parameter int CHANNEL = 0
+  parameter int CHANNEL = 0,
+  parameter bit TRACE = 1'b0
 ) (
   input  far_knobs_t knobs,
   output far_stats_t stats,
@@ -47,6 +48,7 @@ module far_end
     block_kind_t kind;
     logic [63:0] payload;
     longint stamp_ps;
+    logic [63:0] key;
   } lane_block_t;
 
   typedef struct {
@@ -182,6 +184,12 @@ module far_end
   int last_pair;
   int last_arrival_sent;
   longint latest_due_sent_ps;
+  logic [63:0] frame_key;
+
+  // With TRACE set, the far end keeps for every key the arrival of its latest request and the time
+  // that the first word of its response reached the receive pins, for a bench that splits latencies.
+  longint request_seen_ps [logic [63:0]];
+  longint response_seen_ps [logic [63:0]];
 
   initial begin
     random = new(CHANNEL + 1);
@@ -197,6 +205,7 @@ module far_end
     block_index = 0;
     next_marker = 0;
     frame_bits = '0;
+    frame_key = '0;
     frame_position = 0;
     gap_left = 0;
     aligned = 1'b0;
@@ -350,6 +359,7 @@ module far_end
     kind = BLOCK_DATA;
     payload = frame_bits[191:128];
     stamp_ps = response.request_ps;
+    frame_key = response.wait_key;
   endfunction
 
   function automatic void build_block_time();
@@ -371,6 +381,7 @@ module far_end
     for (int slot = 0; slot < 4; slot++) begin
       slots = (next_marker - block_index) * 4 - slot;
       next_stream_word(slots > 1000 ? 1000 : int'(slots), block.kind, block.payload, block.stamp_ps);
+      block.key = frame_key;
       lane_queue[slot].push_back(block);
     end
     block_index++;
@@ -395,6 +406,7 @@ module far_end
     if (block.stamp_ps != 0) begin
       word_ps = NOMINAL_PERIOD_FS / 1000;
       record_round_trip(now_ps() + word_ps * (1 + knobs.skew_words[l]) - block.stamp_ps);
+      if (TRACE) response_seen_ps[block.key] = now_ps() + word_ps * (1 + knobs.skew_words[l]);
     end
     case (block.kind)
       BLOCK_MARKER: begin
@@ -697,6 +709,7 @@ module far_end
     key = request[103:40];
     entry = tag[6:0];
     stats.requests++;
+    if (TRACE) request_seen_ps[key] = stamp_ps;
     if (channel_of(key, knobs.hash_seed) != CHANNEL) fault($sformatf("key %016h hashes to another channel", key));
 
     // The block puts requests on the two lane pairs in turn, so two requests in a row on one pair
