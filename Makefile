@@ -9,7 +9,7 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: signoff all synth place pictures cts route_global route_detail finish gds route abstracts floorplan_check floorplan_check_negative equivalence bench_catches \
+.PHONY: signoff all synth place pictures cts route_global route_detail finish gds route abstracts floorplan_check floorplan_check_negative equivalence bench_catches bench_channel40 \
   equivalence_catches check model clean FORCE
 
 all: place
@@ -215,6 +215,17 @@ signoff: route views
 # the testbench's timeout race check on responses that belong to no fetch, which it must report
 bench_catches:
 	sh tb/fault_run.sh $(abspath $(BUILD))/bench_fault
+
+# The partition alone with 40 entries: its queue places, then its response interval at seeds 1 to 3.
+# Each bound sits just above the figure that all three seeds give on the RTL of commit 6e3440c (7.750
+# cycles in the window of the sign-off workload, 7.303 over whole turns of the entries), so that a
+# design that holds an entry some two cycles longer fails. The fills of a full channel come in groups
+# of 40, one group a turn, so the window figure moves only by a whole group (7.750 to 8.611 cycles),
+# and the finer bound is on the figure over whole turns.
+BENCH_CHANNEL40_INTERVAL ?= 7.80
+BENCH_CHANNEL40_TURN ?= 7.35
+bench_channel40:
+	sh tb/adj_channel_run.sh $(abspath $(BUILD))/adj_channel_tb $(BENCH_CHANNEL40_INTERVAL) $(BENCH_CHANNEL40_TURN)
 
 # the project's test command, as CI runs it
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
