@@ -44,6 +44,7 @@ signoff_step() {
 step function_top signoff_step function_top signoff/rhodora_adj.toml --only "$FUNCTION_CHECKS"
 step function_channel signoff_step function_channel signoff/adj_channel.toml --only lock,design,bench
 step bench_catches make bench_catches
+step bench_channel40 make bench_channel40
 
 # layout at full size through detailed routing, fill and GDS at both levels, and the gate on each
 step flow make route views

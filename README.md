@@ -127,7 +127,9 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the function checks of the sign-off command on the RTL (lock, design,
-bench, mutants and coverage), the testbench's own fault run, the flow of both
+bench, mutants and coverage), the testbench's own fault run, the testbench
+of the partition alone with 40 entries (`make bench_channel40`: its queue
+places, and its response interval against a bound), the flow of both
 levels at full size through detailed routing, fill and GDS, the gate on each
 routed layout (unconstrained endpoints, constraints that match nothing,
 macros, supplies, unrouted nets, router violations and slack not listed in
