@@ -47,6 +47,9 @@ module far_end
     block_kind_t kind;
     logic [63:0] payload;
     longint stamp_ps;
+    bit bad_sync;
+    int skips;
+    bit bad_skip;
   } lane_block_t;
 
   typedef struct {
@@ -151,6 +154,11 @@ module far_end
   logic [127:0] serial_bits [4];
   int serial_count [4];
   int skip_pending [4];
+  bit bad_skip_next [4];
+  int fault_seen;
+  logic [3:0] idle_fault_pending;
+  logic [3:0] marker_fault_pending;
+  logic [3:0] skip_fault_pending;
   logic [57:0] scrambler [4];
   logic [31:0] skew_line [4][SKEW_WORDS];
   int skew_index [4];
@@ -196,6 +204,10 @@ module far_end
     burst_left = 0;
     block_index = 0;
     next_marker = 0;
+    fault_seen = 0;
+    idle_fault_pending = '0;
+    marker_fault_pending = '0;
+    skip_fault_pending = '0;
     frame_bits = '0;
     frame_position = 0;
     gap_left = 0;
@@ -215,6 +227,7 @@ module far_end
       serial_bits[l] = '0;
       serial_count[l] = 0;
       skip_pending[l] = 0;
+      bad_skip_next[l] = 1'b0;
       scrambler[l] = '0;
       descrambler[l] = '0;
       skew_index[l] = 0;
@@ -352,27 +365,63 @@ module far_end
     stamp_ps = response.request_ps;
   endfunction
 
+  function automatic lane_block_t blank_block();
+    lane_block_t block;
+    block.kind = BLOCK_IDLE;
+    block.payload = IDLE_PAYLOAD;
+    block.stamp_ps = 0;
+    block.bad_sync = 1'b0;
+    block.skips = 0;
+    block.bad_skip = 1'b0;
+    return block;
+  endfunction
+
+  // A new fault number arms invalid sync bits for the lanes in the masks: on the next block time of
+  // four idles, on the next marker, or on the first skip after the next marker. The skip case adds
+  // one skip after that marker on every lane.
   function automatic void build_block_time();
     lane_block_t block;
+    lane_block_t blocks [4];
     longint slots;
-    block.stamp_ps = 0;
+    bit all_idle;
+    block = blank_block();
+    if (knobs.header_fault != fault_seen) begin
+      fault_seen = knobs.header_fault;
+      idle_fault_pending = knobs.idle_fault_lanes;
+      marker_fault_pending = knobs.marker_fault_lanes;
+      skip_fault_pending = knobs.skip_fault_lanes;
+    end
     if (block_index == next_marker) begin
       if (frame_position != 0) $display("far end %0d: frame cut by a marker", CHANNEL);
       for (int l = 0; l < 4; l++) begin
         block.kind = BLOCK_MARKER;
         block.payload = {MARKER_HIGH, 8'(l), MARKER_LOW};
+        block.bad_sync = marker_fault_pending[l];
+        block.skips = skip_fault_pending != 0;
+        block.bad_skip = skip_fault_pending[l];
         lane_queue[l].push_back(block);
       end
       stats.markers_sent++;
       next_marker += knobs.marker_interval > 0 ? knobs.marker_interval : 4096;
+      if (marker_fault_pending != 0 || skip_fault_pending != 0) stats.header_fault_margin = int'(next_marker - block_index);
+      marker_fault_pending = '0;
+      skip_fault_pending = '0;
       block_index++;
       return;
     end
+    all_idle = 1'b1;
     for (int slot = 0; slot < 4; slot++) begin
+      blocks[slot] = blank_block();
       slots = (next_marker - block_index) * 4 - slot;
-      next_stream_word(slots > 1000 ? 1000 : int'(slots), block.kind, block.payload, block.stamp_ps);
-      lane_queue[slot].push_back(block);
+      next_stream_word(slots > 1000 ? 1000 : int'(slots), blocks[slot].kind, blocks[slot].payload, blocks[slot].stamp_ps);
+      if (blocks[slot].kind != BLOCK_IDLE) all_idle = 1'b0;
     end
+    if (all_idle && idle_fault_pending != 0) begin
+      for (int l = 0; l < 4; l++) blocks[l].bad_sync = idle_fault_pending[l];
+      stats.header_fault_margin = int'(next_marker - block_index);
+      idle_fault_pending = '0;
+    end
+    for (int slot = 0; slot < 4; slot++) lane_queue[slot].push_back(blocks[slot]);
     block_index++;
   endfunction
 
@@ -380,10 +429,16 @@ module far_end
     lane_block_t block;
     logic [63:0] payload;
     logic [57:0] state;
+    logic [1:0] sync;
     longint word_ps;
     if (skip_pending[l] > 0) begin
       skip_pending[l]--;
       stats.skips_sent++;
+      if (bad_skip_next[l]) begin
+        bad_skip_next[l] = 1'b0;
+        stats.header_faults++;
+        return {SKIP_PAYLOAD, knobs.fault_sync};
+      end
       return {SKIP_PAYLOAD, SYNC_CONTROL};
     end
     if (lane_queue[l].size() == 0) begin
@@ -396,12 +451,15 @@ module far_end
       word_ps = NOMINAL_PERIOD_FS / 1000;
       record_round_trip(now_ps() + word_ps * (1 + knobs.skew_words[l]) - block.stamp_ps);
     end
+    if (block.bad_sync) stats.header_faults++;
     case (block.kind)
       BLOCK_MARKER: begin
         // a lane that runs ahead of the slowest one waits with skips
         skip_pending[l] = lane_queue[l].size() < LEAD_BLOCKS ? LEAD_BLOCKS - lane_queue[l].size() : 0;
         if (random.chance(knobs.extra_skip_permille)) skip_pending[l] += random.range(1, 2);
-        return {block.payload, SYNC_CONTROL};
+        skip_pending[l] += block.skips;
+        bad_skip_next[l] = block.bad_skip;
+        return {block.payload, block.bad_sync ? knobs.fault_sync : SYNC_CONTROL};
       end
       default: begin
         payload = block.payload;
@@ -410,7 +468,8 @@ module far_end
           payload = scramble(payload, state);
           scrambler[l] = state;
         end
-        return {payload, block.kind == BLOCK_DATA ? SYNC_DATA : SYNC_CONTROL};
+        sync = block.kind == BLOCK_DATA ? SYNC_DATA : SYNC_CONTROL;
+        return {payload, block.bad_sync ? knobs.fault_sync : sync};
       end
     endcase
   endfunction
