@@ -2129,6 +2129,128 @@ module rhodora_adj_tb;
     end
   endtask
 
+  // Blocks with invalid sync bits on lanes of channel 0, then 20 fetches on that channel. Each block
+  // must take the kind that its payload shows, so no fetch may fail or wait for a reissue.
+  localparam int HEADER_FETCHES = 20;
+
+  task automatic header_fault_case(string name, logic [3:0] idle_lanes, logic [3:0] marker_lanes, logic [3:0] skip_lanes);
+    int faults_before;
+    int requests_before;
+    int data_before;
+    int failed_before;
+    int ids [HEADER_FETCHES];
+    int unsigned seq;
+    longint start;
+    longint elapsed;
+    logic [31:0] status_early;
+    logic [31:0] status;
+    logic [31:0] crc_errors;
+    logic [31:0] timeouts;
+    logic [31:0] stale;
+    logic [31:0] failed;
+    logic [31:0] lane_errors [4];
+    string line;
+
+    for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) write_register(channel_address(0, offset), 0);
+    for (int l = 0; l < 4; l++) write_register(channel_address(0, REG_LANE_ERRORS + 8'(l)), 0);
+    fence();
+
+    // the fault leaves with the next block time that fits it
+    faults_before = stats[0].header_faults;
+    knobs[0].idle_fault_lanes = idle_lanes;
+    knobs[0].marker_fault_lanes = marker_lanes;
+    knobs[0].skip_fault_lanes = skip_lanes;
+    knobs[0].fault_sync = 2'b00;
+    knobs[0].header_fault++;
+    start = cycle;
+    while (stats[0].header_faults == faults_before) begin
+      @(posedge core_clk);
+      if (cycle - start > 16000) begin
+        fail($sformatf("%s: never sent", name));
+        $finish;
+      end
+    end
+    $display("cycle %0d: %s sent, %0d block times before the next marker", cycle, name, stats[0].header_fault_margin);
+    if (stats[0].header_fault_margin < 2048) begin
+      fail($sformatf("%s: only %0d block times before the next marker", name, stats[0].header_fault_margin));
+    end
+
+    // a lane that lost its place in the grid at a marker shows at once in the deskew status
+    wait_cycles(200);
+    read_value(channel_address(0, REG_LINK_STATUS), status_early);
+
+    requests_before = stats[0].requests;
+    data_before = model.data_results;
+    failed_before = model.failed_retired;
+    traffic.either_mask[0] = 1'b1;
+    for (int i = 0; i < HEADER_FETCHES; i++) ids[i] = push(key_item(fresh_key(0, 1'b0), 1'b0, random.range(0, 40)));
+    traffic.either_mask[0] = 1'b0;
+    start = cycle;
+    for (int i = 0; i < HEADER_FETCHES; i++) wait_taken(ids[i], seq);
+    fence();
+    elapsed = cycle - start;
+    wait_far_idle();
+
+    read_value(channel_address(0, REG_LINK_STATUS), status);
+    read_value(channel_address(0, REG_CRC_ERRORS), crc_errors);
+    read_value(channel_address(0, REG_TIMEOUTS), timeouts);
+    read_value(channel_address(0, REG_STALE_RESPONSES), stale);
+    read_value(channel_address(0, REG_FAILED_FETCHES), failed);
+    for (int l = 0; l < 4; l++) read_value(channel_address(0, REG_LANE_ERRORS + 8'(l)), lane_errors[l]);
+    line = {$sformatf("%s: %0d of %0d fetches failed, %0d requests, last result after %0d cycles, ", name,
+                      model.failed_retired - failed_before, HEADER_FETCHES, stats[0].requests - requests_before, elapsed),
+            $sformatf("CRC_ERRORS %0d, TIMEOUTS %0d, STALE_RESPONSES %0d, FAILED_FETCHES %0d, LANE_ERRORS %0d %0d %0d %0d, ",
+                      crc_errors, timeouts, stale, failed, lane_errors[0], lane_errors[1], lane_errors[2], lane_errors[3]),
+            $sformatf("LINK_STATUS %03h then %03h", status_early[11:0], status[11:0])};
+
+    // The fetches need about two round trips, against some 5,000 cycles for a fetch that fails and
+    // 13,500 for a link that waits for the next marker.
+    if (model.failed_retired != failed_before || model.data_results - data_before != HEADER_FETCHES ||
+        stats[0].requests - requests_before != HEADER_FETCHES || elapsed > 2000 || crc_errors != 0 || timeouts != 0 ||
+        stale != 0 || failed != 0 || lane_errors.sum() != 0 || status_early[11:0] != LINK_UP[11:0] || status[11:0] != LINK_UP[11:0]) begin
+      fail(line);
+    end else begin
+      $display("%s", line);
+    end
+  endtask
+
+  // Channel 0 sends markers at the interface's interval of 4,096 block times from here on, so a lane
+  // that slips in the frame grid stays off it for thousands of block times. The first marker of that
+  // interval is sent with invalid sync bits on lane 2 and is followed by a skip on every lane, whose
+  // sync bits are invalid on lane 1. An idle on lane 1 follows early in the interval. To save a marker
+  // interval the marker and skip share one case. +header_case=marker, skip or idle runs one case
+  // alone, on lane 1.
+  task automatic test_sync_headers();
+    string only;
+    int markers;
+    longint start;
+
+    if (!$value$plusargs("header_case=%s", only)) only = "";
+    for (int i = 0; i < 10; i++) queue_key(fresh_key(0, 1'b0), 1'b0, random.range(0, 40));
+    quiesce();
+    knobs[0].marker_interval = 4096;
+    markers = stats[0].markers_sent;
+
+    case (only)
+      "": header_fault_case("marker with sync bits 00 on lane 2, skip after it with sync bits 00 on lane 1", 4'b0000, 4'b0100, 4'b0010);
+      "marker": header_fault_case("marker with sync bits 00 on lane 1", 4'b0000, 4'b0010, 4'b0000);
+      "skip": header_fault_case("skip with sync bits 00 on lane 1 after a marker", 4'b0000, 4'b0000, 4'b0010);
+      default: ;
+    endcase
+    if (only == "" || only == "idle") begin
+      start = cycle;
+      while (stats[0].markers_sent == markers) begin
+        @(posedge core_clk);
+        if (cycle - start > 2000) begin
+          fail("far end 0 sent no marker");
+          $finish;
+        end
+      end
+      header_fault_case("idle with sync bits 00 on lane 1", 4'b0010, 4'b0000, 4'b0000);
+    end
+    checkpoint(1'b1);
+  endtask
+
   // main
 
   initial begin
@@ -2179,7 +2301,12 @@ module rhodora_adj_tb;
       "merge": test_merge();
       "config": test_config();
       "errors": test_errors();
-      "deskew": test_deskew();
+      // The sign-off bench takes twelve runs at most, so the sync header checks also run at the end of
+      // the deskew run.
+      "deskew": begin
+        test_deskew();
+        test_sync_headers();
+      end
       "core_reset": test_core_reset();
       "link_resets": test_link_resets();
       "transmit_reset_traffic": test_transmit_reset_traffic();
@@ -2187,6 +2314,7 @@ module rhodora_adj_tb;
       "timeout_edge": test_timeout_edge();
       "busy_resets": test_busy_resets();
       "ordered_far_end": test_ordered_far_end();
+      "sync_headers": test_sync_headers();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test == "config") scan_shift();
