@@ -2251,6 +2251,56 @@ module rhodora_adj_tb;
     checkpoint(1'b1);
   endtask
 
+  // LANE_CONTROL0 of channel 0 is written, then read while lane 0 is reset. The reset starts at each
+  // cycle from the read's transfer to 40 cycles after it, which covers the top's latency to the
+  // partition and the handshake into the lane.
+  task automatic test_lane_control_read();
+    logic [15:0] address;
+    lookup_item_t item;
+    int unsigned seq;
+    logic [31:0] written;
+    logic [31:0] value;
+
+    address = channel_address(0, REG_LANE_CONTROL);
+    knobs[0].strict = 1'b0;
+    for (int offset = 0; offset <= 40; offset++) begin
+      written = 32'(offset % 3 + 1);
+      write_register(address, written);
+      fence();
+      wait_cycles(30);
+      item = read_item(address);
+      item.checked = 1'b1;
+      wait_taken(push(item), seq);
+      wait_cycles(offset);
+      rx_rst_n[0][0] = 1'b0;
+      wait_cycles(40);
+      wait_negedge();
+      rx_rst_n[0][0] = 1'b1;
+      wait_result(seq);
+      value = model.read_data[seq];
+      if (value != written) begin
+        fail($sformatf("LANE_CONTROL0 read %0d after a write of %0d, lane reset %0d cycles after the read's transfer", value,
+                       written, offset));
+      end
+    end
+
+    // Lane 0 decoded its blocks with other settings than the far end's while the link was still
+    // aligned, and they reached the frame check as data. The counters of channel 0 therefore start
+    // again once the lane and the far end agree.
+    write_register(address, 0);
+    fence();
+    knobs[0].invert_lanes[0] = 1'b0;
+    knobs[0].plain_lanes[0] = 1'b0;
+    lane_reset(0, 0, 40);
+    link_up();
+    for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) write_register(channel_address(0, offset), 0);
+    for (int l = 0; l < 4; l++) write_register(channel_address(0, REG_LANE_ERRORS + 8'(l)), 0);
+    fence();
+    mixed_traffic();
+    run_traffic(100);
+    checkpoint(1'b1);
+  endtask
+
   // main
 
   initial begin
@@ -2299,10 +2349,13 @@ module rhodora_adj_tb;
     case (test)
       "workload": test_workload();
       "merge": test_merge();
-      "config": test_config();
+      // The sign-off bench takes twelve runs at most, so the sync header and lane register checks also
+      // run at the end of the deskew and config runs.
+      "config": begin
+        test_config();
+        test_lane_control_read();
+      end
       "errors": test_errors();
-      // The sign-off bench takes twelve runs at most, so the sync header checks also run at the end of
-      // the deskew run.
       "deskew": begin
         test_deskew();
         test_sync_headers();
@@ -2315,6 +2368,7 @@ module rhodora_adj_tb;
       "busy_resets": test_busy_resets();
       "ordered_far_end": test_ordered_far_end();
       "sync_headers": test_sync_headers();
+      "lane_control_read": test_lane_control_read();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test == "config") scan_shift();
