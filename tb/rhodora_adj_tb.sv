@@ -1761,6 +1761,174 @@ module rhodora_adj_tb;
     $display("cycle %0d: far end 1 aligned, transmit reset over at cycle %0d", aligned_cycle, start);
     link_up();
     checkpoint(1'b0);
+
+    channel0_resets();
+  endtask
+
+  // Channel 0 takes the partition's mutants, so its own transmit side and one of its lanes are reset
+  // alone while keys for every channel flow. The timeout is short and one reissue is allowed, so a
+  // retry timer that ran during a link hold would fail fetches.
+  task automatic channel0_resets();
+    write_register(channel_address(0, REG_TIMEOUT), 500);
+    write_register(channel_address(0, REG_MAX_REISSUES), 1);
+    fence();
+    knobs[0].strict_lock = 1'b1;
+    transmit_reset_in_traffic(0);
+    lane_reset_in_traffic(0, random.range(0, 3));
+    write_register(channel_address(0, REG_TIMEOUT), 1024);
+    write_register(channel_address(0, REG_MAX_REISSUES), 4);
+    checkpoint(1'b0);
+  endtask
+
+  function automatic lookup_item_t status_item(int c, logic [31:0] status);
+    lookup_item_t item;
+    item = read_item(channel_address(c, REG_LINK_STATUS));
+    item.checked = 1'b1;
+    item.low = status;
+    item.high = status;
+    item.mask = 32'hFFF;
+    return item;
+  endfunction
+
+  // the transmit words are 0 from the first transmit clock edge of the reset until its release
+  task automatic check_transmit_quiet(int c);
+    @(posedge tx_clk[c]);
+    while (tx_rst_n[c] === 1'b0) begin
+      @(negedge tx_clk[c]);
+      if (tx_rst_n[c] === 1'b0 && tx_data[c] !== '0) begin
+        fail($sformatf("channel %0d: transmit words %h in its transmit reset", c, tx_data[c]));
+        return;
+      end
+    end
+  endtask
+
+  // No error is injected, so every response that reaches the block either completes its fetch or
+  // is stale. A timer reissue of a fetch whose request or response was not lost leaves a stale
+  // response, so STALE_RESPONSES at 0 means one timer reissue for each loss.
+  task automatic expect_losses_reissued(int c);
+    logic [31:0] timeouts;
+    read_value(channel_address(c, REG_TIMEOUTS), timeouts);
+    $display("channel %0d: %0d timer reissues after the reset", c, timeouts);
+    if (timeouts == 0) fail($sformatf("channel %0d: nothing was lost in the reset, so no reissue after it is tested", c));
+    expect_counter(c, REG_STALE_RESPONSES, 0, "STALE_RESPONSES");
+    expect_counter(c, REG_FAILED_FETCHES, 0, "FAILED_FETCHES");
+    expect_counter(c, REG_CRC_ERRORS, 0, "CRC_ERRORS");
+    expect_counter(c, REG_CORRECTED, 0, "CORRECTED");
+    expect_counter(c, REG_UNCORRECTABLE, 0, "UNCORRECTABLE");
+  endtask
+
+  task automatic clear_link_counters(int c);
+    quiesce();
+    wait_far_idle();
+    for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) write_register(channel_address(c, offset), 0);
+    fence();
+  endtask
+
+  // A burst of keys for channel c is still on its way to the link when the transmit reset starts,
+  // so some requests are lost. The transmit side restarts with 512 idle block times (1,694 cycles)
+  // and a marker, on which a far end that locks as the interface says must align. No key for
+  // channel c waits for issue from the burst until well after that marker, so any request in the
+  // first 300 cycles after it would have outlived the reset. Two resets meet the FIFOs at two
+  // pointer positions.
+  task automatic transmit_reset_in_traffic(int c);
+    int last_id;
+    int unsigned seq;
+    int alignments;
+    int requests_aligned;
+    longint released;
+    longint aligned;
+
+    clear_link_counters(c);
+    mixed_traffic();
+    traffic.enabled = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(600);
+
+      // Keys for channel c stop here, and also because the status reads below would otherwise
+      // wait behind a key for a full channel until the link is back.
+      traffic.weight[c] = 0;
+      for (int i = 0; i < 16; i++) last_id = push(key_item(fresh_key(c, 1'b0), 1'b0, random.range(0, 40)));
+      wait_taken(last_id, seq);
+      wait_cycles(random.range(6, 10));
+      #(random.range(0, 700) * 1ps);
+
+      alignments = stats[c].alignments;
+      fork
+        check_transmit_quiet(c);
+        begin
+          wait_cycles(20);
+          void'(push(status_item(c, 32'h09F)));
+        end
+      join_none
+      transmit_reset(c, random.range(100, 400));
+      released = cycle;
+      void'(push(status_item(c, 32'h09F)));
+      while (stats[c].alignments == alignments && cycle - released < 3000) @(posedge core_clk);
+      aligned = cycle;
+      requests_aligned = stats[c].requests;
+      $display("cycle %0d: far end %0d aligned %0d cycles after the transmit reset", cycle, c, aligned - released);
+      if (aligned - released < 1690 || aligned - released > 1760) begin
+        fail($sformatf("channel %0d: far end aligned %0d cycles after the transmit reset, not at the first marker", c,
+                       aligned - released));
+      end
+      wait_cycles(300);
+      if (stats[c].requests != requests_aligned) begin
+        fail($sformatf("channel %0d: %0d requests within 300 cycles of the marker after its transmit reset", c,
+                       stats[c].requests - requests_aligned));
+      end
+      traffic.weight[c] = 1;
+      link_up();
+    end
+    run_traffic(300);
+    quiesce();
+    wait_far_idle();
+    expect_losses_reissued(c);
+  endtask
+
+  // Responses in flight are lost while lane l of channel c is in reset and until the lanes deskew
+  // again at a marker of the far end, and no request leaves under the link hold. A reset is not a
+  // loss of lock, so the lane's error count stays as it was.
+  task automatic lane_reset_in_traffic(int c, int l);
+    logic [31:0] errors;
+    logic [31:0] status;
+    int requests_held;
+    int markers;
+    int unsigned seq;
+    longint released;
+
+    clear_link_counters(c);
+    read_value(channel_address(c, REG_LANE_ERRORS + 8'(l)), errors);
+    status = 32'h0AF & ~(32'h1 << l) | (32'h100 << l);
+    mixed_traffic();
+    traffic.enabled = 1'b1;
+    wait_cycles(600);
+    #(random.range(0, 700) * 1ps);
+
+    traffic.weight[c] = 0;
+    requests_held = -1;
+    fork
+      begin
+        wait_cycles(100);
+        requests_held = stats[c].requests;
+        wait_taken(push(status_item(c, status)), seq);
+        traffic.weight[c] = 1;
+      end
+    join_none
+    lane_reset(c, l, random.range(300, 1500));
+    released = cycle;
+    markers = stats[c].markers_sent;
+    while (stats[c].markers_sent == markers && cycle - released < 15000) @(posedge core_clk);
+    $display("cycle %0d: lane %0d of channel %0d released at cycle %0d, %0d requests before, %0d after", cycle, l, c,
+             released, requests_held, stats[c].requests);
+    if (stats[c].requests != requests_held) begin
+      fail($sformatf("channel %0d: %0d requests under the link hold of its lane reset", c, stats[c].requests - requests_held));
+    end
+    link_up();
+    run_traffic(300);
+    quiesce();
+    wait_far_idle();
+    expect_losses_reissued(c);
+    read_range(channel_address(c, REG_LANE_ERRORS + 8'(l)), errors, errors, '1);
   endtask
 
   task automatic test_lane_hold();
