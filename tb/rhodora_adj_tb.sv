@@ -202,8 +202,11 @@ module rhodora_adj_tb;
     far_knobs_t k;
     k = '0;
     k.seed = seed;
-    k.marker_interval = 128;
-    k.first_marker = 40;
+    // Markers come at the link's rate. The first one waits until the lanes of the block have
+    // locked after power-on (some 200 block times), so that a run does not begin with a whole
+    // marker interval.
+    k.marker_interval = 4096;
+    k.first_marker = 400;
     for (int l = 0; l < 4; l++) begin
       k.lane_ppm[l] = random.chance(500) ? 200 : -200;
       k.skew_words[l] = random.range(0, 4);
@@ -948,10 +951,7 @@ module rhodora_adj_tb;
     longint start;
 
     // two channels at a time, each offered half the keys
-    for (int c = 0; c < 4; c++) begin
-      knobs[c].marker_interval = 4096;
-      knobs[c].gap_permille = 0;
-    end
+    for (int c = 0; c < 4; c++) knobs[c].gap_permille = 0;
     worst = 0.0;
     worst_channel = 0;
     for (int pair = 0; pair < 2; pair++) begin
@@ -1430,10 +1430,9 @@ module rhodora_adj_tb;
     write_all_channels(REG_TIMEOUTS, 0);
     fence();
 
-    // a steady round trip, without idle gaps and with few markers
+    // a steady round trip, without idle gaps
     for (int c = 0; c < 4; c++) begin
       knobs[c].gap_permille = 0;
-      knobs[c].marker_interval = 4096;
       requests_before[c] = stats[c].requests;
       reissues_before[c] = stats[c].reissues;
     end
@@ -1481,6 +1480,8 @@ module rhodora_adj_tb;
     knobs[1].data_delay_max_ps = 400;
     knobs[2].data_delay_min_ps = 50;
     knobs[2].data_delay_max_ps = 50;
+    // Skips follow markers only, so this run needs many markers to delete skips and absorb the
+    // lane clocks' drift often.
     knobs[0].marker_interval = 128;
     knobs[1].marker_interval = 256;
     knobs[2].marker_interval = 128;
