@@ -185,8 +185,9 @@ testbench at commit 74284f8 (seed 1) on the RTL of that commit.
        synchronizer followed by two synchronizer flops, so both of its edges
        are synchronous to ``core_clk``.
      - Clock-domain crossing check in the sign-off of ``adj_channel``. Bench
-       tests ``link_resets`` and ``link_resets``: each reset alone in
-       mid-traffic, and an access in the first cycle after it ends. Passing.
+       tests ``link_resets`` and ``transmit_reset_traffic``: each reset alone
+       in mid-traffic, on channel 0 too, and an access in the first cycle
+       after it ends. Passing.
    * - 15
      - Lane alignment waits up to one marker interval (13,557 cycles), about
        13 default timeouts, so an ordinary lane reset makes every fetch in
