@@ -1607,6 +1607,46 @@ module rhodora_adj_tb;
     knobs[1].round_trip_ps = 180000 - 3000;
     write_register(channel_address(1, REG_TIMEOUT), 1024);
     checkpoint(1'b1);
+
+    entries_run_out(0);
+  endtask
+
+  // Every entry of channel c times out three times and fails with two reissues allowed, so the
+  // timer reads each entry's reissue count at 0, 1 and 2. The round trip outlasts the three
+  // timeouts, so all three responses of each fetch arrive stale.
+  task automatic entries_run_out(int c);
+    lookup_item_t item;
+    int requests_before;
+
+    write_register(channel_address(c, REG_TIMEOUT), 256);
+    write_register(channel_address(c, REG_MAX_REISSUES), 2);
+    for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) write_register(channel_address(c, offset), 0);
+    fence();
+    knobs[c].round_trip_ps = 1500000;
+    requests_before = stats[c].requests;
+    for (int i = 0; i < adj_pkg::PENDING_ENTRIES; i++) begin
+      item = key_item(fresh_key(c, 1'b0), 1'b0, random.range(0, 40));
+      item.outcome = FETCH_FAIL;
+      void'(push(item));
+    end
+    wait_directed();
+    quiesce();
+    wait_far_idle();
+
+    $display("channel %0d: %0d requests for %0d fetches that run out of reissues", c, stats[c].requests - requests_before,
+             adj_pkg::PENDING_ENTRIES);
+    if (stats[c].requests - requests_before != 3 * adj_pkg::PENDING_ENTRIES) begin
+      fail($sformatf("channel %0d: %0d requests, expected three for each of %0d fetches", c, stats[c].requests - requests_before,
+                     adj_pkg::PENDING_ENTRIES));
+    end
+    expect_counter(c, REG_TIMEOUTS, 2 * adj_pkg::PENDING_ENTRIES, "TIMEOUTS");
+    expect_counter(c, REG_FAILED_FETCHES, adj_pkg::PENDING_ENTRIES, "FAILED_FETCHES");
+    expect_counter(c, REG_STALE_RESPONSES, 3 * adj_pkg::PENDING_ENTRIES, "STALE_RESPONSES");
+    knobs[c].round_trip_ps = 180000 - 3000;
+    write_register(channel_address(c, REG_TIMEOUT), 1024);
+    write_register(channel_address(c, REG_MAX_REISSUES), 4);
+    for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) write_register(channel_address(c, offset), 0);
+    checkpoint(1'b1);
   endtask
 
   // a lane register written, then a core reset alone in mid-traffic with
