@@ -1867,10 +1867,10 @@ module rhodora_adj_tb;
 
   // A burst of keys for channel c is still on its way to the link when the transmit reset starts,
   // so some requests are lost. The transmit side restarts with 512 idle block times (1,694 cycles)
-  // and a marker, on which a far end that locks as the interface says must align. No key for
-  // channel c waits for issue from the burst until well after that marker, so any request in the
-  // first 300 cycles after it would have outlived the reset. Two resets meet the FIFOs at two
-  // pointer positions.
+  // and a marker, on which a far end that locks as the interface says must align. Keys for channel
+  // c stop from the burst until 300 cycles after that marker, and lost requests wait for their
+  // timers, so a request within those 300 cycles was sent before the reset. Two resets meet the
+  // transmit FIFOs at two pointer positions.
   task automatic transmit_reset_in_traffic(int c);
     int last_id;
     int unsigned seq;
@@ -1885,8 +1885,8 @@ module rhodora_adj_tb;
     for (int round = 0; round < 2; round++) begin
       wait_cycles(600);
 
-      // Keys for channel c stop here, and also because the status reads below would otherwise
-      // wait behind a key for a full channel until the link is back.
+      // no keys for channel c from here, which also keeps the status reads below from waiting
+      // behind a key for a full channel until the link is back
       traffic.weight[c] = 0;
       for (int i = 0; i < 16; i++) last_id = push(key_item(fresh_key(c, 1'b0), 1'b0, random.range(0, 40)));
       wait_taken(last_id, seq);
