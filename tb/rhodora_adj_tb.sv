@@ -202,8 +202,11 @@ module rhodora_adj_tb;
     far_knobs_t k;
     k = '0;
     k.seed = seed;
-    k.marker_interval = 128;
-    k.first_marker = 40;
+    // Markers come at the link's rate. The first one waits until the lanes of the block have
+    // locked after power-on (some 200 block times), so that a run does not begin with a whole
+    // marker interval.
+    k.marker_interval = 4096;
+    k.first_marker = 400;
     for (int l = 0; l < 4; l++) begin
       k.lane_ppm[l] = random.chance(500) ? 200 : -200;
       k.skew_words[l] = random.range(0, 4);
@@ -948,10 +951,7 @@ module rhodora_adj_tb;
     longint start;
 
     // two channels at a time, each offered half the keys
-    for (int c = 0; c < 4; c++) begin
-      knobs[c].marker_interval = 4096;
-      knobs[c].gap_permille = 0;
-    end
+    for (int c = 0; c < 4; c++) knobs[c].gap_permille = 0;
     worst = 0.0;
     worst_channel = 0;
     for (int pair = 0; pair < 2; pair++) begin
@@ -1430,10 +1430,9 @@ module rhodora_adj_tb;
     write_all_channels(REG_TIMEOUTS, 0);
     fence();
 
-    // a steady round trip, without idle gaps and with few markers
+    // a steady round trip, without idle gaps
     for (int c = 0; c < 4; c++) begin
       knobs[c].gap_permille = 0;
-      knobs[c].marker_interval = 4096;
       requests_before[c] = stats[c].requests;
       reissues_before[c] = stats[c].reissues;
     end
@@ -1481,6 +1480,8 @@ module rhodora_adj_tb;
     knobs[1].data_delay_max_ps = 400;
     knobs[2].data_delay_min_ps = 50;
     knobs[2].data_delay_max_ps = 50;
+    // Skips follow markers only, so this run needs many markers to delete skips and absorb the
+    // lane clocks' drift often.
     knobs[0].marker_interval = 128;
     knobs[1].marker_interval = 256;
     knobs[2].marker_interval = 128;
@@ -1605,6 +1606,46 @@ module rhodora_adj_tb;
     end
     knobs[1].round_trip_ps = 180000 - 3000;
     write_register(channel_address(1, REG_TIMEOUT), 1024);
+    checkpoint(1'b1);
+
+    entries_run_out(0);
+  endtask
+
+  // Every entry of channel c times out three times and fails with two reissues allowed, so the
+  // timer reads each entry's reissue count at 0, 1 and 2. The round trip outlasts the three
+  // timeouts, so all three responses of each fetch arrive stale.
+  task automatic entries_run_out(int c);
+    lookup_item_t item;
+    int requests_before;
+
+    write_register(channel_address(c, REG_TIMEOUT), 256);
+    write_register(channel_address(c, REG_MAX_REISSUES), 2);
+    for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) write_register(channel_address(c, offset), 0);
+    fence();
+    knobs[c].round_trip_ps = 1500000;
+    requests_before = stats[c].requests;
+    for (int i = 0; i < adj_pkg::PENDING_ENTRIES; i++) begin
+      item = key_item(fresh_key(c, 1'b0), 1'b0, random.range(0, 40));
+      item.outcome = FETCH_FAIL;
+      void'(push(item));
+    end
+    wait_directed();
+    quiesce();
+    wait_far_idle();
+
+    $display("channel %0d: %0d requests for %0d fetches that run out of reissues", c, stats[c].requests - requests_before,
+             adj_pkg::PENDING_ENTRIES);
+    if (stats[c].requests - requests_before != 3 * adj_pkg::PENDING_ENTRIES) begin
+      fail($sformatf("channel %0d: %0d requests, expected three for each of %0d fetches", c, stats[c].requests - requests_before,
+                     adj_pkg::PENDING_ENTRIES));
+    end
+    expect_counter(c, REG_TIMEOUTS, 2 * adj_pkg::PENDING_ENTRIES, "TIMEOUTS");
+    expect_counter(c, REG_FAILED_FETCHES, adj_pkg::PENDING_ENTRIES, "FAILED_FETCHES");
+    expect_counter(c, REG_STALE_RESPONSES, 3 * adj_pkg::PENDING_ENTRIES, "STALE_RESPONSES");
+    knobs[c].round_trip_ps = 180000 - 3000;
+    write_register(channel_address(c, REG_TIMEOUT), 1024);
+    write_register(channel_address(c, REG_MAX_REISSUES), 4);
+    for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) write_register(channel_address(c, offset), 0);
     checkpoint(1'b1);
   endtask
 
@@ -1761,6 +1802,174 @@ module rhodora_adj_tb;
     $display("cycle %0d: far end 1 aligned, transmit reset over at cycle %0d", aligned_cycle, start);
     link_up();
     checkpoint(1'b0);
+
+    channel0_resets();
+  endtask
+
+  // Channel 0 takes the partition's mutants, so its own transmit side and one of its lanes are reset
+  // alone while keys for every channel flow. The timeout is short and one reissue is allowed, so a
+  // retry timer that ran during a link hold would fail fetches.
+  task automatic channel0_resets();
+    write_register(channel_address(0, REG_TIMEOUT), 500);
+    write_register(channel_address(0, REG_MAX_REISSUES), 1);
+    fence();
+    knobs[0].strict_lock = 1'b1;
+    transmit_reset_in_traffic(0);
+    lane_reset_in_traffic(0, random.range(0, 3));
+    write_register(channel_address(0, REG_TIMEOUT), 1024);
+    write_register(channel_address(0, REG_MAX_REISSUES), 4);
+    checkpoint(1'b0);
+  endtask
+
+  function automatic lookup_item_t status_item(int c, logic [31:0] status);
+    lookup_item_t item;
+    item = read_item(channel_address(c, REG_LINK_STATUS));
+    item.checked = 1'b1;
+    item.low = status;
+    item.high = status;
+    item.mask = 32'hFFF;
+    return item;
+  endfunction
+
+  // the transmit words are 0 from the first transmit clock edge of the reset until its release
+  task automatic check_transmit_quiet(int c);
+    @(posedge tx_clk[c]);
+    while (tx_rst_n[c] === 1'b0) begin
+      @(negedge tx_clk[c]);
+      if (tx_rst_n[c] === 1'b0 && tx_data[c] !== '0) begin
+        fail($sformatf("channel %0d: transmit words %h in its transmit reset", c, tx_data[c]));
+        return;
+      end
+    end
+  endtask
+
+  // No error is injected, so every response that reaches the block either completes its fetch or
+  // is stale. A timer reissue of a fetch whose request or response was not lost leaves a stale
+  // response, so STALE_RESPONSES at 0 means one timer reissue for each loss.
+  task automatic expect_losses_reissued(int c);
+    logic [31:0] timeouts;
+    read_value(channel_address(c, REG_TIMEOUTS), timeouts);
+    $display("channel %0d: %0d timer reissues after the reset", c, timeouts);
+    if (timeouts == 0) fail($sformatf("channel %0d: nothing was lost in the reset, so no reissue after it is tested", c));
+    expect_counter(c, REG_STALE_RESPONSES, 0, "STALE_RESPONSES");
+    expect_counter(c, REG_FAILED_FETCHES, 0, "FAILED_FETCHES");
+    expect_counter(c, REG_CRC_ERRORS, 0, "CRC_ERRORS");
+    expect_counter(c, REG_CORRECTED, 0, "CORRECTED");
+    expect_counter(c, REG_UNCORRECTABLE, 0, "UNCORRECTABLE");
+  endtask
+
+  task automatic clear_link_counters(int c);
+    quiesce();
+    wait_far_idle();
+    for (logic [7:0] offset = REG_CRC_ERRORS; offset <= REG_FAILED_FETCHES; offset++) write_register(channel_address(c, offset), 0);
+    fence();
+  endtask
+
+  // A burst of keys for channel c is still on its way to the link when the transmit reset starts,
+  // so some requests are lost. The transmit side restarts with 512 idle block times (1,694 cycles)
+  // and a marker, on which a far end that locks as the interface says must align. Keys for channel
+  // c stop from the burst until 300 cycles after that marker, and lost requests wait for their
+  // timers, so a request within those 300 cycles was sent before the reset. Two resets meet the
+  // transmit FIFOs at two pointer positions.
+  task automatic transmit_reset_in_traffic(int c);
+    int last_id;
+    int unsigned seq;
+    int alignments;
+    int requests_aligned;
+    longint released;
+    longint aligned;
+
+    clear_link_counters(c);
+    mixed_traffic();
+    traffic.enabled = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      wait_cycles(600);
+
+      // no keys for channel c from here, which also keeps the status reads below from waiting
+      // behind a key for a full channel until the link is back
+      traffic.weight[c] = 0;
+      for (int i = 0; i < 16; i++) last_id = push(key_item(fresh_key(c, 1'b0), 1'b0, random.range(0, 40)));
+      wait_taken(last_id, seq);
+      wait_cycles(random.range(6, 10));
+      #(random.range(0, 700) * 1ps);
+
+      alignments = stats[c].alignments;
+      fork
+        check_transmit_quiet(c);
+        begin
+          wait_cycles(20);
+          void'(push(status_item(c, 32'h09F)));
+        end
+      join_none
+      transmit_reset(c, random.range(100, 400));
+      released = cycle;
+      void'(push(status_item(c, 32'h09F)));
+      while (stats[c].alignments == alignments && cycle - released < 3000) @(posedge core_clk);
+      aligned = cycle;
+      requests_aligned = stats[c].requests;
+      $display("cycle %0d: far end %0d aligned %0d cycles after the transmit reset", cycle, c, aligned - released);
+      if (aligned - released < 1690 || aligned - released > 1760) begin
+        fail($sformatf("channel %0d: far end aligned %0d cycles after the transmit reset, not at the first marker", c,
+                       aligned - released));
+      end
+      wait_cycles(300);
+      if (stats[c].requests != requests_aligned) begin
+        fail($sformatf("channel %0d: %0d requests within 300 cycles of the marker after its transmit reset", c,
+                       stats[c].requests - requests_aligned));
+      end
+      traffic.weight[c] = 1;
+      link_up();
+    end
+    run_traffic(300);
+    quiesce();
+    wait_far_idle();
+    expect_losses_reissued(c);
+  endtask
+
+  // Responses in flight are lost while lane l of channel c is in reset and until the lanes deskew
+  // again at a marker of the far end, and no request leaves under the link hold. A reset is not a
+  // loss of lock, so the lane's error count stays as it was.
+  task automatic lane_reset_in_traffic(int c, int l);
+    logic [31:0] errors;
+    logic [31:0] status;
+    int requests_held;
+    int markers;
+    int unsigned seq;
+    longint released;
+
+    clear_link_counters(c);
+    read_value(channel_address(c, REG_LANE_ERRORS + 8'(l)), errors);
+    status = 32'h0AF & ~(32'h1 << l) | (32'h100 << l);
+    mixed_traffic();
+    traffic.enabled = 1'b1;
+    wait_cycles(600);
+    #(random.range(0, 700) * 1ps);
+
+    traffic.weight[c] = 0;
+    requests_held = -1;
+    fork
+      begin
+        wait_cycles(100);
+        requests_held = stats[c].requests;
+        wait_taken(push(status_item(c, status)), seq);
+        traffic.weight[c] = 1;
+      end
+    join_none
+    lane_reset(c, l, random.range(300, 1500));
+    released = cycle;
+    markers = stats[c].markers_sent;
+    while (stats[c].markers_sent == markers && cycle - released < 15000) @(posedge core_clk);
+    $display("cycle %0d: lane %0d of channel %0d released at cycle %0d, %0d requests before, %0d after", cycle, l, c,
+             released, requests_held, stats[c].requests);
+    if (stats[c].requests != requests_held) begin
+      fail($sformatf("channel %0d: %0d requests under the link hold of its lane reset", c, stats[c].requests - requests_held));
+    end
+    link_up();
+    run_traffic(300);
+    quiesce();
+    wait_far_idle();
+    expect_losses_reissued(c);
+    read_range(channel_address(c, REG_LANE_ERRORS + 8'(l)), errors, errors, '1);
   endtask
 
   task automatic test_lane_hold();
