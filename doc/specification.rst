@@ -377,7 +377,21 @@ the requirement of 3.0. With the transmit start of the next section, two of
 ten seeds miss it (3.027 at seed 1 and 3.036 at seed 8) and eight meet it
 (run record of the response interval over ten seeds), so the requirement is
 not met with a margin at 112 entries.
-With 40 entries a channel gives about one response per 7.5 cycles.
+
+A partition built with 40 entries misses the requirements' rate of about one
+response per six cycles (6.35 for 40 entries over the 254-cycle round trip).
+Alone, with distinct keys and a far end that answers 180 ns after each
+request, it gives one response per 7.750 cycles in the sign-off workload's
+window and 7.303 over whole turns of its entries, at seeds 1 to 3
+(``make bench_channel40`` on the RTL of commit 6e3440c). Every entry is busy
+there. Each is held 294 cycles from allocation to fill and taken again one
+cycle later: about 15 cycles from allocation to the request's last word at the
+far end, 254 cycles of round trip and about 7 of the far end's own frame
+queue, and 17 to 19 cycles from the response at the receive pins to the fill.
+The 41 cycles beyond the round trip are the transmit and receive paths of the
+link, so the interval at 40 entries is 295/40 cycles. The fills of a full
+channel come in groups of 40, one group a turn, so the window's figure moves
+only in steps of a group.
 
 This is a change of the RTL after the RTL freeze (commit a9ad509), made
 because the response interval failed its sign-off goal. Synthesis of the
