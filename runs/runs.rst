@@ -442,6 +442,28 @@ by 10%. Records of the runs that decided something are in ``runs/records/``.
      - 0
      - 151,465 placed and routed
      - 719.3 x 336.0 um, 64.2%
+   * - R21
+     - 6e3440c, release 1.3 (run record R21)
+     - adj_channel
+     - GDS, own checks, sign-off: SIGNOFF PASS
+     - +19.8
+     - 0
+     - +38.9 SS, +15.5 FF
+     - 0
+     - 0
+     - 117,300 standard cells and 3,076 taps, placed and routed
+     - 168.4 x 168.4 um, 73.2%
+   * - R21
+     - 6e3440c, release 1.3 (run record R21)
+     - rhodora_adj
+     - GDS, own checks, sign-off: SIGNOFF OPEN on the audit's four tool rows
+     - +14.2
+     - 0
+     - +36.5 SS, +16.9 FF
+     - 0
+     - 0
+     - 149,408 standard cells, placed and routed
+     - 719.3 x 336.0 um, 64.1%
 
 Synthesis slack (R1, R2) is the synthesis tool's estimate with ideal clocks and
 fan-out wire loads, before any buffering, so unbuffered high-fanout nets read

@@ -212,3 +212,34 @@ command's function checks on the top (``--only
 design,bench,mutants,coverage,goals``) pass 34 of 34 bench items, catch 27 of
 30 mutants (90%) and 16 of 20 in control logic (80%), and read 99.877% of
 lines and 99.564% of branches. The survivors are those of the README.
+
+Channel 0's transmit reset and a stale entry of the retry timer
+----------------------------------------------------------------
+
+Two survivors of the partition's draw stayed through several sign-off runs,
+both with the mutants in ``u_channel0``. The second stage of
+``u_sync_tx_reset`` stuck at 1 (survivor 20 in R10, R16, R17, R19 and R21)
+hides a transmit reset from the core side of the partition, but every
+transmit reset in traffic was on channel 1. The retry timer's
+``scan_select[119]`` stuck at 0 in the reissue count's read (survivor 0 in
+R17, R19 and R21) lets entry 119 of channel 0 skip its reissue limit, which
+no run reached on that entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor (number in the draw)
+     - Test that kills it
+   * - partition 20, second transmit-reset synchronizer stage stuck at 1
+     - ``transmit_reset_traffic``: channel 0's transmit side reset in
+       mid-traffic, and no request may reach the far end in the 300 cycles
+       after the first marker (the mutant sends 14)
+   * - partition 0, ``scan_select[119]`` stuck at 0
+     - ``entries``: every entry of channel 0 fails after two timer reissues,
+       so the run must see exactly 384 requests (the mutant gives 386)
+
+The partition's mutant check on the testbench of commit d87d31a (``--only
+lock,design,bench,mutants,coverage``, 47 minutes with ``-j 4``) catches both:
+29 of 30 (one more proved equivalent) and 18 of 20 in control logic, with the
+survivors listed in the README. Its report names ``entries`` and
+``transmit_reset_traffic`` (seed 1) as the runs that catch them.
