@@ -1851,11 +1851,7 @@ module rhodora_adj_tb;
     read_value(channel_address(c, REG_TIMEOUTS), timeouts);
     $display("channel %0d: %0d timer reissues after the reset", c, timeouts);
     if (timeouts == 0) fail($sformatf("channel %0d: nothing was lost in the reset, so no reissue after it is tested", c));
-    expect_counter(c, REG_STALE_RESPONSES, 0, "STALE_RESPONSES");
-    expect_counter(c, REG_FAILED_FETCHES, 0, "FAILED_FETCHES");
-    expect_counter(c, REG_CRC_ERRORS, 0, "CRC_ERRORS");
-    expect_counter(c, REG_CORRECTED, 0, "CORRECTED");
-    expect_counter(c, REG_UNCORRECTABLE, 0, "UNCORRECTABLE");
+    expect_no_errors(c);
   endtask
 
   task automatic clear_link_counters(int c);
@@ -2045,14 +2041,18 @@ module rhodora_adj_tb;
     if (value != 32'(expected)) fail($sformatf("channel %0d: %s %0d, expected %0d", c, name, value, expected));
   endtask
 
-  // each request or response lost to the reset costs one timer reissue and nothing else
-  task automatic expect_link_counters(int c, int lost);
-    expect_counter(c, REG_TIMEOUTS, lost, "TIMEOUTS");
+  task automatic expect_no_errors(int c);
     expect_counter(c, REG_STALE_RESPONSES, 0, "STALE_RESPONSES");
     expect_counter(c, REG_FAILED_FETCHES, 0, "FAILED_FETCHES");
     expect_counter(c, REG_CRC_ERRORS, 0, "CRC_ERRORS");
     expect_counter(c, REG_CORRECTED, 0, "CORRECTED");
     expect_counter(c, REG_UNCORRECTABLE, 0, "UNCORRECTABLE");
+  endtask
+
+  // each request or response lost to the reset costs one timer reissue and nothing else
+  task automatic expect_link_counters(int c, int lost);
+    expect_counter(c, REG_TIMEOUTS, lost, "TIMEOUTS");
+    expect_no_errors(c);
   endtask
 
   task automatic busy_setup(int c, output int requests_before, output int frames_before);
