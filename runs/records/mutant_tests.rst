@@ -218,7 +218,7 @@ Channel 0's transmit reset and a stale entry of the retry timer
 
 Two survivors of the partition's draw stayed through several sign-off runs,
 both with the mutants in ``u_channel0``. The second stage of
-``u_sync_tx_reset`` stuck at 1 (survivor 20 in R10, R16, R17, R19 and R21)
+``u_sync_tx_reset`` stuck at 1 (survivor 20 in R9, R10, R16, R17, R19 and R21)
 hides a transmit reset from the core side of the partition, but every
 transmit reset in traffic was on channel 1. The retry timer's
 ``scan_select[119]`` stuck at 0 in the reissue count's read (survivor 0 in

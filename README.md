@@ -82,7 +82,7 @@ of 21, mutants 29 of 30 and 18 of 20 in control logic, coverage 99.764% and
   `LINK_STATUS`, the first marker, the absence of requests until the link is
   back and one timer reissue for each lost request. It kills the partition's
   mutant of the second transmit-reset synchronizer stage stuck at 1, which
-  survived in R10, R16, R17, R19 and R21.
+  survived in R9, R10, R16, R17, R19 and R21.
 - `entries` makes every entry of channel 0 fail after two timer reissues and
   counts the requests exactly, which kills the mutant `scan_select[119]`
   stuck at 0 that survived in R17, R19 and R21.
