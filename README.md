@@ -174,7 +174,9 @@ listed in `signoff/pending`. On commit fd6721c (release 1.2 with the two new
 bench runs), beside the release run R19, it took 59 minutes and ended
 `19 passed, 0 failed`. On commit d87d31a (release 1.3 with the checks added
 after it), beside the release run R21, it took 76 minutes and ended
-`20 passed, 0 failed`. The bench runs now take about 200 s in all at each
+`20 passed, 0 failed`. On commit f0d20a5, with the machine to itself, it took
+69 minutes, ended `20 passed, 0 failed` and built the layouts of R21 bit for
+bit (equal `final.def` at both levels). The bench runs now take about 200 s in all at each
 level in the sign-off command's bench check, against the 40 s above which it
 notes that gatesim and mutants slow down; the top's function checks took 20
 minutes of that CI run.
